@@ -144,12 +144,162 @@ and R drops by w. For each channel the sum
 the clear color, and the channel result is ``(S + 16) >> 5``. A pixel with no
 entry resolves to the clear color.
 
+Partition pipeline
+------------------
+
+The insert unit takes one transfer a cycle from the input queue and passes
+it through four stages. For a transfer that leaves the queue in cycle *n*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - *n*
+     - issue
+     - read of the E macros of bank ``pixel[0]`` at address ``pixel[7:1]``,
+       saturated bounds ``depth - T`` and ``depth + T``, pixel compared with
+       the transfers in capture, decide and write
+   * - *n* + 1
+     - capture
+     - the pixel's E entries registered, from the read data or a bypass
+   * - *n* + 2
+     - decide
+     - insert rules applied, new entries registered
+   * - *n* + 3
+     - write
+     - the changed slot written
+
+``cfg_tolerance`` is registered at the partition's edge and the copy is
+used in the issue stage, so the port must not change while a fragment is
+queued or in the pipeline. The hub changes it at least six cycles before the
+next tile's first fragment can issue.
+
+Bypass
+~~~~~~
+
+A read misses the writes of the fragments up to three cycles ahead of it,
+and the read data of a word written at the same edge is never used. A
+fragment takes the entries of the youngest fragment ahead of it for the
+same pixel as follows. Cycles without a transfer count, so the distance is
+in cycles at the issue stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles ahead
+     - entries taken
+     - in stage
+   * - 1
+     - the decide stage's own result of the previous cycle
+     - decide
+   * - 2
+     - the entries in the write stage
+     - capture
+   * - 3
+     - the entries written in the previous cycle, kept for one more cycle
+     - capture
+   * - 4 or more
+     - the read data
+     - capture
+
+In each cycle the decide stage also compares the transfer in capture with
+every entry that its own result can hold, and registers these compares
+with the result. A fragment one cycle behind on the same pixel uses the
+registered compares, and any other fragment uses the compares of its
+captured entries. Only this 2:1 select waits for the one-cycle loop.
+
+Writes
+~~~~~~
+
+A fragment changes at most one slot, and only that slot's macro is
+written, with the whole entry and a full bit mask, so ``wr_mask`` is always
+all ones. A merge writes its slot even when the values stay the same. A
+dropped fragment, a fragment with coverage 0 and a tile end write nothing.
+A written entry has its reserved bits at 0.
+
+Input queue
+~~~~~~~~~~~
+
+The port register takes a transfer at the end of the cycle in which it is
+on ``in_*``, and the queue stores it one cycle later. A transfer on
+``in_*`` in cycle *p* can therefore leave the queue in cycle *p* + 2 at the
+earliest. One transfer leaves per cycle, and ``in_credit`` is high in the
+cycle after. A transfer sent without a credit is not supported.
+
+Controller
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - macros
+     - queue
+     - next state
+   * - clear, after reset
+     - clearing pass
+     - held
+     - run, with ``in_open``
+   * - run
+     - insert unit
+     - one transfer a cycle
+     - tile when a tile end leaves the queue, test when a test request is
+       held and the queue and the pipeline are empty
+   * - tile
+     - insert unit drains, then the resolve pass
+     - held
+     - run after the resolve unit's ``done``
+   * - test
+     - memory test
+     - held
+     - scrub when the test ends
+   * - scrub
+     - clearing pass
+     - held
+     - run, with ``bist_done``
+
+A clearing pass writes all 2E macros at one address a cycle, with every
+entry 0 and a full mask, for 128 cycles. It sends no pixels. ``rst_n`` is
+registered at the port, so one low cycle resets the partition, and
+``in_open`` is high 129 cycles after the first cycle with ``rst_n`` high.
+
+A tile end leaves the queue in cycle *n* like a fragment and holds the
+queue. It reaches the write stage in cycle *n* + 3, one cycle after the
+write of the last fragment, and the resolve unit's ``start`` is high in
+that cycle. The epoch toggles at the end of that cycle, so the resolve pass
+gets the epoch of the tile that ends. The next tile's first transfer leaves
+the queue in the cycle after ``done``, even when gather credits have slowed
+the read pass. ``in_open`` is the resolve unit's ``open`` delayed by one
+register. The partition sets ``OPEN_LEAD`` to 12, so without gather stalls
+``in_open`` is high 10 cycles before ``done``.
+
+With the hub's latencies (2 cycles from a beat's acceptance to ``in_*``, and
+4 cycles from ``in_open`` to the next transfer on ``in_*``), the next tile's
+first transfer reaches the queue 4 cycles before ``done``, and 5 transfers
+wait in the queue when the tile end arrives. The turnaround is then 261
+cycles, 11 below the bound of 272. Any ``OPEN_LEAD`` from 7 to 17 gives the
+same 261 cycles with no accumulation stall. Below 7 the insert unit waits
+for the first transfer, and above 17 the hub can run out of credits before
+the first one returns.
+
+``bist_start`` is registered at the port and held as a request until the
+partition is in run with an empty queue and an empty pipeline, so a request
+during the clearing pass after reset waits for its end. The test then
+starts, and after the scrub pass ``bist_done`` is high 907 cycles after
+``bist_start`` when the partition was idle. No ``in_open`` follows a test,
+and the tile opened before it stays open. ``bist_fail`` is the memory
+test's register, valid from ``bist_done`` until the next test starts. A
+reset in any state returns the partition to clear.
+
 Partition ports
 ---------------
 
-Every input except ``clk``, ``cfg_*``, ``scan_en``, ``test_mode`` and
-``scan_in`` is registered just inside the partition, and every output comes
-from a register.
+Every input except ``clk``, ``cfg_clear_color``, ``scan_en``,
+``test_mode`` and ``scan_in`` is registered just inside the partition, and
+every output comes from a register. ``cfg_clear_color`` goes straight to the
+register that latches it at the start of a resolve pass.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +419,173 @@ all zeros and all ones and a full write mask, and records a failing macro in
 ``bist_fail``. It then runs the write-only clearing pass and pulses
 ``bist_done``. A reset during the test aborts it with no ``bist_done``.
 
+Resolve pipeline
+~~~~~~~~~~~~~~~~
+
+The resolve unit reads one pixel a cycle and sends its color seven cycles
+later. You can start a pass in any cycle from the ``done`` pulse of the
+previous pass on, because each pixel carries the clear color and the epoch
+of its own pass. The table gives the stages of a pixel whose read is issued
+in cycle *n*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - *n*
+     - issue
+     - ``rd_en`` with ``rd_pixel``, when a place is free
+   * - *n* + 1
+     - clear
+     - ``clear_en`` with ``clear_pixel``, macro read data valid
+   * - *n* + 2
+     - capture
+     - entries registered as read
+   * - *n* + 3
+     - order
+     - held test, depth compare of every pair of slots
+   * - *n* + 4
+     - sum
+     - coverage ahead of each entry, visible and cut entries, each entry's
+       coverage times its color
+   * - *n* + 5
+     - select
+     - weight and color of the cut entry or of the clear color, sum of the
+       visible products plus 16
+   * - *n* + 6
+     - blend
+     - product of the selected weight and color
+   * - *n* + 7
+     - send
+     - ``px_valid`` and ``px_color``, or the pixel waits in the output queue
+
+The unit forms the sum of the section "Resolve arithmetic" without moving
+any entry. Coverage counts only for a held entry. For each entry, P is the
+coverage of the held entries ordered ahead of it (smaller depth, or equal
+depth and a lower slot) and Q is P plus its own coverage. An entry with
+Q at most 32 is visible and is weighted by its coverage. An entry with P
+below 32 and Q above 32 is the cut entry and is weighted by 32 minus P.
+At most one entry is cut. When the total coverage is below 32, no entry is
+cut and the clear color is weighted by 32 minus the total. Every other
+entry has weight 0. This gives exactly the weights of the front-to-back
+rule for any 6-bit coverage, so a corrupt entry with coverage above 32 is
+resolved by the same rule.
+
+The clear color and the epoch are sampled on ``start``. The epoch is used
+in the order stage and the clear color in the select stage, and each is
+moved to its stage just ahead of the pass's first pixel.
+
+The unit keeps two counters, reset with the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - reset value
+     - spent
+     - returned
+   * - places
+     - 14
+     - by every read
+     - by every ``px_credit`` pulse
+   * - gather credits
+     - 8
+     - by every ``px_valid``
+     - by every ``px_credit`` pulse
+
+A read is issued only while a place is free. The 14 places are the 8
+entries of the gather queue and the 6 entries of the unit's output queue,
+so a pixel that finds no gather credit waits in the output queue and the
+pipeline never stalls. At one pixel a cycle, ``px_credit`` for a pixel
+must be high no more than 6 cycles after its ``px_valid``, counted at the
+resolve unit. The read pass then takes 257 cycles from ``start`` to
+``done``. With 7 cycles it takes 288.
+
+``done`` is high with the clearing write of pixel 255, one cycle after its
+read, and the insert unit may issue in the next cycle. ``open`` is high in
+the cycle after the read of pixel 256 minus ``OPEN_LEAD`` is issued, so
+without stalls it comes ``OPEN_LEAD`` minus 1 cycles before ``done``.
+``OPEN_LEAD`` is a parameter of the unit with a default of 12, and it can
+be set from 1 to 256. A reset stops the pass and drops the pixels in
+flight, and the counters return to their reset values, so the gather
+queues must be reset with the partition.
+
+Memory test sequence
+~~~~~~~~~~~~~~~~~~~~
+
+The memory test runs March C- on all 2E macros of the partition at once,
+through the wrappers' test ports. It reads each word on the read port and
+writes the same word on the write port one cycle later, while the next
+word is read. Each element walks the 128 words and then idles for one
+cycle, so the last write of an element lands before the next element reads
+that word. A read is never issued to a word that is written in the same
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations
+   * - 0
+     - up
+     - write all zeros
+   * - 1
+     - up
+     - read all zeros, write all ones
+   * - 2
+     - up
+     - read all ones, write all zeros
+   * - 3
+     - down
+     - read all zeros, write all ones
+   * - 4
+     - down
+     - read all ones, write all zeros
+   * - 5
+     - up
+     - read all zeros
+
+Every write has the full mask. Each macro's whole word is compared with
+the expected value in the cycle after the read, and a mismatch sets that
+macro's bit in ``fail``. The test makes 640 reads and 640 writes per macro.
+With ``start`` high in cycle *n*, ``busy`` and ``bist_mode`` are high from
+cycle *n* + 1 and fall in cycle *n* + 776, when ``done`` is high for one
+cycle. ``fail`` is cleared by ``start`` and by reset and is held until the
+next ``start``. The macros hold all zeros after a test. The controller's
+clock is gated off unless ``start``, ``busy`` or ``done`` is high or reset
+is asserted.
+
+The simulation models of the macros behave as follows. Both start with
+unknown contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - access
+     - result
+   * - ``fakeregfile_128x64``
+     - ``wen_in`` at the ``wclk`` edge
+     - bits with ``wmask_in`` set take ``wdata_in``, the others keep their
+       value
+   * - ``fakeregfile_128x64``
+     - ``ren_in`` at the ``rclk`` edge
+     - ``rdata_out`` shows the word until the next read, and is unknown
+       when the same word is written at that edge
+   * - ``fakeram_256x128``
+     - ``ce_in`` and ``we_in``
+     - the word takes ``wd_in`` and ``rd_out`` becomes unknown
+   * - ``fakeram_256x128``
+     - ``ce_in`` without ``we_in``
+     - ``rd_out`` shows the word until the next access
+
+For a test of the memory test you can run the simulation with the plusarg
+``+macro_fault=TEXT``. Every macro model whose hierarchical name contains
+TEXT then reads bit 5 of every word as 1 and prints a line saying so.
+
 Top
 ---
 
@@ -372,6 +689,189 @@ Port budgets
      - input delay 500 ps
    * - ring ports
      - 4.0 ns both ways, against ``ring_clk``
+
+Hub pipeline
+------------
+
+The hub holds the fragment port, the crossbar, the tile gate, the gather
+queues, the two tile buffers, the stream output and the memory test
+sequencer. It runs on ``clk`` with the core reset as a synchronous reset.
+In the tables below a signal that is high in cycle *n* is sampled at the
+rising edge that ends cycle *n*, and a latency of *k* means that the result
+is high in cycle *n* + *k*.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, high in cycle *n*
+     - to
+     - cycles
+   * - beat accepted (``frag_valid`` and ``frag_ready``)
+     - its first transfer on ``in_*``
+     - 2
+   * - tile-end beat accepted
+     - ``in_tile_end`` on all four partitions, credits allowing
+     - 2
+   * - ``in_credit``
+     - the credit is counted, and a transfer that needs it is on ``in_*``
+     - 2, 3
+   * - last of the four ``in_open`` pulses
+     - ``frag_ready`` high
+     - 2
+   * - last of the four ``in_open`` pulses
+     - first transfer of the next tile on ``in_*``, with ``frag_valid`` high
+     - 4
+   * - ``px_valid`` of all four partitions
+     - quad written to the tile buffer, ``px_credit`` high
+     - 2, 3
+   * - ``px_valid`` of the last quad of a tile, stream idle
+     - ``m_axis_tvalid`` with word 0
+     - 5
+   * - ``bist_request``, no tile open
+     - ``frag_ready`` low
+     - 2
+   * - last ``bist_done`` of the partitions and the tile buffer test
+     - ``bist_done`` to the ring, ``frag_ready`` high
+     - 2
+
+Of the turnaround, the hub therefore spends 2 cycles from the acceptance of
+a tile end to ``in_tile_end`` and 4 cycles from the last ``in_open`` to the
+next tile's first transfer. The partition's ``in_open`` lead must cover
+these 4 cycles and the partition's own input register.
+
+Fragment port
+~~~~~~~~~~~~~
+
+The beat is taken into a port register that feeds the crossbar. When that
+register is still busy with a split beat or waiting for credits, the next
+beat goes into a skid register and ``frag_ready`` falls for the following
+cycle, so ``frag_ready`` comes from a register with no path from
+``frag_data``. In the cycle after a tile-end beat is accepted ``frag_ready``
+is low, because the tile gate closes on the accepting edge (lane 0 is
+decoded at the port for this).
+
+A lane is a fragment when its kind is 1. Kinds 0 and 3 are empty. Kind 2
+counts only in lane 0, and the other lanes of a tile-end beat are ignored.
+Coverage above 32 is set to 32 at the crossbar. Bits 127:72 of each lane
+are not stored.
+
+Crossbar and credits
+~~~~~~~~~~~~~~~~~~~~
+
+In every cycle each partition takes the lowest remaining lane that it owns,
+if it holds a credit. With credits available, a beat takes as many cycles as
+the most lanes that any one partition owns in it, so a beat with four
+different owners passes in one cycle and a beat with four random owners
+takes 2.125 cycles on average. Fragments of one partition keep their lane
+order. A tile-end marker is sent to each partition as soon as that partition
+holds a credit, without waiting for the others. The next beat enters the
+port register in the cycle after the last lane or marker of the current one
+has been sent, so back-to-back beats leave no gap.
+
+Each partition starts with 16 credits after reset. A transfer spends one
+and each ``in_credit`` pulse returns one. ``in_credit`` is registered at
+the hub before it is counted.
+
+Tile gate
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``frag_ready``
+     - next state
+   * - wait for open (after reset)
+     - low
+     - open when all four ``in_open`` pulses have been seen, or test drain
+       when a test is pending
+   * - open
+     - high while the skid register is empty
+     - wait for open when a tile end is accepted, or test drain when a test
+       is pending, no tile is open and no beat is accepted in that cycle
+   * - test drain
+     - low
+     - test run when no tile is in flight and the stream is idle
+   * - test run
+     - low
+     - open when the partitions and the tile buffer test have all reported
+       done
+
+``in_open`` pulses are collected only in wait for open, and pulses in any
+other state are ignored. A tile is open from the first accepted beat that
+is not a tile end, empty beats included, until its tile-end beat is
+accepted. A tile is in flight from the acceptance of its tile end until its
+last quad is written to a tile buffer. The stream is idle when neither
+buffer holds a tile that is still to be read and every word read has been
+accepted on ``m_axis_*``.
+
+A ``cfg_update`` pulse from the ring marks the configuration pending. The
+hub copies it to ``cfg_clear_color`` and ``cfg_tolerance`` on the edge at
+which the gate enters open, from wait for open or from test run. Every tile
+is therefore resolved with the configuration applied before its first beat,
+and a commit made during a tile takes effect from the next tile. Both
+outputs are 0 after reset until the first gate release, which applies the
+copy that the ring makes when the core reset ends.
+
+Memory test sequence
+~~~~~~~~~~~~~~~~~~~~
+
+A ``bist_request`` marks a test pending. Requests that arrive while a test
+is pending or running are merged into it, and one ``bist_done`` answers
+them. When the gate reaches test drain and the hub has drained, one
+``bist_start`` pulse goes to the four partitions and to the tile buffer
+test in the same cycle.
+
+The tile buffer test runs March C- on both buffers in parallel, one
+operation per cycle, with the elements up w0, up r0 w1, up r1 w0, down r0
+w1, down r1 w0 and up r0 over all 256 words. The backgrounds are all zeros
+and all ones. Each read is compared in the next cycle, and the test takes
+2,560 cycles.
+
+``bist_done`` and ``bist_fail`` go to the ring in the same cycle, and
+``frag_ready`` rises in that cycle. ``bist_fail[8p+m]`` is macro *m* of
+partition *p* and ``bist_fail[32+b]`` is tile buffer *b*. A core reset
+during a test aborts it without ``bist_done``, and the hub restarts in wait
+for open. A test waits in test drain for as long as ``m_axis_tready`` keeps
+the last tile from being streamed.
+
+Gather and stream
+~~~~~~~~~~~~~~~~~
+
+Each partition's pixel is registered at the hub and then written into that
+partition's 8-entry gather queue. When all four queues hold a pixel and the
+gathering buffer is free, the hub writes the quad to that buffer at the
+address given by the number of quads already written in this tile, and
+sends one ``px_credit`` pulse, which goes to all four partitions. Buffer 0
+gathers the first tile after reset, and the buffers alternate from then on.
+
+A buffer is full from the write of its word 255 until the read of its word
+255 is issued. The gather waits while its buffer is full, so a stopped
+stream fills both buffers and then stalls the partitions' read passes
+through the gather credits. Reads are issued while fewer than three words
+are held or being read. The three output registers shift toward
+``m_axis_*``, and ``m_axis_tready`` only selects among them, so a tile
+streams in 256 consecutive cycles with ``m_axis_tready`` high. The contents
+of both buffers are undefined after a memory test, and every word is
+written again before it is streamed.
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+The partitions' ``rst_n`` is a register copy of the core reset, so each
+partition enters and leaves reset one cycle after the hub. After reset the
+gate waits for open, every credit count is 16, the queues and both buffers
+are empty, and ``frag_ready`` and ``m_axis_tvalid`` are low. A core reset
+ends the stream without ``m_axis_tlast``.
+
+``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` connect to partition *p*.
+``scan_in[19:16]`` is unused and ``scan_out[19:16]`` is tied to 0 in the
+RTL, because the flow stitches the top's own chains. ``scan_en`` and
+``test_mode`` go to the partitions without a register. Their OR is the test
+enable of the ring's clock gates and of the tile buffer test's clock gate.
 
 Register ring
 -------------

@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row below gives a case that broke the
+plan, its severity, the fix now in the specification, and the bench run or
+flow run that shows the fix. Bench runs are named by their ``+test``
+argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A second fragment for one pixel arrives two or three cycles after the
+       first. At two cycles the first result has left the decide stage and
+       the read data is stale. At three cycles the read and the first write
+       meet on one address on the same edge, so the second merge starts from
+       old entries and overwrites the first.
+     - high
+     - The issue stage compares the pixel with all three older fragments.
+       Capture takes the entries being written, or written one cycle
+       earlier, in place of the read data. Decide keeps only a 2:1 select in
+       its one-cycle loop. The macro model returns X for a read of an
+       address written on the same edge.
+     - ``pixel_distance`` (1 to 4 beats apart, one bank and alternating
+       banks), ``cases``
+   * - R2
+     - The platform's register file model has single-port pins, and both
+       macro models OR a write into the old word. Clearing writes then leave
+       stale valid bits, a reused tile buffer streams the OR of two tiles,
+       and March tests fail on good macros.
+     - high
+     - Own models of both macros, written from the LEF pins and the
+       Liberty function: two-port with a bit mask for the register file,
+       overwriting, used at RTL and on every netlist.
+     - ``workload`` (twenty tiles through reused storage), ``bist``
+   * - R3
+     - A partition announces the end of its read pass early, then
+       ``m_axis_tready`` drops and the gather credits stall the read pass.
+       Fragments of the next tile reach the insert unit while the resolve
+       still reads, or a fragment for pixel 255 reads before its clearing
+       write lands.
+     - high
+     - No fragment of the next tile is issued before the last clearing write
+       has landed. The announcement only admits beats into the input queue.
+     - ``backpressure`` (next tile's first quad at local index 255,
+       ``m_axis_tready`` low around the end of the read pass)
+   * - R4
+     - Power-virus beats with random pixels on random lanes collide on their
+       owners, so the crossbar needs about 2.1 cycles a beat and the stall
+       figure and the power activity are wrong.
+     - high
+     - Each workload beat is one whole quad in a random lane order. Owner
+       collisions get a run of their own against the split rule's rate.
+     - ``workload`` (``accumulate_stall_cycles`` at 0), ``collisions``
+   * - R5
+     - The 30-bit clear color takes several ring writes. Crossed one by one,
+       the core can use a mixed color, and a change during a resolve splits a
+       tile between two colors.
+     - medium
+     - Ring writes go to shadow registers, and one commit crosses the whole
+       configuration. The core applies it only at a tile boundary.
+     - ``ring_config``
+   * - R6
+     - With every partition port registered, ``scan_en`` passes a flop that
+       is itself on a chain, so in shift that flop follows the shift data.
+     - high
+     - ``scan_en`` and ``test_mode`` are buffered only.
+     - Scan shift simulation through every chain on the final netlist of
+       both levels
+   * - R7
+     - In shift every clock gate's test enable is held at 1, so OpenSTA
+       passes no edge through the gate and the flow neither times nor
+       repairs the gated registers' shift paths.
+     - high
+     - The flow repairs against an SDC with ``scan_en`` and ``test_mode``
+       free. See also S2.
+     - ``signoff`` timing of ``shift`` at SS and FF
+   * - R8
+     - The core's toggle follower resets to 0. After a core reset alone an
+       even number of ring commits is lost and an odd number is taken, and a
+       BIST start can fire with no request.
+     - high
+     - The follower resets to the synchronized toggle, the core copies the
+       held configuration when its reset ends, and BIST start is a request
+       with an acknowledge.
+     - ``resets`` (odd and even commit counts, a core reset in each cycle of
+       the crossing window)
+   * - R9
+     - BIST started during traffic overwrites the tile being accumulated and
+       leaves the last March background in every entry. A reset clearing
+       pass built as a resolve would stream a tile nobody sent.
+     - high
+     - BIST runs only when the block is idle and ends with a write-only
+       clearing pass. The reset clearing pass is write-only.
+     - ``bist`` (requested during the workload)
+   * - R10
+     - ``rst_n`` asserts while a beat is offered. The synchronous logic
+       resets only at the next edge, so ``frag_ready`` is still high there
+       and the beat is lost. A ring byte right after ``ring_rst_n`` rises is
+       dropped with no ready signal. A core reset cuts a tile off without
+       ``m_axis_tlast``.
+     - high
+     - ``frag_ready`` and ``m_axis_tvalid`` are gated by the asynchronously
+       asserted reset synchronizer output. The specification gives the
+       ring's delay after reset. The integration notes require the stream's
+       receiver to share the core reset.
+     - ``resets``
+   * - R11
+     - At 110 mW of macros each VDD bump carries 20 to 25 mA, and stock
+       straps drop 1.6% to 4.7% at the top against a 1.9% share.
+     - high
+     - The IR limit is split 0.5% in the partition and 1.9% at the top. M8
+       and M9 straps are sized from the bump current, each bump feeds the
+       grid over its pad footprint, and the drop is estimated on the
+       floorplan.
+     - IR estimate on the floorplan, ``signoff`` ir at both levels
+   * - R12
+     - A partition sized at 54% of its synthesized area ends at 59% to 66%
+       after hold buffers, scan and placement growth.
+     - medium
+     - The outline is set from the first placement for 54% on the routed
+       partition.
+     - Utilization script on the routed partition
+   * - R13
+     - Fragment pins spread over the middle third put about 170 wires on a
+       spine that is already 70% full above P1.
+     - medium
+     - Every fragment pin lies over the hub's width, and the spine is about
+       16 um tall.
+     - Global route of the top with no overflow, pin-side check
+   * - R14
+     - The register-to-register budget left out the scan flop's slower
+       clock-to-output, and the floorplan left no gap between the partitions
+       and the hub.
+     - low
+     - The budget reads about 810 ps and the gaps are stated.
+     - Placed timing at SS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A BIST start arrives after 100 beats of a tile. Holding
+       ``frag_ready`` low at once also blocks the tile-end marker, so the
+       tile never resolves and the test never starts.
+     - high
+     - With a tile open, the hub keeps accepting beats until the tile-end
+       marker has been accepted and only then holds ``frag_ready`` low.
+     - ``bist`` (request with a tile open)
+   * - S2
+     - The ``shift`` SDC holds ``scan_en`` and ``test_mode`` at 1, which
+       stops the clock at every clock gate, so the gated scan flops are not
+       timed in shift and a hold miss between two of them is not seen.
+     - high
+     - The ``shift`` SDC sets its case on the scan flops' enable pins and
+       leaves the clock gates' test enables free, so every scan flop is
+       clocked in shift.
+     - ``signoff`` timing of ``shift``
+   * - S3
+     - A ring reset alone returns the commit toggle to 0 after one commit,
+       so the core copies held data that is being reset, and the copy can be
+       torn.
+     - high
+     - The held configuration and the commit toggle are reset only while
+       both resets are asserted.
+     - ``resets`` (ring reset alone after one and two commits)
+   * - S4
+     - A clear color committed during tile N reaches the last pixels of tile
+       N, which are still being blended when the hub releases tile N+1.
+     - medium
+     - Each partition latches the clear color when its resolve pass starts.
+       The hub changes ``cfg_*`` after every partition's announcement and
+       before the next tile's first beat.
+     - ``ring_config``

@@ -1,0 +1,71 @@
+// Register file model, 128 x 64, two-port
+
+module fakeregfile_128x64 (
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [6:0]  raddr_in,
+  output reg  [63:0] rdata_out,
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] memory [0:127];
+
+  // Fault hook for testbenches: with +macro_fault=TEXT, every instance whose
+  // hierarchical name contains TEXT reads bit 5 of every word as 1.
+  reg [63:0] stuck_ones;
+  reg [8*256-1:0] instance_name;
+  reg [8*128-1:0] fault_text;
+  integer name_length;
+  integer text_length;
+  integer shift;
+  integer index;
+  integer same;
+
+  initial begin
+    stuck_ones = 64'd0;
+    fault_text = 0;
+    if ($value$plusargs("macro_fault=%s", fault_text)) begin
+      $sformat(instance_name, "%m");
+      name_length = 0;
+      text_length = 0;
+      for (index = 0; index < 256; index = index + 1) begin
+        if (instance_name[8*index +: 8] != 8'd0)
+          name_length = index + 1;
+        if (index < 128 && fault_text[8*index +: 8] != 8'd0)
+          text_length = index + 1;
+      end
+      for (shift = 0; shift + text_length <= name_length; shift = shift + 1) begin
+        same = 1;
+        for (index = 0; index < text_length; index = index + 1)
+          if (instance_name[8*(shift+index) +: 8] != fault_text[8*index +: 8])
+            same = 0;
+        if (same == 1 && text_length > 0)
+          stuck_ones = 64'h20;
+      end
+      if (stuck_ones != 64'd0)
+        $display("%m: bit 5 stuck at 1");
+    end
+  end
+
+  // Write with bit mask
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Read, undefined on a write to the same address at the same edge. Both
+  // clocks are taken to be one net, as they are in this design.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in)
+        rdata_out <= {64{1'bx}};
+      else
+        rdata_out <= memory[raddr_in] | stuck_ones;
+    end
+  end
+
+endmodule
