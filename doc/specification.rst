@@ -70,7 +70,8 @@ carries one fragment or one marker.
      - must be zero, ignored
 
 A tile-end marker is a beat of its own, in lane 0 with lanes 1 to 3 empty.
-A beat that holds a tile-end marker in any other form is not supported. A
+Kind 2 counts only in lane 0. The other lanes of a tile-end beat are
+ignored, and kind 2 in lanes 1 to 3 is taken as empty. A
 fragment with coverage 0 is accepted and has no effect.
 
 Pixel ownership and banks
@@ -412,8 +413,9 @@ starts with 8 credits, spends one per pixel sent and regains one for every
 Memory test
 ~~~~~~~~~~~
 
-``bist_start`` is sent by the hub only while the partition is idle (no tile
-open and no resolve in progress). The partition then tests its 2E macros in
+The hub sends ``bist_start`` only when no tile is open or in flight. A
+start that arrives during the clearing pass after a reset is held by the
+partition until that pass has ended. The partition then tests its 2E macros in
 parallel with March C- over all 128 words of each, with solid backgrounds of
 all zeros and all ones and a full write mask, and records a failing macro in
 ``bist_fail``. It then runs the write-only clearing pass and pulses
@@ -512,8 +514,8 @@ be set from 1 to 256. A reset stops the pass and drops the pixels in
 flight, and the counters return to their reset values, so the gather
 queues must be reset with the partition.
 
-Memory test sequence
-~~~~~~~~~~~~~~~~~~~~
+Partition memory test sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The memory test runs March C- on all 2E macros of the partition at once,
 through the wrappers' test ports. It reads each word on the read port and
@@ -647,9 +649,10 @@ A beat is accepted on a cycle with ``frag_valid`` and ``frag_ready`` high.
 core reset. The beat is registered at the hub and its lanes are steered to
 their owners. A beat whose non-empty lanes have distinct owners passes in
 one cycle. When two lanes have one owner the beat is split over several
-cycles, each taking the lowest remaining lanes with distinct owners, so
-fragments keep lane order. A tile-end marker goes to all four partitions.
-Each transfer needs a credit of its partition.
+cycles. In each cycle every partition takes its lowest remaining lane, so
+the fragments of one partition keep lane order and a beat takes as many
+cycles as the most lanes that one partition owns in it. A tile-end marker
+goes to all four partitions. Each transfer needs a credit of its partition.
 
 Tile gate
 ~~~~~~~~~
@@ -775,8 +778,8 @@ Each partition starts with 16 credits after reset. A transfer spends one
 and each ``in_credit`` pulse returns one. ``in_credit`` is registered at
 the hub before it is counted.
 
-Tile gate
-~~~~~~~~~
+Tile gate states
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -816,8 +819,8 @@ and a commit made during a tile takes effect from the next tile. Both
 outputs are 0 after reset until the first gate release, which applies the
 copy that the ring makes when the core reset ends.
 
-Memory test sequence
-~~~~~~~~~~~~~~~~~~~~
+Hub memory test
+~~~~~~~~~~~~~~~
 
 A ``bist_request`` marks a test pending. Requests that arrive while a test
 is pending or running are merged into it, and one ``bist_done`` answers
@@ -925,10 +928,201 @@ with no register reads 0 and ignores writes.
      - read
 
 The core applies a committed configuration at the next tile boundary. At a
-core reset the core copies the held configuration when its reset ends. The
+core reset the core copies the held configuration once after its reset
+ends, through a reload toggle from the ring (see Ring and crossings). The
 held configuration and the commit toggle are reset only while both resets
 are asserted, so a reset of either domain alone keeps the configuration.
 After both resets the clear color and the tolerance are 0.
+
+Ring and crossings
+------------------
+
+The ring logic (``aar_ring``) has a half in each clock domain. The ring
+half runs on ``ring_clk``. It takes and forwards the bytes, and it holds the
+shadow registers, the held configuration and the BIST state. The core half
+runs on ``clk``. It holds the copy of the configuration on ``cfg_*`` that the
+hub applies, and it starts the memory test. The two halves exchange only the
+signals in the crossing table below.
+
+Ring timing
+~~~~~~~~~~~
+
+Cycles are counted on ``ring_clk``, and a byte is offered in cycle *n* when
+``ring_in_valid`` is high during that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - timing
+   * - byte offered in cycle *n*
+     - driven on ``ring_out_*`` in cycle *n* + 2
+   * - packet whose third byte is offered in cycle *n*
+     - acts on the rising edge at the end of cycle *n* + 1, and a read
+       returns the register's value at that edge
+   * - ``ring_rst_n`` rises just after the edge that starts cycle *n*
+     - bytes of cycles *n* and *n* + 1 are ignored, and the byte of cycle
+       *n* + 2 is the first one taken
+   * - ``ring_rst_n`` falls
+     - ``ring_out_valid`` is low from that moment
+
+A packet that starts right after a write therefore reads the new value. A
+packet acts only if ``ring_rst_n`` is still high at the edge that ends the
+cycle of its third byte. A packet cut by the ring reset is dropped, and after
+the reset the byte count starts again at byte 0. A release of ``ring_rst_n``
+that is not aligned to ``ring_clk`` can add one cycle to the delay.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A commit copies the shadow registers into the held configuration and toggles
+the commit toggle on the same ``ring_clk`` edge. The core half synchronizes
+the toggle and copies the held configuration into ``cfg_clear_color`` and
+``cfg_tolerance`` on the third ``clk`` edge after that ``ring_clk`` edge (the
+fourth when the two edges nearly coincide). ``cfg_update`` is high for one
+cycle with every copy, whether or not the value changed.
+
+While the core reset is asserted, ``cfg_*`` and ``cfg_update`` are 0, and
+toggles that arrive are absorbed without a copy. When the core reset ends,
+the ring half sees the release on its second or third ``ring_clk`` edge and
+answers on the next edge by flipping a reload toggle, which the core half
+synchronizes like the commit toggle. The core then copies the held
+configuration once, with one ``cfg_update`` pulse, at most 46 ``clk`` cycles
+after ``rst_n`` rises. The copy waits for the ring half, so it never samples
+the held registers while a commit or the clearing by both resets writes them.
+The hub's tile gate relies on this copy arriving before the partitions'
+clearing pass ends.
+
+The held configuration is cleared when the ring half sees both resets on one
+``ring_clk`` edge. This is certain when the two resets overlap for at least 4
+``ring_clk`` cycles, and it cannot happen when one reset ends more than 3
+``ring_clk`` cycles before the other begins. Between these two cases the
+configuration is either cleared or kept whole, and the core copies whichever
+remains.
+
+Memory test handshake
+~~~~~~~~~~~~~~~~~~~~~
+
+A write to 0x08 with bit 0 set is taken when the state is not running. It
+clears registers 0x10 to 0x14. If the ring half still sees the core in reset
+at that edge, which lasts until it has seen the release as described above,
+the state becomes aborted at once and nothing reaches the core. Otherwise the
+state becomes running and the ring half raises its request. The core half
+pulses ``bist_request`` on the third or fourth ``clk`` edge after that.
+
+When ``bist_done`` arrives while the request is up, the core half holds
+``bist_fail`` and raises its acknowledge. The ring half captures the failures
+on the third or fourth ``ring_clk`` edge after that and drops the request,
+and the core half then drops the acknowledge. The state reads running until
+the ring half has seen the acknowledge fall, and then reads done, at most 9
+``ring_clk`` cycles after ``bist_done``. A start written during this final
+handshake is ignored like any start while running. Bit 2 of 0x09 is the OR
+of registers 0x10 to 0x14.
+
+If the ring half sees the core reset while the request is up, the state
+becomes aborted and the request drops. A core reset after the failures were
+captured still ends in done. After a ring reset alone a test that is already
+running in the core goes on, and its result answers the next start, because
+the hub merges a request that arrives during a test.
+
+Resets alone
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ring reset alone
+     - core reset alone
+     - both resets
+   * - shadow registers (0x00 to 0x05)
+     - loaded with the held configuration
+     - kept
+     - 0
+   * - held configuration, commit toggle (0x06)
+     - kept
+     - kept
+     - 0
+   * - ``cfg_clear_color``, ``cfg_tolerance``
+     - kept, no ``cfg_update``
+     - 0, then the held configuration copied
+     - 0
+   * - BIST state (0x09)
+     - idle
+     - running becomes aborted, others kept
+     - idle
+   * - failures (0x10 to 0x14)
+     - 0
+     - kept
+     - 0
+   * - packet in progress
+     - dropped
+     - not affected
+     - dropped
+
+The ring half needs ``rst_n`` low for more than 3 ``ring_clk`` cycles, so
+that it sees the core reset and a request sent just before it lands inside
+it. It needs ``ring_rst_n`` low for one edge of ``ring_clk``. The minimum
+lengths in the section "Resets" cover both.
+
+Crossings
+~~~~~~~~~
+
+Instance names are below ``u_ring`` in ``hussar_aar`` unless stated. Every
+synchronizer is an ``aar_sync_bit`` of two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - from
+     - to
+     - scheme
+     - receiver
+   * - ``u_node.commit_toggle``
+     - ``ring_clk``
+     - ``clk``
+     - synchronizer
+     - ``u_core_port.u_commit_sync``
+   * - ``u_node.reload_toggle``
+     - ``ring_clk``
+     - ``clk``
+     - synchronizer
+     - ``u_core_port.u_reload_sync``
+   * - ``u_node.test_request``
+     - ``ring_clk``
+     - ``clk``
+     - synchronizer
+     - ``u_core_port.u_request_sync``
+   * - ``u_node.held_color``, ``u_node.held_tolerance``
+     - ``ring_clk``
+     - ``clk``
+     - qualified by the commit and reload synchronizers
+     - ``u_core_port.cfg_clear_color``, ``u_core_port.cfg_tolerance``
+   * - ``core_rst_n``, output of ``u_core_reset`` in ``hussar_aar``
+     - ``clk``
+     - ``ring_clk``
+     - synchronizer
+     - ``u_node.u_core_reset_sync``
+   * - ``u_core_port.test_acknowledge``
+     - ``clk``
+     - ``ring_clk``
+     - synchronizer
+     - ``u_node.u_acknowledge_sync``
+   * - ``u_core_port.test_result``
+     - ``clk``
+     - ``ring_clk``
+     - qualified by the acknowledge synchronizer
+     - ``u_node.failures``
+   * - port ``ring_rst_n``
+     - none
+     - ``ring_clk``
+     - reset
+     - ``u_ring_reset_sync``
+
+Qualified data is stable for at least two cycles of the receiving clock
+before it is sampled. Its paths need a maximum delay of one receiving clock
+period (1.0 ns into ``clk``, 10.0 ns into ``ring_clk``).
 
 Resets
 ------

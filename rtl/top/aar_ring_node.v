@@ -23,22 +23,22 @@ module aar_ring_node (
   localparam BIST_DONE    = 2'd2;
   localparam BIST_ABORTED = 2'd3;
 
-  reg        rst_n;
-  reg        core_running_last;
-  reg        in_valid;
-  reg  [7:0] in_data;
-  reg  [1:0] position;
-  reg        addressed;
-  reg  [7:0] command;
-  reg        out_valid;
-  reg  [7:0] read_data;
+  reg         rst_n;
+  reg         core_running_last;
+  reg         in_valid;
+  reg  [7:0]  in_data;
+  reg  [1:0]  position;
+  reg         addressed;
+  reg  [7:0]  command;
+  reg         out_valid;
+  reg  [7:0]  read_data;
   reg  [29:0] shadow_color;
   reg  [15:0] shadow_tolerance;
-  reg  [1:0] bist_state;
+  reg  [1:0]  bist_state;
   reg  [33:0] failures;
-  wire       core_running;
-  wire       acknowledge_seen;
-  wire       bank_clk;
+  wire        core_running;
+  wire        acknowledge_seen;
+  wire        bank_clk;
 
   // Reset the node from a registered copy of the synchronizer output.
   // Its assertion is asynchronous, and a held register that loaded on an
@@ -60,6 +60,9 @@ module aar_ring_node (
     .q   (acknowledge_seen)
   );
 
+  // Flip the reload toggle when the core leaves reset. The core then copies
+  // the held registers behind a synchronized toggle, never at an edge that a
+  // commit or a clear could straddle.
   always @(posedge ring_clk) begin
     core_running_last <= core_running;
   end
@@ -81,6 +84,7 @@ module aar_ring_node (
       position <= (position == 2'd2) ? 2'd0 : position + 2'd1;
   end
 
+  // Keep the hop and command
   always @(posedge ring_clk) begin
     if (in_valid & (position == 2'd0))
       addressed <= in_data == 8'd0;
@@ -124,6 +128,8 @@ module aar_ring_node (
   end
 
   // Held configuration
+  // Clear it only when both resets are seen, so that a reset of one domain
+  // alone keeps the configuration.
   always @(posedge bank_clk) begin
     if (clear_held) begin
       held_color     <= 30'd0;

@@ -1,0 +1,33 @@
+# Resolve partition sign-off
+include = "signoff/aar_partition.limits.toml"
+design = "designs/aar_partition.json"
+
+[files]
+synth = "build/aar_partition/1_synth.v"
+odb = "build/aar_partition/6_final.odb"
+gds = "build/aar_partition/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aar_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aar_partition/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+[power]
+workload = "test=workload"
