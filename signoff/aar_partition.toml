@@ -15,6 +15,14 @@ model = ["rtl/macro_models/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["rtl/macro_models/fakeram_256x128.v"]
 
+# Port budgets, from the top's spine: the hub's register and wire take 600 ps
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aar_partition/func.sdc"]

@@ -22,6 +22,32 @@ lef = "build/aar_partition/aar_partition.lef"
 gds = "build/aar_partition/6_final.gds"
 lib = { slow = "build/aar_partition/aar_partition_ss.lib", typical = "build/aar_partition/aar_partition_tt.lib", fast = "build/aar_partition/aar_partition_ff.lib" }
 
+# Handshake budgets that the requirements leave open
+[[timing.port]]
+name = ["frag_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["m_axis_tready"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# Scan and test ports, driven and sampled at the 100 MHz shift clock
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hussar_aar/func.sdc"]
@@ -38,3 +64,24 @@ reason = "scan flops are swapped in and stitched after synthesis"
 
 [power]
 workload = "test=workload"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.commit_toggle", "u_ring.u_node.reload_toggle", "u_ring.u_node.test_request", "u_ring.u_core_port.test_acknowledge"]
+reason = "toggles and level handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+reason = "the core reset state, synchronized into ring_clk for the both-reset clear and the abort state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.held_color", "u_ring.u_node.held_tolerance", "u_ring.u_core_port.test_result"]
+reason = "held data, stable while its commit, reload or acknowledge toggle crosses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets into their own reset synchronizers"

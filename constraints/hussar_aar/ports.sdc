@@ -1,0 +1,57 @@
+# Top ports
+
+source /opt/signoff/sdc.tcl
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Core reset
+# rst_n asserts asynchronously and is released through the core reset
+# synchronizer, so its wire is bounded to one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# The release is resynchronized, so no hold check applies
+set_false_path -hold -from [get_ports rst_n]
+
+# Fragment input
+set_input_delay {*}$core -max 450 [get_ports {frag_valid frag_data*}]
+set_input_delay {*}$core -min 0 [get_ports {frag_valid frag_data*}]
+set_output_delay {*}$core -max 500 [get_ports frag_ready]
+set_output_delay {*}$core -min 0 [get_ports frag_ready]
+
+# Stream output
+set_output_delay {*}$core -max 400 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast}]
+set_output_delay {*}$core -min 0 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast}]
+set_input_delay {*}$core -max 500 [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+
+# Register ring
+# ring_rst_n asserts asynchronously and is released through the ring reset
+# synchronizer, so its wire is bounded to one core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# The release is resynchronized, so no hold check applies
+set_false_path -hold -from [get_ports ring_rst_n]
+set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
+
+# Scan and test
+# The tester drives and samples these ports on the 100 MHz shift clock, so they
+# get the ring's 4.0 ns each way.
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max 4000 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# The test inputs also reach the ring's flops and clock gates, a crossing
+# that counts the 4.0 ns input delay, so it is bounded by that and one core
+# period rather than by the core period alone.
+set_max_delay 5000 -ignore_clock_latency -from $test_inputs -to [get_clocks ring_clk]
+# The ring's chain reaches scan_out against the core clock, bounded alike
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports scan_out*]

@@ -1,0 +1,173 @@
+Implementation flow
+===================
+
+The flow builds the partition ``aar_partition`` once and the top
+``hussar_aar`` around four placed copies of it. Each stage is a Tcl script
+run by Yosys or OpenROAD from the repository root, and make drives them. A
+stage saves its result under ``build/<level>/`` before the next one starts.
+
+Running the flow
+----------------
+
+You run a stage of one level with ``make <stage>-<level>``, for example
+``make synth-aar_partition`` or ``make place-hussar_aar``. ``make place``
+builds both levels, the partition first, and ``make clean`` removes both
+build folders. Every OpenROAD session runs with four threads, so a run
+repeats exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - writes
+   * - ``synth-<level>``
+     - ``flow/stages/1_synth.tcl`` (Yosys)
+     - ``1_synth.v``, ``1_synth.log``, ``1_synth_cells.rpt``,
+       ``1_synth_stat.rpt``
+   * - ``floorplan-<level>``
+     - ``flow/stages/2_floorplan.tcl``
+     - ``2_floorplan.odb``, ``2_floorplan.log``
+   * - ``place-<level>``
+     - ``flow/stages/3_place.tcl``
+     - ``3_place.odb``, ``3_place.log``, ``scan_chains.txt``
+   * - ``abstract``
+     - ``flow/stages/abstract.tcl``, one session a corner
+     - ``aar_partition.lef``, ``aar_partition_<corner>.lib``
+
+A stage is redone when the content of its inputs changes, not their dates.
+Before each stage, ``flow/stamp.sh`` hashes the stage's input files into
+``build/<level>/.inputs/<stage>.sha`` and rewrites that file only when the
+hash differs, and the stage depends on the stamp. The inputs are the level's
+RTL, the stage script, the shared Tcl in ``flow/lib``, the level's settings
+and SDC files, and the previous stage's output. The top's floorplan and
+placement also depend on the partition's views, which are written from the
+stage that ``ABSTRACT_SOURCE`` names (``3_place`` until the partition is
+routed).
+
+Settings
+--------
+
+``flow/<level>/setup.tcl`` holds what differs between the levels: the top
+module, its RTL files, macros, hardened blocks and their views, threshold
+voltages, the flow SDC, the routing layers and the scan ports.
+``flow/lib/kit.tcl`` holds the ASAP7 paths and the cells that the flow names.
+``flow/lib/setup.tcl`` opens an OpenROAD session: it reads the technology,
+the cell LEFs and the Liberty of the SS and FF corners, and once a stage has
+loaded its netlist or database it applies the dont-use list, the platform's
+wire RC, M5 for clock wires, and M8 and M9 resistance.
+
+Synthesis
+---------
+
+The level is flattened and mapped to the LVT and RVT cells of the SS corner.
+SLVT is left out until timing needs it. The specification allows at most
+32% SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setting
+   * - state machines and memory read registers
+     - kept as written (``-nofsm``, ``-nordff``), so every register keeps its
+       RTL name
+   * - clock gating
+     - every register with an enable is gated by an ``ICGx1_ASAP7_75t_R``
+       (``clockgate -min_net_size 1``), and registers whose reset overrides
+       the enable are first turned into ones whose enable covers the reset
+   * - gate test enable
+     - the inferred gates' SE pins are tied to the level's ``test_enable``
+       net (``scan_en | test_mode``), like the gates of ``aar_clock_gate``
+   * - register names
+     - ``splitnets`` and ``rename -wire -suffix _reg`` before mapping, so a
+       register ``q[3]`` becomes the instance ``q[3]_reg``
+   * - flops
+     - ``DFFHQNx1`` of the first threshold voltage, which has the scan twin
+       ``SDFHx1``. ``DFFHQx4`` is excluded because it has none. The reset
+       synchronizers map to ``DFFASRHQNx1``
+   * - logic
+     - ABC with a delay target of 700 ps and the driving cell ``BUFx2``
+   * - constants
+     - one tie cell for each value, and a ``BUFx2`` for each port driven
+       straight from another port
+
+ABC counts no clock-to-output, setup or wire delay, so its target is the
+810 ps that a register-to-register path has for logic and wire, less about
+100 ps for wires. ``1_synth_cells.rpt`` gives the cell, flop, clock gate,
+buffer and macro counts and the share of each threshold voltage.
+
+Scan
+----
+
+``flow/lib/scan.tcl`` holds the two procedures that the placement stage
+calls.
+
+``scan_replace`` runs after the floorplan and before global placement. It
+rebuilds every ``DFFHQNx<n>`` as ``SDFHx<n>`` under its own name, ties SE to
+the ``scan_en`` port, and frees the level's ``scan_out`` ports from the tie
+cells of the RTL. The reset synchronizers' asynchronous flops stay as they
+are.
+
+``scan_stitch`` runs after global placement. It groups the scan flops by the
+clock port that reaches them and shares the level's chains among the clocks
+in proportion to their flops. The flops of one clock are cut into strips from
+west to east, one strip a chain, and each strip runs south on its western half
+and back north on its eastern half. No chain ends on the first stage of a
+synchronizer. ``build/<level>/scan_chains.txt`` lists every chain in order,
+with its clock and ports, and the flops left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ports
+   * - ``aar_partition``
+     - 4
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``hussar_aar``
+     - 4
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+
+Note that ``SDFHx1`` has only an inverted output, so the data inverts at
+every flop of a chain.
+
+Constraints
+-----------
+
+Each level has its constraints in ``constraints/<level>/``, in ps and fF.
+``clocks.sdc`` holds the clocks, uncertainty (30 ps setup, 8 ps hold), the
+crossings and the derates (5% on cells and nets, 10% on the typical-only
+macros). ``ports.sdc`` holds drivers, loads and port delays by interface,
+counted from the mean clock arrival at the registers. The mode files source
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+     - test pins
+   * - ``flow.sdc``
+     - placement and repair
+     - ``scan_en`` and ``test_mode`` free, so that repair sees the shift
+       paths and the clock passes every clock gate
+   * - ``func.sdc``
+     - sign-off, functional mode
+     - ``scan_en`` and ``test_mode`` held at 0
+   * - ``shift.sdc``
+     - sign-off, shift mode at 100 MHz
+     - the scan flops' SE pins held at 1, the ports free
+   * - ``views.sdc``
+     - partition timing views
+     - free, and no driving cell on ``clk``
+
+The shift mode holds SE at the flops rather than the ports, because OpenSTA
+passes no clock edge through a clock gate whose test enable is held at 1.
+
+Every partition port except ``clk`` gets 600 ps of input or output delay, so
+the top's wires get most of the cycle. The top's budgets are those of the
+specification, with 4.0 ns each way on the ring and the test ports. The
+resets are asynchronous and bounded by one core period without a hold check,
+as are the crossings between ``clk`` and ``ring_clk``.

@@ -1,0 +1,66 @@
+# Placement stage
+
+set start [clock seconds]
+source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+set build build/$level
+proc progress {text} {
+  puts "3_place: $text ([expr {[clock seconds] - $::start}] s)"
+}
+progress $design
+
+# Floorplan and constraints
+read_db $build/2_floorplan.odb
+read_sdc $flow_sdc
+
+# Routing layers for the congestion model
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+
+# Swap in scan flops
+progress "scan_replace"
+scan_replace
+
+# Place globally
+progress "global_placement"
+global_placement -timing_driven -routability_driven -density 0.60
+
+# Stitch chains by location
+progress "scan_stitch"
+scan_stitch
+
+# Repair slew, capacitance and fanout
+progress "repair_design"
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+progress "detailed_placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing at the slow corner
+progress "timing at SS with placement parasitics"
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -scenes ss -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# Estimate congestion
+progress "global route for congestion"
+global_route -allow_congestion -verbose -congestion_report_file $build/3_place_congestion.rpt
+
+write_db $build/3_place.odb
+progress "wrote $build/3_place.odb"
+
+# Picture
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build/3_place.png
+progress "wrote $build/3_place.png"

@@ -1,0 +1,42 @@
+# Partition abstract and timing views
+
+set start [clock seconds]
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set source_stage 3_place
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+  set source_stage $::env(ABSTRACT_SOURCE)
+}
+set build build/$level
+puts "abstract: $level from $source_stage, corner $corner"
+
+# Libraries of this corner alone
+source flow/$level/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/corner.tcl
+source flow/lib/liberty.tcl
+read_corner_views $corner
+read_db $build/$source_stage.odb
+apply_corner_settings
+
+# Constraints without a driving cell on clk
+read_sdc constraints/$level/views.sdc
+estimate_parasitics -placement
+
+# Physical view, once from the slow session
+# Bus bits come out escaped (in_pixel\[0\]), which the top's netlist and the Liberty view do not match, so the escapes are removed.
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  set lef_file [open $build/$level.lef]
+  set lef_text [read $lef_file]
+  close $lef_file
+  set lef_file [open $build/$level.lef w]
+  puts -nonewline $lef_file [string map {"\\\[" "\[" "\\\]" "\]"} $lef_text]
+  close $lef_file
+  puts "abstract: wrote $build/$level.lef"
+}
+
+# Timing view
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+group_liberty_buses $build/${level}_$corner.lib
+puts "abstract: wrote $build/${level}_$corner.lib ([expr {[clock seconds] - $start}] s)"
