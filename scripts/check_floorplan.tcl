@@ -8,6 +8,19 @@ puts "check_floorplan: $level from $odb_file"
 source flow/$level/setup.tcl
 read_db $odb_file
 set block [ord::get_db_block]
+
+# Break the database on request, to show that the check fails
+if {[info exists ::env(BREAK)]} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $macros [[$inst getMaster] getName]] >= 0} {
+      set flipped [expr {[$inst getOrient] eq "MY" ? "R0" : "MY"}]
+      puts "check_floorplan: turning [$inst getName] to $flipped on purpose"
+      $inst setPlacementStatus PLACED
+      $inst setOrient $flipped
+      break
+    }
+  }
+}
 set failures 0
 
 proc fail {message} {

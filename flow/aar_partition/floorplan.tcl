@@ -50,6 +50,8 @@ tapcell -distance 25 \
   -halo_width_y 1.08
 
 # Pin groups on the north edge, from the hub end westward
+# Each group is spread evenly over its share of the edge, on M5 tracks (offset 12 nm, pitch 48 nm),
+# so that the spine above sees no dense cluster of pins.
 set pin_groups {
   {0.70 1.00 {in_* rst_n}}
   {0.48 0.70 {px_* clk}}
@@ -59,7 +61,18 @@ set pin_groups {
 }
 foreach group $pin_groups {
   lassign $group west east patterns
-  set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$west * $width}] [expr {$east * $width}]] \
-    -pin_names [get_ports $patterns]
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  set names [lsort -dictionary $names]
+  set spacing [expr {($east - $west) * $width / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set x [expr {($west * $width) + ($index + 0.5) * $spacing}]
+    set x [expr {round(($x - 0.012) / 0.048) * 0.048 + 0.012}]
+    place_pin -pin_name $name -layer M5 -location "$x [expr {$height - 0.048}]" -pin_size {0.024 0.096}
+    incr index
+  }
+  puts [format "floorplan: %d pins from %.1f to %.1f um" [llength $names] [expr {$west * $width}] [expr {$east * $width}]]
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -60,6 +60,7 @@ if {[pins_face_west $buffer_master]} {
 } else {
   set buffer_orient {R0 MY}
 }
+# The buffers stand on the first multiple of the M4 pitch inside the core, so their pins stay on track.
 set buffer_y 0.288
 set channel_x0 [expr {$hub_x + $buffer_width}]
 set channel_x1 [expr {$hub_x + $hub_width - $buffer_width}]

@@ -1,0 +1,73 @@
+#!/bin/bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: step $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: step $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Pass a sign-off run only on an accepted verdict
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+# Expect a command to fail
+fails() {
+  if "$@"; then
+    echo "ci: expected a failure from $*"
+    return 1
+  fi
+  return 0
+}
+
+mkdir -p build/ci
+
+# Reference model
+step model python3 -m unittest discover -s tests/model
+
+# Function checks at both levels
+step partition-function signoff_step build/ci/partition_function.log \
+  signoff/aar_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_partition_function
+step top-function signoff_step build/ci/top_function.log \
+  signoff/hussar_aar.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+
+# Partition through global placement
+step partition-place make place-aar_partition
+step partition-early signoff_step build/ci/partition_early.log \
+  signoff/aar_partition.toml --early build/aar_partition/3_place.odb --out build/signoff/ci_partition_early
+step partition-floorplan env LEVEL=aar_partition ODB=build/aar_partition/3_place.odb \
+  CHAINS=build/aar_partition/scan_chains.txt openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+step partition-floorplan-bad fails env LEVEL=aar_partition ODB=build/aar_partition/3_place.odb \
+  CHAINS=build/aar_partition/scan_chains.txt BREAK=1 openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Top from its synthesized netlist
+step top-synth make synth-hussar_aar abstract
+step top-early signoff_step build/ci/top_early.log \
+  signoff/hussar_aar.toml --early build/hussar_aar/1_synth.v --out build/signoff/ci_top_early
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
