@@ -224,10 +224,13 @@ Input queue
 ~~~~~~~~~~~
 
 The port register takes a transfer at the end of the cycle in which it is
-on ``in_*``, and the queue stores it one cycle later. A transfer on
-``in_*`` in cycle *p* can therefore leave the queue in cycle *p* + 2 at the
-earliest. One transfer leaves per cycle, and ``in_credit`` is high in the
-cycle after. A transfer sent without a credit is not supported.
+on ``in_*``, the 16-entry storage takes it one cycle later, and a head
+register takes the oldest stored transfer whenever it is empty or popped.
+A transfer on ``in_*`` in cycle *p* can therefore leave the queue in cycle
+*p* + 3 at the earliest. One transfer leaves per cycle. ``in_credit`` is
+high in the cycle after a transfer moves from storage to the head register,
+so the hub's 16 credits count the storage alone. A transfer sent without a
+credit is not supported.
 
 Controller
 ~~~~~~~~~~

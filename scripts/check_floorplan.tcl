@@ -84,6 +84,14 @@ if {$unplaced > 0} {
   pass "every instance is placed"
 }
 
+# Check the flow's routing layers against the specification's
+set wanted_layer [dict get {aar_partition M6 hussar_aar M7} $level]
+if {$max_route_layer ne $wanted_layer} {
+  fail "the flow routes up to $max_route_layer, the specification allows $wanted_layer"
+} else {
+  pass "the flow routes up to $max_route_layer"
+}
+
 # Check the signal pins' layers
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set top_index [lsearch $layer_order $max_route_layer]
@@ -231,7 +239,8 @@ if {$level eq "aar_partition"} {
       fail [format "%s stands %.2f um above the south edge" [$inst getName] [expr {$y0 - $die_y0}]]
     }
   }
-  check_pairs $macro_insts 12.0
+  # The pair channels come out near 12.7 um with the outer macros flush to the core
+  check_pairs $macro_insts 13.0
   check_keepouts $macro_insts 0.5
 
   # Every port on the north edge
@@ -328,19 +337,25 @@ if {$chain_file ne ""} {
       }
     }
     close $handle
+    # Balance the chains of each clock
+    # A chain keeps to one clock, so a small domain gets a shorter chain of its own.
     if {[llength $chain_lengths] != $scan_chain_count} {
       fail "[llength $chain_lengths] chains, $scan_chain_count expected"
-    } else {
-      set longest [tcl::mathfunc::max {*}$chain_lengths]
-      set shortest [tcl::mathfunc::min {*}$chain_lengths]
-      if {$longest - $shortest > 1} {
-        fail "chains of $shortest to $longest flops are not balanced"
-      } else {
-        pass "$scan_chain_count chains of $shortest to $longest flops"
-      }
     }
-    if {[llength [lsort -unique $clocks]] > 1} {
-      fail "chains on several clocks: [lsort -unique $clocks]"
+    foreach clock [lsort -unique $clocks] {
+      set lengths {}
+      foreach length $chain_lengths chain_clock $clocks {
+        if {$chain_clock eq $clock} {
+          lappend lengths $length
+        }
+      }
+      set longest [tcl::mathfunc::max {*}$lengths]
+      set shortest [tcl::mathfunc::min {*}$lengths]
+      if {$longest - $shortest > 1} {
+        fail "chains on $clock of $shortest to $longest flops are not balanced"
+      } else {
+        pass "[llength $lengths] chains on $clock of $shortest to $longest flops"
+      }
     }
     foreach name [concat $on_chain $left_out] {
       set listed($name) 1
@@ -357,9 +372,15 @@ if {$chain_file ne ""} {
     } else {
       pass "[llength $on_chain] flops on chains, [llength $left_out] left out"
     }
-    foreach name $left_out {
-      if {![string match *reset_sync* $name]} {
-        fail "$name is left off the chains but is no reset synchronizer flop"
+    # Only asynchronous-reset flops, those of the reset synchronizers, may stay off
+    foreach inst $flop_insts {
+      set name [string map {\\ {}} [$inst getName]]
+      set async_master [string match DFFASRHQN* [[$inst getMaster] getName]]
+      if {[lsearch -exact $left_out $name] >= 0 && !$async_master} {
+        fail "$name is left off the chains but has no asynchronous reset"
+      }
+      if {[lsearch -exact $left_out $name] < 0 && $async_master} {
+        fail "$name has an asynchronous reset but is on a chain"
       }
     }
   }

@@ -33,14 +33,48 @@ name = ["m_axis_tready"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 
+# The functional ports keep their budgets in shift
+[[timing.port]]
+name = ["frag_valid", "frag_data*", "m_axis_tready"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["frag_ready", "m_axis_tvalid", "m_axis_tdata*", "m_axis_tlast"]
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["ring_in_valid", "ring_in_data*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["ring_out_valid", "ring_out_data*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
 # Scan and test ports, driven and sampled at the 100 MHz shift clock
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["shift"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# In func they carry no function and get the fragment port's budget
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
 
 # Drivers and loads
 [[timing.port]]

@@ -41,17 +41,25 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Scan and test
-# The tester drives and samples these ports on the 100 MHz shift clock, so they
-# get the ring's 4.0 ns each way.
+# The tester drives and samples these ports on the 100 MHz shift clock, so in
+# shift they get the ring's 4.0 ns each way. In func they are held to the
+# fragment port's budget instead, which the mode file sets.
+if {![info exists test_port_delay]} {
+  set test_port_delay 4000
+}
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -max 4000 $test_inputs
+set_input_delay {*}$core -max $test_port_delay $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -max $test_port_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The test inputs also reach the ring's flops and clock gates, a crossing
-# that counts the 4.0 ns input delay, so it is bounded by that and one core
-# period rather than by the core period alone.
-set_max_delay 5000 -ignore_clock_latency -from $test_inputs -to [get_clocks ring_clk]
-# The ring's chain reaches scan_out against the core clock, bounded alike
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports scan_out*]
+# that counts the input delay, so it is bounded by that and one core period
+# rather than by the core period alone.
+set_max_delay [expr {$test_port_delay + 1000}] -ignore_clock_latency -from $test_inputs -to [get_clocks ring_clk]
+
+# The ring's chain exists once scan is stitched, and reaches scan_out
+# against the core clock, bounded alike
+if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]]} {
+  set_max_delay [expr {$test_port_delay + 1000}] -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports scan_out*]
+}

@@ -43,7 +43,10 @@ yosys synth -top $design -flatten -booth -nofsm -nordff -run :fine
 yosys opt -fast -full
 yosys memory_map
 yosys opt -full
-yosys techmap
+
+# Map carry chains onto a parallel prefix tree
+# The default ripple chain put 20 MAJ cells on the tolerance bounds.
+yosys techmap -map +/techmap.v -map +/choices/han-carlson.v
 yosys opt -fast
 progress "generic gates done"
 

@@ -40,6 +40,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair setup on the legal placement
+# The margin leaves room for the clock tree and routing, which the
+# placement parasitics do not see.
+progress "repair_timing"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
+detailed_placement
+check_placement -verbose
+
 # Timing at the slow corner
 progress "timing at SS with placement parasitics"
 estimate_parasitics -placement

@@ -45,6 +45,14 @@ module aar_input_queue (
   reg [4:0]       write_pointer;
   reg [4:0]       read_pointer;
 
+  // Head register, loaded from storage whenever it is empty or popped.
+  // It keeps the storage read mux out of the issue stage's bounds adder.
+  reg             head_full;
+  reg [WIDTH-1:0] head_transfer;
+
+  wire stored = write_pointer != read_pointer;
+  wire load   = stored & (~head_full | pop);
+
   always @(posedge clk) begin
     if (port_valid)
       storage[write_pointer[3:0]] <= port_transfer;
@@ -57,21 +65,35 @@ module aar_input_queue (
     end else begin
       if (port_valid)
         write_pointer <= write_pointer + 5'd1;
-      if (pop)
+      if (load)
         read_pointer <= read_pointer + 5'd1;
     end
   end
 
-  // Head of the queue
-  assign head_valid = write_pointer != read_pointer;
-  assign {head_tile_end, head_pixel, head_depth, head_coverage, head_color} = storage[read_pointer[3:0]];
+  always @(posedge clk) begin
+    if (!rst_n)
+      head_full <= 1'b0;
+    else if (load)
+      head_full <= 1'b1;
+    else if (pop)
+      head_full <= 1'b0;
+  end
 
-  // Return one credit for every pop
+  always @(posedge clk) begin
+    if (load)
+      head_transfer <= storage[read_pointer[3:0]];
+  end
+
+  // Head of the queue
+  assign head_valid = head_full;
+  assign {head_tile_end, head_pixel, head_depth, head_coverage, head_color} = head_transfer;
+
+  // Return one credit for every entry that leaves storage
   always @(posedge clk) begin
     if (!rst_n)
       in_credit <= 1'b0;
     else
-      in_credit <= pop;
+      in_credit <= load;
   end
 
 endmodule

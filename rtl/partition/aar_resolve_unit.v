@@ -189,7 +189,7 @@ module aar_resolve_unit #(
   reg [8:0]            total;
   reg [ENTRIES-1:0]    visible;
   reg [ENTRIES-1:0]    cut;
-  reg [ENTRIES*45-1:0] product;
+  wire [ENTRIES*45-1:0] product;
   integer              near;
   integer              far;
 
@@ -213,28 +213,20 @@ module aar_resolve_unit #(
     end
   end
 
-  // Multiply a color channel by a weight of at most 32. Bits 4 and 5 of such
-  // a weight are never set together, so they share one row.
-  function [14:0] weigh;
-    input [5:0] weight;
-    input [9:0] color;
-    weigh = ({5'd0, color} & {15{weight[0]}})
-          + ({4'd0, color, 1'd0} & {15{weight[1]}})
-          + ({3'd0, color, 2'd0} & {15{weight[2]}})
-          + ({2'd0, color, 3'd0} & {15{weight[3]}})
-          + (({1'd0, color, 4'd0} & {15{weight[4]}}) | ({color, 5'd0} & {15{weight[5]}}));
-  endfunction
-
   // Multiply every entry by its own coverage, used when it is visible
-  integer source;
-  integer component;
-
-  always @(*) begin
-    for (source = 0; source < ENTRIES; source = source + 1) begin
-      for (component = 0; component < 3; component = component + 1)
-        product[45*source+15*component +: 15] = weigh(order_coverage[6*source +: 6], order_color[30*source+10*component +: 10]);
+  genvar source;
+  genvar component;
+  generate
+    for (source = 0; source < ENTRIES; source = source + 1) begin : entry_weigh
+      for (component = 0; component < 3; component = component + 1) begin : channel_weigh
+        aar_resolve_weigh u_weigh (
+          .weight  (order_coverage[6*source +: 6]),
+          .color   (order_color[30*source+10*component +: 10]),
+          .product (product[45*source+15*component +: 15])
+        );
+      end
     end
-  end
+  endgenerate
 
   reg [ENTRIES-1:0]    sum_visible;
   reg [ENTRIES-1:0]    sum_cut;
@@ -305,16 +297,21 @@ module aar_resolve_unit #(
   end
 
   // Weigh the partial color
-  reg [44:0] partial_sum;
-  reg [44:0] blend_partial;
-  reg [44:0] blend_visible;
-  reg        blend_valid;
-  integer    factor;
+  wire [44:0] partial_sum;
+  reg  [44:0] blend_partial;
+  reg  [44:0] blend_visible;
+  reg         blend_valid;
 
-  always @(*) begin
-    for (factor = 0; factor < 3; factor = factor + 1)
-      partial_sum[15*factor +: 15] = weigh(select_weight, select_color[10*factor +: 10]);
-  end
+  genvar factor;
+  generate
+    for (factor = 0; factor < 3; factor = factor + 1) begin : partial_weigh
+      aar_resolve_weigh u_weigh (
+        .weight  (select_weight),
+        .color   (select_color[10*factor +: 10]),
+        .product (partial_sum[15*factor +: 15])
+      );
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -329,14 +326,16 @@ module aar_resolve_unit #(
   end
 
   // Add the two sums and divide by 32
-  reg [4:0]  unused_fraction;
-  reg [29:0] result;
-  integer    color_channel;
+  wire [44:0] blend_sum;
+  wire [29:0] result;
 
-  always @(*) begin
-    for (color_channel = 0; color_channel < 3; color_channel = color_channel + 1)
-      {result[10*color_channel +: 10], unused_fraction} = blend_partial[15*color_channel +: 15] + blend_visible[15*color_channel +: 15];
-  end
+  genvar color_channel;
+  generate
+    for (color_channel = 0; color_channel < 3; color_channel = color_channel + 1) begin : blend_channel
+      assign blend_sum[15*color_channel +: 15] = blend_partial[15*color_channel +: 15] + blend_visible[15*color_channel +: 15];
+      assign result[10*color_channel +: 10] = blend_sum[15*color_channel+5 +: 10];
+    end
+  endgenerate
 
   // Queue pixels that find no gather credit
   reg [29:0] queue [0:QUEUE_DEPTH-1];
