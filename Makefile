@@ -33,7 +33,7 @@ place.inputs = build/$(1)/2_floorplan.odb flow/stages/3_place.tcl $(flow_lib) \
 abstract.inputs = build/aar_partition/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl \
   $(flow_lib) flow/aar_partition/setup.tcl $(sort $(wildcard constraints/aar_partition/*.sdc))
 
-.PHONY: all synth floorplan place abstract clean FORCE
+.PHONY: all synth floorplan place abstract pictures ir ci clean FORCE
 all: place
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -79,6 +79,31 @@ build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract.sh
 	  -log build/aar_partition/abstract_$*.log flow/stages/abstract.tcl
 
 build/aar_partition/aar_partition.lef: build/aar_partition/aar_partition_ss.lib
+
+# Layout pictures for the records, written from the placed databases
+runs/pictures/%_place.png: build/%/3_place.odb scripts/picture.tcl
+	mkdir -p runs/pictures
+	LEVEL=$* STAGE=3_place RESOLUTION=$(if $(filter hussar_aar,$*),0.3,0.2) PICTURE=$@ \
+	  timeout 10m $(OPENROAD) -log build/$*/picture.log scripts/picture.tcl
+
+pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png)
+
+# Static IR estimate on the placed levels, vectorless
+build/%/ir_3_place.txt: build/%/3_place.odb scripts/ir_estimate.tcl
+	LEVEL=$* IR_STAGE=3_place timeout 30m $(OPENROAD) -log build/$*/ir_3_place.log scripts/ir_estimate.tcl
+
+build/hussar_aar/ir_3_place.txt: build/aar_partition/ir_3_place.txt
+
+ir: $(foreach level,$(LEVELS),build/$(level)/ir_3_place.txt)
+
+# Floorplan and scan targets of the placed levels
+check-floorplan-%: build/%/3_place.odb
+	LEVEL=$* ODB=build/$*/3_place.odb CHAINS=build/$*/scan_chains.txt \
+	  timeout 10m openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# The README's test command
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

@@ -71,6 +71,24 @@ proc box_of {inst} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+# Count the threshold flavors of the standard cells
+set flavor_count [dict create R 0 L 0 SL 0]
+set standard_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    dict incr flavor_count $flavor
+    incr standard_cells
+  }
+}
+set slvt_share [expr {100.0 * [dict get $flavor_count SL] / max($standard_cells, 1)}]
+set flavor_text [format "RVT %d, LVT %d, SLVT %d of %d cells" [dict get $flavor_count R] \
+  [dict get $flavor_count L] [dict get $flavor_count SL] $standard_cells]
+if {$slvt_share > 32.0} {
+  fail [format "SLVT share %.1f%% over 32%% (%s)" $slvt_share $flavor_text]
+} else {
+  pass [format "SLVT share %.1f%% (%s)" $slvt_share $flavor_text]
+}
+
 # Check that each instance is placed, unplaced ones make every later figure wrong
 set unplaced 0
 foreach inst [$block getInsts] {

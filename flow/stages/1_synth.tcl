@@ -44,9 +44,7 @@ yosys opt -fast -full
 yosys memory_map
 yosys opt -full
 
-# Map carry chains onto a parallel prefix tree
-# The default ripple chain put 20 MAJ cells on the tolerance bounds.
-yosys techmap -map +/techmap.v -map +/choices/han-carlson.v
+yosys techmap
 yosys opt -fast
 progress "generic gates done"
 

@@ -29,6 +29,10 @@ global_placement -timing_driven -routability_driven -density 0.60
 progress "scan_stitch"
 scan_stitch
 
+# Read the constraints again, since some of them name paths that only the
+# stitched chains create
+read_sdc $flow_sdc
+
 # Repair slew, capacitance and fanout
 progress "repair_design"
 estimate_parasitics -placement
@@ -45,7 +49,7 @@ check_placement -verbose
 # placement parasitics do not see.
 progress "repair_timing"
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 check_placement -verbose
 
