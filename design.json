@@ -18,10 +18,12 @@
       "+test=workload",
       "+test=pixel_distance",
       "+test=collisions",
+      "+test=tie_breaks",
       "+test=backpressure",
       "+test=ring_config",
       "+test=bist",
       "+test=bist +macro_fault=u_partition_2",
+      "+test=bist +macro_fault=u_partition_3 +macro_fault_kind=coupling",
       "+test=resets",
       "+test=cases"
     ]

@@ -589,7 +589,10 @@ unknown contents.
 
 For a test of the memory test you can run the simulation with the plusarg
 ``+macro_fault=TEXT``. Every macro model whose hierarchical name contains
-TEXT then reads bit 5 of every word as 1 and prints a line saying so.
+TEXT then reads bit 5 of every word as 1 and prints a line saying so. With
+``+macro_fault_kind=coupling`` added, these models instead set bit 5 of word
+32 whenever a write raises bit 5 of word 96. Of the March C- elements, only
+the descending one that reads zeros finds this fault.
 
 Top
 ---

@@ -30,6 +30,16 @@ package aar_model_pkg;
     endcase
   endfunction
 
+  function automatic string outcome_letter(int outcome);
+    case (outcome)
+      OUTCOME_MERGE: return "m";
+      OUTCOME_INSERT: return "i";
+      OUTCOME_EVICT: return "e";
+      OUTCOME_DROP: return "d";
+      default: return "n";
+    endcase
+  endfunction
+
   // Lane encoding
   function automatic logic [127:0] fragment_lane(int x, int y, int depth, int coverage, int color);
     logic [127:0] lane;

@@ -154,6 +154,9 @@ module hussar_aar_tb;
   int max_turnaround = 0;
   int total_stalls = 0;
   int last_beat_of_pixel [PIXELS];
+  bit outcome_trace = 1'b0;
+  string outcome_history [PIXELS];
+  int last_cycle_of_pixel [PIXELS];
   int outcome_count [OUTCOMES];
   int distance_count [OUTCOMES][5];
   bit measure_split = 1'b0;
@@ -266,6 +269,15 @@ module hussar_aar_tb;
     if (distance >= 1 && distance <= 4)
       distance_count[outcome][distance]++;
     last_beat_of_pixel[pixel] = accepted_beats;
+
+    // Outcome and cycles since the pixel's last fragment, capped at 9
+    if (outcome_trace) begin
+      distance = cycle - last_cycle_of_pixel[pixel];
+      if (distance > 9)
+        distance = 9;
+      outcome_history[pixel] = {outcome_history[pixel], outcome_letter(outcome), $sformatf("%0d", distance)};
+      last_cycle_of_pixel[pixel] = cycle;
+    end
   endfunction
 
   function automatic string owner_list(logic [511:0] data);
@@ -1052,6 +1064,146 @@ module hussar_aar_tb;
          split_beats, split_expected, real'(split_expected) / real'(split_beats), split_measured));
   endtask
 
+  // Tie breaks one cycle behind
+  localparam int FAR_COLOR = 30'h20080200;
+
+  string expected_history [int];
+
+  function automatic logic [511:0] quad_fields(int quad, int base [4], int offset, int coverage [4], int color [4]);
+    logic [511:0] beat;
+    for (int owner = 0; owner < 4; owner++)
+      beat[128 * owner +: 128] = fragment_lane(2 * (quad % 16) + (owner & 1), 2 * (quad / 16) + (owner >> 1),
+                                               base[owner] + offset, coverage[owner], color[owner]);
+    return beat;
+  endfunction
+
+  task automatic queue_empty_beats(int count, int tile);
+    for (int index = 0; index < count; index++)
+      queue_beat('0, tile);
+  endtask
+
+  task automatic expect_history(int quad, string history);
+    for (int owner = 0; owner < 4; owner++)
+      expected_history[pixel_index(2 * (quad % 16) + (owner & 1), 2 * (quad / 16) + (owner >> 1))] = history;
+  endtask
+
+  // Evict, evict, merge and evict in consecutive cycles. The second eviction
+  // must order the first one's new depth, and the merge then ties on it.
+  task automatic queue_evict_chain(int quad, int tile);
+    int base [4];
+    int low [4];
+    int middle [4];
+    int high [4];
+    int coverage [4];
+    int color [4];
+    int gap;
+    foreach (base[owner]) begin
+      base[owner] = numbers.range(0, DEPTH_LIMIT - 1000);
+      low[owner] = numbers.range(2, 5);
+      middle[owner] = low[owner] + numbers.range(1, 4);
+      high[owner] = middle[owner] + numbers.range(2, 5);
+    end
+
+    // Slots 0 and 1 weak and deep
+    foreach (color[owner])
+      color[owner] = numbers.color();
+    queue_beat(quad_fields(quad, base, 400, low, color), tile);
+    queue_beat(quad_fields(quad, base, 300, low, color), tile);
+    queue_beat(quad_fields(quad, base, 200, high, color), tile);
+    queue_beat(quad_fields(quad, base, 100, high, color), tile);
+    gap = 4;
+    queue_empty_beats(gap, tile);
+
+    // Evict slot 0, then slot 1 in a color far from it
+    queue_beat(quad_fields(quad, base, 50, middle, color), tile);
+    foreach (color[owner])
+      color[owner] = color[owner] ^ FAR_COLOR;
+    queue_beat(quad_fields(quad, base, 60, low, color), tile);
+
+    // Raise slot 1 to the coverage of slot 0, then evict the deeper one
+    foreach (coverage[owner])
+      coverage[owner] = middle[owner] - low[owner];
+    queue_beat(quad_fields(quad, base, 60, coverage, color), tile);
+    foreach (coverage[owner]) begin
+      coverage[owner] = middle[owner] + 1;
+      color[owner] = numbers.color();
+    end
+    queue_beat(quad_fields(quad, base, 70, coverage, color), tile);
+    expect_history(quad, $sformatf("i9i1i1i1e%0de1m1e1", gap + 1));
+  endtask
+
+  // A merge into slot 3 ties with slot 2 on coverage, and the next cycle
+  // evicts the deeper of the two.
+  task automatic queue_merge_tie(int quad, int tile);
+    int base [4];
+    int tie [4];
+    int part [4];
+    int solid [4];
+    int coverage [4];
+    int color [4];
+    int kept [4];
+    int gap;
+    foreach (base[owner]) begin
+      base[owner] = numbers.range(0, DEPTH_LIMIT - 1000);
+      tie[owner] = numbers.range(3, 6);
+      part[owner] = numbers.range(1, tie[owner] - 1);
+      solid[owner] = tie[owner] + numbers.range(1, 4);
+      kept[owner] = numbers.color();
+    end
+
+    // Slot 2 deeper than slot 3 and far from it in color
+    foreach (color[owner])
+      color[owner] = numbers.color();
+    queue_beat(quad_fields(quad, base, 100, solid, color), tile);
+    queue_beat(quad_fields(quad, base, 200, solid, color), tile);
+    foreach (color[owner])
+      color[owner] = kept[owner] ^ FAR_COLOR;
+    queue_beat(quad_fields(quad, base, 500, tie, color), tile);
+    foreach (coverage[owner])
+      coverage[owner] = tie[owner] - part[owner];
+    queue_beat(quad_fields(quad, base, 300, coverage, kept), tile);
+    gap = numbers.range(1, 4);
+    queue_empty_beats(gap, tile);
+
+    // Merge, then evict one cycle behind
+    queue_beat(quad_fields(quad, base, 300, part, kept), tile);
+    foreach (color[owner])
+      color[owner] = numbers.color();
+    queue_beat(quad_fields(quad, base, 50, tie, color), tile);
+    expect_history(quad, $sformatf("i9i1i1i1m%0de1", gap + 1));
+  endtask
+
+  task automatic run_tie_breaks();
+    int quad;
+    int mismatches;
+    power_on(numbers.color(), 0);
+    outcome_trace = 1'b1;
+    for (int tile = 0; tile < 3; tile++) begin
+      for (int index = 0; index < 8; index++) begin
+        quad = 16 * tile + 2 * index;
+        queue_evict_chain(quad, tile);
+        queue_merge_tie(quad + 1, tile);
+      end
+      queue_beat(tile_end_beat(), tile);
+    end
+    for (int tile = 0; tile < 3; tile++) begin
+      wait_tiles_closed(tile + 1, 4000);
+      note($sformatf("tie breaks: tile %0d accepted, %0d stream words so far", tile + 1, stream_words));
+    end
+    wait_idle(3000, "tie breaks");
+
+    // Every pixel met its sequence in the planned cycles
+    mismatches = 0;
+    foreach (expected_history[pixel]) begin
+      if (outcome_history[pixel] != expected_history[pixel]) begin
+        mismatches++;
+        fail("stimulus", $sformatf("pixel %0d of partition %0d had outcomes %s, planned %s", pixel % 256,
+             pixel / 256, outcome_history[pixel], expected_history[pixel]));
+      end
+    end
+    note($sformatf("tie breaks: %0d pixels, %0d off plan", expected_history.size(), mismatches));
+  endtask
+
   // Ready toggling and holds around read pass ends
   task automatic run_backpressure();
     stimulus.coverage_low = 0;
@@ -1222,6 +1374,7 @@ module hussar_aar_tb;
   endfunction
 
   task automatic run_bist_fault(string fault);
+    string kind;
     logic [7:0] state;
     int running_reads;
     realtime last_running;
@@ -1236,7 +1389,9 @@ module hussar_aar_tb;
     wait_cycles(400);
     ring_write(8, 8'h01);
     bist_wait(8'h06, 40000, state, running_reads, last_running);
-    note($sformatf("BIST with a stuck bit in %s ended with state %02h after %0d reads as running", fault, state,
+    if (!$value$plusargs("macro_fault_kind=%s", kind))
+      kind = "stuck";
+    note($sformatf("BIST with a %s fault in %s ended with state %02h after %0d reads as running", kind, fault, state,
          running_reads));
     if (running_reads == 0)
       fail("BIST state", "never read as running");
@@ -1305,6 +1460,7 @@ module hussar_aar_tb;
     int running_reads;
     realtime last_running;
     int base;
+    int target;
     stimulus.coverage_low = 0;
     stimulus.coverage_high = 40;
     ring_gap_limit = 1;
@@ -1450,6 +1606,17 @@ module hussar_aar_tb;
     bist_wait(8'h03, 2000, state, running_reads, last_running);
     note($sformatf("BIST aborted by a core reset, state %02h", state));
     probe_and_check("after BIST abort", 256);
+
+    // Core reset while resolved pixels land in the gather queues
+    queue_quad_tile(256, 7);
+    queue_quad_tile(256, 8);
+    wait_tiles_closed(tiles_closed + 1, 3000);
+    wait_cycles(numbers.range(30, 200));
+    core_reset_pulse("core reset during a resolve pass");
+    target = stream_words + TILE_WORDS;
+    queue_quad_tile(256, 9);
+    wait_stream_words(target, 3000, "full tile after a reset during a resolve pass");
+    note($sformatf("full tile after a reset during a resolve pass: %0d stream words checked", TILE_WORDS));
   endtask
 
   // Reference cases
@@ -1504,8 +1671,10 @@ module hussar_aar_tb;
       seed = seed * 31 + int'(test_name[index]);
     void'($value$plusargs("seed=%d", seed));
     numbers.seed(longint'(seed));
-    for (int pixel = 0; pixel < PIXELS; pixel++)
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
       last_beat_of_pixel[pixel] = -100;
+      last_cycle_of_pixel[pixel] = -100;
+    end
     for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
       outcome_count[outcome] = 0;
       for (int distance = 0; distance < 5; distance++)
@@ -1533,6 +1702,7 @@ module hussar_aar_tb;
       "workload": run_workload();
       "pixel_distance": run_pixel_distance();
       "collisions": run_collisions();
+      "tie_breaks": run_tie_breaks();
       "backpressure": run_backpressure();
       "ring_config": run_ring_config();
       "bist": begin

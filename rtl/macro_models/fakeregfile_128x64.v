@@ -15,10 +15,15 @@ module fakeregfile_128x64 (
   reg [63:0] memory [0:127];
 
   // Fault hook for testbenches: with +macro_fault=TEXT, every instance whose
-  // hierarchical name contains TEXT reads bit 5 of every word as 1.
+  // hierarchical name contains TEXT reads bit 5 of every word as 1. With
+  // +macro_fault_kind=coupling as well, a write that raises bit 5 of word 96
+  // sets bit 5 of word 32 instead, which only a descending March element sees.
   reg [63:0] stuck_ones;
   reg [8*256-1:0] instance_name;
   reg [8*128-1:0] fault_text;
+  reg [8*16-1:0] fault_kind;
+  reg faulty;
+  reg coupled;
   integer name_length;
   integer text_length;
   integer shift;
@@ -27,6 +32,8 @@ module fakeregfile_128x64 (
 
   initial begin
     stuck_ones = 64'd0;
+    coupled = 1'b0;
+    faulty = 1'b0;
     fault_text = 0;
     if ($value$plusargs("macro_fault=%s", fault_text)) begin
       $sformat(instance_name, "%m");
@@ -44,17 +51,33 @@ module fakeregfile_128x64 (
           if (instance_name[8*(shift+index) +: 8] != fault_text[8*index +: 8])
             same = 0;
         if (same == 1 && text_length > 0)
-          stuck_ones = 64'h20;
+          faulty = 1'b1;
       end
-      if (stuck_ones != 64'd0)
+
+      // Pick the fault kind
+      if (!$value$plusargs("macro_fault_kind=%s", fault_kind))
+        fault_kind = "stuck";
+      if (fault_kind != "stuck" && fault_kind != "coupling") begin
+        $display("%m: unknown macro_fault_kind %0s", fault_kind);
+        $finish;
+      end
+      if (faulty && fault_kind == "coupling") begin
+        coupled = 1'b1;
+        $display("%m: a rise of bit 5 in word 96 sets bit 5 in word 32");
+      end else if (faulty) begin
+        stuck_ones = 64'h20;
         $display("%m: bit 5 stuck at 1");
+      end
     end
   end
 
   // Write with bit mask
   always @(posedge wclk) begin
-    if (wen_in)
+    if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (coupled && waddr_in == 7'd96 && memory[96][5] === 1'b0 && wmask_in[5] && wdata_in[5])
+        memory[32][5] <= 1'b1;
+    end
   end
 
   // Read, undefined on a write to the same address at the same edge. Both
