@@ -40,8 +40,11 @@ of the SDC after scan stitching), run on this machine on 2026-12-23.
 | accumulate stall cycles | 0 | 0 | bench `+test=workload` |
 | cells | about 24,000 a partition, 15,000 at the top | 18,737 and 8,911 synthesized; 22,161 and 12,458 placed | `build/*/1_synth_stat.rpt`, `3_place.odb` |
 
-Open items, each with its figure and cause, are listed in the closing
-section of [runs/README.rst](runs/README.rst).
+The bench's eleven runs pass on the RTL. The mutant bars are not met yet
+at either level (top 25 of 30 caught over all modules, partition 20 of 30,
+bar 26), and both stand in `signoff/pending` with their survivors' causes.
+Other open items, each with its figure and cause, are listed at the end of
+[runs/README.rst](runs/README.rst).
 
 ## Tools
 
