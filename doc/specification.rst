@@ -89,6 +89,14 @@ A partition keeps E entries per pixel (E = 4). Entry slot *e* of every pixel
 lives in two ``fakeregfile_128x64`` macros, one per bank, so the partition
 has 2E = 8 macros, numbered ``2e + bank``.
 
+E is set at 4, within the accepted 3 to 5. At the first synthesis the
+partition counted 18,631 cells and the top 8,911, and after placement with
+scan, repair and taps 22,161 and 12,458. Four partitions and the top then
+place about 101,000 cells against the estimate of 111,000. E = 5 would bring
+the partition nearer its 24,000-cell estimate, but it needs ten macros a
+partition (42 in the block, not 34), and five macro pairs do not fit the
+partition's width, so E stays at 4.
+
 .. list-table::
    :header-rows: 1
 
