@@ -116,7 +116,9 @@ partition's width, so E stays at 4.
      - reserved, written as 0 and ignored
 
 An entry is held when its valid bit is set and its epoch bit equals the
-partition's current tile epoch. The epoch toggles at every tile end.
+partition's current tile epoch. A slot that holds no entry reads as all
+zeros, because the reset clearing pass, the resolve pass and the clearing
+pass after a memory test all write zeros. The epoch toggles at every tile end.
 
 Insert rules
 ------------

@@ -1173,6 +1173,88 @@ module hussar_aar_tb;
     expect_history(quad, $sformatf("i9i1i1i1m%0de1", gap + 1));
   endtask
 
+  // A merge and then a fragment one cycle behind it, nearer than every entry.
+  // The fragment evicts the weakest entry, which is the merged one at equal
+  // coverage (MERGE_CAPTURED, MERGE_LOOPED), or an entry that the merge keeps
+  // (MERGE_KEPT). Outside MERGE_KEPT a nearer entry ties with the merged one
+  // on coverage, so the eviction depends on their registered depth order.
+  localparam int MERGE_CAPTURED = 0;
+  localparam int MERGE_LOOPED = 1;
+  localparam int MERGE_KEPT = 2;
+
+  task automatic queue_merge_evict(int quad, int tile, int mode);
+    int base [4];
+    int target [4];
+    int merged [4];
+    int first [4];
+    int second [4];
+    int last [4];
+    int depth [4];
+    int coverage [4];
+    int color [4];
+    int gap;
+
+    // Pick the weakest slot and the coverages of every pixel
+    foreach (base[owner]) begin
+      base[owner] = numbers.range(0, DEPTH_LIMIT - 1000);
+      target[owner] = (quad + owner) % ENTRIES;
+      first[owner] = (mode == MERGE_LOOPED) ? numbers.range(1, 3) : 0;
+      second[owner] = numbers.range(1, 3);
+      if (mode == MERGE_KEPT) begin
+        last[owner] = numbers.range(17, FULL_COVERAGE);
+        merged[owner] = numbers.range(last[owner] - 16, last[owner] - 1);
+      end else begin
+        merged[owner] = 8 * numbers.range(1, 3) + numbers.range(0, 3);
+        last[owner] = merged[owner];
+      end
+    end
+
+    // Fill the slots, the weakest deepest and its tie nearest
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      foreach (depth[owner]) begin
+        color[owner] = numbers.color();
+        if (slot == target[owner]) begin
+          depth[owner] = base[owner] + 500;
+          coverage[owner] = (mode == MERGE_KEPT) ? merged[owner] : merged[owner] - first[owner] - second[owner];
+        end else if (slot == (target[owner] + 1) % ENTRIES && mode != MERGE_KEPT) begin
+          depth[owner] = base[owner] + 100;
+          coverage[owner] = merged[owner];
+        end else begin
+          depth[owner] = base[owner] + 200 + 50 * slot;
+          coverage[owner] = numbers.range(last[owner], FULL_COVERAGE);
+        end
+      end
+      queue_beat(quad_fields(quad, depth, 0, coverage, color), tile);
+    end
+    gap = numbers.range(1, 3);
+    queue_empty_beats(gap, tile);
+
+    // Merge once or twice, then evict one cycle behind
+    foreach (depth[owner]) begin
+      if (mode == MERGE_KEPT)
+        depth[owner] = base[owner] + 200 + 50 * ((target[owner] + 2) % ENTRIES);
+      else
+        depth[owner] = base[owner] + 500;
+    end
+    if (mode == MERGE_LOOPED) begin
+      foreach (color[owner])
+        color[owner] = numbers.color();
+      queue_beat(quad_fields(quad, depth, 0, first, color), tile);
+    end
+    foreach (color[owner])
+      color[owner] = numbers.color();
+    queue_beat(quad_fields(quad, depth, 0, second, color), tile);
+    foreach (depth[owner]) begin
+      depth[owner] = base[owner] + 50;
+      color[owner] = color[owner] ^ FAR_COLOR;
+    end
+    queue_beat(quad_fields(quad, depth, 0, last, color), tile);
+    if (mode == MERGE_LOOPED)
+      expect_history(quad, $sformatf("i9i1i1i1m%0dm1e1", gap + 1));
+    else
+      expect_history(quad, $sformatf("i9i1i1i1m%0de1", gap + 1));
+  endtask
+
   task automatic run_tie_breaks();
     int quad;
     int mismatches;
@@ -1183,6 +1265,9 @@ module hussar_aar_tb;
         quad = 16 * tile + 2 * index;
         queue_evict_chain(quad, tile);
         queue_merge_tie(quad + 1, tile);
+        queue_merge_evict(quad + 64, tile, MERGE_CAPTURED);
+        queue_merge_evict(quad + 65, tile, MERGE_LOOPED);
+        queue_merge_evict(quad + 128, tile, MERGE_KEPT);
       end
       queue_beat(tile_end_beat(), tile);
     end

@@ -33,8 +33,11 @@ resolve pass.
    * - top, after
      - 25
      - passed
-   * - partition
+   * - partition, before
      - 20
+     - passed
+   * - partition, after
+     - 24
      - passed
 
 The top's five survivors left change nothing at the ports within the
@@ -42,6 +45,10 @@ specification: register file and tile RAM read enables stuck at 1 (extra
 reads whose data nobody uses), an inverted stage of the commit toggle
 synchronizer (every toggle is still seen once), the tile buffer test's clock
 gate held open, and the gather queue's reset of ``landing_valid``, which the
-partitions' own reset clears first. The partition's survivors include
-reachable cases in the insert unit's lookahead, which are the next tests to
-write. Both bars stand in ``signoff/pending``.
+partitions' own reset clears first. For the partition, ``tie_breaks``
+gained merge-then-evict sequences one cycle apart in every slot, which
+caught four more. Its six survivors are a coverage clamp and a free-slot
+flag in the one-cycle loop that the resolve never sees (a free slot always
+reads as zeros), a controller state bit hidden behind the longer tile
+buffer test, and memory-test read and clock-gate enables. Both bars stand in
+``signoff/pending``.

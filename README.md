@@ -21,9 +21,10 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 Both levels are synthesized, scan-inserted and placed on their floorplans at
 1.0 GHz. Clock trees, routing, GDS and a whole sign-off run are not done
-yet, so **no level is signed off**. The figures below come from commit
-`7630fd9` plus the flow changes of the commit that adds this README (re-read
-of the SDC after scan stitching), run on this machine on 2026-12-23.
+yet, so **no level is signed off**. The layout figures below come from the
+RTL and flow of commit `9fefce8`, which later commits leave unchanged, and
+the bench figures from the final commit of the same day, all run on this
+machine on 2026-12-23.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -41,7 +42,7 @@ of the SDC after scan stitching), run on this machine on 2026-12-23.
 | cells | about 24,000 a partition, 15,000 at the top | 18,737 and 8,911 synthesized; 22,161 and 12,458 placed | `build/*/1_synth_stat.rpt`, `3_place.odb` |
 
 The bench's eleven runs pass on the RTL. The mutant bars are not met yet
-at either level (top 25 of 30 caught over all modules, partition 20 of 30,
+at either level (top 25 of 30 caught over all modules, partition 24 of 30,
 bar 26), and both stand in `signoff/pending` with their survivors' causes.
 Other open items, each with its figure and cause, are listed at the end of
 [runs/README.rst](runs/README.rst).
