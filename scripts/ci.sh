@@ -48,9 +48,9 @@ step model python3 -m unittest discover -s tests/model
 
 # Function checks at both levels
 step partition-function signoff_step build/ci/partition_function.log \
-  signoff/aar_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_partition_function
+  signoff/aar_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_partition_function
 step top-function signoff_step build/ci/top_function.log \
-  signoff/hussar_aar.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+  signoff/hussar_aar.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
 # Partition through global placement
 step partition-place make place-aar_partition
@@ -62,7 +62,7 @@ step partition-floorplan-bad fails env LEVEL=aar_partition ODB=build/aar_partiti
   CHAINS=build/aar_partition/scan_chains.txt BREAK=1 openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # Top from its synthesized netlist
-step top-synth make synth-hussar_aar abstract
+step top-synth make synth-hussar_aar abstract ABSTRACT_SOURCE=3_place
 step top-early signoff_step build/ci/top_early.log \
   signoff/hussar_aar.toml --early build/hussar_aar/1_synth.v --out build/signoff/ci_top_early
 

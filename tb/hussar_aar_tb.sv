@@ -470,6 +470,7 @@ module hussar_aar_tb;
   bit shadow_known [6];
   bit commit_toggle = 1'b0;
   int bist_requests = 0;
+  realtime bist_start_time = 0.0;
 
   function automatic void ring_register_write(int address, logic [7:0] value);
     if (address <= 5) begin
@@ -483,6 +484,7 @@ module hussar_aar_tb;
       commit_toggle = !commit_toggle;
     end else if (address == 8 && value[0]) begin
       bist_requests++;
+      bist_start_time = $realtime;
     end
   endfunction
 
@@ -1458,6 +1460,71 @@ module hussar_aar_tb;
     return 1'b0;
   endfunction
 
+  // Memory test start while the core is in reset
+  task automatic bist_start_in_core_reset(bit probe);
+    realtime taken_at;
+    int release_cycle;
+    int ready_cycle;
+
+    // Start that acts a few ns after rst_n rises, before the ring side can see the release
+    wait_cycles(20);
+    core_phase();
+    core_reset_assert();
+    #(CORE_RESET_NS);
+    ring_quiesce();
+    @(negedge ring_clk);
+    ring_queue_bytes(8'd0, 8'h88, 8'h01, 0);
+    ring_tx_queue[0].gap = 0;
+    ring_tx_queue[1].gap = 0;
+    repeat (4) @(posedge ring_clk);
+    taken_at = $realtime;
+    #(3.0 + 0.5 * numbers.range(0, 2));
+    core_reset_release();
+    release_cycle = cycle;
+    if (bist_start_time != taken_at)
+      fail("bench sequencing", $sformatf("BIST start taken at %0.1f ns, not at %0.1f ns", bist_start_time, taken_at));
+    note($sformatf("BIST start acts %0.1f ns after rst_n rises", taken_at + 2.0 * RING_HALF_NS - $realtime));
+    fork
+      // Read the state and failures
+      begin
+        ring_check_register(9, 3, "BIST start acting just after rst_n rises");
+        for (int address = 16; address <= 20; address++)
+          ring_check_register(address, 0, "failures after a BIST start acting just after rst_n rises");
+      end
+
+      // Watch frag_ready, since a test would hold it low for longer than its shortest run
+      begin
+        while (!frag_ready && cycle - release_cycle < BIST_MINIMUM_CYCLES)
+          @(negedge clk);
+        ready_cycle = cycle;
+        if (!frag_ready) begin
+          fail("BIST start in core reset", $sformatf("frag_ready still low %0d cycles after rst_n rose",
+               cycle - release_cycle));
+        end else begin
+          note($sformatf("frag_ready rose %0d cycles after rst_n", ready_cycle - release_cycle));
+          while (frag_ready && cycle - ready_cycle < 500)
+            @(negedge clk);
+          if (!frag_ready)
+            fail("BIST start in core reset", $sformatf("frag_ready fell %0d cycles after it rose with no beat offered",
+                 cycle - ready_cycle));
+        end
+      end
+    join
+    ring_check_register(9, 3, "BIST state with no test run");
+
+    // Start with rst_n low
+    core_phase();
+    core_reset_assert();
+    #(CORE_RESET_NS);
+    ring_write(8, 8'h01);
+    ring_check_register(9, 3, "BIST start while rst_n is low");
+    core_reset_release();
+    if (probe) begin
+      probe_and_check("after a BIST start in core reset", 256);
+      ring_check_register(9, 3, "BIST state after a probe tile");
+    end
+  endtask
+
   task automatic run_bist_fault(string fault);
     string kind;
     logic [7:0] state;
@@ -1484,6 +1551,7 @@ module hussar_aar_tb;
       ring_check_register(16 + partition, (partition == faulty) ? 8'hFF : 8'h00,
                           $sformatf("failures of partition %0d", partition));
     ring_check_register(20, 0, "failures of the tile buffers");
+    bist_start_in_core_reset(1'b0);
   endtask
 
   task automatic run_bist();
@@ -1534,6 +1602,7 @@ module hussar_aar_tb;
                tile_log[index].first_time, last_running));
       end
     end
+    bist_start_in_core_reset(1'b1);
   endtask
 
   // Resets

@@ -68,7 +68,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
+It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the partition through placement with `signoff run --early`
 and the floorplan check (and shows that check failing on a deliberately
 broken database), and the top's synthesis with `signoff run --early` on its
