@@ -6,6 +6,7 @@ set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : ""}]
 puts "check_floorplan: $level from $odb_file"
 
 source flow/$level/setup.tcl
+source scripts/lib/floorplan.tcl
 read_db $odb_file
 set block [ord::get_db_block]
 
@@ -31,10 +32,6 @@ proc fail {message} {
 
 proc pass {message} {
   puts "ok   $message"
-}
-
-proc um {value} {
-  return [ord::dbu_to_microns $value]
 }
 
 # Collect the outline
@@ -64,11 +61,6 @@ foreach inst [$block getInsts] {
       lappend flop_insts $inst
     }
   }
-}
-
-proc box_of {inst} {
-  set box [$inst getBBox]
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
 # Count the threshold flavors of the standard cells
@@ -133,28 +125,6 @@ if {$high_pins > 0} {
   pass "signal pins on $max_route_layer or below"
 }
 
-# Find the side of a port
-proc side_of {bterm} {
-  global die_x0 die_y0 die_x1 die_y1
-  set box [$bterm getBBox]
-  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-  set distances [list \
-    north [expr {$die_y1 - $y}] \
-    south [expr {$y - $die_y0}] \
-    west [expr {$x - $die_x0}] \
-    east [expr {$die_x1 - $x}]]
-  set best north
-  set least 1e9
-  foreach {side distance} $distances {
-    if {$distance < $least} {
-      set least $distance
-      set best $side
-    }
-  }
-  return [list $best $x $y]
-}
-
 # Check pins against their side and span
 proc check_pins {pattern side x_low x_high} {
   global block
@@ -182,9 +152,7 @@ proc check_pins {pattern side x_low x_high} {
 # Check the macros' row, pairs and orientation
 # The macros' pins lie on their west edge, so MY faces them east.
 proc check_pairs {insts pitch_limit} {
-  set sorted [lsort -command {apply {{a b} {
-    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
-  }}} $insts]
+  set sorted [west_to_east $insts]
   set index 0
   foreach inst $sorted {
     set facing [expr {[$inst getOrient] eq "MY" ? "east" : ([$inst getOrient] eq "R0" ? "west" : [$inst getOrient])}]
@@ -265,9 +233,7 @@ if {$level eq "aar_partition"} {
   check_pins * north $die_x0 $die_x1
 } else {
   # Partitions in a row with short channels
-  set sorted [lsort -command {apply {{a b} {
-    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
-  }}} $block_insts]
+  set sorted [west_to_east $block_insts]
   set names {}
   foreach inst $sorted {
     lappend names [$inst getName]

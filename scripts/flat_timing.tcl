@@ -1,0 +1,344 @@
+# Flat timing across the hierarchy
+
+set start [clock seconds]
+
+# Collect the cell views of both levels
+# The level settings are read first, since they set variables of their own.
+set all_vts {}
+set all_macros {}
+foreach level {aar_partition hussar_aar} {
+  source flow/$level/setup.tcl
+  set all_vts [lsort -unique [concat $all_vts $vts]]
+  set all_macros [lsort -unique [concat $all_macros $macros]]
+}
+set vts $all_vts
+source flow/lib/kit.tcl
+
+# Read a setting from the environment
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set corner [setting CORNER ss]
+set mode [setting MODE func]
+set top_netlist [setting TOP_NETLIST build/hussar_aar/6_final.v]
+set partition_netlist [setting PARTITION_NETLIST build/aar_partition/6_final.v]
+# The kit has one set of extraction rules, so one SPEF serves every corner. A path may name the corner as {corner}.
+set top_spef [string map [list \{corner\} $corner] [setting TOP_SPEF build/hussar_aar/6_final.spef]]
+set partition_spef [string map [list \{corner\} $corner] [setting PARTITION_SPEF build/aar_partition/6_final.spef]]
+set out_dir [setting OUT_DIR build/hussar_aar]
+set parasitics [setting PARASITICS spef]
+set clocks [setting CLOCKS propagated]
+set path_count [setting PATH_COUNT 10]
+set session ${mode}_$corner
+set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+
+proc progress {text} {
+  puts "flat_timing: $::session: $text ([expr {[clock seconds] - $::start}] s)"
+}
+
+proc stop {text} {
+  puts "flat_timing: $::session: FAIL $text"
+  file delete {*}[glob -nocomplain $::out_dir/flat_partition_$::session.*]
+  exit 1
+}
+
+# Run a command and keep its messages
+proc captured {command} {
+  sta::redirect_string_begin
+  set status [catch {uplevel #0 $command} result]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$status} {
+    stop "$command: $result"
+  }
+  return [list $result $text]
+}
+
+# Check the settings and inputs
+if {$corner ni {ss ff}} {
+  stop "CORNER must be ss or ff, not $corner"
+}
+if {$mode ni {func shift}} {
+  stop "MODE must be func or shift, not $mode"
+}
+if {$parasitics ni {spef none}} {
+  stop "PARASITICS must be spef or none, not $parasitics"
+}
+if {$clocks ni {propagated ideal}} {
+  stop "CLOCKS must be propagated or ideal, not $clocks"
+}
+set inputs [list $top_netlist $partition_netlist constraints/hussar_aar/$mode.sdc]
+if {$parasitics eq "spef"} {
+  lappend inputs $top_spef $partition_spef
+}
+foreach path $inputs {
+  if {![file readable $path]} {
+    stop "cannot read $path"
+  }
+}
+file mkdir $out_dir
+progress "top $top_netlist, partition $partition_netlist"
+if {$parasitics eq "spef"} {
+  progress "parasitics $top_spef, $partition_spef"
+} else {
+  progress "no parasitics read (PARASITICS=none), wires count as zero"
+}
+
+# Read the Liberty of this corner alone
+# A second corner in the session would mix the generated clocks' latencies.
+progress "reading Liberty at $corner for [join $vts {, }] and [join $all_macros {, }]"
+suppress_msg 1111
+suppress_msg 1212
+foreach vt $vts {
+  foreach lib [dict get $cell_libs $corner $vt] {
+    read_liberty $lib
+  }
+}
+# The macros have a typical view only, which the derates below cover
+foreach macro $all_macros {
+  read_liberty $kit_lib_dir/$macro.lib
+}
+
+# Give the partition's netlist bus ports
+# write_verilog declares every bus bit of the partition as an escaped port of
+# its own (\in_pixel[0] ), while the top connects whole buses as its abstract
+# has them, which would leave those pins open. A copy of the partition's
+# netlist therefore declares the buses.
+set file [open $partition_netlist]
+set text [read $file]
+close $file
+if {![regexp -indices {module\s+aar_partition\s*\(([^;]*)\);} $text match port_range]} {
+  stop "$partition_netlist has no module aar_partition"
+}
+set buses {}
+set ports {}
+foreach port [split [string range $text {*}$port_range] ,] {
+  set port [string trim $port]
+  if {[regexp {^\\(\w+)\[(\d+)\]$} $port -> name bit]} {
+    dict lappend buses $name $bit
+    set port $name
+  }
+  if {$port ni $ports} {
+    lappend ports $port
+  }
+}
+set renames {}
+set declared {}
+dict for {name bits} $buses {
+  set width [llength $bits]
+  set bits [lsort -integer $bits]
+  if {$bits ne [lsearch -all $bits *]} {
+    stop "the partition's port bits of $name are not 0 to [expr {$width - 1}]"
+  }
+  foreach bit $bits {
+    lappend renames "\\$name\[$bit\] " "$name\[$bit\] "
+  }
+}
+set lines {}
+foreach line [split [string range $text [expr {[lindex $match 1] + 1}] end] \n] {
+  if {[regexp {^\s*(input|output|inout)\s+\\(\w+)\[(\d+)\]\s*;} $line -> direction name bit]} {
+    if {$name ni $declared} {
+      lappend lines " $direction \[[expr {[llength [dict get $buses $name]] - 1}]:0\] $name;"
+      lappend declared $name
+    }
+    continue
+  }
+  lappend lines $line
+}
+set flat_partition $out_dir/flat_partition_$session.v
+set file [open $flat_partition w]
+puts $file "[string range $text 0 [expr {[lindex $port_range 0] - 1}]][join $ports {, }]);"
+puts -nonewline $file [string map $renames [join $lines \n]]
+close $file
+unset text lines
+progress "partition ports grouped into [dict size $buses] buses"
+
+# Check the top's partitions
+set file [open $top_netlist]
+set instances [lsort [lmap {all name} [regexp -all -inline {\n\s*aar_partition\s+(\S+)\s*\(} [read $file]] {set name}]]
+close $file
+if {$instances ne $partitions} {
+  stop "the top instantiates aar_partition as $instances, not $partitions"
+}
+
+# Read and link both levels
+progress "reading netlists and linking hussar_aar"
+read_verilog $flat_partition
+read_verilog $top_netlist
+lassign [captured {link_design hussar_aar}] linked link_text
+file delete $flat_partition
+foreach line [split $link_text \n] {
+  if {[regexp {module (\S+) not found} $line -> module]} {
+    # Taps, fillers and decaps have no Liberty and no timing
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $module]} {
+      stop "no timing view of $module"
+    }
+  } elseif {[regexp {^(Warning|Error)} $line]} {
+    stop "link_design: $line"
+  }
+}
+set open_pins {}
+foreach pin [get_pins [lmap instance $partitions {string cat $instance /*}]] {
+  if {[get_nets -quiet -of_objects $pin] eq ""} {
+    lappend open_pins [get_full_name $pin]
+  }
+}
+if {[llength $open_pins]} {
+  stop "[llength $open_pins] partition pins are open: [lrange $open_pins 0 4]"
+}
+set leaf_count [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
+progress "linked $leaf_count leaf cells, every pin of the four partitions connected"
+
+# Read the parasitics, each partition by its instance path
+# They come ahead of the SDC, whose mean clock arrival must count the wires.
+# Each file is read once, because a second read of the same SPEF in one
+# session made paths inside the partitions about 170 ps slower. The
+# partition's SPEF names its bus ports escaped (in_pixel\[0\]), which no
+# longer match the bus bits of its netlist, so a copy names them plainly.
+if {$parasitics eq "spef"} {
+  set file [open $partition_spef]
+  set text [read $file]
+  close $file
+  set pattern "(^|\\s)([join [dict keys $buses] |])\\\\\\\[(\\d+)\\\\\\\](?=\[\\s:\]|\$)"
+  set renamed [regsub -all -line $pattern $text {\1\2[\3]} text]
+  set flat_spef $out_dir/flat_partition_$session.spef
+  set file [open $flat_spef w]
+  puts -nonewline $file $text
+  close $file
+  unset text
+  progress "$renamed port names of the partition's SPEF made plain"
+  foreach {path spef} [list {} $top_spef {*}[concat {*}[lmap instance $partitions {list $instance $flat_spef}]]] {
+    progress "read_spef [expr {$path eq {} ? {} : "-path $path "}]$spef"
+    set command [expr {$path eq "" ? [list read_spef $spef] : [list read_spef -path $path $spef]}]
+    lassign [captured $command] read_ok spef_text
+    if {!$read_ok} {
+      stop "read_spef failed on [expr {$path eq "" ? $top_spef : $partition_spef}]"
+    }
+    set complaints [regexp -all -inline -line {^(?:Warning|Error).*$} $spef_text]
+    if {[llength $complaints]} {
+      set source [expr {$path eq "" ? $top_spef : "$partition_spef at $path"}]
+      stop "[llength $complaints] nets or pins of $source not found, first: [lindex $complaints 0]"
+    }
+  }
+  file delete $flat_spef
+}
+
+# Count the unannotated drivers that have a load
+# An input port that nothing reads has no net and needs no parasitics.
+if {$parasitics eq "spef"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    stop "cannot read the annotation count"
+  }
+  set loaded {}
+  set unloaded 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    if {[set pin [get_pins -quiet $name]] ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      set own 1
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+      set own 0
+    } else {
+      stop "cannot find the unannotated driver $name"
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"]] > $own} {
+      lappend loaded $name
+    } else {
+      incr unloaded
+    }
+  }
+  if {[llength $loaded] > 0 || $partial > 0} {
+    stop "[llength $loaded] loaded drivers unannotated (first [lrange $loaded 0 2]) and $partial partly annotated"
+  }
+  set annotation_text "every loaded driver annotated ($unloaded drivers without load)"
+  progress $annotation_text
+} else {
+  set annotation_text "no parasitics"
+}
+
+# Read the constraints of the mode
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+progress "reading constraints/hussar_aar/$mode.sdc, $clocks clocks"
+read_sdc constraints/hussar_aar/$mode.sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Add the partition's own constraints
+# The top's SDC names only its own instances, so the partition's register
+# files get their typical-view derate here, as in the partition's clocks.sdc.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+if {$mode eq "shift"} {
+  # Hold the partitions' scan flops in shift, as the partition's shift.sdc does
+  set inner_flops [get_cells -quiet -filter "ref_name =~ SDFH*" u_partition_*/*]
+  if {![llength $inner_flops]} {
+    stop "no scan flops inside the partitions"
+  }
+  set_case_analysis 1 [get_pins -of_objects $inner_flops -filter "lib_pin_name == SE"]
+  progress "scan enable held at 1 on [llength $inner_flops] scan flops inside the partitions"
+}
+
+# Check that the core clock reaches every copy
+set clocked {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[regexp {^(u_partition_\d)/} [get_full_name $pin] -> instance]} {
+    dict incr clocked $instance
+  }
+}
+foreach instance $partitions {
+  if {![dict exists $clocked $instance]} {
+    stop "clk reaches no register inside $instance"
+  }
+}
+progress "clk reaches [join [lmap instance $partitions {dict get $clocked $instance}] {, }] registers in the partitions"
+
+# Report each check of this corner
+set checks [expr {$corner eq "ss" ? {max min} : {min}}]
+set boundary [get_pins [lmap instance $partitions {string cat $instance /*}]]
+set report $out_dir/flat_timing_$session.rpt
+set rows $out_dir/flat_timing_$session.rows
+file delete $report $rows
+set row_lines {}
+foreach side $checks {
+  set check [dict get {max setup min hold} $side]
+  progress "timing $check"
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  set violations [sta::endpoint_violation_count $side]
+  set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -sort_by_slack]
+  if {![llength $crossing]} {
+    stop "no $check path crosses a partition boundary"
+  }
+  set path_end [lindex $crossing 0]
+  set crossing_slack [sta::time_sta_ui [$path_end slack]]
+  set from [get_full_name [[[$path_end path] start_path] pin]]
+  set to [get_full_name [$path_end pin]]
+  progress [format "%s worst %.1f ps, TNS %.1f ps, %d violating endpoints, crossing %.1f ps from %s to %s" \
+    $check $worst $total $violations $crossing_slack $from $to]
+  lappend row_lines [format "%s\t%s\t%s\t%.1f\t%.1f\t%d\t%.1f\t%s -> %s" \
+    $mode $corner $check $worst $total $violations $crossing_slack $from $to]
+  report_checks -path_delay $side -group_path_count 3 -format end -digits 1 >> $report
+  report_checks -path_delay $side -through $boundary -group_path_count $path_count -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -sort_by_slack -format end -digits 1 >> $report
+  report_checks -path_delay $side -through $boundary -group_path_count 3 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+}
+
+# Keep the rows for the summary table
+set file [open $rows w]
+puts $file "# $annotation_text, $clocks clocks, $leaf_count leaf cells"
+puts $file [join $row_lines \n]
+close $file
+progress "wrote $report and $rows"
