@@ -7,6 +7,8 @@ SHELL := /bin/bash
 
 LEVELS := aar_partition hussar_aar
 THREADS := 4
+ROUTE_THREADS := 8
+KLAYOUT := klayout
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAMP := flow/stamp.sh
@@ -17,7 +19,7 @@ rtl.hussar_aar := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/partition/a
 
 # Partition views for the top
 VIEW_CORNERS := ss tt ff
-ABSTRACT_SOURCE := 3_place
+ABSTRACT_SOURCE := 6_final
 partition_views := build/aar_partition/aar_partition.lef \
   $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).lib)
 views.hussar_aar := $(partition_views)
@@ -25,25 +27,39 @@ views.hussar_aar := $(partition_views)
 # Inputs of each stage
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
 synth.inputs = $(rtl.$(1)) flow/stages/1_synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
-floorplan.inputs = build/$(1)/1_synth.v flow/stages/2_floorplan.tcl $(filter-out flow/lib/scan.tcl,$(flow_lib)) \
+floorplan.inputs = build/$(1)/1_synth.v flow/stages/2_floorplan.tcl $(filter-out flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/hold.tcl,$(flow_lib)) \
   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
   $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-place.inputs = build/$(1)/2_floorplan.odb flow/stages/3_place.tcl $(flow_lib) \
+place.inputs = build/$(1)/2_floorplan.odb flow/stages/3_place.tcl $(filter-out flow/lib/clock.tcl flow/lib/hold.tcl,$(flow_lib)) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
+stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
+  flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
+cts.inputs = $(call stage.inputs,$(1),3_place,4_cts)
+route.inputs = $(call stage.inputs,$(1),4_cts,5_route)
+final.inputs = $(call stage.inputs,$(1),5_route,6_final)
+gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
+gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = build/aar_partition/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl \
+  $(if $(filter 6_final,$(ABSTRACT_SOURCE)),build/aar_partition/6_final.spef) \
   $(flow_lib) flow/aar_partition/setup.tcl $(sort $(wildcard constraints/aar_partition/*.sdc))
 
-.PHONY: all synth floorplan place abstract pictures ir ci clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route final abstract pictures ir ci clean flat-timing signoff FORCE
+all: final
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: place-aar_partition place-hussar_aar
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
 abstract: $(partition_views)
 
 synth-%: build/%/1_synth.v ;
 floorplan-%: build/%/2_floorplan.odb ;
 place-%: build/%/3_place.odb ;
+cts-%: build/%/4_cts.odb ;
+route-%: build/%/5_route.odb ;
+final-%: build/%/6_final.gds ;
 
 # Stamp each stage's inputs by content
 build/%/.inputs/synth.sha: FORCE
@@ -55,28 +71,70 @@ build/%/.inputs/floorplan.sha: build/%/1_synth.v FORCE
 build/%/.inputs/place.sha: build/%/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(call place.inputs,$*)
 
+build/%/.inputs/cts.sha: build/%/3_place.odb FORCE
+	@$(STAMP) $@ $(call cts.inputs,$*)
+
+build/%/.inputs/route.sha: build/%/4_cts.odb FORCE
+	@$(STAMP) $@ $(call route.inputs,$*)
+
+build/%/.inputs/final.sha: build/%/5_route.odb FORCE
+	@$(STAMP) $@ $(call final.inputs,$*)
+
+build/%/.inputs/gds.sha: build/%/6_final.spef FORCE
+	@$(STAMP) $@ $(call gds.inputs,$*)
+
 build/aar_partition/.inputs/abstract.sha: build/aar_partition/$(ABSTRACT_SOURCE).odb FORCE
 	@$(STAMP) $@ $(abstract.inputs)
 
-build/hussar_aar/.inputs/floorplan.sha build/hussar_aar/.inputs/place.sha: $(partition_views)
+build/hussar_aar/.inputs/floorplan.sha build/hussar_aar/.inputs/place.sha \
+  build/hussar_aar/.inputs/cts.sha build/hussar_aar/.inputs/route.sha \
+  build/hussar_aar/.inputs/final.sha: $(partition_views)
+build/hussar_aar/.inputs/gds.sha: build/aar_partition/6_final.gds
 
 # Synthesis
 build/%/1_synth.v: build/%/.inputs/synth.sha
 	@echo "synth: $*"
 	LEVEL=$* timeout 2h $(YOSYS) -q -l build/$*/1_synth.log -c flow/stages/1_synth.tcl
 
+# Each openroad stage runs a copy of its script, which openroad reads as it
+# goes, so that the checkout can be edited during a run.
+
 # Floorplan and power grid
 build/%/2_floorplan.odb: build/%/.inputs/floorplan.sha
-	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/2_floorplan.log flow/stages/2_floorplan.tcl
+	mkdir -p build/$*/.run && cp flow/stages/2_floorplan.tcl build/$*/.run/
+	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/2_floorplan.log build/$*/.run/2_floorplan.tcl
 
 # Placement with scan
 build/%/3_place.odb: build/%/.inputs/place.sha
-	LEVEL=$* timeout 2h $(OPENROAD) -log build/$*/3_place.log flow/stages/3_place.tcl
+	mkdir -p build/$*/.run && cp flow/stages/3_place.tcl build/$*/.run/
+	LEVEL=$* timeout 2h $(OPENROAD) -log build/$*/3_place.log build/$*/.run/3_place.tcl
+
+# Clock tree and repair
+build/%/4_cts.odb: build/%/.inputs/cts.sha
+	mkdir -p build/$*/.run && cp flow/stages/4_cts.tcl build/$*/.run/
+	LEVEL=$* timeout 2h $(OPENROAD) -log build/$*/4_cts.log build/$*/.run/4_cts.tcl
+
+# Global and detailed routing
+build/%/5_route.odb: build/%/.inputs/route.sha
+	mkdir -p build/$*/.run && cp flow/stages/5_route.tcl build/$*/.run/
+	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$*/5_route.log build/$*/.run/5_route.tcl
+
+# Extraction and final views
+build/%/6_final.spef: build/%/.inputs/final.sha
+	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl build/$*/.run/
+	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/6_final.log build/$*/.run/6_final.tcl
+
+build/%/6_final.odb build/%/6_final.v build/%/6_final.def: build/%/6_final.spef ;
+
+# GDS, streamed by KLayout from the DEF with the cells' and blocks' GDS
+build/%/6_final.gds: build/%/.inputs/gds.sha
+	LEVEL=$* KLAYOUT=$(KLAYOUT) timeout 1h flow/stages/gds.sh
 
 # Partition abstract and timing views, one corner a session
 build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract.sha
+	mkdir -p build/aar_partition/.run && cp flow/stages/abstract.tcl build/aar_partition/.run/abstract_$*.tcl
 	LEVEL=aar_partition CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) timeout 1h $(OPENROAD) \
-	  -log build/aar_partition/abstract_$*.log flow/stages/abstract.tcl
+	  -log build/aar_partition/abstract_$*.log build/aar_partition/.run/abstract_$*.tcl
 
 build/aar_partition/aar_partition.lef: build/aar_partition/aar_partition_ss.lib
 
@@ -86,7 +144,12 @@ runs/pictures/%_place.png: build/%/3_place.odb scripts/picture.tcl
 	LEVEL=$* STAGE=3_place RESOLUTION=$(if $(filter hussar_aar,$*),0.3,0.2) PICTURE=$@ \
 	  timeout 10m $(OPENROAD) -log build/$*/picture.log scripts/picture.tcl
 
-pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png)
+runs/pictures/%_final.png: build/%/6_final.spef scripts/picture.tcl
+	mkdir -p runs/pictures
+	LEVEL=$* STAGE=6_final RESOLUTION=$(if $(filter hussar_aar,$*),0.3,0.2) PICTURE=$@ \
+	  timeout 10m $(OPENROAD) -log build/$*/picture_final.log scripts/picture.tcl
+
+pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png runs/pictures/$(level)_final.png)
 
 # Static IR estimate on the placed levels, vectorless
 build/%/ir_3_place.txt: build/%/3_place.odb scripts/ir_estimate.tcl
@@ -100,6 +163,37 @@ ir: $(foreach level,$(LEVELS),build/$(level)/ir_3_place.txt)
 check-floorplan-%: build/%/3_place.odb
 	LEVEL=$* ODB=build/$*/3_place.odb CHAINS=build/$*/scan_chains.txt \
 	  timeout 10m openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Flat timing of both levels' final netlists in sta, four sessions
+flat-timing: build/hussar_aar/6_final.spef build/aar_partition/6_final.spef
+	OUT_DIR=build/hussar_aar timeout 2h scripts/flat_timing.sh
+
+# Scan shift through every chain, and four-state start-up, on the final netlists
+scan-sim-%: build/%/6_final.spef
+	timeout 1h scripts/scan_shift.py $*
+
+four-state-%: build/%/6_final.spef
+	timeout 30m scripts/four_state.py $*
+
+scan-sim-hussar_aar four-state-hussar_aar: build/aar_partition/6_final.spef
+
+# Measurements of the routed levels that sign-off does not make
+measure-%: build/%/6_final.odb
+	LEVEL=$* ODB=build/$*/6_final.odb REPORT=build/$*/measure.txt \
+	  timeout 10m openroad -exit -no_init -threads 1 scripts/measure.tcl
+
+# Power sources of the top under its bumps, for its sign-off configuration
+signoff/hussar_aar_sources.toml: build/hussar_aar/6_final.odb scripts/bump_sources.tcl scripts/lib/bumps.tcl
+	ODB=build/hussar_aar/6_final.odb OUTPUT=$@ timeout 10m openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
+
+# Whole sign-off of both levels, partition first, then the project's own scripts
+signoff-%: build/%/6_final.gds
+	signoff run signoff/$*.toml --out build/signoff/$* 2>&1 | tee build/$*/signoff.log
+
+signoff-hussar_aar: signoff-aar_partition
+
+signoff: signoff-aar_partition signoff-hussar_aar flat-timing \
+  $(foreach level,$(LEVELS),measure-$(level) scan-sim-$(level) four-state-$(level))
 
 # The README's test command
 ci:

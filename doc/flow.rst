@@ -10,10 +10,13 @@ Running the flow
 ----------------
 
 You run a stage of one level with ``make <stage>-<level>``, for example
-``make synth-aar_partition`` or ``make place-hussar_aar``. ``make place``
-builds both levels, the partition first, and ``make clean`` removes both
-build folders. Every OpenROAD session runs with four threads, so a run
-repeats exactly.
+``make synth-aar_partition`` or ``make route-hussar_aar``. ``make final``
+builds both levels to GDS, the partition first, ``make signoff`` then runs
+the sign-off command and the project's own checks on both, and ``make clean``
+removes both build folders. Every OpenROAD session runs with four threads,
+and detailed routing with eight, so a run repeats exactly. Each stage runs a
+copy of its script from ``build/<level>/.run/``, because OpenROAD reads a
+script as it goes and an edit during a run would otherwise reach it.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +34,16 @@ repeats exactly.
    * - ``place-<level>``
      - ``flow/stages/3_place.tcl``
      - ``3_place.odb``, ``3_place.log``, ``scan_chains.txt``
+   * - ``cts-<level>``
+     - ``flow/stages/4_cts.tcl``
+     - ``4_cts.odb``, ``4_cts.log``
+   * - ``route-<level>``
+     - ``flow/stages/5_route.tcl``
+     - ``5_1_grt.odb``, ``5_route.odb``, ``5_route.log``,
+       ``5_route_drc.rpt``
+   * - ``final-<level>``
+     - ``flow/stages/6_final.tcl``, then ``flow/stages/gds.sh`` (KLayout)
+     - ``6_final.odb``, ``.v``, ``.def``, ``.spef``, ``.gds``
    * - ``abstract``
      - ``flow/stages/abstract.tcl``, one session a corner
      - ``aar_partition.lef``, ``aar_partition_<corner>.lib``
@@ -41,9 +54,10 @@ Before each stage, ``flow/stamp.sh`` hashes the stage's input files into
 hash differs, and the stage depends on the stamp. The inputs are the level's
 RTL, the stage script, the shared Tcl in ``flow/lib``, the level's settings
 and SDC files, and the previous stage's output. The top's floorplan and
-placement also depend on the partition's views, which are written from the
-stage that ``ABSTRACT_SOURCE`` names (``3_place`` until the partition is
-routed).
+stages also depend on the partition's views, which are written from the
+stage that ``ABSTRACT_SOURCE`` names: ``6_final``, with the routed
+partition's extracted parasitics. CI writes them from ``3_place`` so that it
+can reach the top's synthesis without routing the partition.
 
 Settings
 --------
@@ -171,3 +185,48 @@ the top's wires get most of the cycle. The top's budgets are those of the
 specification, with 4.0 ns each way on the ring and the test ports. The
 resets are asynchronous and bounded by one core period without a hold check,
 as are the crossings between ``clk`` and ``ring_clk``.
+
+Clock tree
+----------
+
+``4_cts.tcl`` builds one tree per clock with ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` in LVT and sink clusters of 20 within 40 um. Clock wires are
+estimated on M5, whose resistance is a third of the platform's default. The
+SRAMs' clock pins are disconnected before the build and hung on the nearest
+leaf net of the register tree after it, because the tree builder would give
+them a shallow tree of their own that arrives well ahead of the registers.
+The partitions stay on the builder's tree at the top, which balances them
+against the top's registers with the insertion delay that their timing views
+give.
+
+The tree builder treats clock gates like macros and delays them to the
+registers' insertion delay, so that much of each partition's 400 ps or so of
+latency at SS is delay buffers. The gated registers then arrive later than
+the others by their gate's own branch.
+
+The SDC is read again once the tree is built, with ``::clock_tree_built``
+set, so that the port budgets count from the registers' mean clock arrival.
+Setup is repaired first with a 10 ps margin, then hold with a 10 ps margin,
+because flat timing reads a block's hold some 5 ps worse than the block alone.
+Before hold repair, every scan input whose driver has other loads gets a
+buffer of its own (``flow/lib/hold.tcl``). The resizer repairs hold at the
+driver and declines wherever the driver's other loads are short of setup
+slack, which left most scan paths unrepaired.
+
+Routing and final views
+-----------------------
+
+``5_route.tcl`` routes globally with capacity taken off each layer (half of
+M2, 30% of M3, 20% above), repairs setup and hold again on the global-route
+parasitics, fills the rows with both flavors' fillers and routes in detail.
+The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
+and above.
+
+``6_final.tcl`` writes the database, netlists and DEF first, because
+extraction drops the router's patches. It then extracts the wires with the
+platform's OpenRCX rules, writes ``6_final.spef`` and reports timing at SS and
+FF. The kit has one set of extraction rules, so the same parasitics serve
+both corners. ``gds.sh`` streams the DEF with the cells' GDS and, at the top,
+the partition's GDS. The kit's fake SRAMs have no layout, so their cells stay
+empty.
+

@@ -54,21 +54,17 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set bump_pitch 50.0
-set pad_size 16.0
-set bump_count [expr {int($die_width / $bump_pitch)}]
-set bump_x0 [expr {($die_width - ($bump_count - 1) * $bump_pitch) / 2.0}]
-foreach net {VDD VSS} voltage [list $supply 0.0] parity {0 1} {
+
+source scripts/lib/bumps.tcl
+foreach net {VDD VSS} voltage [list $supply 0.0] {
   set source_args {-source_type FULL}
   if {$level eq "hussar_aar"} {
     set bump_file $build/bumps_$net.csv
     set bumps [open $bump_file w]
-    foreach row {0 1} {
-      set y [expr {$die_height / 2.0 + ($row - 0.5) * $bump_pitch}]
-      for {set column 0} {$column < $bump_count} {incr column} {
-        if {($column + $row) % 2 == $parity} {
-          puts $bumps [format "%.3f,%.3f,%.1f,%.3f" [expr {$bump_x0 + $column * $bump_pitch}] $y $pad_size $voltage]
-        }
+    foreach site [bump_sites $die_width $die_height] {
+      lassign $site site_net x y
+      if {$site_net eq $net} {
+        puts $bumps [format "%.3f,%.3f,%.1f,%.3f" $x $y $bump_pad_size $voltage]
       }
     }
     close $bumps

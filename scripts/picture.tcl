@@ -8,7 +8,7 @@ set picture $::env(PICTURE)
 source flow/lib/setup.tcl
 read_db build/$level/$stage.odb
 
-# Draw the placed cells without the supply nets
+# Draw the cells and signal wires without the supply nets
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -resolution $resolution \
   -display_option {Nets/Power false} \

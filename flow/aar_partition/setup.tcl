@@ -24,3 +24,21 @@ set max_route_layer M6
 # Scan chains on scan_in[3:0] and scan_out[3:0]
 set scan_chain_count 4
 set scan_first_chain 0
+
+# Clock tree
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+
+# Repair margins in ps
+# Hold keeps 10 ps in the block, since flat timing reads its hold 4 to 6 ps worse.
+set setup_margin 10
+set hold_margin 10
+
+# Global routing capacity taken off each layer
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+
+# Fillers
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+

@@ -20,8 +20,16 @@ read_db $build/$source_stage.odb
 apply_corner_settings
 
 # Constraints without a driving cell on clk
+set ::clock_tree_built [expr {$source_stage ne "3_place"}]
 read_sdc constraints/$level/views.sdc
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$source_stage eq "6_final"} {
+  read_spef $build/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Physical view, once from the slow session
 # Bus bits come out escaped (in_pixel\[0\]), which the top's netlist and the Liberty view do not match, so the escapes are removed.
@@ -40,3 +48,4 @@ if {$corner eq "ss"} {
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 group_liberty_buses $build/${level}_$corner.lib
 puts "abstract: wrote $build/${level}_$corner.lib ([expr {[clock seconds] - $start}] s)"
+

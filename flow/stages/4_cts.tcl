@@ -1,0 +1,60 @@
+# Clock tree stage
+
+set start [clock seconds]
+source flow/lib/setup.tcl
+source flow/lib/clock.tcl
+source flow/lib/hold.tcl
+set build build/$level
+proc progress {text} {
+  puts "4_cts: $text ([expr {[clock seconds] - $::start}] s)"
+}
+progress $design
+
+read_db $build/3_place.odb
+read_sdc $flow_sdc
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+# Build the register tree
+set macro_clock_pins [detach_macro_clocks $blocks]
+progress "clock_tree_synthesis"
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+attach_macro_clocks $macro_clock_pins
+repair_clock_nets
+detailed_placement
+
+# Read the constraints again against the built tree
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Repair setup, then hold with a margin for the top's flat timing
+progress "repair_timing"
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+isolate_scan_inputs $buffer_cell
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing with the tree, before routing
+progress "timing at SS and FF with placement parasitics"
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+report_design_area
+
+write_db $build/4_cts.odb
+progress "wrote $build/4_cts.odb"

@@ -1,0 +1,61 @@
+# Routing stage
+
+set start [clock seconds]
+source flow/lib/setup.tcl
+set build build/$level
+proc progress {text} {
+  puts "5_route: $text ([expr {[clock seconds] - $::start}] s)"
+}
+progress $design
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+# Route globally
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+progress "global_route"
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/5_route_congestion.rpt
+
+# Repair with global-route parasitics
+progress "repair at global route"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
+
+progress "timing at global route"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $build/5_1_grt.odb
+
+# Fill the rows
+# Each threshold voltage has its own implant, so both flavors' fillers are offered.
+progress "filler_placement"
+filler_placement [concat $filler_cells [string map {_ASAP7_75t_L _ASAP7_75t_R} $filler_cells]]
+check_placement -verbose
+
+# Route in detail
+progress "detailed_route"
+detailed_route \
+  -output_drc $build/5_route_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+check_antennas -verbose
+
+write_db $build/5_route.odb
+progress "wrote $build/5_route.odb"
