@@ -19,7 +19,7 @@ rtl.hussar_aar := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/partition/a
 
 # Partition views for the top
 VIEW_CORNERS := ss tt ff
-ABSTRACT_SOURCE := 6_final
+ABSTRACT_SOURCE := 4_cts
 partition_views := build/aar_partition/aar_partition.lef \
   $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).lib)
 views.hussar_aar := $(partition_views)

@@ -1,15 +1,14 @@
 # Clock tree helpers
 
-# Disconnect the clock pins of every macro but the hardened blocks named
+# Disconnect the clock pins of every macro and hardened block
 # The tree builder gives such pins a tree of their own, which arrives well
-# before the registers' tree. Hung on the register tree after the build, the
-# macros are clocked with the flops next to them. A hardened block stays on the
-# builder's macro tree, which is balanced against the registers with the
-# insertion delay that its timing view gives. Returns {instance pin net}.
-proc detach_macro_clocks {{kept_masters {}}} {
+# before the registers' tree, and delays the registers' tree to a hardened
+# block's insertion delay. Hung on the register tree after the build, the
+# macros are clocked with the flops next to them. Returns {instance pin net}.
+proc detach_macro_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $kept_masters} continue
+    if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
@@ -79,4 +78,100 @@ proc clock_leaf_nets {root_name} {
     }
   }
   return $leaves
+}
+
+# Connect each detached block clock pin where the tree reaches the latency it needs
+# A hardened block's registers lie behind its own tree, whose latency its timing
+# view gives as max_clock_tree_path. The pin is taken from the tree net whose
+# arrival is nearest the top's median register latency less the block's own,
+# among the root and the tree nets whose driver lies within reach.
+proc attach_block_clocks {detached corner reach} {
+  global block_lib
+  set block [ord::get_db_block]
+  set median [median_register_arrival $corner]
+  foreach entry $detached {
+    lassign $entry inst_name pin_name root_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set master_name [[$inst getMaster] getName]
+    set target [expr {$median - [liberty_tree_latency $block_lib($master_name,$corner)]}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best [$block findNet $root_name]
+    set best_arrival 0.0
+    set best_error [expr {abs($target)}]
+    foreach net [clock_tree_nets $root_name] {
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu $reach]} continue
+      set arrival [clock_net_arrival $net $corner]
+      if {abs($arrival - $target) < $best_error} {
+        set best $net
+        set best_error [expr {abs($arrival - $target)}]
+        set best_arrival $arrival
+      }
+    }
+    $iterm connect $best
+    puts [format "clock: %s/%s on %s, arrival %.1f ps for a target of %.1f ps" \
+      $inst_name $pin_name [$best getName] $best_arrival $target]
+  }
+}
+
+# Median clock latency of the registers, macros and blocks left out, in ps
+proc median_register_arrival {corner} {
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} {
+        lappend arrivals [sta::time_sta_ui [dict get $corners $corner]]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "clock: no register clock arrival at $corner"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Rising max_clock_tree_path of a block's timing view, in ps
+proc liberty_tree_latency {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> latency]} {
+    error "clock: no max_clock_tree_path in $path"
+  }
+  return $latency
+}
+
+# Buffered nets of a clock's tree, up to its clock gates
+proc clock_tree_nets {root_name} {
+  set nets {}
+  set pending [list [[ord::get_db_block] findNet $root_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Mean of the early and late clock arrival at a net's driver, in ps
+proc clock_net_arrival {net corner} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if {[dict exists $corners $corner]} {
+      return [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  error "clock: no clock arrival at [get_full_name $pin]"
 }

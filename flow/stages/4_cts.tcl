@@ -15,12 +15,29 @@ read_sdc $flow_sdc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 
 # Build the register tree
-set macro_clock_pins [detach_macro_clocks $blocks]
+set macro_clock_pins [detach_macro_clocks]
 progress "clock_tree_synthesis"
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter
-attach_macro_clocks $macro_clock_pins
+set sram_clock_pins {}
+set block_clock_pins {}
+foreach entry $macro_clock_pins {
+  set master [[[ord::get_db_block] findInst [lindex $entry 0]] getMaster]
+  if {[$master getName] in $blocks} {
+    lappend block_clock_pins $entry
+  } else {
+    lappend sram_clock_pins $entry
+  }
+}
+attach_macro_clocks $sram_clock_pins
+# Take each hardened block's clock from a tree net within 80 um of its pin
+if {[llength $block_clock_pins]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  attach_block_clocks $block_clock_pins ss 80
+  estimate_parasitics -placement
+}
 repair_clock_nets
 detailed_placement
 
