@@ -46,12 +46,12 @@ foreach site [bump_sites [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$
   if {$found == 0} {
     error "bump_sources: no $net_name strap on M9 under the bump at $x, $y"
   }
-  puts "bump_sources: $net_name bump at $x, $y feeds $found points"
+  puts [format "bump_sources: %s bump at %.3f, %.3f feeds %d points" $net_name $x $y $found]
 }
 
 # Write the sources for the sign-off configuration
 set file [open $output w]
-puts $file "# Bump feed points of the top, written by scripts/bump_sources.tcl from the final database"
+puts $file "# Bump feed points of the top, written by scripts/bump_sources.tcl (make signoff/hussar_aar_sources.toml) from the top's power grid"
 puts $file "\[power\]"
 foreach net_name {VDD VSS} {
   puts $file "sources.$net_name = \[\n  [join [dict get $points $net_name] ",\n  "],\n\]"

@@ -1,5 +1,5 @@
 # Tile resolver top sign-off
-include = "signoff/hussar_aar.limits.toml"
+include = ["signoff/hussar_aar.limits.toml", "signoff/hussar_aar_sources.toml"]
 design = "design.json"
 patience = 4
 
