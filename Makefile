@@ -36,7 +36,7 @@ stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 cts.inputs = $(call stage.inputs,$(1),3_place,4_cts)
 route.inputs = $(call stage.inputs,$(1),4_cts,5_route)
-final.inputs = $(call stage.inputs,$(1),5_route,6_final)
+final.inputs = $(call stage.inputs,$(1),5_route,6_final) flow/stages/6_report.tcl
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
 gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = build/aar_partition/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl \
@@ -99,6 +99,13 @@ build/%/1_synth.v: build/%/.inputs/synth.sha
 # Each openroad stage runs a copy of its script, which openroad reads as it
 # goes, so that the checkout can be edited during a run.
 
+# Synthesized netlist with the RTL's bus ports, for sign-off
+build/%/1_synth_ports.v: build/%/1_synth.v flow/stages/1_ports.tcl flow/lib/ports.tcl
+	LEVEL=$* PHASE=join timeout 10m $(OPENROAD) flow/stages/1_ports.tcl
+	LEVEL=$* PHASE=write timeout 10m $(OPENROAD) flow/stages/1_ports.tcl
+
+build/hussar_aar/1_synth_ports.v: $(partition_views)
+
 # Floorplan and power grid
 build/%/2_floorplan.odb: build/%/.inputs/floorplan.sha
 	mkdir -p build/$*/.run && cp flow/stages/2_floorplan.tcl build/$*/.run/
@@ -119,10 +126,11 @@ build/%/5_route.odb: build/%/.inputs/route.sha
 	mkdir -p build/$*/.run && cp flow/stages/5_route.tcl build/$*/.run/
 	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$*/5_route.log build/$*/.run/5_route.tcl
 
-# Extraction and final views
+# Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha
-	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl build/$*/.run/
+	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl build/$*/.run/
 	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/6_final.log build/$*/.run/6_final.tcl
+	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/6_report.log build/$*/.run/6_report.tcl
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.def: build/%/6_final.spef ;
 
@@ -187,7 +195,7 @@ signoff/hussar_aar_sources.toml: build/hussar_aar/6_final.odb scripts/bump_sourc
 	ODB=build/hussar_aar/6_final.odb OUTPUT=$@ timeout 10m openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
 
 # Whole sign-off of both levels, partition first, then the project's own scripts
-signoff-%: build/%/6_final.gds
+signoff-%: build/%/6_final.gds build/%/1_synth_ports.v
 	signoff run signoff/$*.toml --out build/signoff/$* 2>&1 | tee build/$*/signoff.log
 
 signoff-hussar_aar: signoff-aar_partition

@@ -3,7 +3,7 @@ include = "signoff/aar_partition.limits.toml"
 design = "designs/aar_partition.json"
 
 [files]
-synth = "build/aar_partition/1_synth.v"
+synth = "build/aar_partition/1_synth_ports.v"
 odb = "build/aar_partition/6_final.odb"
 gds = "build/aar_partition/6_final.gds"
 

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/hussar_aar/1_synth.v"
+synth = "build/hussar_aar/1_synth_ports.v"
 odb = "build/hussar_aar/6_final.odb"
 gds = "build/hussar_aar/6_final.gds"
 
