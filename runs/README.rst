@@ -1,13 +1,16 @@
 Runs
 ====
 
-Every run below was made on this machine with four threads. Slack is the
-worst setup slack at SS with placement parasitics, 5% OCV and 30 ps of
-uncertainty, against the flow SDC. Hold is reported with ideal clocks, so it
-says little before the clock tree. Overflow is the global router's total
-after placement. No run has reached detailed routing, so no DRC count
-exists yet. Area is the standard-cell area that OpenROAD reports, macros
-excluded.
+Every run below was made on this machine with four threads, and detailed
+routing with eight. Slack is the worst setup slack against the flow SDC at
+SS, with 5% OCV and 30 ps of uncertainty, and hold is the worst at SS and FF.
+Up to placement the clocks are ideal and the parasitics are placement
+estimates, so hold says little there. Clock-tree runs use placement
+parasitics with propagated clocks, and final runs use the parasitics that
+OpenRCX extracts from the routed wires. Overflow is the global router's
+total. DRC is the detailed router's count of violations at its end. Area is
+the design area that OpenROAD reports, with macros and taps (at the top,
+with the partitions).
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +105,51 @@ excluded.
      - 0
      - n/a
      - 49018 (blocks included)
+   * - c1 first clock tree
+     - partition
+     - clock tree, hold repair stopped (record c1_c2)
+     - -0.6
+     - -0.6
+     - -44.1
+     - n/a
+     - n/a
+     - n/a
+   * - c2 scan inputs buffered before hold repair
+     - partition
+     - clock tree
+     - +1.7
+     - 0
+     - +4.7
+     - n/a
+     - n/a
+     - 6019
+   * - r1 routing and final views
+     - partition
+     - GDS, then sign-off runs s1 and s2
+     - +1.3
+     - 0
+     - -0.9
+     - 0
+     - 0
+     - 6040
+   * - t4 partitions on the tree builder's macro tree
+     - top
+     - clock tree, hold repair stopped (RSZ-0060)
+     - -235.3
+     - -287040
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - t5 partitions taken from the tree's root
+     - top
+     - clock tree
+     - +5.1
+     - 0
+     - +7.3
+     - n/a
+     - n/a
+     - 49623
 
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.
