@@ -53,11 +53,14 @@ Before each stage, ``flow/stamp.sh`` hashes the stage's input files into
 ``build/<level>/.inputs/<stage>.sha`` and rewrites that file only when the
 hash differs, and the stage depends on the stamp. The inputs are the level's
 RTL, the stage script, the shared Tcl in ``flow/lib``, the level's settings
-and SDC files, and the previous stage's output. The top's floorplan and
-stages also depend on the partition's views, which are written from the
-stage that ``ABSTRACT_SOURCE`` names: ``6_final``, with the routed
-partition's extracted parasitics. CI writes them from ``3_place`` so that it
-can reach the top's synthesis without routing the partition.
+and SDC files, and the previous stage's output. The top's stages also
+depend on the partition's views, which are written from the stage that
+``ABSTRACT_SOURCE`` names: ``4_cts``, with the partition's clock tree and
+placement parasitics, so that the top can be built while the partition
+routes. The routed partition's own figures differ
+by the extraction, which the top's timing does not see. CI writes them from
+``3_place`` so that it can reach the top's synthesis without routing the
+partition.
 
 Settings
 --------
@@ -195,9 +198,13 @@ estimated on M5, whose resistance is a third of the platform's default. The
 SRAMs' clock pins are disconnected before the build and hung on the nearest
 leaf net of the register tree after it, because the tree builder would give
 them a shallow tree of their own that arrives well ahead of the registers.
-The partitions stay on the builder's tree at the top, which balances them
-against the top's registers with the insertion delay that their timing views
-give.
+The partitions' clock pins are disconnected too. Left on the builder's tree,
+they made it delay the top's registers to the partitions' insertion delay
+with chains of up to 36 delay buffers. After the build each partition's pin
+is taken from the tree net whose arrival is nearest the top's median register
+latency less the partition's own ``max_clock_tree_path`` (its timing view),
+among the root and the nets within 80 um. With 439 ps of median latency at
+the top and 410 ps inside the partition, that is the root.
 
 The tree builder treats clock gates like macros and delays them to the
 registers' insertion delay, so that much of each partition's 400 ps or so of
@@ -222,10 +229,16 @@ parasitics, fills the rows with both flavors' fillers and routes in detail.
 The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
 and above.
 
-``6_final.tcl`` writes the database, netlists and DEF first, because
-extraction drops the router's patches. It then extracts the wires with the
-platform's OpenRCX rules, writes ``6_final.spef`` and reports timing at SS and
-FF. The kit has one set of extraction rules, so the same parasitics serve
+``6_final.tcl`` ties the supply pins of every cell added since the floorplan
+and renames each bus bit port (``in_pixel\[0\]``, as synthesis splits them)
+to a plain bus bit (``in_pixel[0]``), so that every netlist written from the
+database has the RTL's bus ports. ``6_report.tcl`` reads that database in a
+second session, because a netlist written in the renaming session still
+splits the ports. It writes the netlists and DEF first, because extraction
+drops the router's patches, then extracts the wires with the platform's
+OpenRCX rules, writes ``6_final.spef`` and reports timing at SS and FF.
+``1_ports.tcl`` gives the synthesized netlist the same ports
+(``1_synth_ports.v``) for sign-off. The kit has one set of extraction rules, so the same parasitics serve
 both corners. ``gds.sh`` streams the DEF with the cells' GDS and, at the top,
 the partition's GDS. The kit's fake SRAMs have no layout, so their cells stay
 empty.

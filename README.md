@@ -9,7 +9,7 @@ eight 128x64 register files each) and a top (`hussar_aar`) with the
 crossbar, the spine, two 256x128 tile buffers, the stream output and an
 8-bit register ring, 34 SRAMs in all.
 
-![hussar_aar after placement](runs/pictures/hussar_aar_place.png)
+![hussar_aar after routing](runs/pictures/hussar_aar_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 user's view of the ports and registers [doc/interface.rst](doc/interface.rst),
@@ -59,10 +59,22 @@ is read in place. Sign-off is the machine's `signoff` command, configured in
 
 Build into `build/`, which you can make a link to a cache folder:
 
-    make synth            # both levels, build/<level>/1_synth.v
-    make place            # partition, its abstract and views, then the top
-    make pictures         # runs/pictures/<level>_place.png
+    make final            # both levels to GDS, build/<level>/6_final.*
+    make signoff          # the sign-off command and the project's own checks
+    make pictures         # runs/pictures/<level>_place.png and _final.png
     make check-floorplan-aar_partition
+
+`make signoff` runs `signoff run` on the partition and then the top, and
+the project's own scripts on the final netlists and databases:
+
+| target | script | checks |
+|---|---|---|
+| `flat-timing` | `scripts/flat_timing.sh` | setup at SS, hold at SS and FF, both modes, top and partitions flat in sta |
+| `scan-sim-<level>` | `scripts/scan_shift.py` | a pattern through every chain, length and polarity, no unknown bit |
+| `four-state-<level>` | `scripts/four_state.py` | no control output unknown after reset, RTL and netlist, Icarus |
+| `measure-<level>` | `scripts/measure.tcl` | utilization, channels, SLVT share, port sides |
+
+Each script prints its progress and fails when it cannot run.
 
 The test command, which CI runs, is
 
