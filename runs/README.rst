@@ -157,14 +157,13 @@ the placed levels are in ``pictures/``, written by ``make pictures``.
 Open items
 ----------
 
-* Clock trees, routing, GDS, the whole sign-off run of either level, flat
-  timing, the scan shift simulation and the four-state simulation are not
-  done yet.
-* Hold has not been measured with a clock tree at either corner.
-* The partition's 54% routed utilization rests on an estimate of 19% growth
-  from placement to routing. Placed, it reads 48.7%.
-* The IR figures are vectorless estimates with the macros at the
-  specification's typical figures, not ``signoff`` ir runs.
+* The partition's whole sign-off run s2 fails slack (hold -0.9 ps at FF on
+  two scan inputs), clocks (clock-pin slew 143.6 ps at TT behind the clock
+  gates, port register skew 68.5 ps at SS) and electrical (four ports
+  without a buffer), and its mutant bar is open. No repair was run on the
+  routed database.
+* The partition's routed utilization is 54.7% against the 54% target.
+* The top is built against partition views written from the partition's
+  clock-tree database, not from its routed one.
 * The partition's register-file pairs face channels of 12.66 um, above the
   plan's 10 um, because the outer macros sit flush with the core edges.
-* Coverage is not yet in CI.

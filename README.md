@@ -9,7 +9,9 @@ eight 128x64 register files each) and a top (`hussar_aar`) with the
 crossbar, the spine, two 256x128 tile buffers, the stream output and an
 8-bit register ring, 34 SRAMs in all.
 
-![hussar_aar after routing](runs/pictures/hussar_aar_final.png)
+![hussar_aar after placement](runs/pictures/hussar_aar_place.png)
+
+![aar_partition after routing](runs/pictures/aar_partition_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 user's view of the ports and registers [doc/interface.rst](doc/interface.rst),
@@ -19,33 +21,45 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 ## Status
 
-Both levels are synthesized, scan-inserted and placed on their floorplans at
-1.0 GHz. Clock trees, routing, GDS and a whole sign-off run are not done
-yet, so **no level is signed off**. The layout figures below come from the
-RTL and flow of commit `9fefce8`, which later commits leave unchanged, and
-the bench figures from the final commit of the same day, all run on this
-machine on 2026-12-23.
+**No level is signed off.** The partition is routed to GDS and has had a
+whole `signoff run` (run s2), which fails slack, clocks and electrical and
+leaves mutants open. The top's clock tree is built and it is being routed;
+its whole sign-off run is not done yet. The RTL is frozen (see below).
+Layout figures come from the flow of commit `840f4e0` run on this machine on
+2026-12-23 and 24 (runs c2, r1, t5 and s2 in [runs/README.rst](runs/README.rst));
+the bench figures from the same commit's RTL.
 
-| target (specification) | limit | measured | source |
+| target (specification) | limit | partition (`aar_partition`) | top (`hussar_aar`) |
 |---|---|---|---|
-| core clock | 1.0 GHz | placed at SS, worst setup slack +16.2 ps (partition), +42.9 ps (top) | `make place`, placement parasitics, 5% OCV, 30 ps uncertainty, ideal clock |
-| hold at SS and FF | no violation | not measured (no clock tree yet) | open |
-| fragment input delay | 450 ps | in the SDC, passes `signoff --early` sdc | `signoff run signoff/hussar_aar.toml --early build/hussar_aar/1_synth.v` |
-| stream output delay | 400 ps | in the SDC, passes `signoff --early` sdc | same |
-| ring port delay | 4.0 ns | in the SDC, passes `signoff --early` sdc | same |
-| partition utilization | 54% (routed) | 48.7% placed, with macros | `scripts/check_floorplan.tcl` on `3_place.odb` |
-| channels between partitions | at most 12 um | 9.98 and 10.03 um; partition to hub 4.0 um | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% | 0% (partition 22,161 cells, top 12,458 cells placed) | `scripts/check_floorplan.tcl` |
-| static IR drop at 1.25 x power virus | 3% per rail (0.5% partition, 1.9% top) | estimate at the workload power: 0.30% partition (VDD), 1.28% top (VSS), vectorless, typical SRAM figures | `make ir` on the placed databases |
-| tile end to next tile's first beat | at most 272 cycles | 261 cycles | bench `+test=workload` |
-| accumulate stall cycles | 0 | 0 | bench `+test=workload` |
-| cells | about 24,000 a partition, 15,000 at the top | 18,737 and 8,911 synthesized; 22,161 and 12,458 placed | `build/*/1_synth_stat.rpt`, `3_place.odb` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | +1.3 ps func, +8.50 ns shift (s2) | +5.1 ps at the clock tree (t5), routing open |
+| setup at FF and TT (func) | slack >= 0 | +241.2 ps FF, +191.9 ps TT (s2) | open |
+| hold at SS, TT and FF | slack >= 0 | +16.7 SS, +5.8 TT, **-0.9 ps FF** in func and shift (s2) | +7.3 ps at the clock tree (t5) |
+| DRC, LVS | no class beyond a stock block's; clean | 0 DRC beyond 48,601 stock markers; LVS clean (s2) | open |
+| router violations | 0 | 0 (s2) | open |
+| static IR drop at the workload | 0.5% partition, 1.9% top | 0.30% VDD, 0.29% VSS (s2, ideal M7 pins) | open |
+| power at the workload | none | 76.0 mW, 68.2 mW of it estimated SRAM power (s2) | open |
+| clock-pin slew at TT | 60 ps | **143.6 ps** on 159 of 3,608 pins (s2) | open |
+| port register skew | 50 ps | **68.5 ps** at SS (s2) | open |
+| partition utilization | 54% (routed) | **54.7%** with macros (`scripts/measure.tcl`) | n/a |
+| channels between partitions | at most 12 um | n/a | 9.98 and 10.03 um (placed) |
+| SLVT share | at most 32% | 0% (`scripts/measure.tcl`) | 0% (placed) |
+| tile end to next tile's first beat | at most 272 cycles | 261 cycles (s2 goals) | 261 cycles |
+| accumulate stall cycles | 0 | 0 | 0 |
+| coverage, lines and branches | 90% | 99.6%, 99.6% | 99.8%, 99.3% |
+| mutants, all modules | 26 of 30 | **24 of 30** | **25 of 30** |
 
-The bench's eleven runs pass on the RTL. The mutant bars are not met yet
-at either level (top 25 of 30 caught over all modules, partition 24 of 30,
-bar 26), and both stand in `signoff/pending` with their survivors' causes.
-Other open items, each with its figure and cause, are listed at the end of
-[runs/README.rst](runs/README.rst).
+Bold figures miss their limit and stand in `signoff/pending` with their
+causes. The scan shift simulation passes on the partition's final netlist
+(4 chains of 902), and so does the four-state start-up (27 checks). Other
+open items are listed at the end of [runs/README.rst](runs/README.rst).
+
+### RTL freeze
+
+The RTL is frozen as of this commit. Later RTL changes need a reason from a
+report, a review or a failing test. The die of the partition is
+117.504 x 94.5 um (11,104 um2), routed at 54.7% utilization with its eight
+register files; the top's die is 560.088 x 111.24 um (62,304 um2), with the
+four partitions, two tile buffers and the hub's logic.
 
 ## Tools
 
