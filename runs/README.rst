@@ -150,6 +150,15 @@ with the partitions).
      - n/a
      - n/a
      - 49623
+   * - t6 routing and final views
+     - top
+     - GDS, then sign-off run s3
+     - -23.9
+     - -23.9
+     - -24.4
+     - 0
+     - 0
+     - 49636
 
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.
@@ -163,7 +172,11 @@ Open items
   without a buffer), and its mutant bar is open. No repair was run on the
   routed database.
 * The partition's routed utilization is 54.7% against the 54% target.
-* The top is built against partition views written from the partition's
-  clock-tree database, not from its routed one.
+* The top's whole sign-off run s3 fails structure, crossings, IR (2.22%
+  against 1.9%), slack (test ports in func mode, hold up to -29.7 ps),
+  clocks, electrical and levels, and its mutant bar is open.
+* Flat timing reads hold -9.3 ps at FF on 160 paths from the hub into the
+  partitions: the top is built against partition views written from the
+  partition's clock-tree database, not from its routed one.
 * The partition's register-file pairs face channels of 12.66 um, above the
   plan's 10 um, because the outer macros sit flush with the core edges.

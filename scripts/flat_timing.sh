@@ -57,8 +57,8 @@ fi
   if [ "${PARASITICS:-spef}" = none ]; then
     echo "parasitics         none"
   else
-    echo "top SPEF           ${TOP_SPEF:-build/hussar_aar/6_final_{corner\}.spef}"
-    echo "partition SPEF     ${PARTITION_SPEF:-build/aar_partition/6_final_{corner\}.spef}, read for each instance"
+    echo "top SPEF           ${TOP_SPEF:-build/hussar_aar/6_final.spef}"
+    echo "partition SPEF     ${PARTITION_SPEF:-build/aar_partition/6_final.spef}, read for each instance"
   fi
   echo "clocks             ${CLOCKS:-propagated}"
   for session in "${sessions[@]}"; do
