@@ -9,7 +9,7 @@ eight 128x64 register files each) and a top (`hussar_aar`) with the
 crossbar, the spine, two 256x128 tile buffers, the stream output and an
 8-bit register ring, 34 SRAMs in all.
 
-![hussar_aar after placement](runs/pictures/hussar_aar_place.png)
+![hussar_aar after routing](runs/pictures/hussar_aar_final.png)
 
 ![aar_partition after routing](runs/pictures/aar_partition_final.png)
 
@@ -21,37 +21,45 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 ## Status
 
-**No level is signed off.** The partition is routed to GDS and has had a
-whole `signoff run` (run s2), which fails slack, clocks and electrical and
-leaves mutants open. The top's clock tree is built and it is being routed;
-its whole sign-off run is not done yet. The RTL is frozen (see below).
-Layout figures come from the flow of commit `840f4e0` run on this machine on
-2026-12-23 and 24 (runs c2, r1, t5 and s2 in [runs/README.rst](runs/README.rst));
-the bench figures from the same commit's RTL.
+**No level is signed off.** Both levels are routed to GDS and have had a
+whole `signoff run`: the partition (run s2) fails slack, clocks and
+electrical, and the top (run s3) fails structure, crossings, IR, slack,
+clocks, electrical and levels; the mutant bars are open at both. Every
+failure stands in `signoff/pending` with its figure and cause. Layout
+figures come from the flow of commit `840f4e0` (the top's bump sources from
+`5064042`) run on this machine on 2026-12-23 and 24, in runs c2, r1, t5, t6,
+s2 and s3 of [runs/README.rst](runs/README.rst); the partition's databases
+were made by the stage scripts of commit `02bf10d`, whose commands for the
+partition are the same. Sign-off excerpts are in
+[runs/excerpts](runs/excerpts).
 
-| target (specification) | limit | partition (`aar_partition`) | top (`hussar_aar`) |
+| target (specification) | limit | partition (`aar_partition`, s2) | top (`hussar_aar`, s3) |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | +1.3 ps func, +8.50 ns shift (s2) | +5.1 ps at the clock tree (t5), routing open |
-| setup at FF and TT (func) | slack >= 0 | +241.2 ps FF, +191.9 ps TT (s2) | open |
-| hold at SS, TT and FF | slack >= 0 | +16.7 SS, +5.8 TT, **-0.9 ps FF** in func and shift (s2) | +7.3 ps at the clock tree (t5) |
-| DRC, LVS | no class beyond a stock block's; clean | 0 DRC beyond 48,601 stock markers; LVS clean (s2) | open |
-| router violations | 0 | 0 (s2) | open |
-| static IR drop at the workload | 0.5% partition, 1.9% top | 0.30% VDD, 0.29% VSS (s2, ideal M7 pins) | open |
-| power at the workload | none | 76.0 mW, 68.2 mW of it estimated SRAM power (s2) | open |
-| clock-pin slew at TT | 60 ps | **143.6 ps** on 159 of 3,608 pins (s2) | open |
-| port register skew | 50 ps | **68.5 ps** at SS (s2) | open |
-| partition utilization | 54% (routed) | **54.7%** with macros (`scripts/measure.tcl`) | n/a |
-| channels between partitions | at most 12 um | n/a | 9.98 and 10.03 um (placed) |
-| SLVT share | at most 32% | 0% (`scripts/measure.tcl`) | 0% (placed) |
-| tile end to next tile's first beat | at most 272 cycles | 261 cycles (s2 goals) | 261 cycles |
+| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +1.3, +191.9, +241.2 ps | **-509.6, -257.4, -130.5 ps** (test ports to and from `u_partition_3`) |
+| setup at SS (shift) | slack >= 0 at 100 MHz | +8.50 ns | +45.1 ps |
+| hold at SS, TT, FF (func and shift) | slack >= 0 | +16.7, +5.8, **-0.9 ps** | **-29.7, -22.2, -20.1 ps** |
+| flat timing across the hierarchy | slack >= 0 | n/a | **setup -399.9 ps (func SS), hold -9.3 ps (FF)** (`make flat-timing`) |
+| DRC, LVS | no class beyond a stock block's; clean | 0 beyond 48,601 stock markers; clean | 0 beyond 213,884 stock markers; clean |
+| router violations | 0 | 0 | 0 |
+| static IR drop at the workload | 0.5% partition, 1.9% top | 0.30% VDD, 0.29% VSS (M7 pins) | **2.19% VDD, 2.22% VSS** (22 bumps) |
+| power at the workload | none | 76.0 mW (68.2 mW estimated SRAM) | 329.2 mW |
+| clock-pin slew at TT | 60 ps | **143.6 ps** | **155.3 ps** |
+| port register skew | 50 ps | **68.5 ps** at SS | 34.7 ps |
+| partition utilization | 54% (routed) | **54.7%** with macros | 80.1% with the partitions |
+| channels between partitions | at most 12 um | n/a | 9.98 and 10.03 um |
+| SLVT share | at most 32% | 0% | 0% |
+| tile end to next tile's first beat | at most 272 cycles | 261 cycles | 261 cycles |
 | accumulate stall cycles | 0 | 0 | 0 |
 | coverage, lines and branches | 90% | 99.6%, 99.6% | 99.8%, 99.3% |
 | mutants, all modules | 26 of 30 | **24 of 30** | **25 of 30** |
+| scan shift, every chain | pass | 4 of 4 (902 each) | 23 of 23 (16 partition, 3 of 879, 1 of 166) |
+| four-state start-up | no unknown control output | pass, 27 checks | pass, 11 checks |
 
-Bold figures miss their limit and stand in `signoff/pending` with their
-causes. The scan shift simulation passes on the partition's final netlist
-(4 chains of 902), and so does the four-state start-up (27 checks). Other
-open items are listed at the end of [runs/README.rst](runs/README.rst).
+Bold figures miss their limit. The utilization, SLVT and channel figures
+come from `scripts/measure.tcl` on the final databases, the scan and
+four-state figures from `make scan-sim-<level>` and `make four-state-<level>`
+on the final netlists. The SRAM power and the paths through the SRAMs rest
+on their typical-only views and are estimates.
 
 ### RTL freeze
 
