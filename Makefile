@@ -18,11 +18,16 @@ rtl.aar_partition := $(sort $(wildcard rtl/common/*.v rtl/partition/*.v))
 rtl.hussar_aar := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/partition/aar_partition.v
 
 # Partition views for the top
+# The top is placed, clocked and routed against views of the partition's
+# clock-tree database, so that it can start before the partition is routed.
+# Its ECO and final stages, and sign-off, use the views of the routed partition.
 VIEW_CORNERS := ss tt ff
-ABSTRACT_SOURCE := 4_cts
-partition_views := build/aar_partition/aar_partition.lef \
-  $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).lib)
-views.hussar_aar := $(partition_views)
+EARLY_SOURCE := 4_cts
+FINAL_SOURCE := 6_final
+early_views := build/aar_partition/aar_partition.lef \
+  $(foreach corner,$(VIEW_CORNERS),build/aar_partition/early/aar_partition_$(corner).lib)
+final_views := $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).lib)
+views.hussar_aar := $(early_views)
 
 # Inputs of each stage
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
@@ -36,14 +41,15 @@ stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 cts.inputs = $(call stage.inputs,$(1),3_place,4_cts)
 route.inputs = $(call stage.inputs,$(1),4_cts,5_route)
-final.inputs = $(call stage.inputs,$(1),5_route,6_final) flow/stages/6_report.tcl
+eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) $(eco_views.$(1))
+final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl $(eco_views.$(1))
+eco_views.hussar_aar = $(final_views)
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
 gds.hussar_aar := build/aar_partition/6_final.gds
-abstract.inputs = build/aar_partition/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl \
-  $(if $(filter 6_final,$(ABSTRACT_SOURCE)),build/aar_partition/6_final.spef) \
-  $(flow_lib) flow/aar_partition/setup.tcl $(sort $(wildcard constraints/aar_partition/*.sdc))
+abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
+  $(sort $(wildcard constraints/aar_partition/*.sdc))
 
-.PHONY: all synth floorplan place cts route final abstract pictures ir ci clean flat-timing signoff FORCE
+.PHONY: all synth floorplan place cts route eco final abstract pictures ir ci clean flat-timing signoff FORCE
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -51,14 +57,16 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place: place-aar_partition place-hussar_aar
 cts: $(addprefix cts-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
+eco: $(addprefix eco-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
-abstract: $(partition_views)
+abstract: $(early_views) $(final_views)
 
 synth-%: build/%/1_synth.v ;
 floorplan-%: build/%/2_floorplan.odb ;
 place-%: build/%/3_place.odb ;
 cts-%: build/%/4_cts.odb ;
 route-%: build/%/5_route.odb ;
+eco-%: build/%/5_eco.odb ;
 final-%: build/%/6_final.gds ;
 
 # Stamp each stage's inputs by content
@@ -77,18 +85,25 @@ build/%/.inputs/cts.sha: build/%/3_place.odb FORCE
 build/%/.inputs/route.sha: build/%/4_cts.odb FORCE
 	@$(STAMP) $@ $(call route.inputs,$*)
 
-build/%/.inputs/final.sha: build/%/5_route.odb FORCE
+build/%/.inputs/eco.sha: build/%/5_route.odb FORCE
+	@$(STAMP) $@ $(call eco.inputs,$*)
+
+build/%/.inputs/final.sha: build/%/5_eco.odb FORCE
 	@$(STAMP) $@ $(call final.inputs,$*)
 
 build/%/.inputs/gds.sha: build/%/6_final.spef FORCE
 	@$(STAMP) $@ $(call gds.inputs,$*)
 
-build/aar_partition/.inputs/abstract.sha: build/aar_partition/$(ABSTRACT_SOURCE).odb FORCE
-	@$(STAMP) $@ $(abstract.inputs)
+build/aar_partition/.inputs/abstract_early.sha: build/aar_partition/$(EARLY_SOURCE).odb FORCE
+	@$(STAMP) $@ build/aar_partition/$(EARLY_SOURCE).odb $(abstract.inputs)
+
+build/aar_partition/.inputs/abstract_final.sha: build/aar_partition/$(FINAL_SOURCE).odb \
+  $(if $(filter 6_final,$(FINAL_SOURCE)),build/aar_partition/6_final.spef) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(abstract.inputs)
 
 build/hussar_aar/.inputs/floorplan.sha build/hussar_aar/.inputs/place.sha \
-  build/hussar_aar/.inputs/cts.sha build/hussar_aar/.inputs/route.sha \
-  build/hussar_aar/.inputs/final.sha: $(partition_views)
+  build/hussar_aar/.inputs/cts.sha build/hussar_aar/.inputs/route.sha: $(early_views)
+build/hussar_aar/.inputs/eco.sha build/hussar_aar/.inputs/final.sha: $(final_views)
 build/hussar_aar/.inputs/gds.sha: build/aar_partition/6_final.gds
 
 # Synthesis
@@ -104,7 +119,7 @@ build/%/1_synth_ports.v: build/%/1_synth.v flow/stages/1_ports.tcl flow/lib/port
 	LEVEL=$* PHASE=join timeout 10m $(OPENROAD) flow/stages/1_ports.tcl
 	LEVEL=$* PHASE=write timeout 10m $(OPENROAD) flow/stages/1_ports.tcl
 
-build/hussar_aar/1_synth_ports.v: $(partition_views)
+build/hussar_aar/1_synth_ports.v: $(early_views)
 
 # Floorplan and power grid
 build/%/2_floorplan.odb: build/%/.inputs/floorplan.sha
@@ -126,11 +141,18 @@ build/%/5_route.odb: build/%/.inputs/route.sha
 	mkdir -p build/$*/.run && cp flow/stages/5_route.tcl build/$*/.run/
 	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$*/5_route.log build/$*/.run/5_route.tcl
 
+# Timing ECO on the routed database
+# The top's repair reads the views of the routed partition.
+build/%/5_eco.odb: build/%/.inputs/eco.sha
+	mkdir -p build/$*/.run && cp flow/stages/5_eco.tcl build/$*/.run/
+	LEVEL=$* BLOCK_VIEWS=final timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	  -log build/$*/5_eco.log build/$*/.run/5_eco.tcl
+
 # Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha
 	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl build/$*/.run/
-	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/6_final.log build/$*/.run/6_final.tcl
-	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/6_report.log build/$*/.run/6_report.tcl
+	LEVEL=$* BLOCK_VIEWS=final timeout 1h $(OPENROAD) -log build/$*/6_final.log build/$*/.run/6_final.tcl
+	LEVEL=$* BLOCK_VIEWS=final timeout 1h $(OPENROAD) -log build/$*/6_report.log build/$*/.run/6_report.tcl
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.def: build/%/6_final.spef ;
 
@@ -139,12 +161,18 @@ build/%/6_final.gds: build/%/.inputs/gds.sha
 	LEVEL=$* KLAYOUT=$(KLAYOUT) timeout 1h flow/stages/gds.sh
 
 # Partition abstract and timing views, one corner a session
-build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract.sha
-	mkdir -p build/aar_partition/.run && cp flow/stages/abstract.tcl build/aar_partition/.run/abstract_$*.tcl
-	LEVEL=aar_partition CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) timeout 1h $(OPENROAD) \
-	  -log build/aar_partition/abstract_$*.log build/aar_partition/.run/abstract_$*.tcl
+build/aar_partition/early/aar_partition_%.lib: build/aar_partition/.inputs/abstract_early.sha
+	mkdir -p build/aar_partition/.run build/aar_partition/early
+	cp flow/stages/abstract.tcl build/aar_partition/.run/abstract_early_$*.tcl
+	LEVEL=aar_partition CORNER=$* SOURCE=$(EARLY_SOURCE) VIEW_DIR=build/aar_partition/early timeout 1h $(OPENROAD) \
+	  -log build/aar_partition/abstract_early_$*.log build/aar_partition/.run/abstract_early_$*.tcl
 
-build/aar_partition/aar_partition.lef: build/aar_partition/aar_partition_ss.lib
+build/aar_partition/aar_partition.lef: build/aar_partition/early/aar_partition_ss.lib ;
+
+build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract_final.sha
+	mkdir -p build/aar_partition/.run && cp flow/stages/abstract.tcl build/aar_partition/.run/abstract_final_$*.tcl
+	LEVEL=aar_partition CORNER=$* SOURCE=$(FINAL_SOURCE) VIEW_DIR=build/aar_partition timeout 1h $(OPENROAD) \
+	  -log build/aar_partition/abstract_final_$*.log build/aar_partition/.run/abstract_final_$*.tcl
 
 # Layout pictures for the records, written from the placed databases
 runs/pictures/%_place.png: build/%/3_place.odb scripts/picture.tcl
@@ -198,7 +226,7 @@ signoff/hussar_aar_sources.toml: build/hussar_aar/6_final.odb scripts/bump_sourc
 signoff-%: build/%/6_final.gds build/%/1_synth_ports.v
 	signoff run signoff/$*.toml --out build/signoff/$* 2>&1 | tee build/$*/signoff.log
 
-signoff-hussar_aar: signoff-aar_partition
+signoff-hussar_aar: signoff-aar_partition $(final_views)
 
 signoff: signoff-aar_partition signoff-hussar_aar flat-timing \
   $(foreach level,$(LEVELS),measure-$(level) scan-sim-$(level) four-state-$(level))

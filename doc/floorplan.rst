@@ -209,9 +209,13 @@ Pins
    * - ``m_axis_*``
      - south
      - between the tile buffers, 265.7 to 294.3
-   * - ``ring_*``, ``scan_*``, ``test_mode``
+   * - ``ring_*``, ``scan_en``, ``scan_in[19:16]``, ``scan_out[19:16]``,
+       ``test_mode``
      - west
      - beside the spine, 95.9 to 111.2
+   * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+     - north
+     - over the scan pins of partition k, within 2 um of them
 
 The stream pins lie inside the middle third (186.7 to 373.4 um), where the
 south edge is not covered by a partition.

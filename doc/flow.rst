@@ -41,24 +41,36 @@ script as it goes and an edit during a run would otherwise reach it.
      - ``flow/stages/5_route.tcl``
      - ``5_1_grt.odb``, ``5_route.odb``, ``5_route.log``,
        ``5_route_drc.rpt``
+   * - ``eco-<level>``
+     - ``flow/stages/5_eco.tcl``
+     - ``5_eco.odb``, ``5_eco.log``, ``5_eco_routed.spef``
    * - ``final-<level>``
      - ``flow/stages/6_final.tcl``, then ``flow/stages/gds.sh`` (KLayout)
      - ``6_final.odb``, ``.v``, ``.def``, ``.spef``, ``.gds``
    * - ``abstract``
      - ``flow/stages/abstract.tcl``, one session a corner
-     - ``aar_partition.lef``, ``aar_partition_<corner>.lib``
+     - ``aar_partition.lef``, ``early/aar_partition_<corner>.lib``,
+       ``aar_partition_<corner>.lib``
 
 A stage is redone when the content of its inputs changes, not their dates.
 Before each stage, ``flow/stamp.sh`` hashes the stage's input files into
 ``build/<level>/.inputs/<stage>.sha`` and rewrites that file only when the
 hash differs, and the stage depends on the stamp. The inputs are the level's
 RTL, the stage script, the shared Tcl in ``flow/lib``, the level's settings
-and SDC files, and the previous stage's output. The top's stages also
-depend on the partition's views, which are written from the stage that
-``ABSTRACT_SOURCE`` names: ``4_cts``, with the partition's clock tree and
-placement parasitics, so that the top can be built while the partition
-routes. The routed partition's own figures differ
-by the extraction, which the top's timing does not see. CI writes them from
+and SDC files, and the previous stage's output.
+
+The top reads two sets of partition views. Its floorplan, placement, clock
+tree and routing read the early views in ``build/aar_partition/early/``,
+written from the partition's clock-tree database (``EARLY_SOURCE``, normally
+``4_cts``) with placement parasitics, so that the top can be built while the
+partition routes. Its ECO and final stages, and sign-off, read the final
+views in ``build/aar_partition/``, written from the routed partition with
+its extracted parasitics (``FINAL_SOURCE``, normally ``6_final``). Each
+corner's view is written in a session of its own, because with several
+corners loaded the fast view takes the slow corner's clock-to-output delays
+and hides hold misses at the top. The views are written from
+``views.sdc``, which sets no driving cell on ``clk``, because a driving cell
+would be counted into every arc of the view. CI writes both sets from
 ``3_place`` so that it can reach the top's synthesis without routing the
 partition.
 
@@ -150,6 +162,14 @@ with its clock and ports, and the flops left out.
 Note that ``SDFHx1`` has only an inverted output, so the data inverts at
 every flop of a chain.
 
+After stitching, the placement stage puts a ``BUFx4`` on every data port
+(``buffer_ports``), so that no port meets logic or a long wire directly.
+At the top each partition's four chains have their ``scan_in`` and
+``scan_out`` ports on the north edge over that partition's own scan pins.
+From the west end they would cross up to 500 um of spine to the eastern
+partitions, which missed the test ports' 450 ps functional budget by up to
+510 ps.
+
 Constraints
 -----------
 
@@ -195,9 +215,14 @@ Clock tree
 ``4_cts.tcl`` builds one tree per clock with ``BUFx4``, ``BUFx8`` and
 ``BUFx12f`` in LVT and sink clusters of 20 within 40 um. Clock wires are
 estimated on M5, whose resistance is a third of the platform's default. The
-SRAMs' clock pins are disconnected before the build and hung on the nearest
-leaf net of the register tree after it, because the tree builder would give
-them a shallow tree of their own that arrives well ahead of the registers.
+SRAMs' clock pins are disconnected before the build, because the tree
+builder would give them a shallow tree of their own that arrives well ahead
+of the registers. After the build each SRAM clock pin gets a ``BUFx8`` of
+its own, driven from the net that drives the nearest leaf buffer, so the
+SRAM is clocked at the depth of the registers beside it. An SRAM clock pin
+loads 25 fF, as much as a cluster of 20 flops, and when the pins were hung
+directly on the leaf nets those leaves reached 144 ps of slew against the
+60 ps limit.
 The partitions' clock pins are disconnected too. Left on the builder's tree,
 they made it delay the top's registers to the partitions' insertion delay
 with chains of up to 36 delay buffers. After the build each partition's pin
@@ -209,12 +234,18 @@ the top and 410 ps inside the partition, that is the root.
 The tree builder treats clock gates like macros and delays them to the
 registers' insertion delay, so that much of each partition's 400 ps or so of
 latency at SS is delay buffers. The gated registers then arrive later than
-the others by their gate's own branch.
+the others by their gate's own branch, except behind the memory-test gates,
+which sit two gates deep and came out 68 ps early at SS. Port budgets count
+from the mean arrival, so a port register far from the mean loses the
+difference from its port's budget. ``delay_early_port_registers`` puts a
+``BUFx4`` ahead of every port register more than 30 ps early at SS, one leaf
+net at a time, and repeats that up to four times.
 
 The SDC is read again once the tree is built, with ``::clock_tree_built``
 set, so that the port budgets count from the registers' mean clock arrival.
-Setup is repaired first with a 10 ps margin, then hold with a 10 ps margin,
-because flat timing reads a block's hold some 5 ps worse than the block alone.
+Setup is repaired first with a 10 ps margin, then hold with a 15 ps margin,
+because flat timing reads a block's hold some 5 ps worse than the block alone
+and the routed design reads a few picoseconds worse than placement.
 Before hold repair, every scan input whose driver has other loads gets a
 buffer of its own (``flow/lib/hold.tcl``). The resizer repairs hold at the
 driver and declines wherever the driver's other loads are short of setup
@@ -228,6 +259,15 @@ M2, 30% of M3, 20% above), repairs setup and hold again on the global-route
 parasitics, fills the rows with both flavors' fillers and routes in detail.
 The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
 and above.
+
+``5_eco.tcl`` is the timing ECO on the routed database. It extracts the
+routed wires, repairs slew, setup and hold against them, and legalizes the
+new and resized cells with every other cell locked. It then unroutes each
+net whose pins changed or moved, routes those nets again globally and in
+detail, and fills the rows again. When the repair changes nothing, the
+database is written with its routing untouched. At the top the ECO reads the
+final partition views, so it repairs what the routed partition's latency
+changed against the early views.
 
 ``6_final.tcl`` ties the supply pins of every cell added since the floorplan
 and renames each bus bit port (``in_pixel\[0\]``, as synthesis splits them)

@@ -290,7 +290,17 @@ if {$level eq "aar_partition"} {
   check_pins rst_n north [expr {$die_x0 + $third}] [expr {$die_x1 - $third}]
   check_pins m_axis_* south [expr {$die_x0 + $third}] [expr {$die_x1 - $third}]
   check_pins ring_* west $die_x0 $die_x1
-  check_pins scan_* west $die_x0 $die_x1
+  check_pins scan_en west $die_x0 $die_x1
+  check_pins {scan_in\[1[6-9]\]} west $die_x0 $die_x1
+  check_pins {scan_out\[1[6-9]\]} west $die_x0 $die_x1
+  foreach inst $sorted {
+    regexp {_([0-9]+)$} [$inst getName] -> index
+    lassign [box_of $inst] x0 y0 x1 y1
+    for {set bit [expr {4 * $index}]} {$bit < 4 * $index + 4} {incr bit} {
+      check_pins "scan_in\\\[$bit\\\]" north $x0 $x1
+      check_pins "scan_out\\\[$bit\\\]" north $x0 $x1
+    }
+  }
   check_pins test_mode west $die_x0 $die_x1
 }
 

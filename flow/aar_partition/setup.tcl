@@ -32,9 +32,10 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 
 # Repair margins in ps
-# Hold keeps 10 ps in the block, since flat timing reads its hold 4 to 6 ps worse.
+# Hold keeps 15 ps, since flat timing reads a block's hold 4 to 6 ps worse and
+# the routed design another few picoseconds worse than placement estimates.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # Global routing capacity taken off each layer
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

@@ -83,5 +83,29 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" $hub_x [expr {$hub_x + $hu
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $channel_x0 $channel_x1] \
   -pin_names [get_ports m_axis_*]
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $spine_y $height] \
-  -pin_names [get_ports {ring_* scan_* test_mode}]
+  -pin_names [get_ports {ring_* scan_en scan_in[16] scan_in[17] scan_in[18] scan_in[19]
+    scan_out[16] scan_out[17] scan_out[18] scan_out[19] test_mode}]
+
+# Each partition's chains on the north edge over the partition's own scan pins
+# From the west end these ports would cross up to 500 um of spine to reach the
+# eastern partitions, which no 450 ps budget allows.
+foreach name $partitions {
+  if {![regexp {_([0-9]+)$} $name -> index]} {
+    error "floorplan: no index in partition name $name"
+  }
+  set pin_xs {}
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {![string match scan_* [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend pin_xs [ord::dbu_to_microns $x]
+  }
+  set low [expr {max(0.0, [tcl::mathfunc::min {*}$pin_xs] - 2.0)}]
+  set high [expr {min($width, [tcl::mathfunc::max {*}$pin_xs] + 2.0)}]
+  set bits {}
+  for {set bit [expr {4 * $index}]} {$bit < 4 * $index + 4} {incr bit} {
+    lappend bits "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set_io_pin_constraint -region [format "top:%.3f-%.3f" $low $high] -pin_names [get_ports $bits]
+  puts [format "floorplan: %s chains on the north edge from %.1f to %.1f um" $name $low $high]
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

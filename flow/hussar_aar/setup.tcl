@@ -12,9 +12,15 @@ set macros {fakeram_256x128}
 set blocks {aar_partition}
 
 # Views written by the partition's abstract stage
+# Placement, clock tree and routing read the views of the partition's clock-tree
+# database (early), and the ECO and final stages those of the routed partition.
 set block_lef(aar_partition) build/aar_partition/aar_partition.lef
+set block_view_dir build/aar_partition/early
+if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) eq "final"} {
+  set block_view_dir build/aar_partition
+}
 foreach corner {ss tt ff} {
-  set block_lib(aar_partition,$corner) build/aar_partition/aar_partition_$corner.lib
+  set block_lib(aar_partition,$corner) $block_view_dir/aar_partition_$corner.lib
 }
 
 # Cells
@@ -38,9 +44,10 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 
 # Repair margins in ps
-# Hold keeps 10 ps in the block, since flat timing reads its hold 4 to 6 ps worse.
+# Hold keeps 15 ps, since flat timing reads a block's hold 4 to 6 ps worse and
+# the routed design another few picoseconds worse than placement estimates.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # Global routing capacity taken off each layer
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

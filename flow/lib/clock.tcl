@@ -20,11 +20,16 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-# Connect each detached pin to the nearest leaf of its clock's tree
+# Give each detached pin a buffer of its own beside the nearest leaf of its tree
 # A leaf is a tree buffer whose output drives register clock pins of the same
-# root net, so the pin joins a branch at the registers' insertion delay.
-proc attach_macro_clocks {detached} {
+# root net. An SRAM clock pin loads 25 fF, as much as a whole cluster of flops,
+# so hung on a leaf it slows that leaf's edges past the clock slew limit. The
+# pin's own buffer is driven from the net that drives the leaf, so the macro is
+# clocked at the same depth as the registers beside it.
+proc attach_macro_clocks {detached buffer_master} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set count 0
   foreach entry $detached {
     lassign $entry inst_name pin_name root_name
     set inst [$block findInst $inst_name]
@@ -43,8 +48,20 @@ proc attach_macro_clocks {detached} {
     if {$best eq ""} {
       error "clock: no leaf of $root_name for $inst_name/$pin_name"
     }
-    $iterm connect $best
-    puts "clock: $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+
+    # Drive the pin from a new buffer on the leaf's input net
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set feed [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "clock: $inst_name/$pin_name on clkbuf_macro_$count from [$feed getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from leaf [$best getName]"
+    incr count
   }
 }
 
@@ -174,4 +191,73 @@ proc clock_net_arrival {net corner} {
     }
   }
   error "clock: no clock arrival at [get_full_name $pin]"
+}
+
+# Delay port registers that the tree clocks well before the registers' mean
+# Port budgets count from the mean arrival, so a port register far from it
+# takes the difference out of its port's budget. Each round puts one buffer
+# ahead of the early port registers of each leaf net. Scan enable, test mode
+# and the resets are held or synchronized, so their registers are no port
+# registers.
+proc delay_early_port_registers {corner limit buffer_cell rounds} {
+  set registers {}
+  foreach inst [all_registers -cells] {
+    dict set registers [get_full_name $inst] 1
+  }
+  set port_registers {}
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_en|test_mode|.*rst_n)$} [get_full_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  foreach inst [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    set inst_name [get_full_name $inst]
+    if {[dict exists $registers $inst_name]} {
+      dict set port_registers $inst_name 1
+    }
+  }
+  puts "clock: [dict size $port_registers] port registers"
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    set early {}
+    dict for {clock pins} $all {
+      set sum 0.0
+      set number 0
+      dict for {pin corners} $pins {
+        if {[dict exists $corners $corner]} {
+          set sum [expr {$sum + [sta::time_sta_ui [dict get $corners $corner]]}]
+          incr number
+        }
+      }
+      if {!$number} continue
+      set mean [expr {$sum / $number}]
+      dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} continue
+        set inst_name [get_full_name [$pin instance]]
+        if {![dict exists $port_registers $inst_name]} continue
+        set arrival [sta::time_sta_ui [dict get $corners $corner]]
+        if {$mean - $arrival > $limit} {
+          dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+      }
+    }
+    if {![dict size $early]} {
+      puts "clock: every port register within $limit ps of its clock's mean at $corner after [expr {$round - 1}] rounds"
+      return
+    }
+    set count 0
+    dict for {net_name pins} $early {
+      set inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkdelay_${round}_$count -net_name clkdelay_net_${round}_$count
+      incr count [llength $pins]
+    }
+    puts "clock: round $round delayed $count port registers by one $buffer_cell"
+  }
+  puts "clock: port registers still early after $rounds rounds"
 }

@@ -33,6 +33,10 @@ scan_stitch
 # stitched chains create
 read_sdc $flow_sdc
 
+# Buffer every data port, so that no port meets logic or a long wire directly
+progress "buffer_ports"
+buffer_ports -inputs -outputs -buffer_cell BUFx4$cell_suffix
+
 # Repair slew, capacitance and fanout
 progress "repair_design"
 estimate_parasitics -placement

@@ -30,7 +30,8 @@ foreach entry $macro_clock_pins {
     lappend sram_clock_pins $entry
   }
 }
-attach_macro_clocks $sram_clock_pins
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+attach_macro_clocks $sram_clock_pins $macro_clock_buffer
 # Take each hardened block's clock from a tree net within 80 um of its pin
 if {[llength $block_clock_pins]} {
   set_propagated_clock [all_clocks]
@@ -39,6 +40,10 @@ if {[llength $block_clock_pins]} {
   estimate_parasitics -placement
 }
 repair_clock_nets
+
+# Bring early port registers to within 30 ps of their clock's mean arrival
+set_propagated_clock [all_clocks]
+delay_early_port_registers ss 30 BUFx4_ASAP7_75t_L 4
 detailed_placement
 
 # Read the constraints again against the built tree

@@ -8,7 +8,7 @@ proc progress {text} {
 }
 progress $design
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 
 # Tie the supply pins of every cell added since the floorplan
 global_connect
