@@ -261,13 +261,15 @@ The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
 and above.
 
 ``5_eco.tcl`` is the timing ECO on the routed database. It extracts the
-routed wires, repairs slew, setup and hold against them, and legalizes the
-new and resized cells with every other cell locked. It then unroutes each
-net whose pins changed or moved, routes those nets again globally and in
-detail, and fills the rows again. When the repair changes nothing, the
-database is written with its routing untouched. At the top the ECO reads the
-final partition views, so it repairs what the routed partition's latency
-changed against the early views.
+routed wires and mends hold by swapping LVT cells on the data paths of hold
+misses (within 2 ps) for their RVT twins, wherever the setup slack through
+the cell stays above 30 ps at every corner. The twins share footprint and
+pins, so the routing stands. The ECO adds no cell, because detailed routing
+of this OpenROAD version reroutes every net of a routed database, not only
+the changed ones: a trial with 958 hold buffers counted 638,797 violations
+80% into the first pass. At the top the ECO reads the final partition views,
+so it mends what the routed partition's latency changed against the early
+views.
 
 ``6_final.tcl`` ties the supply pins of every cell added since the floorplan
 and renames each bus bit port (``in_pixel\[0\]``, as synthesis splits them)

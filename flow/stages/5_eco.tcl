@@ -12,10 +12,6 @@ read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # Extract the routed wires
 progress "extract_parasitics"
@@ -30,99 +26,52 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Record every cell and net before the repair
-set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] $x $y]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-
-# Repair setup, then hold, against the extracted wires
-# Fillers come out first so that new buffers find sites.
-progress "repair_timing"
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-
-# Find the cells that the repair added, resized or moved
-proc changed_cells {cells_before} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    lassign [$inst getLocation] x y
-    if {![dict exists $cells_before $name] || \
-        [dict get $cells_before $name] ne [list [[$inst getMaster] getName] $x $y]} {
-      dict set changed $name $inst
+# Slow the data paths of hold misses by swapping LVT cells for their RVT twins
+# The twins share footprint and pins, so the routing stands as it is. Detailed
+# routing of this version reroutes every net of a routed database, not only
+# the changed ones, so the ECO adds no cell. A cell is swapped only where the
+# setup slack through it, at every corner, stays above the margin.
+set swap_setup_margin 30.0
+set swap_hold_margin 2.0
+set swap_rounds 6
+set swapped 0
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max $swap_hold_margin -sort_by_slack] {
+    # The path's pins run from the endpoint back to the clock source, so the
+    # data path ends at the start register's clock pin.
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} break
+      if {![$pin is_driver] || [$pin is_top_level_port]} continue
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      set master_name [[$db_inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $master_name]} continue
+      dict set candidates [$db_inst getName] [list $db_inst $pin]
     }
   }
-  return $changed
+  set count 0
+  dict for {name entry} $candidates {
+    lassign $entry db_inst pin
+    if {[get_property $pin slack_max] < $swap_setup_margin} continue
+    set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} [[$db_inst getMaster] getName]]]
+    if {$twin eq "NULL"} continue
+    $db_inst swapMaster $twin
+    incr count
+  }
+  incr swapped $count
+  progress "round $round swapped $count of [dict size $candidates] cells on hold paths"
+  if {$count == 0} break
 }
-set changed [changed_cells $cells_before]
-progress "[dict size $changed] cells added or resized"
+progress "$swapped cells swapped to RVT"
 
-if {[dict size $changed] == 0} {
-  global_route -end_incremental
-} else {
-  # Legalize the new and resized cells around the others, which stay locked
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Unroute every net whose pins changed or moved, then route those again
-  set changed [changed_cells $cells_before]
-  set unrouted {}
-  dict for {name inst} $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set unrouted [$net getName] $net
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} continue
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-      dict set unrouted $name $net
-    }
-  }
-  foreach {name net} $unrouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  progress "[dict size $unrouted] nets unrouted"
-  global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
-}
-
-# Fill the rows again
-filler_placement [concat $filler_cells [string map {_ASAP7_75t_L _ASAP7_75t_R} $filler_cells]]
-check_placement -verbose
-
-if {[dict size $changed] > 0} {
-  progress "detailed_route"
-  detailed_route \
-    -output_drc $build/5_eco_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
-  check_antennas -verbose
-}
+progress "timing after the ECO"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
 
 write_db $build/5_eco.odb
 progress "wrote $build/5_eco.odb"
