@@ -131,7 +131,7 @@ proc check_pins {pattern side x_low x_high} {
   set count 0
   set wrong {}
   foreach bterm [$block getBTerms] {
-    if {![string match $pattern [$bterm getName]]} {
+    if {![string match $pattern [string map {\\ {}} [$bterm getName]]]} {
       continue
     }
     incr count
