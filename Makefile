@@ -49,7 +49,7 @@ gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
   $(sort $(wildcard constraints/aar_partition/*.sdc))
 
-.PHONY: all synth floorplan place cts route eco final abstract pictures ir ci clean flat-timing signoff FORCE
+.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir ci clean flat-timing signoff FORCE
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -222,8 +222,15 @@ measure-%: build/%/6_final.odb
 signoff/hussar_aar_sources.toml: build/hussar_aar/6_final.odb scripts/bump_sources.tcl scripts/lib/bumps.tcl
 	ODB=build/hussar_aar/6_final.odb OUTPUT=$@ timeout 10m openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
 
+# SRAM views without power, for sign-off
+macro_views := build/macros/fakeregfile_128x64.lib build/macros/fakeram_256x128.lib
+build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_views.tcl
+	tclsh scripts/macro_views.tcl $< $@
+
+macro-views: $(macro_views)
+
 # Whole sign-off of both levels, partition first, then the project's own scripts
-signoff-%: build/%/6_final.gds build/%/1_synth_ports.v
+signoff-%: build/%/6_final.gds build/%/1_synth_ports.v $(macro_views)
 	signoff run signoff/$*.toml --out build/signoff/$* 2>&1 | tee build/$*/signoff.log
 
 signoff-hussar_aar: signoff-aar_partition $(final_views)

@@ -285,3 +285,10 @@ both corners. ``gds.sh`` streams the DEF with the cells' GDS and, at the top,
 the partition's GDS. The kit's fake SRAMs have no layout, so their cells stay
 empty.
 
+
+Sign-off reads the two SRAM views from ``build/macros/``, which
+``make macro-views`` writes from the kit's views without their power groups
+(``scripts/macro_views.tcl``). The kit's fake views charge about 5.5 mW an
+instance at 1 GHz, and the power check adds the specification's estimate
+(3 mW for a 128x64 two-port, 7 mW for a 256x128) on top of the view, so with
+the kit's views each SRAM would count both.

@@ -46,6 +46,9 @@ mkdir -p build/ci
 # Reference model
 step model python3 -m unittest discover -s tests/model
 
+# SRAM views for sign-off
+step macro-views make macro-views
+
 # Function checks at both levels
 step partition-function signoff_step build/ci/partition_function.log \
   signoff/aar_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_partition_function

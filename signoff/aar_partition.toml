@@ -10,10 +10,14 @@ gds = "build/aar_partition/6_final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro_models/fakeregfile_128x64.v"]
+# The kit's view without its power, so that the SRAM counts the specification's estimate alone
+lib = "build/macros/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macro_models/fakeram_256x128.v"]
+# The kit's view without its power, so that the SRAM counts the specification's estimate alone
+lib = "build/macros/fakeram_256x128.lib"
 
 # Port budgets, from the top's spine: the hub's register and wire take 600 ps
 [[timing.port]]
