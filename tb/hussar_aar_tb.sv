@@ -1012,9 +1012,12 @@ module hussar_aar_tb;
     int swap;
     int pick;
     int quad;
+    int tolerance;
+    logic [511:0] later [$];
     stimulus.coverage_low = 0;
     stimulus.coverage_high = 40;
-    power_on(numbers.color(), 40);
+    tolerance = 40;
+    power_on(numbers.color(), tolerance);
     for (int tile = 0; tile < 3; tile++) begin
       for (int index = 0; index < 8; index++)
         order[index] = index;
@@ -1047,6 +1050,15 @@ module hussar_aar_tb;
         if (distance_count[outcome][distance] == 0)
           fail("stimulus", $sformatf("no %s at distance %0d", outcome_name(outcome), distance));
     end
+
+    // Queue a fourth tile of runs that reach depth 0
+    for (int index = 0; index < 16; index++)
+      queue_zero_reach_run(17 * index, tolerance, 3, later);
+    foreach (later[index])
+      queue_beat(later[index], 3);
+    queue_beat(tile_end_beat(), 3);
+    wait_idle(3000, "runs that reach depth 0");
+    note($sformatf("runs that reach depth 0: %0d quads, %0d stream words so far", later.size(), stream_words));
   endtask
 
   task automatic run_collisions();
@@ -1255,6 +1267,48 @@ module hussar_aar_tb;
       expect_history(quad, $sformatf("i9i1i1i1m%0dm1e1", gap + 1));
     else
       expect_history(quad, $sformatf("i9i1i1i1m%0de1", gap + 1));
+  endtask
+
+  // Three fragments one cycle apart fill slots 0 and 1, and the third one's
+  // range reaches down to depth 0, where the free slots 2 and 3 read as zero.
+  // A later fragment lies within T of the third but not of depth 0, so it
+  // merges only if the third was inserted at its own depth.
+  task automatic queue_zero_reach_run(int quad, int tolerance, int tile, ref logic [511:0] later [$]);
+    int depth [4];
+    int coverage [4];
+    int color [4];
+    int near [4];
+    int first_color [4];
+
+    // Fill slots 0 and 1 far from depth 0 and from each other
+    foreach (depth[owner]) begin
+      depth[owner] = numbers.range(tolerance + 1000, DEPTH_LIMIT - 4 * tolerance - 1000);
+      coverage[owner] = numbers.range(1, FULL_COVERAGE);
+      color[owner] = numbers.color();
+    end
+    queue_beat(quad_fields(quad, depth, 0, coverage, color), tile);
+    foreach (depth[owner]) begin
+      depth[owner] = depth[owner] + 2 * tolerance + numbers.range(1, 500);
+      coverage[owner] = numbers.range(1, FULL_COVERAGE);
+      color[owner] = numbers.color();
+    end
+    queue_beat(quad_fields(quad, depth, 0, coverage, color), tile);
+
+    // Insert the third entry within T of depth 0
+    foreach (near[owner]) begin
+      near[owner] = numbers.range(tolerance / 2 + 1, tolerance);
+      coverage[owner] = numbers.range(4, 12);
+      first_color[owner] = numbers.color();
+    end
+    queue_beat(quad_fields(quad, near, 0, coverage, first_color), tile);
+
+    // Keep its merge partner, deeper than T, for later
+    foreach (depth[owner]) begin
+      depth[owner] = numbers.range(tolerance + 1, near[owner] + tolerance);
+      coverage[owner] = numbers.range(4, 12);
+      color[owner] = first_color[owner] ^ FAR_COLOR;
+    end
+    later.push_back(quad_fields(quad, depth, 0, coverage, color));
   endtask
 
   task automatic run_tie_breaks();
