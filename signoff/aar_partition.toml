@@ -43,3 +43,15 @@ reason = "scan flops are swapped in and stitched after synthesis"
 
 [power]
 workload = "test=workload"
+
+# The partition's own port sequence, which the hub hides from the top-level bench
+[[extra_bench]]
+top = "aar_partition_sequence_tb"
+files = ["tb/aar_model_pkg.sv", "tb/unit/aar_partition_sequence_tb.sv"]
+plusargs = [
+  "+test=bist +seed=1",
+  "+test=bist +seed=2",
+  "+test=resets +seed=3",
+  "+test=bist +seed=4 +macro_fault=entry[2].pair[1]",
+  "+test=bist +seed=5 +macro_fault=entry[1].pair[0] +macro_fault_kind=coupling"
+]
