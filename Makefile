@@ -18,16 +18,13 @@ rtl.aar_partition := $(sort $(wildcard rtl/common/*.v rtl/partition/*.v))
 rtl.hussar_aar := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/partition/aar_partition.v
 
 # Partition views for the top
-# The top is placed, clocked and routed against views of the partition's
-# clock-tree database, so that it can start before the partition is routed.
-# Its ECO and final stages, and sign-off, use the views of the routed partition.
+# The top is built against views of the routed partition, with its extracted
+# parasitics, so its clock tree and repairs see the partition's final latency.
 VIEW_CORNERS := ss tt ff
-EARLY_SOURCE := 4_cts
-FINAL_SOURCE := 6_final
-early_views := build/aar_partition/aar_partition.lef \
-  $(foreach corner,$(VIEW_CORNERS),build/aar_partition/early/aar_partition_$(corner).lib)
-final_views := $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).lib)
-views.hussar_aar := $(early_views)
+VIEW_SOURCE := 6_final
+partition_views := build/aar_partition/aar_partition.lef \
+  $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).lib)
+views.hussar_aar := $(partition_views)
 
 # Inputs of each stage
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
@@ -41,9 +38,8 @@ stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 cts.inputs = $(call stage.inputs,$(1),3_place,4_cts)
 route.inputs = $(call stage.inputs,$(1),4_cts,5_route)
-eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) $(eco_views.$(1))
-final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl $(eco_views.$(1))
-eco_views.hussar_aar = $(final_views)
+eco.inputs = $(call stage.inputs,$(1),5_route,5_eco)
+final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
 gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
@@ -59,7 +55,7 @@ cts: $(addprefix cts-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 eco: $(addprefix eco-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
-abstract: $(early_views) $(final_views)
+abstract: $(partition_views)
 
 synth-%: build/%/1_synth.v ;
 floorplan-%: build/%/2_floorplan.odb ;
@@ -94,16 +90,13 @@ build/%/.inputs/final.sha: build/%/5_eco.odb FORCE
 build/%/.inputs/gds.sha: build/%/6_final.spef FORCE
 	@$(STAMP) $@ $(call gds.inputs,$*)
 
-build/aar_partition/.inputs/abstract_early.sha: build/aar_partition/$(EARLY_SOURCE).odb FORCE
-	@$(STAMP) $@ build/aar_partition/$(EARLY_SOURCE).odb $(abstract.inputs)
-
-build/aar_partition/.inputs/abstract_final.sha: build/aar_partition/$(FINAL_SOURCE).odb \
-  $(if $(filter 6_final,$(FINAL_SOURCE)),build/aar_partition/6_final.spef) FORCE
+build/aar_partition/.inputs/abstract.sha: build/aar_partition/$(VIEW_SOURCE).odb \
+  $(if $(filter 6_final,$(VIEW_SOURCE)),build/aar_partition/6_final.spef) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(abstract.inputs)
 
 build/hussar_aar/.inputs/floorplan.sha build/hussar_aar/.inputs/place.sha \
-  build/hussar_aar/.inputs/cts.sha build/hussar_aar/.inputs/route.sha: $(early_views)
-build/hussar_aar/.inputs/eco.sha build/hussar_aar/.inputs/final.sha: $(final_views)
+  build/hussar_aar/.inputs/cts.sha build/hussar_aar/.inputs/route.sha \
+  build/hussar_aar/.inputs/eco.sha build/hussar_aar/.inputs/final.sha: $(partition_views)
 build/hussar_aar/.inputs/gds.sha: build/aar_partition/6_final.gds
 
 # Synthesis
@@ -119,7 +112,7 @@ build/%/1_synth_ports.v: build/%/1_synth.v flow/stages/1_ports.tcl flow/lib/port
 	LEVEL=$* PHASE=join timeout 10m $(OPENROAD) flow/stages/1_ports.tcl
 	LEVEL=$* PHASE=write timeout 10m $(OPENROAD) flow/stages/1_ports.tcl
 
-build/hussar_aar/1_synth_ports.v: $(early_views)
+build/hussar_aar/1_synth_ports.v: $(partition_views)
 
 # Floorplan and power grid
 build/%/2_floorplan.odb: build/%/.inputs/floorplan.sha
@@ -142,17 +135,16 @@ build/%/5_route.odb: build/%/.inputs/route.sha
 	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$*/5_route.log build/$*/.run/5_route.tcl
 
 # Timing ECO on the routed database
-# The top's repair reads the views of the routed partition.
 build/%/5_eco.odb: build/%/.inputs/eco.sha
 	mkdir -p build/$*/.run && cp flow/stages/5_eco.tcl build/$*/.run/
-	LEVEL=$* BLOCK_VIEWS=final timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	LEVEL=$* timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log build/$*/5_eco.log build/$*/.run/5_eco.tcl
 
 # Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha
 	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl build/$*/.run/
-	LEVEL=$* BLOCK_VIEWS=final timeout 1h $(OPENROAD) -log build/$*/6_final.log build/$*/.run/6_final.tcl
-	LEVEL=$* BLOCK_VIEWS=final timeout 1h $(OPENROAD) -log build/$*/6_report.log build/$*/.run/6_report.tcl
+	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/6_final.log build/$*/.run/6_final.tcl
+	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/6_report.log build/$*/.run/6_report.tcl
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.def: build/%/6_final.spef ;
 
@@ -161,18 +153,12 @@ build/%/6_final.gds: build/%/.inputs/gds.sha
 	LEVEL=$* KLAYOUT=$(KLAYOUT) timeout 1h flow/stages/gds.sh
 
 # Partition abstract and timing views, one corner a session
-build/aar_partition/early/aar_partition_%.lib: build/aar_partition/.inputs/abstract_early.sha
-	mkdir -p build/aar_partition/.run build/aar_partition/early
-	cp flow/stages/abstract.tcl build/aar_partition/.run/abstract_early_$*.tcl
-	LEVEL=aar_partition CORNER=$* SOURCE=$(EARLY_SOURCE) VIEW_DIR=build/aar_partition/early timeout 1h $(OPENROAD) \
-	  -log build/aar_partition/abstract_early_$*.log build/aar_partition/.run/abstract_early_$*.tcl
+build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract.sha
+	mkdir -p build/aar_partition/.run && cp flow/stages/abstract.tcl build/aar_partition/.run/abstract_$*.tcl
+	LEVEL=aar_partition CORNER=$* SOURCE=$(VIEW_SOURCE) timeout 1h $(OPENROAD) \
+	  -log build/aar_partition/abstract_$*.log build/aar_partition/.run/abstract_$*.tcl
 
-build/aar_partition/aar_partition.lef: build/aar_partition/early/aar_partition_ss.lib ;
-
-build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract_final.sha
-	mkdir -p build/aar_partition/.run && cp flow/stages/abstract.tcl build/aar_partition/.run/abstract_final_$*.tcl
-	LEVEL=aar_partition CORNER=$* SOURCE=$(FINAL_SOURCE) VIEW_DIR=build/aar_partition timeout 1h $(OPENROAD) \
-	  -log build/aar_partition/abstract_final_$*.log build/aar_partition/.run/abstract_final_$*.tcl
+build/aar_partition/aar_partition.lef: build/aar_partition/aar_partition_ss.lib ;
 
 # Layout pictures for the records, written from the placed databases
 runs/pictures/%_place.png: build/%/3_place.odb scripts/picture.tcl
@@ -233,7 +219,7 @@ macro-views: $(macro_views)
 signoff-%: build/%/6_final.gds build/%/1_synth_ports.v $(macro_views)
 	signoff run signoff/$*.toml --out build/signoff/$* 2>&1 | tee build/$*/signoff.log
 
-signoff-hussar_aar: signoff-aar_partition $(final_views)
+signoff-hussar_aar: signoff-aar_partition $(partition_views)
 
 signoff: signoff-aar_partition signoff-hussar_aar flat-timing \
   $(foreach level,$(LEVELS),measure-$(level) scan-sim-$(level) four-state-$(level))

@@ -49,8 +49,7 @@ script as it goes and an edit during a run would otherwise reach it.
      - ``6_final.odb``, ``.v``, ``.def``, ``.spef``, ``.gds``
    * - ``abstract``
      - ``flow/stages/abstract.tcl``, one session a corner
-     - ``aar_partition.lef``, ``early/aar_partition_<corner>.lib``,
-       ``aar_partition_<corner>.lib``
+     - ``aar_partition.lef``, ``aar_partition_<corner>.lib``
 
 A stage is redone when the content of its inputs changes, not their dates.
 Before each stage, ``flow/stamp.sh`` hashes the stage's input files into
@@ -59,19 +58,17 @@ hash differs, and the stage depends on the stamp. The inputs are the level's
 RTL, the stage script, the shared Tcl in ``flow/lib``, the level's settings
 and SDC files, and the previous stage's output.
 
-The top reads two sets of partition views. Its floorplan, placement, clock
-tree and routing read the early views in ``build/aar_partition/early/``,
-written from the partition's clock-tree database (``EARLY_SOURCE``, normally
-``4_cts``) with placement parasitics, so that the top can be built while the
-partition routes. Its ECO and final stages, and sign-off, read the final
-views in ``build/aar_partition/``, written from the routed partition with
-its extracted parasitics (``FINAL_SOURCE``, normally ``6_final``). Each
-corner's view is written in a session of its own, because with several
-corners loaded the fast view takes the slow corner's clock-to-output delays
-and hides hold misses at the top. The views are written from
-``views.sdc``, which sets no driving cell on ``clk``, because a driving cell
-would be counted into every arc of the view. CI writes both sets from
-``3_place`` so that it can reach the top's synthesis without routing the
+The top's stages also depend on the partition's views, written from the
+stage that ``VIEW_SOURCE`` names: ``6_final``, the routed partition with its
+extracted parasitics. Each corner's view is written in a session of its own,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output delays and hides hold misses at the top. The views are
+written from ``views.sdc``, which sets no driving cell on ``clk``, because a
+driving cell would be counted into every arc of the view. A top built
+against views of the partition's clock-tree database instead (run t7) saw
+the partition's latency some picoseconds off its routed figure, and its clock
+tree and hold repair were balanced to the wrong latency. CI writes the views
+from ``3_place`` so that it can reach the top's synthesis without routing the
 partition.
 
 Settings
@@ -205,9 +202,13 @@ passes no clock edge through a clock gate whose test enable is held at 1.
 
 Every partition port except ``clk`` gets 600 ps of input or output delay, so
 the top's wires get most of the cycle. The top's budgets are those of the
-specification, with 4.0 ns each way on the ring and the test ports. The
-resets are asynchronous and bounded by one core period without a hold check,
-as are the crossings between ``clk`` and ``ring_clk``.
+specification, with 4.0 ns each way on the ring and the test ports in shift
+and 450 ps in func. The ring's flops form the top's last chain, on
+``scan_in[19]`` and ``scan_out[19]``, because the stitching gives each clock
+its own chains in the order of the clocks' names, and those two ports are
+timed against ``ring_clk``. The floorplan check fails if another chain takes
+port 19. The resets are asynchronous and bounded by one core period without a
+hold check, as are the crossings between ``clk`` and ``ring_clk``.
 
 Clock tree
 ----------
@@ -267,9 +268,7 @@ the cell stays above 30 ps at every corner. The twins share footprint and
 pins, so the routing stands. The ECO adds no cell, because detailed routing
 of this OpenROAD version reroutes every net of a routed database, not only
 the changed ones: a trial with 958 hold buffers counted 638,797 violations
-80% into the first pass. At the top the ECO reads the final partition views,
-so it mends what the routed partition's latency changed against the early
-views.
+80% into the first pass.
 
 ``6_final.tcl`` ties the supply pins of every cell added since the floorplan
 and renames each bus bit port (``in_pixel\[0\]``, as synthesis splits them)

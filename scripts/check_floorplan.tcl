@@ -320,6 +320,15 @@ if {$chain_file ne ""} {
         lappend chain_lengths $length
         lappend clocks $clock
         set section chain
+        # The top's constraints time the ring's chain on scan_in[19] and scan_out[19]
+        if {$level eq "hussar_aar"} {
+          regexp {scan_in\[(\d+)\]} $line -> port
+          if {($clock eq "ring_clk") != ($port == 19)} {
+            fail "chain $chain on $clock uses scan_in\[$port\], and only the ring's chain may use port 19"
+          } else {
+            pass "chain $chain on $clock uses scan_in\[$port\]"
+          }
+        }
       } elseif {[regexp {^left out} $line]} {
         set section left_out
       } elseif {[regexp {^\s+(\S+)} $line -> name]} {

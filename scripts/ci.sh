@@ -65,7 +65,7 @@ step partition-floorplan-bad fails env LEVEL=aar_partition ODB=build/aar_partiti
   CHAINS=build/aar_partition/scan_chains.txt BREAK=1 openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # Top from its synthesized netlist
-step top-synth make synth-hussar_aar abstract EARLY_SOURCE=3_place FINAL_SOURCE=3_place
+step top-synth make synth-hussar_aar abstract VIEW_SOURCE=3_place
 step top-early signoff_step build/ci/top_early.log \
   signoff/hussar_aar.toml --early build/hussar_aar/1_synth.v --out build/signoff/ci_top_early
 

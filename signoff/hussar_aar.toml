@@ -144,13 +144,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "Each reset port reaches only its own aar_reset_sync, which asserts asynchronously and releases on the second edge of its clock."
 
-# Ring scan chain end
-[[crossing]]
-scheme = "other"
-from = ["u_ring.u_node.*_reg"]
-to = ["scan_out"]
-reason = "The ring flops form their own ring_clk scan chain, and its last flop drives a scan_out bit directly, which the core-clock output delay makes a crossing. The port has no function outside shift, where the tester strobes it at the 100 MHz shift clock. Which flop ends the chain follows the stitching."
-
 # Reserved fragment bits
 [[allow]]
 what = "unread_input"

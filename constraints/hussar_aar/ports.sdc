@@ -47,19 +47,27 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 if {![info exists test_port_delay]} {
   set test_port_delay 4000
 }
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 19} {incr bit} {
+  lappend core_scan_inputs "scan_in\[$bit\]"
+  lappend core_scan_outputs "scan_out\[$bit\]"
+}
+set test_inputs [get_ports [concat scan_en test_mode $core_scan_inputs]]
 set_input_delay {*}$core -max $test_port_delay $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max $test_port_delay [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max $test_port_delay [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
 
-# The test inputs also reach the ring's flops and clock gates, a crossing
-# that counts the input delay, so it is bounded by that and one core period
-# rather than by the core period alone.
+# The ring's flops shift on ring_clk in the last chain, scan_in[19] to
+# scan_out[19], since the stitching gives each clock its own chains in the
+# order of the clocks' names
+set_input_delay {*}$ring -max $test_port_delay [get_ports {scan_in[19]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring -max $test_port_delay [get_ports {scan_out[19]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
+
+# Scan enable and test mode also reach the ring's flops and clock gates, a
+# crossing that counts the input delay, so it is bounded by that and one core
+# period rather than by the core period alone.
 set_max_delay [expr {$test_port_delay + 1000}] -ignore_clock_latency -from $test_inputs -to [get_clocks ring_clk]
-
-# The ring's chain exists once scan is stitched, and reaches scan_out
-# against the core clock, bounded alike
-if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]]} {
-  set_max_delay [expr {$test_port_delay + 1000}] -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports scan_out*]
-}

@@ -12,15 +12,9 @@ set macros {fakeram_256x128}
 set blocks {aar_partition}
 
 # Views written by the partition's abstract stage
-# Placement, clock tree and routing read the views of the partition's clock-tree
-# database (early), and the ECO and final stages those of the routed partition.
 set block_lef(aar_partition) build/aar_partition/aar_partition.lef
-set block_view_dir build/aar_partition/early
-if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) eq "final"} {
-  set block_view_dir build/aar_partition
-}
 foreach corner {ss tt ff} {
-  set block_lib(aar_partition,$corner) $block_view_dir/aar_partition_$corner.lib
+  set block_lib(aar_partition,$corner) build/aar_partition/aar_partition_$corner.lib
 }
 
 # Cells

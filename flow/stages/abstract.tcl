@@ -4,9 +4,8 @@ set start [clock seconds]
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set source_stage $::env(SOURCE)
-set view_dir $::env(VIEW_DIR)
 set build build/$level
-puts "abstract: $level from $source_stage, corner $corner, into $view_dir"
+puts "abstract: $level from $source_stage, corner $corner"
 
 # Libraries of this corner alone
 source flow/$level/setup.tcl
@@ -29,9 +28,9 @@ if {$source_stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-# Physical view, once from the slow session of the views the top starts from
+# Physical view, once from the slow session
 # Bus bits come out escaped (in_pixel\[0\]), which the top's netlist and the Liberty view do not match, so the escapes are removed.
-if {$corner eq "ss" && $view_dir ne $build} {
+if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
   set lef_file [open $build/$level.lef]
   set lef_text [read $lef_file]
@@ -43,7 +42,7 @@ if {$corner eq "ss" && $view_dir ne $build} {
 }
 
 # Timing view
-write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
-group_liberty_buses $view_dir/${level}_$corner.lib
-puts "abstract: wrote $view_dir/${level}_$corner.lib ([expr {[clock seconds] - $start}] s)"
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+group_liberty_buses $build/${level}_$corner.lib
+puts "abstract: wrote $build/${level}_$corner.lib ([expr {[clock seconds] - $start}] s)"
 
