@@ -15,3 +15,8 @@ set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode scan_in*}] -to [
 set_multicycle_path 10 -setup -from [get_clocks clk] -to [get_ports scan_out*]
 # Hold check of the paths above at the launch edge
 set_multicycle_path 9 -hold -from [get_clocks clk] -to [get_ports scan_out*]
+
+# Hold data slew 70 ps under the Liberty limit that sign-off judges, because
+# the routed spine's long wires add slew that the placement and global-route
+# estimates miss
+set_max_transition 250 [current_design]
