@@ -207,7 +207,9 @@ and 450 ps in func. The ring's flops form the top's last chain, on
 ``scan_in[19]`` and ``scan_out[19]``, because the stitching gives each clock
 its own chains in the order of the clocks' names, and those two ports are
 timed against ``ring_clk``. The floorplan check fails if another chain takes
-port 19. The resets are asynchronous and bounded by one core period without a
+port 19. At the top the flow SDC gives the scan data ports their functional
+450 ps, which binds harder than shift's 4.0 ns at ten core periods, and scan
+enable and test mode their shift budget with a ten-cycle multicycle path. The resets are asynchronous and bounded by one core period without a
 hold check, as are the crossings between ``clk`` and ``ring_clk``.
 
 Clock tree

@@ -43,19 +43,26 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 # Scan and test
 # The tester drives and samples these ports on the 100 MHz shift clock, so in
 # shift they get the ring's 4.0 ns each way. In func they are held to the
-# fragment port's budget instead, which the mode file sets.
+# fragment port's budget instead, which the mode file sets. The flow keeps
+# scan enable and test mode at the shift budget, since func holds them still.
 if {![info exists test_port_delay]} {
   set test_port_delay 4000
 }
+if {![info exists enable_port_delay]} {
+  set enable_port_delay $test_port_delay
+}
+set enable_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $enable_port_delay $enable_inputs
+set_input_delay {*}$core -min 0 $enable_inputs
+
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set bit 0} {$bit < 19} {incr bit} {
   lappend core_scan_inputs "scan_in\[$bit\]"
   lappend core_scan_outputs "scan_out\[$bit\]"
 }
-set test_inputs [get_ports [concat scan_en test_mode $core_scan_inputs]]
-set_input_delay {*}$core -max $test_port_delay $test_inputs
-set_input_delay {*}$core -min 0 $test_inputs
+set_input_delay {*}$core -max $test_port_delay [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max $test_port_delay [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
 
@@ -70,4 +77,4 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
 # Scan enable and test mode also reach the ring's flops and clock gates, a
 # crossing that counts the input delay, so it is bounded by that and one core
 # period rather than by the core period alone.
-set_max_delay [expr {$test_port_delay + 1000}] -ignore_clock_latency -from $test_inputs -to [get_clocks ring_clk]
+set_max_delay [expr {$enable_port_delay + 1000}] -ignore_clock_latency -from $enable_inputs -to [get_clocks ring_clk]
