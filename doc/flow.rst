@@ -64,10 +64,12 @@ extracted parasitics. Each corner's view is written in a session of its own,
 because with several corners loaded the fast view takes the slow corner's
 clock-to-output delays and hides hold misses at the top. The views are
 written from ``views.sdc``, which sets no driving cell on ``clk``, because a
-driving cell would be counted into every arc of the view. A top built
-against views of the partition's clock-tree database instead (run t7) saw
-the partition's latency some picoseconds off its routed figure, and its clock
-tree and hold repair were balanced to the wrong latency. CI writes the views
+driving cell would be counted into every arc of the view. Views of the
+partition's clock-tree database, with placement parasitics, differ from the
+routed partition's by more than the latency: on the database of run r1 their
+clock-to-output delays were 40 ps later at FF (82 ps at SS) and their input
+hold requirements 9 ps lower (24 ps at SS), so a top built on them repaired
+too little hold at the partitions' pins. CI writes the views
 from ``3_place`` so that it can reach the top's synthesis without routing the
 partition.
 
