@@ -26,6 +26,11 @@ partition_views := build/aar_partition/aar_partition.lef \
   $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).lib)
 views.hussar_aar := $(partition_views)
 
+# Clock tree script of each level
+# The top feeds its partitions' clock pins through trunks of its own.
+cts_script.aar_partition := flow/stages/4_cts.tcl
+cts_script.hussar_aar := flow/hussar_aar/clock.tcl
+
 # Inputs of each stage
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
 synth.inputs = $(rtl.$(1)) flow/stages/1_synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
@@ -36,7 +41,8 @@ place.inputs = build/$(1)/2_floorplan.odb flow/stages/3_place.tcl $(filter-out f
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-cts.inputs = $(call stage.inputs,$(1),3_place,4_cts)
+cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(flow_lib) \
+  flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 route.inputs = $(call stage.inputs,$(1),4_cts,5_route)
 eco.inputs = $(call stage.inputs,$(1),5_route,5_eco)
 final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl
@@ -126,7 +132,7 @@ build/%/3_place.odb: build/%/.inputs/place.sha
 
 # Clock tree and repair
 build/%/4_cts.odb: build/%/.inputs/cts.sha
-	mkdir -p build/$*/.run && cp flow/stages/4_cts.tcl build/$*/.run/
+	mkdir -p build/$*/.run && cp $(cts_script.$*) build/$*/.run/4_cts.tcl
 	LEVEL=$* timeout 2h $(OPENROAD) -log build/$*/4_cts.log build/$*/.run/4_cts.tcl
 
 # Global and detailed routing

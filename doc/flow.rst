@@ -230,11 +230,20 @@ directly on the leaf nets those leaves reached 144 ps of slew against the
 60 ps limit.
 The partitions' clock pins are disconnected too. Left on the builder's tree,
 they made it delay the top's registers to the partitions' insertion delay
-with chains of up to 36 delay buffers. After the build each partition's pin
-is taken from the tree net whose arrival is nearest the top's median register
-latency less the partition's own ``max_clock_tree_path`` (its timing view),
-among the root and the nets within 80 um. With 439 ps of median latency at
-the top and 410 ps inside the partition, that is the root.
+with chains of up to 36 delay buffers. The top has a clock-tree script of its
+own, ``flow/hussar_aar/clock.tcl``, which feeds each partition's pin through
+a trunk of ``BUFx12f`` from the clock port's net, one stage per 60 um of the
+longest trunk (five stages for 271 um), spread evenly on the line from the
+port to the pin. Every trunk has the same number of stages, so their delays
+match. Hung directly on the tree's root net, as the partition's stage script
+would do, the pins of the outer partitions saw a 500 ps edge, which the
+partition's view turns into some 150 ps more hold at every input, and hold
+repair ran out of buffers (RSZ-0060). After the trunks are built, buffers go
+ahead of the top's tree, one at a time, until the median register latency of
+the top and of the partitions (the trunk's arrival plus the view's
+``max_clock_tree_path``) differ by less than 12 ps at SS. In the trial on the
+early views that took twelve buffers, and the median reached 587 ps at the
+top and 597 ps in the partitions.
 
 The tree builder treats clock gates like macros and delays them to the
 registers' insertion delay, so that much of each partition's 400 ps or so of

@@ -1,0 +1,180 @@
+# Top clock tree stage
+
+set start [clock seconds]
+source flow/lib/setup.tcl
+source flow/lib/clock.tcl
+source flow/lib/hold.tcl
+set build build/$level
+proc progress {text} {
+  puts "4_cts: $text ([expr {[clock seconds] - $::start}] s)"
+}
+progress $design
+
+# Feed a block's clock pin through a chain of buffers from the clock port's net
+# The stages are spread evenly on the straight line from the port to the pin,
+# so that every wire of the chain is short and the pin sees a sharp edge.
+proc build_trunk {port_net iterm stages buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set inst_name [[$iterm getInst] getName]
+  lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set net $port_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages + 0.5)}]
+    set x [expr {round($port_x + $fraction * ($pin_x - $port_x))}]
+    set y [expr {round($port_y + $fraction * ($pin_y - $port_y))}]
+    set buffer [odb::dbInst_create $block $master clktrunk_${inst_name}_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clktrunk_net_${inst_name}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+}
+
+# Latency of a block's registers at a corner: its pin's arrival and the view's own tree, in ps
+proc block_register_arrival {iterm corner} {
+  global block_lib
+  set master_name [[[$iterm getInst] getMaster] getName]
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival ""
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if {[dict exists $corners $corner]} {
+      set arrival [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  if {$arrival eq ""} {
+    error "clock: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {$arrival + [liberty_tree_latency $block_lib($master_name,$corner)]}]
+}
+
+read_db $build/3_place.odb
+read_sdc $flow_sdc
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+# Build the register tree
+set macro_clock_pins [detach_macro_clocks]
+progress "clock_tree_synthesis"
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+set sram_clock_pins {}
+set block_clock_pins {}
+foreach entry $macro_clock_pins {
+  set master [[[ord::get_db_block] findInst [lindex $entry 0]] getMaster]
+  if {[$master getName] in $blocks} {
+    lappend block_clock_pins $entry
+  } else {
+    lappend sram_clock_pins $entry
+  }
+}
+attach_macro_clocks $sram_clock_pins BUFx8_ASAP7_75t_L
+
+# Feed the partitions through trunks of equal depth from the clock port
+# A partition's clock pin hung on the tree's root net lies up to 230 um from
+# the root's driver, and its edge slowed to 500 ps there, which the
+# partition's view turns into 150 ps more hold at every input. Each trunk has
+# one BUFx12f per 60 um of the longest one, so the trunks' delays match.
+set block [ord::get_db_block]
+set longest 0.0
+foreach entry $block_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set port_net [$block findNet $root_name]
+  lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+  lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found pin_x pin_y
+  set longest [expr {max($longest, [ord::dbu_to_microns [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]])}]
+}
+set trunk_stages [expr {max(2, int(ceil($longest / 60.0)))}]
+set root_names {}
+foreach entry $block_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  dict set root_names $root_name 1
+  build_trunk [$block findNet $root_name] [[$block findInst $inst_name] findITerm $pin_name] \
+    $trunk_stages BUFx12f_ASAP7_75t_L
+}
+puts "clock: [llength $block_clock_pins] partition clock pins on trunks of $trunk_stages BUFx12f, the longest [format %.1f $longest] um"
+
+# Delay the top's tree, or the trunks, until the partitions' registers and the
+# top's registers have the same median latency at SS, within one buffer
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 24} {incr round} {
+  estimate_parasitics -placement
+  set top_arrival [median_register_arrival ss]
+  set block_arrivals {}
+  foreach entry $block_clock_pins {
+    lassign $entry inst_name pin_name
+    lappend block_arrivals [block_register_arrival [[$block findInst $inst_name] findITerm $pin_name] ss]
+  }
+  set block_arrival [lindex [lsort -real $block_arrivals] [expr {[llength $block_arrivals] / 2}]]
+  set difference [expr {$block_arrival - $top_arrival}]
+  puts [format "clock: round %d, partitions' registers at %.1f ps, the top's at %.1f ps at SS" $round $block_arrival $top_arrival]
+  if {abs($difference) < 12.0} break
+  if {$difference > 0} {
+    # Put a buffer ahead of the top's tree, on each root net that the trunks share
+    dict for {root_name found} $root_names {
+      set pins {}
+      foreach iterm [[$block findNet $root_name] getITerms] {
+        if {![$iterm isInputSignal] || [string match clktrunk_* [[$iterm getInst] getName]]} continue
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      lassign [[lindex [[$block findNet $root_name] getBTerms] 0] getFirstPinLocation] found x y
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $root_name] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 3.0}]] \
+        -buffer_name clktree_delay_$round -net_name clktree_delay_net_$round
+    }
+  } else {
+    # Put a buffer ahead of each partition's pin
+    foreach entry $block_clock_pins {
+      lassign $entry inst_name pin_name
+      set pin [get_pins "$inst_name/$pin_name"]
+      lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 3.0}]] \
+        -buffer_name clktrunk_delay_${inst_name}_$round -net_name clktrunk_delay_net_${inst_name}_$round
+    }
+  }
+}
+repair_clock_nets
+
+# Bring early port registers to within 30 ps of their clock's mean arrival
+delay_early_port_registers ss 30 BUFx4_ASAP7_75t_L 4
+detailed_placement
+
+# Read the constraints again against the built tree
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Repair setup, then hold with a margin for the top's flat timing
+progress "repair_timing"
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+isolate_scan_inputs $buffer_cell
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing with the tree, before routing
+progress "timing at SS and FF with placement parasitics"
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+report_design_area
+
+write_db $build/4_cts.odb
+progress "wrote $build/4_cts.odb"
