@@ -49,8 +49,7 @@ script as it goes and an edit during a run would otherwise reach it.
      - ``6_final.odb``, ``.v``, ``.def``, ``.spef``, ``.gds``
    * - ``abstract``
      - ``flow/stages/abstract.tcl``, one session a corner
-     - ``aar_partition.lef``, ``early/aar_partition_<corner>.lib``,
-       ``aar_partition_<corner>.lib``
+     - ``aar_partition.lef``, ``aar_partition_<corner>.lib``
 
 A stage is redone when the content of its inputs changes, not their dates.
 Before each stage, ``flow/stamp.sh`` hashes the stage's input files into
@@ -59,19 +58,19 @@ hash differs, and the stage depends on the stamp. The inputs are the level's
 RTL, the stage script, the shared Tcl in ``flow/lib``, the level's settings
 and SDC files, and the previous stage's output.
 
-The top reads two sets of partition views. Its floorplan, placement, clock
-tree and routing read the early views in ``build/aar_partition/early/``,
-written from the partition's clock-tree database (``EARLY_SOURCE``, normally
-``4_cts``) with placement parasitics, so that the top can be built while the
-partition routes. Its ECO and final stages, and sign-off, read the final
-views in ``build/aar_partition/``, written from the routed partition with
-its extracted parasitics (``FINAL_SOURCE``, normally ``6_final``). Each
-corner's view is written in a session of its own, because with several
-corners loaded the fast view takes the slow corner's clock-to-output delays
-and hides hold misses at the top. The views are written from
-``views.sdc``, which sets no driving cell on ``clk``, because a driving cell
-would be counted into every arc of the view. CI writes both sets from
-``3_place`` so that it can reach the top's synthesis without routing the
+The top's stages also depend on the partition's views, written from the
+stage that ``VIEW_SOURCE`` names: ``6_final``, the routed partition with its
+extracted parasitics. Each corner's view is written in a session of its own,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output delays and hides hold misses at the top. The views are
+written from ``views.sdc``, which sets no driving cell on ``clk``, because a
+driving cell would be counted into every arc of the view. Views of the
+partition's clock-tree database, with placement parasitics, differ from the
+routed partition's by more than the latency: on the database of run r1 their
+clock-to-output delays were 40 ps later at FF (82 ps at SS) and their input
+hold requirements 9 ps lower (24 ps at SS), so a top built on them repaired
+too little hold at the partitions' pins. CI writes the views
+from ``3_place`` so that it can reach the top's synthesis without routing the
 partition.
 
 Settings
@@ -205,9 +204,15 @@ passes no clock edge through a clock gate whose test enable is held at 1.
 
 Every partition port except ``clk`` gets 600 ps of input or output delay, so
 the top's wires get most of the cycle. The top's budgets are those of the
-specification, with 4.0 ns each way on the ring and the test ports. The
-resets are asynchronous and bounded by one core period without a hold check,
-as are the crossings between ``clk`` and ``ring_clk``.
+specification, with 4.0 ns each way on the ring and the test ports in shift
+and 450 ps in func. The ring's flops form the top's last chain, on
+``scan_in[19]`` and ``scan_out[19]``, because the stitching gives each clock
+its own chains in the order of the clocks' names, and those two ports are
+timed against ``ring_clk``. The floorplan check fails if another chain takes
+port 19. At the top the flow SDC gives the scan data ports their functional
+450 ps, which binds harder than shift's 4.0 ns at ten core periods, and scan
+enable and test mode their shift budget with a ten-cycle multicycle path. The resets are asynchronous and bounded by one core period without a
+hold check, as are the crossings between ``clk`` and ``ring_clk``.
 
 Clock tree
 ----------
@@ -225,11 +230,20 @@ directly on the leaf nets those leaves reached 144 ps of slew against the
 60 ps limit.
 The partitions' clock pins are disconnected too. Left on the builder's tree,
 they made it delay the top's registers to the partitions' insertion delay
-with chains of up to 36 delay buffers. After the build each partition's pin
-is taken from the tree net whose arrival is nearest the top's median register
-latency less the partition's own ``max_clock_tree_path`` (its timing view),
-among the root and the nets within 80 um. With 439 ps of median latency at
-the top and 410 ps inside the partition, that is the root.
+with chains of up to 36 delay buffers. The top has a clock-tree script of its
+own, ``flow/hussar_aar/clock.tcl``, which feeds each partition's pin through
+a trunk of ``BUFx12f`` from the clock port's net, one stage per 60 um of the
+longest trunk (five stages for 271 um), spread evenly on the line from the
+port to the pin. Every trunk has the same number of stages, so their delays
+match. Hung directly on the tree's root net, as the partition's stage script
+would do, the pins of the outer partitions saw a 500 ps edge, which the
+partition's view turns into some 150 ps more hold at every input, and hold
+repair ran out of buffers (RSZ-0060). After the trunks are built, buffers go
+ahead of the top's tree, one at a time, until the median register latency of
+the top and of the partitions (the trunk's arrival plus the view's
+``max_clock_tree_path``) differ by less than 12 ps at SS. In the trial on the
+early views that took twelve buffers, and the median reached 587 ps at the
+top and 597 ps in the partitions.
 
 The tree builder treats clock gates like macros and delays them to the
 registers' insertion delay, so that much of each partition's 400 ps or so of
@@ -267,9 +281,7 @@ the cell stays above 30 ps at every corner. The twins share footprint and
 pins, so the routing stands. The ECO adds no cell, because detailed routing
 of this OpenROAD version reroutes every net of a routed database, not only
 the changed ones: a trial with 958 hold buffers counted 638,797 violations
-80% into the first pass. At the top the ECO reads the final partition views,
-so it mends what the routed partition's latency changed against the early
-views.
+80% into the first pass.
 
 ``6_final.tcl`` ties the supply pins of every cell added since the floorplan
 and renames each bus bit port (``in_pixel\[0\]``, as synthesis splits them)
