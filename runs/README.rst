@@ -160,6 +160,52 @@ with the partitions).
      - 0
      - 49636
 
+   * - c3 SRAM clock buffers, early port registers, port buffers
+     - partition
+     - clock tree (record c3)
+     - +2.1
+     - 0
+     - +7.8
+     - n/a
+     - n/a
+     - 6067
+   * - e1 hold buffers on the routed database of r1 (scratch)
+     - partition
+     - stopped in detailed routing (record e1_e2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 638797 at 80% of the first pass
+     - n/a
+   * - e2 RVT swaps on the routed database of r1 (scratch)
+     - partition
+     - ECO, no new routing (record e1_e2)
+     - +1.3
+     - 0
+     - +0.7
+     - n/a
+     - n/a
+     - 6040
+   * - t7 partition pins on the root net, early views
+     - top
+     - clock tree, hold repair stopped (RSZ-0060)
+     - n/a
+     - n/a
+     - -154.1 before repair
+     - n/a
+     - n/a
+     - n/a
+   * - t8 partition pins on trunks, early views (scratch)
+     - top
+     - clock tree
+     - +11.9
+     - 0
+     - -8.8
+     - n/a
+     - n/a
+     - 49620
+
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.
 
