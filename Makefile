@@ -8,6 +8,8 @@ SHELL := /bin/bash
 LEVELS := aar_partition hussar_aar
 THREADS := 4
 ROUTE_THREADS := 8
+route_threads.aar_partition := $(ROUTE_THREADS)
+route_threads.hussar_aar := 10
 KLAYOUT := klayout
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -138,7 +140,7 @@ build/%/4_cts.odb: build/%/.inputs/cts.sha
 # Global and detailed routing
 build/%/5_route.odb: build/%/.inputs/route.sha
 	mkdir -p build/$*/.run && cp flow/stages/5_route.tcl build/$*/.run/
-	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$*/5_route.log build/$*/.run/5_route.tcl
+	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(route_threads.$*) -log build/$*/5_route.log build/$*/.run/5_route.tcl
 
 # Timing ECO on the routed database
 build/%/5_eco.odb: build/%/.inputs/eco.sha

@@ -14,7 +14,7 @@ You run a stage of one level with ``make <stage>-<level>``, for example
 builds both levels to GDS, the partition first, ``make signoff`` then runs
 the sign-off command and the project's own checks on both, and ``make clean``
 removes both build folders. Every OpenROAD session runs with four threads,
-and detailed routing with eight, so a run repeats exactly. Each stage runs a
+and detailed routing with eight (ten at the top), so a run repeats exactly. Each stage runs a
 copy of its script from ``build/<level>/.run/``, because OpenROAD reads a
 script as it goes and an edit during a run would otherwise reach it.
 

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made on this machine with four threads, and detailed
-routing with eight. Slack is the worst setup slack against the flow SDC at
+routing with eight (ten for the top's routing from run t9 on). Slack is the worst setup slack against the flow SDC at
 SS, with 5% OCV and 30 ps of uncertainty, and hold is the worst at SS and FF.
 Up to placement the clocks are ideal and the parasitics are placement
 estimates, so hold says little there. Clock-tree runs use placement
