@@ -143,10 +143,12 @@ build/%/5_route.odb: build/%/.inputs/route.sha
 	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(route_threads.$*) -log build/$*/5_route.log build/$*/.run/5_route.tcl
 
 # Timing ECO on the routed database
+# The swaps are chosen in one session and applied in a second one.
 build/%/5_eco.odb: build/%/.inputs/eco.sha
 	mkdir -p build/$*/.run && cp flow/stages/5_eco.tcl build/$*/.run/
-	LEVEL=$* timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	LEVEL=$* PHASE=find timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log build/$*/5_eco.log build/$*/.run/5_eco.tcl
+	LEVEL=$* PHASE=apply timeout 1h $(OPENROAD) -log build/$*/5_eco_apply.log build/$*/.run/5_eco.tcl
 
 # Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha

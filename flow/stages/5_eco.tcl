@@ -8,6 +8,23 @@ proc progress {text} {
 }
 progress $design
 
+# Apply the swaps that the first session chose, in a session that extracts
+# nothing, because extraction drops the router's patches from the database
+if {$::env(PHASE) eq "apply"} {
+  read_db $build/5_route.odb
+  set file [open $build/5_eco_swaps.txt]
+  set count 0
+  while {[gets $file line] >= 0} {
+    lassign $line inst_name master_name
+    [[ord::get_db_block] findInst $inst_name] swapMaster [[ord::get_db] findMaster $master_name]
+    incr count
+  }
+  close $file
+  write_db $build/5_eco.odb
+  progress "applied $count swaps, wrote $build/5_eco.odb"
+  exit
+}
+
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -36,6 +53,7 @@ set swap_setup_margin 30.0
 set swap_hold_margin 2.0
 set swap_rounds 6
 set swapped 0
+set swaps [open $build/5_eco_swaps.txt.tmp w]
 for {set round 1} {$round <= $swap_rounds} {incr round} {
   set candidates {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
@@ -58,12 +76,14 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
     set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} [[$db_inst getMaster] getName]]]
     if {$twin eq "NULL"} continue
     $db_inst swapMaster $twin
+    puts $swaps [list $name [$twin getName]]
     incr count
   }
   incr swapped $count
   progress "round $round swapped $count of [dict size $candidates] cells on hold paths"
   if {$count == 0} break
 }
+close $swaps
 progress "$swapped cells swapped to RVT"
 
 progress "timing after the ECO"
@@ -73,5 +93,5 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 
-write_db $build/5_eco.odb
-progress "wrote $build/5_eco.odb"
+file rename -force $build/5_eco_swaps.txt.tmp $build/5_eco_swaps.txt
+progress "wrote $build/5_eco_swaps.txt"
