@@ -44,47 +44,55 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Slow the data paths of hold misses by swapping LVT cells for their RVT twins
+# Swap cells on the data paths of misses for their twins of the other Vt
 # The twins share footprint and pins, so the routing stands as it is. Detailed
 # routing of this version reroutes every net of a routed database, not only
 # the changed ones, so the ECO adds no cell. A cell is swapped only where the
-# setup slack through it, at every corner, stays above the margin.
-set swap_setup_margin 30.0
-set swap_hold_margin 2.0
-set swap_rounds 6
-set swapped 0
-set swaps [open $build/5_eco_swaps.txt.tmp w]
-for {set round 1} {$round <= $swap_rounds} {incr round} {
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max $swap_hold_margin -sort_by_slack] {
-    # The path's pins run from the endpoint back to the clock source, so the
-    # data path ends at the start register's clock pin.
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} break
-      if {![$pin is_driver] || [$pin is_top_level_port]} continue
-      set db_inst [sta::sta_to_db_inst [$pin instance]]
-      set master_name [[$db_inst getMaster] getName]
-      if {![string match *_ASAP7_75t_L $master_name]} continue
-      dict set candidates [$db_inst getName] [list $db_inst $pin]
+# slack of the other kind through it, at every corner, stays above its guard.
+# Each swap is written to the swap list.
+proc swap_on_misses {path_delay slack_max from_suffix to_suffix guard_property guard rounds swaps} {
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 2000 \
+                        -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack] {
+      # The path's pins run from the endpoint back to the clock source, so the
+      # data path ends at the start register's clock pin.
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin lib_pin_name] eq "CLK" || [$pin is_top_level_port]} break
+        if {![$pin is_driver]} continue
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        if {![string match *$from_suffix [[$db_inst getMaster] getName]]} continue
+        dict set candidates [$db_inst getName] [list $db_inst $pin]
+      }
     }
+    set count 0
+    dict for {name entry} $candidates {
+      lassign $entry db_inst pin
+      if {[get_property $pin $guard_property] < $guard} continue
+      set twin [[ord::get_db] findMaster [string map [list $from_suffix $to_suffix] [[$db_inst getMaster] getName]]]
+      if {$twin eq "NULL"} continue
+      $db_inst swapMaster $twin
+      puts $swaps [list $name [$twin getName]]
+      incr count
+    }
+    incr swapped $count
+    progress "$path_delay round $round swapped $count of [dict size $candidates] cells"
+    if {$count == 0} break
   }
-  set count 0
-  dict for {name entry} $candidates {
-    lassign $entry db_inst pin
-    if {[get_property $pin slack_max] < $swap_setup_margin} continue
-    set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} [[$db_inst getMaster] getName]]]
-    if {$twin eq "NULL"} continue
-    $db_inst swapMaster $twin
-    puts $swaps [list $name [$twin getName]]
-    incr count
-  }
-  incr swapped $count
-  progress "round $round swapped $count of [dict size $candidates] cells on hold paths"
-  if {$count == 0} break
+  return $swapped
 }
+
+set swaps [open $build/5_eco_swaps.txt.tmp w]
+
+# Slow hold misses within 2 ps with RVT where setup keeps 30 ps
+set hold_swaps [swap_on_misses min 2.0 _ASAP7_75t_L _ASAP7_75t_R slack_max 30.0 6 $swaps]
+progress "$hold_swaps cells swapped to RVT"
+
+# Speed setup misses with LVT where hold keeps 10 ps
+set setup_swaps [swap_on_misses max 0.0 _ASAP7_75t_R _ASAP7_75t_L slack_min 10.0 6 $swaps]
+progress "$setup_swaps cells swapped to LVT"
 close $swaps
-progress "$swapped cells swapped to RVT"
 
 progress "timing after the ECO"
 report_worst_slack -max -digits 1
@@ -92,6 +100,7 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
 
 file rename -force $build/5_eco_swaps.txt.tmp $build/5_eco_swaps.txt
 progress "wrote $build/5_eco_swaps.txt"
