@@ -205,6 +205,15 @@ with the partitions).
      - n/a
      - n/a
      - 49620
+   * - r2 routing, ECO and final views of the c3 tree (clean checkout)
+     - partition
+     - GDS, then sign-off runs s4 and s5 (SIGNOFF PASS)
+     - +4.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 6086
 
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.
