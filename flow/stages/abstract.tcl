@@ -41,8 +41,56 @@ if {$corner eq "ss"} {
   puts "abstract: wrote $build/$level.lef"
 }
 
+# Move bus bit pins into their bus groups
+# From a database with joined bus ports, write_timing_model declares each bus
+# with no member and writes its bits as separate pins, which the top then links
+# to the bus's empty members, with no arc. The bits go inside their bus here.
+proc move_bits_into_buses {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set bits {}
+  set kept {}
+  set block {}
+  foreach line $lines {
+    if {$block eq "" && [regexp {^    pin\("(\w+)\[\d+\]"\) \{$} $line -> bus]} {
+      set block [list $line]
+    } elseif {$block ne ""} {
+      lappend block $line
+      if {$line eq "    \}"} {
+        dict lappend bits $bus {*}$block
+        set block {}
+      }
+    } else {
+      lappend kept $line
+    }
+  }
+  set output {}
+  set bus ""
+  foreach line $kept {
+    if {[regexp {^    bus\("(\w+)"\) \{$} $line -> name]} {
+      set bus $name
+    } elseif {$bus ne "" && $line eq "    \}"} {
+      if {![dict exists $bits $bus]} {
+        error "abstract: bus $bus has no bit pins in $path"
+      }
+      lappend output {*}[dict get $bits $bus]
+      dict unset bits $bus
+      set bus ""
+    }
+    lappend output $line
+  }
+  if {[dict size $bits]} {
+    error "abstract: bit pins of [dict keys $bits] have no bus in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $output \n]
+  close $file
+}
+
 # Timing view
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 group_liberty_buses $build/${level}_$corner.lib
+move_bits_into_buses $build/${level}_$corner.lib
 puts "abstract: wrote $build/${level}_$corner.lib ([expr {[clock seconds] - $start}] s)"
 
