@@ -64,7 +64,11 @@ extracted parasitics. Each corner's view is written in a session of its own,
 because with several corners loaded the fast view takes the slow corner's
 clock-to-output delays and hides hold misses at the top. The views are
 written from ``views.sdc``, which sets no driving cell on ``clk``, because a
-driving cell would be counted into every arc of the view. Views of the
+driving cell would be counted into every arc of the view. From the final
+database, whose bus ports are joined, ``write_timing_model`` declares each
+bus with no member and writes its bits as separate pins, and the stage moves
+the bits into their buses, without which the top links its pins to empty
+members that have no arc. Views of the
 partition's clock-tree database, with placement parasitics, differ from the
 routed partition's by more than the latency: on the database of run r1 their
 clock-to-output delays were 40 ps later at FF (82 ps at SS) and their input
@@ -274,14 +278,21 @@ parasitics, fills the rows with both flavors' fillers and routes in detail.
 The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
 and above.
 
-``5_eco.tcl`` is the timing ECO on the routed database. It extracts the
-routed wires and mends hold by swapping LVT cells on the data paths of hold
-misses (within 2 ps) for their RVT twins, wherever the setup slack through
-the cell stays above 30 ps at every corner. The twins share footprint and
-pins, so the routing stands. The ECO adds no cell, because detailed routing
+``5_eco.tcl`` is the timing ECO on the routed database. Its first session
+extracts the routed wires and swaps cells for their twins of the other
+threshold voltage, which share footprint and pins, so the routing stands. On
+the data path of every hold miss within 2 ps each LVT cell becomes RVT where
+the setup slack through it stays above 30 ps, and on the path of every setup
+miss each RVT cell becomes LVT where the hold slack through it stays above
+10 ps, in up to six rounds each. The swaps go to ``5_eco_swaps.txt``, and a
+second session applies them to the routed database and writes
+``5_eco.odb``, because extraction drops the router's patches from the
+database of the session that runs it. The ECO adds no cell: detailed routing
 of this OpenROAD version reroutes every net of a routed database, not only
-the changed ones: a trial with 958 hold buffers counted 638,797 violations
-80% into the first pass.
+the changed ones, and a trial with 958 hold buffers counted 638,797
+violations 80% into the first pass. Note that after a swap the first
+session's timing of the swapped cell's nets is no longer from the extraction,
+so later rounds decide on estimates.
 
 ``6_final.tcl`` ties the supply pins of every cell added since the floorplan
 and renames each bus bit port (``in_pixel\[0\]``, as synthesis splits them)
