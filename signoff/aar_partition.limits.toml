@@ -24,6 +24,11 @@ uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the 54% utilization of the frozen RTL (about 6,120 um2 of cells and macros routed), with 1% for late buffers
+[[goal]]
+figure = "die_area_um2"
+max = 11450

@@ -35,8 +35,12 @@ sdc = ["constraints/aar_partition/func.sdc"]
 name = "shift"
 sdc = ["constraints/aar_partition/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/aar_partition/capture.sdc"]
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"

@@ -24,14 +24,14 @@ uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 # ring clock
 [[timing.clock]]
 name = "ring_clk"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
@@ -66,3 +66,8 @@ max = 0
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 272
+
+# four partitions at 54% utilization in a row with two channels of at most 12 um, the hub and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 64000

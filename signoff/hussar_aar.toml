@@ -58,7 +58,28 @@ name = ["ring_out_valid", "ring_out_data*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# Scan and test ports, driven and sampled at the 100 MHz shift clock
+# The functional ports keep their budgets in capture
+[[timing.port]]
+name = ["frag_valid", "frag_data*", "m_axis_tready"]
+modes = ["capture"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["frag_ready", "m_axis_tvalid", "m_axis_tdata*", "m_axis_tlast"]
+modes = ["capture"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["ring_in_valid", "ring_in_data*"]
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["ring_out_valid", "ring_out_data*"]
+modes = ["capture"]
+output_ns = [0.0, 4.0]
+
+# Scan and test ports, driven and sampled at the 100 MHz test clocks
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*"]
 modes = ["shift"]
@@ -66,8 +87,14 @@ input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 4.0]
+
+# In capture the reset ports drive the synchronous resets and are timed like the scan inputs
+[[timing.port]]
+name = ["scan_in*", "rst_n", "ring_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 4.0]
 
 # In func they carry no function and get the fragment port's budget
 [[timing.port]]
@@ -93,6 +120,10 @@ sdc = ["constraints/hussar_aar/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hussar_aar/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hussar_aar/capture.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -142,7 +173,15 @@ reason = "The BIST result is loaded at the core edge that raises the acknowledge
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
 reason = "Each reset port reaches only its own aar_reset_sync, which asserts asynchronously and releases on the second edge of its clock."
+
+# In the test modes test_mode may select the reset ports past their synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "With test_mode high each reset port drives its synchronous resets through the OA21 select of its aar_reset_sync. The tester changes the reset ports only while scan_en is high, and the capture mode times them against their own clocks, hold included."
 
 # Reserved fragment bits
 [[allow]]

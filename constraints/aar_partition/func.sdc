@@ -6,7 +6,5 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 
 # Scan enable is low in functional operation
 set_case_analysis 0 [get_ports scan_en]
-# Test mode is low in functional operation
-set_case_analysis 0 [get_ports test_mode]
 
 source constraints/aar_partition/ports.sdc

@@ -39,7 +39,7 @@ set_output_delay {*}$core -max 600 [get_ports {bist_done bist_fail*}]
 set_output_delay {*}$core -min 0 [get_ports {bist_done bist_fail*}]
 
 # Scan and test
-set_input_delay {*}$core -max 600 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max 600 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 600 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

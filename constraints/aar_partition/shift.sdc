@@ -4,7 +4,7 @@ set clock_period 10000
 source constraints/aar_partition/clocks.sdc
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 
-# Hold the scan flops' SE pins at 1, not the scan_en and test_mode ports.
+# Hold the scan flops' SE pins at 1, not the scan_en port.
 # OpenSTA passes no clock edge through a clock gate whose test enable is held at
 # 1, so the ports stay free and every gated scan flop stays clocked. The
 # synthesized netlist has no scan flops yet, and then nothing is held.

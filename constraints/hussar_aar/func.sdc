@@ -6,7 +6,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 
 # Scan enable is low in functional operation
 set_case_analysis 0 [get_ports scan_en]
-# Test mode is low in functional operation
+# Test mode is low in functional operation, so the synchronizers drive the resets
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan ports carry no function here, so they get the fragment port's budget

@@ -12,10 +12,15 @@ set ring [at_mean_arrival ring_clk]
 
 # Core reset
 # rst_n asserts asynchronously and is released through the core reset
-# synchronizer, so its wire is bounded to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer, whose own flop gates frag_ready and m_axis_tvalid. These
+# asynchronous paths, into the synchronizer's reset pins and through them to
+# the two ports, are bounded to one core period.
+set core_reset_targets [concat \
+  [get_pins -of_objects [get_cells {u_core_reset.stage1_reg u_core_reset.stage2_reg}] -filter "lib_pin_name == RESETN"] \
+  [get_ports {frag_ready m_axis_tvalid}]]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_targets
 # The release is resynchronized, so no hold check applies
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_targets
 
 # Fragment input
 set_input_delay {*}$core -max 450 [get_ports {frag_valid frag_data*}]
@@ -31,10 +36,13 @@ set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 
 # Register ring
 # ring_rst_n asserts asynchronously and is released through the ring reset
-# synchronizer, so its wire is bounded to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# synchronizer, so its wire into the synchronizer's reset pins is bounded to
+# one core period.
+set ring_reset_targets [get_pins -of_objects \
+  [get_cells {u_ring.u_ring_reset_sync.stage1_reg u_ring.u_ring_reset_sync.stage2_reg}] -filter "lib_pin_name == RESETN"]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_targets
 # The release is resynchronized, so no hold check applies
-set_false_path -hold -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_targets
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
@@ -78,3 +86,19 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
 # crossing that counts the input delay, so it is bounded by that and one core
 # period rather than by the core period alone.
 set_max_delay [expr {$enable_port_delay + 1000}] -ignore_clock_latency -from $enable_inputs -to [get_clocks ring_clk]
+
+# Reset ports in test mode
+# With test_mode high each reset port drives its synchronous resets through the
+# synchronizer's select, so in capture, and in the flow, it is timed against
+# its own clock like the scan inputs, hold included. The tester changes the
+# reset ports only while scan_en is high.
+if {[info exists reset_port_delay]} {
+  set_input_delay {*}$core -max $reset_port_delay [get_ports rst_n]
+  set_input_delay {*}$core -min 0 [get_ports rst_n]
+  set_input_delay {*}$ring -max $reset_port_delay [get_ports ring_rst_n]
+  set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+  # rst_n also reaches the ring's synchronizer of the core reset, through the
+  # core synchronizer's reset arc, a crossing that counts the input delay, so
+  # it is bounded by that and one core period.
+  set_max_delay [expr {$reset_port_delay + 1000}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+}

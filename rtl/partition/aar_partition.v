@@ -6,7 +6,6 @@ module aar_partition #(
   input  wire                   clk,
   input  wire                   rst_n,
   input  wire                   scan_en,
-  input  wire                   test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [3:0]             scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -68,7 +67,8 @@ module aar_partition #(
   // Scan chains are stitched by the flow
   assign scan_out = 4'd0;
 
-  wire test_enable = scan_en | test_mode;
+  // Clock gates pass the clock on scan_en alone, so capture uses the functional enables
+  wire test_enable = scan_en;
 
   // Input queue
   wire        head_valid;

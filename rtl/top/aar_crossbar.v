@@ -3,6 +3,8 @@
 module aar_crossbar (
   input  wire         clk,
   input  wire         rst_n,
+  // The core reset synchronizer's own flop, asserted asynchronously
+  input  wire         port_rst_n,
 
   // fragment port
   input  wire         frag_valid,
@@ -74,7 +76,7 @@ module aar_crossbar (
   endgenerate
 
   // Accept a beat
-  assign frag_ready    = ready & rst_n;
+  assign frag_ready    = ready & port_rst_n;
   assign beat_accept   = frag_valid & frag_ready;
   assign beat_tile_end = frag_data[1:0] == 2'd2;
 

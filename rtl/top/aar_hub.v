@@ -3,6 +3,8 @@
 module aar_hub (
   input  wire         clk,
   input  wire         rst_n,
+  // The core reset synchronizer's own flop, which gates frag_ready and m_axis_tvalid
+  input  wire         port_rst_n,
   input  wire         test_enable,
 
   // fragment port
@@ -64,6 +66,7 @@ module aar_hub (
   aar_crossbar u_crossbar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .frag_valid     (frag_valid),
     .frag_ready     (frag_ready),
     .frag_data      (frag_data),
@@ -137,6 +140,7 @@ module aar_hub (
   aar_stream u_stream (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .read_request  (read_request),
     .read_issue    (read_issue),
     .read_valid    (read_valid),

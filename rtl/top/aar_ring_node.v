@@ -3,6 +3,8 @@
 module aar_ring_node (
   input  wire        ring_clk,
   input  wire        ring_rst_n,
+  // The ring reset synchronizer's own flop, which gates ring_out_valid
+  input  wire        ring_sync_rst_n,
   input  wire        test_enable,
   input  wire        ring_in_valid,
   input  wire [7:0]  ring_in_data,
@@ -206,6 +208,6 @@ module aar_ring_node (
       ring_out_data <= in_data;
   end
 
-  assign ring_out_valid = out_valid & ring_rst_n;
+  assign ring_out_valid = out_valid & ring_sync_rst_n;
 
 endmodule

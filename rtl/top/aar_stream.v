@@ -3,6 +3,8 @@
 module aar_stream (
   input  wire         clk,
   input  wire         rst_n,
+  // The core reset synchronizer's own flop, asserted asynchronously
+  input  wire         port_rst_n,
 
   // tile buffers
   output wire         read_request,
@@ -81,7 +83,7 @@ module aar_stream (
     end
   end
 
-  assign m_axis_tvalid = held[0] & rst_n;
+  assign m_axis_tvalid = held[0] & port_rst_n;
   assign m_axis_tdata  = place_0;
   assign m_axis_tlast  = last[0];
 

@@ -30,7 +30,9 @@ module hussar_aar (
 );
 
   wire         core_rst_n;
-  wire         test_enable = scan_en | test_mode;
+  wire         core_sync_rst_n;
+  // Clock gates pass the clock on scan_en alone, so capture uses the functional enables
+  wire         test_enable = scan_en;
 
   wire         partition_rst_n;
   wire [3:0]   in_valid;
@@ -59,21 +61,25 @@ module hussar_aar (
 
   // Core reset
   aar_reset_sync u_core_reset (
-    .clk    (clk),
-    .arst_n (rst_n),
-    .rst_n  (core_rst_n)
+    .clk        (clk),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (core_rst_n),
+    .sync_rst_n (core_sync_rst_n)
   );
 
   // Register ring
   aar_ring u_ring (
     .ring_clk        (ring_clk),
     .ring_arst_n     (ring_rst_n),
+    .test_mode       (test_mode),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .core_sync_rst_n (core_sync_rst_n),
     .test_enable     (test_enable),
     .cfg_clear_color (ring_clear_color),
     .cfg_tolerance   (ring_tolerance),
@@ -87,6 +93,7 @@ module hussar_aar (
   aar_hub u_hub (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .port_rst_n           (core_sync_rst_n),
     .test_enable          (test_enable),
     .frag_valid           (frag_valid),
     .frag_ready           (frag_ready),
@@ -125,7 +132,6 @@ module hussar_aar (
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .scan_in         (scan_in[3:0]),
     .scan_out        (scan_out[3:0]),
     .in_valid        (in_valid[0]),
@@ -150,7 +156,6 @@ module hussar_aar (
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .scan_in         (scan_in[7:4]),
     .scan_out        (scan_out[7:4]),
     .in_valid        (in_valid[1]),
@@ -175,7 +180,6 @@ module hussar_aar (
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .scan_in         (scan_in[11:8]),
     .scan_out        (scan_out[11:8]),
     .in_valid        (in_valid[2]),
@@ -200,7 +204,6 @@ module hussar_aar (
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .scan_in         (scan_in[15:12]),
     .scan_out        (scan_out[15:12]),
     .in_valid        (in_valid[3]),

@@ -87,7 +87,6 @@ module four_state_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
     .scan_in         (4'd0),
     .scan_out        (scan_out),
     .in_valid        (1'b0),

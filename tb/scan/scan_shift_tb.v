@@ -51,7 +51,6 @@ module scan_shift_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .scan_in         (scan_in),
     .scan_out        (scan_out),
     .in_valid        (1'b0),

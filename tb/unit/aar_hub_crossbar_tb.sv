@@ -26,6 +26,7 @@ module aar_hub_crossbar_tb;
   aar_crossbar dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (rst_n),
     .frag_valid     (frag_valid),
     .frag_ready     (frag_ready),
     .frag_data      (frag_data),

@@ -45,6 +45,7 @@ module aar_hub_tb;
   aar_hub dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .port_rst_n           (rst_n),
     .test_enable          (1'b0),
     .frag_valid           (frag_valid),
     .frag_ready           (frag_ready),

@@ -49,7 +49,6 @@ module aar_partition_sequence_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
     .scan_in         (4'd0),
     .scan_out        (scan_out),
     .in_valid        (in_valid),

@@ -27,6 +27,7 @@ module aar_ring_tb;
   reg         bist_done = 1'b0;
   reg  [33:0] bist_fail = 34'd0;
   wire        core_rst_n;
+  wire        core_sync_rst_n;
   wire        ring_out_valid;
   wire [7:0]  ring_out_data;
   wire [29:0] cfg_clear_color;
@@ -35,20 +36,24 @@ module aar_ring_tb;
   wire        bist_request;
 
   aar_reset_sync u_core_reset (
-    .clk    (clk),
-    .arst_n (rst_n),
-    .rst_n  (core_rst_n)
+    .clk        (clk),
+    .arst_n     (rst_n),
+    .test_mode  (1'b0),
+    .rst_n      (core_rst_n),
+    .sync_rst_n (core_sync_rst_n)
   );
 
   aar_ring dut (
     .ring_clk        (ring_clk),
     .ring_arst_n     (ring_rst_n),
+    .test_mode       (1'b0),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .core_sync_rst_n (core_sync_rst_n),
     .test_enable     (1'b0),
     .cfg_clear_color (cfg_clear_color),
     .cfg_tolerance   (cfg_tolerance),
