@@ -175,7 +175,7 @@ if {$level eq "aar_partition"} {
     {px_* clk} north M5 56.4 82.3
     {cfg_*} north M5 21.2 56.4
     {bist_*} north M5 9.4 21.2
-    {scan_* test_mode} north M5 0.0 9.4
+    {scan_*} north M5 0.0 9.4
   }
 } else {
   # Channels between the partitions, the hub's tile buffers and their logic channel
@@ -202,7 +202,7 @@ if {$level eq "aar_partition"} {
   set port_groups {
     {frag_* clk rst_n} north M5 249.0 311.0
     {m_axis_*} south M5 265.7 294.3
-    {ring_* scan_en scan_in?1[6-9]? scan_out?1[6-9]? test_mode} west M4 95.9 111.2
+    {ring_* scan_en scan_in?1[6-9]? scan_out?1[6-9]? test_mode} west M4 98.5 113.9
     {scan_in?[0-3]? scan_out?[0-3]?} north M5 0.0 10.0
     {scan_in?[4-7]? scan_out?[4-7]?} north M5 126.0 137.5
     {scan_in?[89]? scan_out?[89]? scan_in?1[01]? scan_out?1[01]?} north M5 422.5 434.0

@@ -1,9 +1,12 @@
 # Partition floorplan
 
 # Outline
+# The width holds four macro pairs with their pin channels. The height is set so
+# that the routed cells and macros fill 54% of the core (doc/floorplan.rst,
+# "Partition outline"), 360 rows of 0.27 um.
 # Inset the rows by one row height so that the outer rails lie inside the die.
 set width 117.504
-set height 94.5
+set height 97.2
 set row_height 0.27
 initialize_floorplan -site asap7sc7p5t \
   -die_area "0 0 $width $height" \
@@ -57,7 +60,7 @@ set pin_groups {
   {0.48 0.70 {px_* clk}}
   {0.18 0.48 {cfg_*}}
   {0.08 0.18 {bist_*}}
-  {0.00 0.08 {scan_* test_mode}}
+  {0.00 0.08 {scan_*}}
 }
 foreach group $pin_groups {
   lassign $group west east patterns

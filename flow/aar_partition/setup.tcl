@@ -25,6 +25,11 @@ set max_route_layer M6
 set scan_chain_count 4
 set scan_first_chain 0
 
+# Placement density: the standard cells' share of the free core area at global
+# placement, plus this margin for the buffers that the tree, the repairs and
+# the port and SRAM clock buffers add after it
+set place_density_margin 0.10
+
 # Clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -32,3 +32,25 @@ proc master_size {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
+
+# Standard-cell area over the core area that macros leave free
+proc free_area_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set macro_area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  if {$core_area <= $macro_area} {
+    error "free_area_utilization: macros cover the whole core"
+  }
+  return [expr {$cell_area / ($core_area - $macro_area)}]
+}

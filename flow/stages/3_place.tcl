@@ -3,6 +3,7 @@
 set start [clock seconds]
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/macros.tcl
 set build build/$level
 proc progress {text} {
   puts "3_place: $text ([expr {[clock seconds] - $::start}] s)"
@@ -22,8 +23,18 @@ progress "scan_replace"
 scan_replace
 
 # Place globally
+# A level that sets place_density_margin spreads its cells over the whole free
+# area at their own utilization plus that margin, rather than packing them at a
+# fixed density and leaving the rest of the core bare.
+if {[info exists place_density_margin]} {
+  set utilization [free_area_utilization]
+  set density [expr {min(0.90, $utilization + $place_density_margin)}]
+  progress [format "standard cells fill %.1f%% of the free area, density %.3f" [expr {100 * $utilization}] $density]
+} else {
+  set density 0.60
+}
 progress "global_placement"
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density $density
 
 # Stitch chains by location
 progress "scan_stitch"
