@@ -191,3 +191,99 @@ Second review
        The hub changes ``cfg_*`` after every partition's announcement and
        before the next tile's first beat.
      - ``ring_config``
+
+Review of the test-control change
+---------------------------------
+
+After the first full build the test controls changed. Every clock gate's
+test enable became ``scan_en`` alone, and ``test_mode`` now selects each
+reset port in place of its synchronizer. The change was worked through the
+same way, against the requirements and the built design, for faults in each
+mode. Each row names the run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With ``test_mode`` high each reset port drives synchronous resets
+       directly, but the constraints bounded ``rst_n`` and ``ring_rst_n``
+       only by a 1 ns maximum delay without hold, and no mode had
+       ``scan_en`` at 0 with ``test_mode`` at 1. A reset edge launched with
+       the other tester inputs can reach the nearest hub flops ahead of the
+       clock at FF, so the tester's capture differs from the pattern.
+     - high
+     - A ``capture`` mode (``scan_en`` 0, ``test_mode`` 1, both clocks at
+       100 MHz) times ``scan_in`` and each reset port against its own clock
+       with a 4.0 ns budget, hold included. The 1 ns bound is kept only for
+       the synchronizers' reset pins and the ports that a synchronizer's
+       flop gates.
+     - ``signoff`` timing of ``capture`` at SS and FF
+   * - T2
+     - Leaving test mode with both resets released, a select built as
+       AND-OR with an inverter can pulse the reset low for 20 to 40 ps, so
+       some synchronous flops reset and others do not.
+     - high
+     - The select is ``arst_n & (test_mode | sync_rst_n)`` in one
+       ``OA21x2``, whose output holds while the port and the synchronizer
+       are high. ``test_mode`` changes only while both reset ports are low,
+       as the interface's section Test requires.
+     - Four-state run on the netlist through a change of ``test_mode``
+   * - T3
+     - The partitions took ``test_mode`` on a port of their own and ORed it
+       into their clock gates, so a change of the top's test enable alone
+       left every partition gate open in capture. The ring's synchronizer
+       had no ``test_mode`` input.
+     - medium
+     - ``scan_en`` is the test enable of every clock gate, in the wrappers
+       and among the gates that synthesis inserts, at the top and in the
+       partitions. The partition has no ``test_mode`` port, and the ring's
+       synchronizer takes ``test_mode``.
+     - Netlist check of the SE net of every ICG, capture cycle on the final
+       netlists
+   * - T4
+     - ``test_mode`` at X early in a simulation gives 1 through the RTL's
+       ``?:`` but X through the netlist's gate, so four-state runs of RTL
+       and netlist disagree.
+     - low
+     - The RTL instantiates the same ``OA21x2`` cell as the netlist, and the
+       benches drive ``scan_en`` and ``test_mode`` from time 0.
+     - Four-state runs on RTL and netlist
+   * - T5
+     - With ``test_mode`` selecting the port, scan does not test the
+       synchronizers or the select's synchronizer input, so a stuck
+       synchronizer output passes scan.
+     - low
+     - None in hardware. The functional reset runs exercise the path, and
+       the specification states the coverage gap.
+     - ``resets`` on RTL and on the final netlists, four-state runs
+   * - T6
+     - ``frag_ready``, ``m_axis_tvalid`` and ``ring_out_valid`` were gated
+       by the synchronizer's output. Once that output is the selected reset,
+       ``ring_rst_n`` reaches ``ring_out_valid`` with no flop between, and
+       under the 1 ns bound against the 4.0 ns output budget that path
+       misses by about 3 ns in ``shift``. ``rst_n`` reaches ``frag_ready``
+       and ``m_axis_tvalid`` the same way.
+     - high
+     - The three ports are gated by the synchronizer's own flop
+       (``sync_rst_n``). The selected reset drives only the synchronous
+       resets.
+     - ``signoff`` timing of ``shift`` and ``capture``, port paths in its
+       reports
+   * - T7
+     - With the test enable on ``scan_en`` alone, ``scan_en`` must fall
+       before and rise after every capture edge at every clock gate, the
+       partitions' included, across the spine, while each level times only
+       its own part. The flow constraints' ten-cycle multicycle path on
+       ``scan_en`` and ``test_mode`` gave a reason that no longer held for
+       ``test_mode``.
+     - medium
+     - Flat timing checks ``scan_en`` into every SE pin at the shift period.
+       Each multicycle path carries a reason that holds for its port. The
+       tester changes the reset ports only while ``scan_en`` is 1.
+     - Flat timing of ``shift`` and ``capture``

@@ -110,7 +110,7 @@ SLVT is left out until timing needs it. The specification allows at most
        the enable are first turned into ones whose enable covers the reset
    * - gate test enable
      - the inferred gates' SE pins are tied to the level's ``test_enable``
-       net (``scan_en | test_mode``), like the gates of ``aar_clock_gate``
+       net, which is ``scan_en`` alone, like the gates of ``aar_clock_gate``
    * - register names
      - ``splitnets`` and ``rename -wire -suffix _reg`` before mapping, so a
        register ``q[3]`` becomes the instance ``q[3]_reg``
@@ -192,13 +192,19 @@ both.
    * - ``flow.sdc``
      - placement and repair
      - ``scan_en`` and ``test_mode`` free, so that repair sees the shift
-       paths and the clock passes every clock gate
+       paths and the clock passes every clock gate. The reset ports get
+       capture's budget, so that hold is repaired through the synchronizers'
+       test-mode selects
    * - ``func.sdc``
      - sign-off, functional mode
      - ``scan_en`` and ``test_mode`` held at 0
    * - ``shift.sdc``
      - sign-off, shift mode at 100 MHz
      - the scan flops' SE pins held at 1, the ports free
+   * - ``capture.sdc``
+     - sign-off, capture mode at 100 MHz
+     - ``scan_en`` held at 0 and ``test_mode`` at 1, the scan inputs and the
+       reset ports timed against their own clocks with 4.0 ns, hold included
    * - ``views.sdc``
      - partition timing views
      - free, and no driving cell on ``clk``
@@ -215,8 +221,15 @@ its own chains in the order of the clocks' names, and those two ports are
 timed against ``ring_clk``. The floorplan check fails if another chain takes
 port 19. At the top the flow SDC gives the scan data ports their functional
 450 ps, which binds harder than shift's 4.0 ns at ten core periods, and scan
-enable and test mode their shift budget with a ten-cycle multicycle path. The resets are asynchronous and bounded by one core period without a
-hold check, as are the crossings between ``clk`` and ``ring_clk``.
+enable and test mode their shift budget with a ten-cycle multicycle path.
+``scan_en`` reaches only SE pins and changes only while the clocks run at the
+100 MHz test rate. ``test_mode`` reaches only the two reset selects and
+changes only while both reset ports are low. The reset ports are asynchronous
+in func and shift, bounded by one core period without a hold check into the
+synchronizers' reset pins and through them to the ports they gate, as are
+the crossings between ``clk`` and ``ring_clk``. In capture, and in the flow,
+they are also timed against their own clocks, hold included, with the flow's
+``rst_n`` at ten core periods like ``scan_en``.
 
 Clock tree
 ----------

@@ -89,15 +89,19 @@ Ports
      - in
      - 1, 1
      -
-     - scan shift enable and test mode, held at 0 in operation
+     - scan enable and test mode, held at 0 in operation (see Test)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20, 20
-     -
+     - ``clk``, bit 19 ``ring_clk``
      - scan chains
 
-The timing budgets outside the block are listed below. All of them are
-against ``clk`` except the ring's.
+The timing budgets outside the block are listed below. Each counts from the
+mean arrival of the port's clock at the block's port registers, and every
+port's minimum delay is 0. All of them are against ``clk`` except those of
+the ring, of ``scan_in[19]`` and ``scan_out[19]``, and of ``ring_rst_n``,
+which are against ``ring_clk``. The functional ports keep their budgets in
+the test modes.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +117,15 @@ against ``clk`` except the ring's.
    * - ``m_axis_tready``
      - input delay 500 ps
    * - ring ports
-     - 4.0 ns in and out, against ``ring_clk``
+     - 4.0 ns in and out
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` in ``func``
+     - 450 ps in and out
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` in ``shift``
+     - 4.0 ns in and out
+   * - ``scan_in``, ``scan_out``, ``rst_n``, ``ring_rst_n`` in ``capture``
+     - 4.0 ns in and out
+
+Outside ``capture`` the reset ports are asynchronous and have no budget.
 
 Fragment input
 --------------
@@ -385,7 +397,8 @@ Resets
 ------
 
 Both resets assert asynchronously and are released through a two-stage
-synchronizer in their own clock domain.
+synchronizer in their own clock domain. This section describes ``func``, and
+the section Test gives what the resets do with ``test_mode`` high.
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +439,62 @@ the byte of cycle *n* + 2 is taken as byte 0 of a packet. A release that is
 not aligned to ``ring_clk`` can add one cycle. A packet acts only if
 ``ring_rst_n`` is still high at the edge that ends the cycle after its byte
 2, and a packet cut by the reset is dropped.
+
+Test
+----
+
+The block has full scan with 20 chains, and the ports ``scan_en`` and
+``test_mode`` set its mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1 GHz, ``ring_clk`` 100 MHz
+   * - ``shift``
+     - 1
+     - 0 or 1
+     - both 100 MHz
+   * - ``capture``
+     - 0
+     - 1
+     - both 100 MHz
+
+Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15 are
+in the partitions (partition *p* on chains 4p to 4p+3), chains 16 to 18 at
+the top on ``clk``, and chain 19 holds the ring's flops on ``ring_clk``. The
+data inverts at every flop of a chain. Every flop is on a chain except the
+two flops of each reset synchronizer.
+
+``scan_en`` shifts the chains and opens every clock gate. In ``capture`` it
+is low, so every clock gate and register works on its functional enable. With
+``test_mode`` high, ``rst_n`` and ``ring_rst_n`` drive the synchronous
+resets directly, in place of their synchronizers, so you control both resets
+in ``capture``. ``frag_ready``, ``m_axis_tvalid`` and ``ring_out_valid``
+stay gated by the synchronizers' own flops in every mode.
+
+You must keep to three rules:
+
+1. Change ``test_mode`` only while ``rst_n`` and ``ring_rst_n`` are both
+   low. Then no reset can pulse when test mode is entered or left.
+2. Change ``rst_n`` and ``ring_rst_n`` only while ``scan_en`` is 1.
+3. Lower ``scan_en`` before every capture edge and raise it again after it.
+
+The clocks are asynchronous in ``capture`` too, so capture in one clock
+domain at a time, or take the flops that receive the crossings between the
+two clocks as unknown.
+
+Scan does not test the path from each reset synchronizer through its select
+into the synchronous resets, because ``test_mode`` masks it, and the
+synchronizers' flops are on no chain. A fault there passes scan. The
+functional reset tests (a reset of each domain alone and of both, in RTL
+and on the final netlists) cover that path.
 
 Meeting requests
 ----------------

@@ -43,6 +43,11 @@ set ring_reset_targets [get_pins -of_objects \
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_targets
 # The release is resynchronized, so no hold check applies
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_targets
+# The synchronizer's own flop gates ring_out_valid, so the assertion reaches
+# that port within one core period of its 4.0 ns output budget
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+# The gating follows the asynchronous assertion, so no hold check applies
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
