@@ -53,7 +53,7 @@ gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
   $(sort $(wildcard constraints/aar_partition/*.sdc))
 
-.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir ci clean flat-timing signoff FORCE
+.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir ci clean flat-timing signoff bist-sim FORCE
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -208,6 +208,10 @@ four-state-%: build/%/6_final.spef
 	timeout 30m scripts/four_state.py $*
 
 scan-sim-hussar_aar four-state-hussar_aar: build/aar_partition/6_final.spef
+
+# Memory test of all 34 macros from the register ring, on both levels' final netlists
+bist-sim: build/hussar_aar/6_final.spef build/aar_partition/6_final.spef
+	timeout 2h scripts/bist_netlist.py --build build
 
 # Measurements of the routed levels that sign-off does not make
 measure-%: build/%/6_final.odb

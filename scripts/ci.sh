@@ -41,10 +41,43 @@ fails() {
   return 0
 }
 
+# Build the partition unit bench and run every test from zeros, ones and three random starts
+partition_unit_bench() {
+  local work=build/ci/aar_partition_tb
+  mkdir -p "$work"
+  if ! verilator --binary --timing -j 2 -Wno-fatal --x-initial unique --x-assign unique \
+    --top-module aar_partition_tb -Mdir "$work/obj" \
+    -y rtl/partition -y rtl/common -y rtl/macro_models -y tb/cell_models \
+    tb/unit/aar_partition_tb.sv >"$work/build.log" 2>&1; then
+    tail -20 "$work/build.log"
+    return 1
+  fi
+  local failed=0
+  local runs=0
+  for test in mixed gaps stall reset bist workload ties; do
+    for start in "0 1" "1 1" "2 1" "2 2" "2 3"; do
+      read -r fill seed <<<"$start"
+      local log=$work/${test}_${fill}_${seed}.log
+      runs=$((runs + 1))
+      timeout 300 "$work/obj/Vaar_partition_tb" +test="$test" +verilator+rand+reset+"$fill" \
+        +verilator+seed+"$seed" >"$log" 2>&1
+      if [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" != "BENCH PASS" ]; then
+        echo "ci: aar_partition_tb +test=$test from fill $fill seed $seed failed, see $log"
+        failed=$((failed + 1))
+      fi
+    done
+  done
+  echo "ci: aar_partition_tb: $((runs - failed)) of $runs runs passed"
+  [ "$failed" -eq 0 ]
+}
+
 mkdir -p build/ci
 
 # Reference model
 step model python3 -m unittest discover -s tests/model
+
+# Partition unit bench
+step partition-unit partition_unit_bench
 
 # SRAM views for sign-off
 step macro-views make macro-views

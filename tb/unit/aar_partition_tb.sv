@@ -14,6 +14,10 @@ module aar_partition_tb;
   localparam int DEPTH_MAX    = 'hffffff;
   localparam int COLOR_MAX    = 'h3fffffff;
 
+  // Outputs are judged from the second rising edge with rst_n low: the first
+  // loads the port register and the second resets the logic behind it.
+  localparam int RESET_EDGES  = 2;
+
   // Clock
   logic clk = 1'b0;
 
@@ -83,10 +87,10 @@ module aar_partition_tb;
   endfunction
 
   // Insert rules, counting each outcome
-  int outcome_merge;
-  int outcome_insert;
-  int outcome_evict;
-  int outcome_drop;
+  int outcome_merge = 0;
+  int outcome_insert = 0;
+  int outcome_evict = 0;
+  int outcome_drop = 0;
 
   function automatic void insert(int pixel, int depth, int coverage, int color, int tolerance);
     int low;
@@ -317,28 +321,30 @@ module aar_partition_tb;
   endfunction
 
   // Hub model state
-  int  credits;
+  // Every variable has a start value, because a simulation from random
+  // initial values fills the bench's variables too.
+  int  credits = CREDITS;
   int  credit_arrival [CREDIT_DELAY + 1];
   int  pixel_credit   [PIXEL_DELAY + 1];
-  int  gathered;
-  int  open_count;
-  int  open_wait;
-  bit  gate_open;
-  bit  tile_started;
-  int  tiles_sent;
-  int  tiles_checked;
-  int  pixels_checked;
-  int  tile_end_cycle;
-  int  turnaround;
-  int  turnaround_max;
-  int  stall_cycles;
-  int  ignore_until;
-  bit  bist_wait;
-  int  bist_count;
-  int  reset_count;
-  int  reset_at;
-  int  bist_at;
-  int  fault_macro;
+  int  gathered = 0;
+  int  open_count = 0;
+  int  open_wait = -1;
+  bit  gate_open = 1'b0;
+  bit  tile_started = 1'b0;
+  int  tiles_sent = 0;
+  int  tiles_checked = 0;
+  int  pixels_checked = 0;
+  int  tile_end_cycle = -1;
+  int  turnaround = 0;
+  int  turnaround_max = 0;
+  int  stall_cycles = 0;
+  int  ignore_until = 0;
+  bit  bist_wait = 1'b0;
+  int  bist_count = 0;
+  int  reset_count = 0;
+  int  reset_at = -1;
+  int  bist_at = -1;
+  int  fault_macro = -1;
 
   task automatic hub_reset();
     pending.delete();
@@ -536,7 +542,7 @@ module aar_partition_tb;
     $display("partition test %s, seed %0d, %0d tiles", test_name, seed, tiles);
 
     // Reset, with a memory test requested during the clearing pass
-    ignore_until = 0;
+    ignore_until = RESET_EDGES - 1;
     turnaround_max = 0;
     hub_reset();
     release_reset(4);
@@ -552,7 +558,7 @@ module aar_partition_tb;
       step();
       watchdog++;
       if (reset_at >= 0 && !rst_n) begin
-        ignore_until = cycle + 2;
+        ignore_until = cycle + RESET_EDGES - 1;
         reset_at = -1;
         tiles_sent = tiles_checked;
         pixels_checked = 256 * tiles_checked;
