@@ -25,7 +25,8 @@ rtl.hussar_aar := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/partition/a
 VIEW_CORNERS := ss tt ff
 VIEW_SOURCE := 6_final
 partition_views := build/aar_partition/aar_partition.lef \
-  $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).lib)
+  $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),build/aar_partition/aar_partition_$(corner).latency)
 views.hussar_aar := $(partition_views)
 
 # Clock tree script of each level
@@ -169,6 +170,7 @@ build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract.sh
 	  -log build/aar_partition/abstract_$*.log build/aar_partition/.run/abstract_$*.tcl
 
 build/aar_partition/aar_partition.lef: build/aar_partition/aar_partition_ss.lib ;
+build/aar_partition/aar_partition_%.latency: build/aar_partition/aar_partition_%.lib ;
 
 # Layout pictures for the records, written from the placed databases
 runs/pictures/%_place.png: build/%/3_place.odb scripts/picture.tcl

@@ -35,9 +35,9 @@ proc build_trunk {port_net iterm stages buffer_master} {
   $iterm connect $net
 }
 
-# Latency of a block's registers at a corner: its pin's arrival and the view's own tree, in ps
+# Median latency of a block's registers at a corner: its pin's arrival and its own tree, in ps
 proc block_register_arrival {iterm corner} {
-  global block_lib
+  global block_latency
   set master_name [[[$iterm getInst] getMaster] getName]
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set arrival ""
@@ -49,7 +49,10 @@ proc block_register_arrival {iterm corner} {
   if {$arrival eq ""} {
     error "clock: no clock arrival at [get_full_name $pin]"
   }
-  return [expr {$arrival + [liberty_tree_latency $block_lib($master_name,$corner)]}]
+  set latency_file [open $block_latency($master_name,$corner)]
+  set latency [string trim [read $latency_file]]
+  close $latency_file
+  return [expr {$arrival + $latency}]
 }
 
 read_db $build/3_place.odb
@@ -98,22 +101,27 @@ foreach entry $block_clock_pins {
 }
 puts "clock: [llength $block_clock_pins] partition clock pins on trunks of $trunk_stages BUFx12f, the longest [format %.1f $longest] um"
 
-# Delay the top's tree, or the trunks, until the partitions' registers and the
-# top's registers have the same median latency at SS, within one buffer
+# Delay the top's tree, or each trunk, until every partition's registers have
+# the median latency of the top's registers at SS, within 12 ps
+# The trunks have equal stages but not equal wires, so each one is balanced on
+# its own. The top's tree is delayed while the latest partition is late.
 set_propagated_clock [all_clocks]
 for {set round 1} {$round <= 24} {incr round} {
   estimate_parasitics -placement
   set top_arrival [median_register_arrival ss]
-  set block_arrivals {}
+  set early_pins {}
+  set latest_arrival -1e9
   foreach entry $block_clock_pins {
     lassign $entry inst_name pin_name
-    lappend block_arrivals [block_register_arrival [[$block findInst $inst_name] findITerm $pin_name] ss]
+    set arrival [block_register_arrival [[$block findInst $inst_name] findITerm $pin_name] ss]
+    puts [format "clock: round %d, %s registers at %.1f ps, the top's at %.1f ps at SS" $round $inst_name $arrival $top_arrival]
+    set latest_arrival [expr {max($latest_arrival, $arrival)}]
+    if {$top_arrival - $arrival > 12.0} {
+      lappend early_pins $entry
+    }
   }
-  set block_arrival [lindex [lsort -real $block_arrivals] [expr {[llength $block_arrivals] / 2}]]
-  set difference [expr {$block_arrival - $top_arrival}]
-  puts [format "clock: round %d, partitions' registers at %.1f ps, the top's at %.1f ps at SS" $round $block_arrival $top_arrival]
-  if {abs($difference) < 12.0} break
-  if {$difference > 0} {
+  if {$latest_arrival - $top_arrival <= 12.0 && ![llength $early_pins]} break
+  if {$latest_arrival - $top_arrival > 12.0} {
     # Put a buffer ahead of the top's tree, on each root net that the trunks share
     dict for {root_name found} $root_names {
       set pins {}
@@ -127,8 +135,8 @@ for {set round 1} {$round <= 24} {incr round} {
         -buffer_name clktree_delay_$round -net_name clktree_delay_net_$round
     }
   } else {
-    # Put a buffer ahead of each partition's pin
-    foreach entry $block_clock_pins {
+    # Put a buffer ahead of each early partition's pin
+    foreach entry $early_pins {
       lassign $entry inst_name pin_name
       set pin [get_pins "$inst_name/$pin_name"]
       lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y

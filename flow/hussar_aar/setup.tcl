@@ -15,6 +15,7 @@ set blocks {aar_partition}
 set block_lef(aar_partition) build/aar_partition/aar_partition.lef
 foreach corner {ss tt ff} {
   set block_lib(aar_partition,$corner) build/aar_partition/aar_partition_$corner.lib
+  set block_latency(aar_partition,$corner) build/aar_partition/aar_partition_$corner.latency
 }
 
 # Cells

@@ -12,6 +12,7 @@ source flow/$level/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/corner.tcl
 source flow/lib/liberty.tcl
+source flow/lib/clock.tcl
 read_corner_views $corner
 read_db $build/$source_stage.odb
 apply_corner_settings
@@ -87,6 +88,14 @@ proc move_bits_into_buses {path} {
   puts -nonewline $file [join $output \n]
   close $file
 }
+
+# Median register latency from the clock port
+# The top balances its tree to this figure. The view's max_clock_tree_path is
+# the latest register's, 40 ps past the median at SS.
+set latency_file [open $build/${level}_$corner.latency w]
+puts $latency_file [format %.1f [median_register_arrival $corner]]
+close $latency_file
+puts "abstract: median register latency [format %.1f [median_register_arrival $corner]] ps at $corner"
 
 # Timing view
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
