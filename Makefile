@@ -54,7 +54,7 @@ gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
   $(sort $(wildcard constraints/aar_partition/*.sdc))
 
-.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir ci clean flat-timing signoff bist-sim FORCE
+.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing signoff bist-sim FORCE
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -186,12 +186,23 @@ runs/pictures/%_final.png: build/%/6_final.spef scripts/picture.tcl
 pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png runs/pictures/$(level)_final.png)
 
 # Static IR estimate on the placed levels, vectorless
-build/%/ir_3_place.txt: build/%/3_place.odb scripts/ir_estimate.tcl
+build/%/ir_3_place.txt: build/%/3_place.odb scripts/ir_estimate.tcl scripts/lib/ir.tcl scripts/lib/bumps.tcl
 	LEVEL=$* IR_STAGE=3_place timeout 30m $(OPENROAD) -log build/$*/ir_3_place.log scripts/ir_estimate.tcl
 
 build/hussar_aar/ir_3_place.txt: build/aar_partition/ir_3_place.txt
 
 ir: $(foreach level,$(LEVELS),build/$(level)/ir_3_place.txt)
+
+# Density, congestion and IR drop maps of a level's database, for the records
+# MAP_STAGE names the database: 3_place, 5_1_grt or 6_final.
+MAP_STAGE := 3_place
+maps-%: build/%/$(MAP_STAGE).odb scripts/maps.tcl scripts/lib/ir.tcl scripts/lib/bumps.tcl
+	LEVEL=$* ODB=build/$*/$(MAP_STAGE).odb OUT=build/$*/maps_$(MAP_STAGE) \
+	  timeout 1h $(OPENROAD) -log build/$*/maps_$(MAP_STAGE).log scripts/maps.tcl
+
+maps-hussar_aar: build/aar_partition/ir_3_place.txt
+
+maps: $(addprefix maps-,$(LEVELS))
 
 # Floorplan and scan targets of the placed levels
 check-floorplan-%: build/%/3_place.odb

@@ -14,23 +14,31 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is 117.504 um wide and 94.5 um tall. The width follows from the
+The partition is 117.504 um wide and 97.2 um tall, 11,421 um\ :sup:`2`,
+inside the die goal of 11,450 um\ :sup:`2`. The width follows from the
 block. Four partitions, two 10 um gaps, two 4 um gaps and the 62 um hub fill
 560 um, which leaves 117.5 um for each partition. It is rounded to 612 times
 0.192 um, a common multiple of the M5 and M7 track pitches, so that the pins
 of every copy land on the top's tracks.
 
 The height is set for 54% utilization on the routed partition, macros
-included. You count the eight macros (2,247 um\ :sup:`2`) and the standard
-cells of the first placement, after scan and ``repair_design``
-(3,117 um\ :sup:`2`). From placement to routing the cells are expected to grow
-by 19%. Clock buffers add about 2%, hold buffers at the 1,150 macro inputs
-about 10%, setup repair about 5% and the router's own repair about 2%. The
-routed area is then about 5,960 um\ :sup:`2`, which needs 11,030 um\ :sup:`2`
-of core at 54%, or a core 93.9 um tall. The rows start and end one row height
-(0.27 um) inside the die, so that the outer rails lie inside it, which gives
-94.5 um. Check the figure on the routed partition and redraw the outline if
-the growth differs.
+included, as ``scripts/measure.tcl`` measures it. The first outline, 94.5 um
+tall, was derived from the first placement and an expected growth of 19%.
+Routed (run r2), its cells and macros covered 6,083 um\ :sup:`2`, 55.1% of
+its 11,040.7 um\ :sup:`2` core, because the port, SRAM clock and hold buffers
+added after placement grew the cells more than expected. With about 1% more
+for late buffers, 6,120 um\ :sup:`2` needs 11,333 um\ :sup:`2` of core at
+54%, or a core 96.45 um tall. That is rounded up to 358 rows of 0.27 um
+(96.66 um), and the rows start and end one row height inside the die, so that
+the outer rails lie inside it, which gives 97.2 um.
+
+The placement density is set from the same figures rather than a stock value.
+At global placement the standard cells fill 32.7% of the core area that the
+macros leave free, and the placer is given that share plus 10 points (0.427),
+the room taken later by the tree, the repairs and the port and SRAM clock
+buffers. At the stock density of 0.60 the placer packed the cells beside the
+macros and along the pins and left the north-west and north-centre of the
+core bare.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +46,9 @@ the growth differs.
    * - figure
      - value
    * - die
-     - 117.504 x 94.5 um
+     - 117.504 x 97.2 um, 11,421.4 um\ :sup:`2`
    * - core
-     - 117.504 x 93.96 um, 348 rows, 11,040.7 um\ :sup:`2`
+     - 117.504 x 96.66 um, 358 rows, 11,358.0 um\ :sup:`2`
    * - macros
      - 8 ``fakeregfile_128x64``, 2,247 um\ :sup:`2`
    * - utilization after placement

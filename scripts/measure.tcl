@@ -203,10 +203,10 @@ if {$level eq "aar_partition"} {
     {frag_* clk rst_n} north M5 249.0 311.0
     {m_axis_*} south M5 265.7 294.3
     {ring_* scan_en scan_in?1[6-9]? scan_out?1[6-9]? test_mode} west M4 98.5 113.9
-    {scan_in?[0-3]? scan_out?[0-3]?} north M5 0.0 10.0
-    {scan_in?[4-7]? scan_out?[4-7]?} north M5 126.0 137.5
-    {scan_in?[89]? scan_out?[89]? scan_in?1[01]? scan_out?1[01]?} north M5 422.5 434.0
-    {scan_in?1[2-5]? scan_out?1[2-5]?} north M5 550.1 560.1
+    {scan_in?[0-3]? scan_out?[0-3]?} north M5 0.0 10.9
+    {scan_in?[4-7]? scan_out?[4-7]?} north M5 126.0 138.4
+    {scan_in?[89]? scan_out?[89]? scan_in?1[01]? scan_out?1[01]?} north M5 421.6 434.0
+    {scan_in?1[2-5]? scan_out?1[2-5]?} north M5 549.1 560.1
   }
 }
 
