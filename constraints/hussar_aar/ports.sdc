@@ -10,6 +10,14 @@ set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Bound of the reset ports' asynchronous paths
+# Where a mode also times the reset ports against their clocks, the bound
+# counts their input delay too.
+set reset_bound 1000
+if {[info exists reset_port_delay]} {
+  set reset_bound [expr {$reset_port_delay + 1000}]
+}
+
 # Core reset
 # rst_n asserts asynchronously and is released through the core reset
 # synchronizer, whose own flop gates frag_ready and m_axis_tvalid. These
@@ -18,7 +26,7 @@ set ring [at_mean_arrival ring_clk]
 set core_reset_targets [concat \
   [get_pins -of_objects [get_cells {u_core_reset.stage1_reg u_core_reset.stage2_reg}] -filter "lib_pin_name == RESETN"] \
   [get_ports {frag_ready m_axis_tvalid}]]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_targets
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_targets
 # The release is resynchronized, so no hold check applies
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_targets
 
@@ -40,12 +48,12 @@ set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 # one core period.
 set ring_reset_targets [get_pins -of_objects \
   [get_cells {u_ring.u_ring_reset_sync.stage1_reg u_ring.u_ring_reset_sync.stage2_reg}] -filter "lib_pin_name == RESETN"]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_targets
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_targets
 # The release is resynchronized, so no hold check applies
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_targets
 # The synchronizer's own flop gates ring_out_valid, so the assertion reaches
 # that port within one core period of its 4.0 ns output budget
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+set_max_delay [expr {$reset_bound + 4000}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 # The gating follows the asynchronous assertion, so no hold check applies
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]

@@ -13,9 +13,9 @@ set blocks {aar_partition}
 
 # Views written by the partition's abstract stage
 set block_lef(aar_partition) build/aar_partition/aar_partition.lef
-foreach corner {ss tt ff} {
-  set block_lib(aar_partition,$corner) build/aar_partition/aar_partition_$corner.lib
-  set block_latency(aar_partition,$corner) build/aar_partition/aar_partition_$corner.latency
+foreach view_corner {ss tt ff} {
+  set block_lib(aar_partition,$view_corner) build/aar_partition/aar_partition_$view_corner.lib
+  set block_latency(aar_partition,$view_corner) build/aar_partition/aar_partition_$view_corner.latency
 }
 
 # Cells
