@@ -54,7 +54,7 @@ gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
   $(sort $(wildcard constraints/aar_partition/*.sdc))
 
-.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing signoff bist-sim FORCE
+.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing signoff bist-sim handoff FORCE
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -250,6 +250,15 @@ signoff-hussar_aar: signoff-aar_partition $(partition_views)
 
 signoff: signoff-aar_partition signoff-hussar_aar flat-timing \
   $(foreach level,$(LEVELS),measure-$(level) scan-sim-$(level) four-state-$(level))
+
+# Hand-off views of both levels, from the final databases and their sign-off runs
+# Run it after make signoff. The script fails when a view or layout file has
+# changed since its sign-off run judged it. RUNS names the flow and sign-off
+# runs in the manifests, for example
+# make handoff RUNS="aar_partition=r3 signoff-aar_partition=s8 hussar_aar=t10 signoff-hussar_aar=s9"
+HANDOFF_JOBS := 2
+handoff:
+	BUILD=build OUT=build/handoff JOBS=$(HANDOFF_JOBS) RUNS="$(RUNS)" timeout 3h scripts/handoff.py
 
 # The README's test command
 ci:
