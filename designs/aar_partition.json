@@ -21,9 +21,10 @@
       "+test=backpressure",
       "+test=ring_config",
       "+test=bist",
-      "+test=bist +macro_fault=u_partition_2",
-      "+test=bist +macro_fault=u_partition_3 +macro_fault_kind=coupling",
+      "+test=bist +macro_fault=entry[2].pair[1]",
+      "+test=bist +macro_fault=entry[1].pair[0] +macro_fault_kind=coupling",
       "+test=resets",
+      "+test=test_mode",
       "+test=cases"
     ]
   },

@@ -25,15 +25,48 @@ Clocks and modes
      - domain
    * - ``clk``
      - ``clk``
-     - 1.000 ns in ``func``, 10.0 ns in ``shift``
+     - 1.000 ns in ``func``, 10.0 ns in ``shift`` and ``capture``
      - everything but the register ring
    * - ``ring_clk``
      - ``ring_clk``
-     - 10.0 ns in both modes
+     - 10.0 ns in every mode
      - register ring, asynchronous to ``clk``
 
-In ``shift`` the scan enable and the test mode are held at 1 and both clocks
-run at 100 MHz. The partition has ``clk`` alone.
+The block has three modes, set by ``scan_en`` and ``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``ring_clk``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - 1 GHz
+     - 100 MHz
+     - operation
+   * - ``shift``
+     - 1
+     - 0 or 1
+     - 100 MHz
+     - 100 MHz
+     - loading and unloading the scan chains
+   * - ``capture``
+     - 0
+     - 1
+     - 100 MHz
+     - 100 MHz
+     - stuck-at capture, with both reset ports driven by the tester
+
+The ``shift`` constraints hold the scan flops' scan-enable pins at 1 and
+leave the ``scan_en`` and ``test_mode`` ports free, because OpenSTA passes no
+clock edge through a clock gate whose test enable is held at 1. The partition
+has ``clk`` alone and no ``test_mode`` port, so its modes set only
+``scan_en`` and the clock period.
 
 Fragment lanes
 --------------
@@ -287,7 +320,12 @@ gets the epoch of the tile that ends. The next tile's first transfer leaves
 the queue in the cycle after ``done``, even when gather credits have slowed
 the read pass. ``in_open`` is the resolve unit's ``open`` delayed by one
 register. The partition sets ``OPEN_LEAD`` to 12, so without gather stalls
-``in_open`` is high 10 cycles before ``done``.
+``in_open`` is high 10 cycles before ``done``. At the ports, ``in_open`` is
+then high in the same cycle as ``px_valid`` of local pixel 239, and the
+tile's last 16 pixels follow in the next 16 cycles. When the read pass has
+waited for gather credits, ``in_open`` can come earlier, but never after
+``px_valid`` of pixel 239, and always at least 5 cycles before ``px_valid``
+of pixel 244.
 
 With the hub's latencies (2 cycles from a beat's acceptance to ``in_*``, and
 4 cycles from ``in_open`` to the next transfer on ``in_*``), the next tile's
@@ -302,18 +340,24 @@ the first one returns.
 partition is in run with an empty queue and an empty pipeline, so a request
 during the clearing pass after reset waits for its end. The test then
 starts, and after the scrub pass ``bist_done`` is high 907 cycles after
-``bist_start`` when the partition was idle. No ``in_open`` follows a test,
-and the tile opened before it stays open. ``bist_fail`` is the memory
+``bist_start`` when the partition was idle. After a start during the
+clearing pass, the test starts in the cycle in which ``in_open`` is high or 2
+cycles after ``bist_start``, whichever is later. With no transfer queued,
+``bist_done`` therefore comes 905 cycles after the ``in_open`` of the
+clearing pass or 907 cycles after ``bist_start``, whichever is later. A
+start while ``rst_n`` is low, or in the first cycle with ``rst_n`` high, is
+lost, because the port register is still in reset. No ``in_open`` follows a
+test, and the tile opened before it stays open. ``bist_fail`` is the memory
 test's register, valid from ``bist_done`` until the next test starts. A
 reset in any state returns the partition to clear.
 
 Partition ports
 ---------------
 
-Every input except ``clk``, ``cfg_clear_color``, ``scan_en``,
-``test_mode`` and ``scan_in`` is registered just inside the partition, and
-every output comes from a register. ``cfg_clear_color`` goes straight to the
-register that latches it at the start of a resolve pass.
+Every input except ``clk``, ``cfg_clear_color``, ``scan_en`` and ``scan_in``
+is registered just inside the partition, and every output comes from a
+register. ``cfg_clear_color`` goes straight to the register that latches it
+at the start of a resolve pass.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +374,11 @@ register that latches it at the start of a resolve pass.
      - in
      - 1
      - synchronous reset from the hub, active low
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
-     - scan shift enable and test mode, buffered only
+     - scan shift enable and the test enable of every clock gate, buffered
+       only
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
@@ -655,20 +700,22 @@ Ports
      - west
 
 Chains 0 to 15 are the partitions' (four each, partition *p* on chains 4p to
-4p+3) and chains 16 to 19 are the top's.
+4p+3). Chains 16 to 18 hold the top's flops on ``clk`` and chain 19 the
+ring's flops on ``ring_clk``.
 
 Fragment port and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A beat is accepted on a cycle with ``frag_valid`` and ``frag_ready`` high.
-``frag_ready`` comes from a register, gated by the asynchronously asserted
-core reset. The beat is registered at the hub and its lanes are steered to
-their owners. A beat whose non-empty lanes have distinct owners passes in
-one cycle. When two lanes have one owner the beat is split over several
-cycles. In each cycle every partition takes its lowest remaining lane, so
-the fragments of one partition keep lane order and a beat takes as many
-cycles as the most lanes that one partition owns in it. A tile-end marker
-goes to all four partitions. Each transfer needs a credit of its partition.
+``frag_ready`` comes from a register, gated by the core reset synchronizer's
+own flop, which ``rst_n`` clears asynchronously. The beat is registered at
+the hub and its lanes are steered to their owners. A beat whose non-empty
+lanes have distinct owners passes in one cycle. When two lanes have one
+owner the beat is split over several cycles. In each cycle every partition
+takes its lowest remaining lane, so the fragments of one partition keep lane
+order and a beat takes as many cycles as the most lanes that one partition
+owns in it. A tile-end marker goes to all four partitions. Each transfer
+needs a credit of its partition.
 
 Tile gate
 ~~~~~~~~~
@@ -693,21 +740,44 @@ gates.
 Port budgets
 ~~~~~~~~~~~~
 
+Budgets count from the mean arrival of the port's clock at the block's port
+registers, and the minimum delay of every port is 0. The functional ports
+keep their budgets in ``shift`` and ``capture``.
+
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - mode
      - budget outside the block
    * - ``frag_valid``, ``frag_data``
+     - every mode
      - input delay 450 ps
    * - ``frag_ready``
+     - every mode
      - output delay 500 ps
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``
+     - every mode
      - output delay 400 ps
    * - ``m_axis_tready``
+     - every mode
      - input delay 500 ps
    * - ring ports
+     - every mode
      - 4.0 ns both ways, against ``ring_clk``
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``func``
+     - 450 ps both ways
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``shift``
+     - 4.0 ns both ways
+   * - ``scan_in``, ``scan_out``, ``rst_n``, ``ring_rst_n``
+     - ``capture``
+     - 4.0 ns both ways
+
+Chain 19 (``scan_in[19]``, ``scan_out[19]``) and ``ring_rst_n`` count against
+``ring_clk``, and the other test ports against ``clk``. In ``func`` and
+``shift`` the reset ports are asynchronous and have no budget.
 
 Hub pipeline
 ------------
@@ -884,13 +954,17 @@ The partitions' ``rst_n`` is a register copy of the core reset, so each
 partition enters and leaves reset one cycle after the hub. After reset the
 gate waits for open, every credit count is 16, the queues and both buffers
 are empty, and ``frag_ready`` and ``m_axis_tvalid`` are low. A core reset
-ends the stream without ``m_axis_tlast``.
+ends the stream without ``m_axis_tlast``. ``frag_ready`` and
+``m_axis_tvalid`` are gated by the flop of ``u_core_reset`` (its
+``sync_rst_n``), not by the core reset that the hub's logic uses, so no
+path runs from ``rst_n`` to these ports except through that flop.
 
 ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` connect to partition *p*.
 ``scan_in[19:16]`` is unused and ``scan_out[19:16]`` is tied to 0 in the
-RTL, because the flow stitches the top's own chains. ``scan_en`` and
-``test_mode`` go to the partitions without a register. Their OR is the test
-enable of the ring's clock gates and of the tile buffer test's clock gate.
+RTL, because the flow stitches the top's own chains. ``scan_en`` goes to the
+partitions without a register and is the test enable of every clock gate of
+the block, in the partitions and at the top, the gates that synthesis
+inserts included. ``test_mode`` reaches only the two reset synchronizers.
 
 Register ring
 -------------
@@ -1115,7 +1189,7 @@ synchronizer is an ``aar_sync_bit`` of two stages.
      - ``clk``
      - qualified by the commit and reload synchronizers
      - ``u_core_port.cfg_clear_color``, ``u_core_port.cfg_tolerance``
-   * - ``core_rst_n``, output of ``u_core_reset`` in ``hussar_aar``
+   * - ``sync_rst_n``, the flop of ``u_core_reset`` in ``hussar_aar``
      - ``clk``
      - ``ring_clk``
      - synchronizer
@@ -1148,3 +1222,114 @@ a two-stage synchronizer in their own domain. ``rst_n`` must be held low for
 at least 40 ``clk`` cycles and 4 ``ring_clk`` cycles, and ``ring_rst_n`` for
 at least 4 ``ring_clk`` cycles. A reset of both together must overlap for at
 least 4 ``ring_clk`` cycles to clear the held configuration.
+
+A shorter reset is not supported, and it acts as follows. A low pulse on
+``rst_n`` across at least one rising edge of ``clk`` resets the whole core,
+because the synchronizer holds it in reset until the second ``clk`` edge
+after the port rises. The ring half sees the reset only if a rising edge of
+``ring_clk`` falls between the fall of ``rst_n`` and that second ``clk``
+edge. If it misses the reset, no reload follows, so ``cfg_clear_color`` and
+``cfg_tolerance`` stay 0 until the next commit, and a memory test that the
+ring half has requested is lost while register 0x09 reads 1 (running) until a
+ring reset or a core reset that the ring half sees. A pulse across no rising
+edge of ``clk`` releases the hub one cycle before the partitions have cleared
+their outputs, so the hub can take a pixel, an ``in_credit`` or an
+``in_open`` that a partition sent just before its own reset. A pixel taken
+so stays in the gather queues, and every later tile then streams one word
+late, starting with a pixel of the interrupted tile, until the next full
+reset. A low pulse on ``ring_rst_n`` of any length, even one between two
+``ring_clk`` edges, is a complete ring reset alone, because the ring node's
+reset register holds the ring half in reset over the next two ``ring_clk``
+edges.
+
+Each synchronizer (``aar_reset_sync``) has two outputs. ``sync_rst_n`` is its
+second flop, which the port clears asynchronously and which rises on the
+second clock edge after the port rises. ``rst_n`` is the reset that the
+domain's logic uses. It is ``arst_n & (test_mode | sync_rst_n)``, built from
+one ``OA21x2`` cell, so it equals ``sync_rst_n`` in ``func`` and follows the
+port while ``test_mode`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - ``test_mode`` 0
+     - ``test_mode`` 1
+     - used by
+   * - ``rst_n``
+     - the flop
+     - the reset port
+     - every synchronous reset of the domain: the hub, the ring's core half,
+       the partitions through the hub's register and the ring node through a
+       register of its own
+   * - ``sync_rst_n`` of ``u_core_reset``
+     - the flop
+     - the flop
+     - ``frag_ready``, ``m_axis_tvalid`` and the ring's synchronizer of the
+       core reset
+   * - ``sync_rst_n`` of ``u_ring.u_ring_reset_sync``
+     - the flop
+     - the flop
+     - ``ring_out_valid``
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a scan flop on a chain, except the two flops of each reset
+synchronizer. The flow replaces the flops and stitches the chains after
+placement, so the RTL has no scan flops. The chains are numbered as in the
+section Ports, keep to one clock, are balanced among the chains of one clock
+within a level, and end on no synchronizer's first stage. The scan flop
+(``SDFHx1``) has only an inverted output, so the data inverts at every flop
+of a chain. Both clocks shift at 100 MHz.
+
+``scan_en`` is the scan enable of every scan flop and the test enable of
+every clock gate. A gate therefore passes the clock whenever ``scan_en`` is
+high, and in ``capture`` every gate and every flop works on its functional
+enable. ``test_mode`` selects each reset port in place of its synchronizer's
+flop, as given in the section Resets, so that the tester controls both
+synchronous resets in ``capture``. Both are held at 0 in ``func``.
+
+Test protocol
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - changes only
+   * - ``test_mode``
+     - while ``rst_n`` and ``ring_rst_n`` are both low
+   * - ``rst_n``, ``ring_rst_n``
+     - while ``scan_en`` is 1
+   * - ``scan_en``
+     - to fall before and rise after every capture edge
+
+While both reset ports are low each select gives 0 whatever ``test_mode``
+is, so entering or leaving test mode cannot pulse a reset. With a port high
+and its synchronizer's flop still low, the select would follow ``test_mode``
+at once, in the middle of a cycle.
+
+In ``capture`` both clocks run at 100 MHz and stay asynchronous to each
+other. ``scan_in`` and both reset ports are timed against their own clocks,
+hold included, with the budgets of the section Port budgets. The partitions
+take their reset from a register at the hub and the ring node from a
+register of its own, both on chains, so in a capture cycle they see the
+loaded register rather than the port. The crossings between the clocks are
+bounded only by their maximum delay, so a pattern captures in one clock
+domain at a time or takes the crossings' receiving flops as unknown.
+
+Coverage gap
+~~~~~~~~~~~~
+
+With ``test_mode`` high each select passes its reset port, so scan patterns
+do not test the path from a synchronizer through its select into the
+synchronous resets. The synchronizers' flops are on no chain, and in
+``capture`` they are seen only through the ports that they gate and the
+ring's synchronizer of the core reset. A fault on that path, for example a
+select input stuck at 1, passes scan. The functional reset runs exercise the
+path instead: the testbench's ``resets`` test on RTL and on the final
+netlists, and the four-state simulation.

@@ -18,9 +18,28 @@ module hussar_aar_tb;
   // two backgrounds, and the clearing pass writes 128 words.
   localparam int BIST_MINIMUM_CYCLES = 2 * 5 * 128 + 128;
 
+  // Longer than a whole memory test, whose tile buffer part takes 2,560 cycles
+  localparam int BIST_TEST_CYCLES = 3000;
+
   // The state reads done up to nine ring_clk cycles after frag_ready rises,
   // and a read returns the value one cycle after its last byte.
   localparam real BIST_STATUS_LAG_NS = 100.0;
+
+  // Cycles from the rise of rst_n to the rise of frag_ready: the clearing
+  // pass, with the synchronizer, the hub and the partitions' port registers
+  localparam int RESET_TO_READY = 134;
+
+  // The same with a memory test requested during the clearing pass, which
+  // the tile buffer test of 2,560 cycles dominates
+  localparam int RESET_TO_TEST_READY = 2699;
+
+  // In test mode rst_n reaches the synchronous resets without the synchronizer
+  localparam int TEST_MODE_RESET_TO_READY = 132;
+
+  // From the rise of frag_ready after a tile end to m_axis_tvalid with that
+  // tile's word 0, with no gather stall and the stream idle
+  localparam int OPEN_TO_FIRST_WORD = 19;
+
   localparam int ERROR_LIMIT = 40;
   localparam int CASE_LIMIT = 16384;
 
@@ -125,6 +144,8 @@ module hussar_aar_tb;
   } commit_t;
 
   commit_t commit_log [$];
+  int held_clear = 0;
+  int held_tolerance = 0;
   realtime boundary_time = 0.0;
   realtime boundary_margin = 0.0;
 
@@ -138,6 +159,7 @@ module hussar_aar_tb;
 
   // Core model state
   bit tile_open = 1'b0;
+  bit open_awaited = 1'b0;
   int tile_number = 0;
   int tile_clear = 0;
   int tile_tolerance = 0;
@@ -250,6 +272,7 @@ module hussar_aar_tb;
            tile_beats, cycle - tile_first_cycle, tile_expected_cycles));
     end
     tile_open = 1'b0;
+    open_awaited = 1'b1;
     tiles_closed++;
     last_end_valid = 1'b1;
     last_end_cycle = cycle;
@@ -417,6 +440,41 @@ module hussar_aar_tb;
     return text;
   endfunction
 
+  // A core reset across no clk edge during a resolve pass leaves one stale
+  // pixel in every gather queue, and each word streamed is then the model's
+  // word before it.
+  bit stream_behind = 1'b0;
+  bit behind_known = 1'b0;
+  logic [127:0] behind_data = '0;
+  int behind_checked = 0;
+
+  // Rise of frag_ready after a tile end, against that tile's word 0
+  bit measure_open_lead = 1'b0;
+  int open_rise_cycles [$];
+  int open_lead_checks = 0;
+  logic frag_ready_seen = 1'b0;
+
+  always @(negedge clk) begin
+    if (open_awaited && frag_ready && !frag_ready_seen) begin
+      open_rise_cycles.push_back(cycle);
+      open_awaited = 1'b0;
+    end
+    frag_ready_seen = frag_ready;
+  end
+
+  function automatic void check_open_lead(word_t expected);
+    int lead;
+    if (open_rise_cycles.size() == 0) begin
+      fail("open lead", $sformatf("word 0 of tile %0d came before frag_ready rose after its tile end", expected.tile));
+      return;
+    end
+    lead = cycle - open_rise_cycles.pop_front();
+    open_lead_checks++;
+    if (lead != OPEN_TO_FIRST_WORD)
+      fail("open lead", $sformatf("word 0 of tile %0d came %0d cycles after frag_ready rose, expected %0d",
+           expected.tile, lead, OPEN_TO_FIRST_WORD));
+  endfunction
+
   always @(posedge clk) begin
     word_t expected;
     if (checks_enabled && !rst_n && m_axis_tvalid)
@@ -428,7 +486,17 @@ module hussar_aar_tb;
         fail("stream", $sformatf("unexpected word %032h", m_axis_tdata));
       end else begin
         expected = stream_queue.pop_front();
-        if (m_axis_tdata !== expected.data)
+        if (measure_open_lead && expected.index == 0)
+          check_open_lead(expected);
+        if (stream_behind) begin
+          if (behind_known && m_axis_tdata !== behind_data)
+            fail("stream data", $sformatf("tile %0d word %0d one word behind:%s", expected.tile, expected.index,
+                 word_difference(behind_data, m_axis_tdata, (expected.index + 255) % 256)));
+          if (behind_known)
+            behind_checked++;
+          behind_data = expected.data;
+          behind_known = 1'b1;
+        end else if (m_axis_tdata !== expected.data)
           fail("stream data", $sformatf("tile %0d word %0d (clear color %08h, tolerance %0d):%s",
                expected.tile, expected.index, tile_clear_of(expected.tile), tile_tolerance_of(expected.tile),
                word_difference(expected.data, m_axis_tdata, expected.index)));
@@ -480,7 +548,9 @@ module hussar_aar_tb;
       for (int index = 0; index < 6; index++)
         if (!shadow_known[index])
           fail("bench sequencing", $sformatf("commit with shadow register %0d not written since reset", index));
-      log_commit(int'({shadow[3][5:0], shadow[2], shadow[1], shadow[0]}), int'({shadow[5], shadow[4]}));
+      held_clear = int'({shadow[3][5:0], shadow[2], shadow[1], shadow[0]});
+      held_tolerance = int'({shadow[5], shadow[4]});
+      log_commit(held_clear, held_tolerance);
       commit_toggle = !commit_toggle;
     end else if (address == 8 && value[0]) begin
       bist_requests++;
@@ -595,27 +665,44 @@ module hussar_aar_tb;
     end
   endfunction
 
+  // Forget what a ring reset cut off
+  function automatic void ring_forget();
+    ring_expect.delete();
+    ring_tx_queue.delete();
+    ring_packets_queued = ring_packets_taken;
+    ring_position = 0;
+    ring_bytes_taken = 0;
+  endfunction
+
+  // A ring reset that falls and rises between two edges acts as one
+  // released just after the first of them.
+  bit ring_reset_between_edges = 1'b0;
+
+  always @(negedge ring_rst_n)
+    ring_reset_between_edges = 1'b1;
+
   always @(posedge ring_clk) begin
     ring_edge++;
     if (ring_random_inputs) begin
       ring_in_valid <= ready_chance(50);
       ring_in_data <= 8'(numbers.word());
     end else if (!ring_rst_n) begin
-      // Forget what the reset cut off
-      if (ring_edges_in_reset == 0) begin
-        ring_expect.delete();
-        ring_tx_queue.delete();
-        ring_packets_queued = ring_packets_taken;
-        ring_position = 0;
-        ring_bytes_taken = 0;
-      end
+      if (ring_edges_in_reset == 0)
+        ring_forget();
       if (ring_out_valid && checks_enabled)
         fail("ring in reset", "ring_out_valid is high during ring reset");
       ring_edges_in_reset++;
       ring_edges_awake = 0;
+      ring_reset_between_edges = 1'b0;
       ring_idle = 100;
       ring_in_valid <= 1'b0;
     end else begin
+      if (ring_reset_between_edges) begin
+        ring_forget();
+        ring_edges_awake = 0;
+        ring_reset_between_edges = 1'b0;
+        ring_idle = 100;
+      end
       ring_edges_in_reset = 0;
       if (ring_edges_awake < 1000)
         ring_edges_awake++;
@@ -803,10 +890,84 @@ module hussar_aar_tb;
            beat_queue.size(), stream_queue.size(), limit));
   endtask
 
+  // Core reset as the ring half sees it. The synchronizer's own flop is low
+  // from the fall of rst_n to the second clk edge after its rise, in test
+  // mode too, and the ring half sees the reset only if a ring_clk edge
+  // samples that flop low.
+  bit core_sync_low = 1'b0;
+  int core_sync_edges = 0;
+  bit ring_saw_core_reset = 1'b0;
+  int reset_count = 0;
+
+  always @(negedge rst_n) begin
+    core_sync_low = 1'b1;
+    core_sync_edges = 0;
+    ring_saw_core_reset = 1'b0;
+    reset_count++;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && core_sync_low) begin
+      core_sync_edges++;
+      if (core_sync_edges == 2)
+        core_sync_low = 1'b0;
+    end
+  end
+
+  always @(posedge ring_clk)
+    if (core_sync_low)
+      ring_saw_core_reset = 1'b1;
+
+  // Configuration after a core reset. A reset that the ring half saw is
+  // answered with a reload of the held configuration, and one that it missed
+  // leaves clear color and tolerance at 0 until the next commit.
+  task automatic model_core_release();
+    commit_t entry;
+    int number;
+    number = reset_count;
+    while (core_sync_low && rst_n && reset_count == number)
+      @(posedge clk);
+    if (reset_count != number || !rst_n)
+      return;
+    if (ring_saw_core_reset) begin
+      entry.at = boundary_time - boundary_margin;
+      entry.clear = held_clear;
+      entry.tolerance = held_tolerance;
+    end else begin
+      entry.at = boundary_time;
+      entry.clear = 0;
+      entry.tolerance = 0;
+      boundary_margin = 0.0;
+      note("core reset missed by the ring half: clear color and tolerance 0 until the next commit");
+    end
+    commit_log.push_back(entry);
+  endtask
+
+  // Cycles from the rise of rst_n to the rise of frag_ready
+  int ready_delay = RESET_TO_READY;
+  int ready_checks = 0;
+
+  task automatic watch_ready(int number, int expected, int release_cycle);
+    while (!frag_ready && reset_count == number && cycle - release_cycle <= expected + 20)
+      @(negedge clk);
+    if (reset_count != number || !checks_enabled)
+      return;
+    ready_checks++;
+    if (!frag_ready)
+      fail("reset to frag_ready", $sformatf("frag_ready still low %0d cycles after rst_n rose, expected at %0d",
+           cycle - release_cycle, expected));
+    else if (cycle - release_cycle != expected)
+      fail("reset to frag_ready", $sformatf("frag_ready rose %0d cycles after rst_n, expected %0d",
+           cycle - release_cycle, expected));
+  endtask
+
   // Resets
   function automatic void model_core_reset();
     model.clear();
     tile_open = 1'b0;
+    open_awaited = 1'b0;
+    open_rise_cycles.delete();
+    stream_behind = 1'b0;
     last_end_valid = 1'b0;
     stream_queue.delete();
     stream_reset_seen = 1'b1;
@@ -816,8 +977,8 @@ module hussar_aar_tb;
   function automatic void model_ring_reset();
     logic [29:0] clear;
     logic [15:0] tolerance;
-    clear = 30'(commit_log[commit_log.size() - 1].clear);
-    tolerance = 16'(commit_log[commit_log.size() - 1].tolerance);
+    clear = 30'(held_clear);
+    tolerance = 16'(held_tolerance);
     shadow[0] = clear[7:0];
     shadow[1] = clear[15:8];
     shadow[2] = clear[23:16];
@@ -830,6 +991,8 @@ module hussar_aar_tb;
 
   function automatic void model_both_reset();
     commit_toggle = 1'b0;
+    held_clear = 0;
+    held_tolerance = 0;
     log_commit(0, 0);
     model_ring_reset();
   endfunction
@@ -851,8 +1014,72 @@ module hussar_aar_tb;
 
   task automatic core_reset_release();
     rst_n = 1'b1;
+    core_release_follow();
+  endtask
+
+  task automatic core_release_follow();
+    int number;
+    int expected;
+    int release_cycle;
     boundary_time = $realtime;
     boundary_margin = CROSSING_NS;
+    number = reset_count;
+    expected = ready_delay;
+    release_cycle = cycle;
+    fork
+      model_core_release();
+      watch_ready(number, expected, release_cycle);
+    join_none
+  endtask
+
+  // In test mode the reset ports change only while scan_en is high, in a
+  // pulse just after a clk edge that holds no edge of either clock.
+  task automatic test_reset_ports(logic core, logic ring);
+    @(posedge clk);
+    #(0.1);
+    scan_en = 1'b1;
+    #(0.02);
+    rst_n = core;
+    ring_rst_n = ring;
+    #(0.02);
+    scan_en = 1'b0;
+  endtask
+
+  // Core reset shorter than its minimum, low across a given number of clk
+  // rising edges and falling a little after a ring_clk edge
+  task automatic core_reset_short(int edges, string what);
+    real length;
+    @(posedge ring_clk);
+    #(1.0);
+    @(posedge clk);
+    #(0.25 * clk_period);
+    length = (edges + 0.5) * clk_period - 0.25 * clk_period + 0.05 * numbers.range(-3, 3) * clk_period;
+    core_reset_assert();
+    #(length);
+    core_reset_release();
+    trim_beats();
+    wait_cycles(3);
+    note($sformatf("%s: rst_n low for %0.2f ns across %0d clk edges, %s by the ring half", what, length, edges,
+         ring_saw_core_reset ? "seen" : "missed"));
+  endtask
+
+  // Ring reset between two ring_clk edges, then a packet from the first cycle
+  // that takes it
+  task automatic ring_reset_short(string what);
+    real length;
+    @(posedge ring_clk);
+    #(1.13 + numbers.range(0, 3));
+    length = 0.5 + numbers.range(0, 4);
+    ring_rst_n = 1'b0;
+    model_ring_reset();
+    #(length);
+    ring_probe_stray = 1'b1;
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #(1.0);
+    ring_queue_packet(8'd0, 8'h80, 8'(numbers.range(0, 255)));
+    ring_wait_sent();
+    note($sformatf("%s: ring_rst_n low for %0.2f ns between two ring_clk edges", what, length));
   endtask
 
   task automatic ring_reset_release();
@@ -976,6 +1203,7 @@ module hussar_aar_tb;
     stimulus.coverage_low = 0;
     stimulus.coverage_high = 40;
     power_on(numbers.color(), 4096);
+    measure_open_lead = 1'b1;
     for (int tile = 0; tile < tiles; tile++)
       queue_quad_tile(256, tile);
     for (int tile = 0; tile < tiles; tile++) begin
@@ -984,6 +1212,10 @@ module hussar_aar_tb;
            total_stalls, max_turnaround));
     end
     wait_idle(3000, "workload drain");
+    if (open_lead_checks != tiles)
+      fail("open lead", $sformatf("%0d of %0d tiles checked", open_lead_checks, tiles));
+    note($sformatf("workload: word 0 of %0d tiles came %0d cycles after frag_ready rose", open_lead_checks,
+         OPEN_TO_FIRST_WORD));
     $display("FIGURE turnaround_cycles %0d", max_turnaround);
     $display("FIGURE accumulate_stall_cycles %0d", total_stalls);
   endtask
@@ -1579,18 +1811,30 @@ module hussar_aar_tb;
     end
   endtask
 
+  // Macros that a fault text names, by the instance names of their models
+  function automatic logic [33:0] fault_failures(string fault);
+    logic [33:0] failures;
+    failures = '0;
+    for (int partition = 0; partition < 4; partition++)
+      for (int macro = 0; macro < 8; macro++)
+        if (text_contains($sformatf("dut.u_partition_%0d.entry[%0d].pair[%0d].u_regfile.u_macro", partition, macro / 2,
+            macro % 2), fault))
+          failures[8 * partition + macro] = 1'b1;
+    for (int buffer = 0; buffer < 2; buffer++)
+      if (text_contains($sformatf("dut.u_hub.u_tile_buffer.u_ram_%0d.u_macro", buffer), fault))
+        failures[32 + buffer] = 1'b1;
+    return failures;
+  endfunction
+
   task automatic run_bist_fault(string fault);
     string kind;
     logic [7:0] state;
     int running_reads;
     realtime last_running;
-    int faulty;
-    faulty = -1;
-    for (int partition = 0; partition < 4; partition++)
-      if (text_contains(fault, $sformatf("u_partition_%0d", partition)))
-        faulty = partition;
-    if (faulty < 0)
-      fail("bench sequencing", $sformatf("macro_fault=%s names no partition", fault));
+    logic [33:0] failures;
+    failures = fault_failures(fault);
+    if (failures == '0)
+      fail("bench sequencing", $sformatf("macro_fault=%s names no macro", fault));
     power_on(numbers.color(), 0);
     wait_cycles(400);
     ring_write(8, 8'h01);
@@ -1602,9 +1846,9 @@ module hussar_aar_tb;
     if (running_reads == 0)
       fail("BIST state", "never read as running");
     for (int partition = 0; partition < 4; partition++)
-      ring_check_register(16 + partition, (partition == faulty) ? 8'hFF : 8'h00,
+      ring_check_register(16 + partition, int'(failures[8 * partition +: 8]),
                           $sformatf("failures of partition %0d", partition));
-    ring_check_register(20, 0, "failures of the tile buffers");
+    ring_check_register(20, int'(failures[33:32]), "failures of the tile buffers");
     bist_start_in_core_reset(1'b0);
   endtask
 
@@ -1645,6 +1889,9 @@ module hussar_aar_tb;
       if (tile_log[index].number == open_tile_number && tile_log[index].stalls != 0)
         fail("BIST request", $sformatf("tile %0d, open at the request, stalled for %0d cycles",
              open_tile_number, tile_log[index].stalls));
+      if (tile_log[index].number == open_tile_number + 1 && tile_log[index].stalls != 0)
+        fail("BIST request", $sformatf("tile %0d, the first after the test, stalled for %0d cycles",
+             open_tile_number + 1, tile_log[index].stalls));
       if (tile_log[index].number == open_tile_number + 1 && index > 0) begin
         gap = tile_log[index].first_cycle - tile_log[index - 1].end_cycle;
         note($sformatf("tile %0d taken %0d cycles after the tile end before the test", tile_log[index].number, gap));
@@ -1657,6 +1904,40 @@ module hussar_aar_tb;
       end
     end
     bist_start_in_core_reset(1'b1);
+    bist_start_in_clearing();
+  endtask
+
+  // Memory test start that reaches the core during the clearing pass
+  task automatic bist_start_in_clearing();
+    logic [7:0] state;
+    int running_reads;
+    realtime last_running;
+    int release_cycle;
+    wait_idle(2000, "before a start in the clearing pass");
+    ring_quiesce();
+    core_phase();
+    core_reset_assert();
+    #(CORE_RESET_NS);
+    ready_delay = RESET_TO_TEST_READY;
+    core_reset_release();
+    ready_delay = RESET_TO_READY;
+    release_cycle = cycle;
+    #(CROSSING_NS + 10.0);
+    ring_write(8, 8'h01);
+    note($sformatf("BIST start written %0d cycles after rst_n rose", cycle - release_cycle));
+    if (cycle - release_cycle > RESET_TO_READY - 20)
+      fail("bench sequencing", "BIST start too late for the clearing pass");
+    bist_wait(8'h02, 40000, state, running_reads, last_running);
+    for (int partition = 0; partition < 4; partition++)
+      ring_check_register(16 + partition, 0, $sformatf("failures of partition %0d", partition));
+    ring_check_register(20, 0, "failures of the tile buffers");
+
+    // The partitions take a whole tile at once after the test
+    queue_quad_tile(256, 30);
+    wait_idle(3000, "tile after a start in the clearing pass");
+    if (tile_log[tile_log.size() - 1].stalls != 0)
+      fail("BIST in the clearing pass", $sformatf("the tile after the test stalled for %0d cycles",
+           tile_log[tile_log.size() - 1].stalls));
   endtask
 
   // Resets
@@ -1669,6 +1950,7 @@ module hussar_aar_tb;
     realtime last_running;
     int base;
     int target;
+    int edges;
     stimulus.coverage_low = 0;
     stimulus.coverage_high = 40;
     ring_gap_limit = 1;
@@ -1825,6 +2107,182 @@ module hussar_aar_tb;
     queue_quad_tile(256, 9);
     wait_stream_words(target, 3000, "full tile after a reset during a resolve pass");
     note($sformatf("full tile after a reset during a resolve pass: %0d stream words checked", TILE_WORDS));
+    wait_idle(3000, "after a reset during a resolve pass");
+
+    // Resets across one clk edge while resolved pixels land in the gather queues
+    for (int round = 0; round < 2; round++) begin
+      queue_quad_tile(256, 10);
+      queue_quad_tile(256, 11);
+      wait_tiles_closed(tiles_closed + 1, 3000);
+      wait_cycles(numbers.range(60, 180));
+      core_reset_short(1, "core reset across one clk edge during a resolve pass");
+      target = stream_words + TILE_WORDS;
+      queue_quad_tile(256, 12);
+      wait_stream_words(target, 3000, "full tile after a short reset during a resolve pass");
+      wait_idle(3000, "after a short reset during a resolve pass");
+    end
+
+    // Resets shorter than the minimum at random points of the tile sequence
+    for (int round = 0; round < 8; round++) begin
+      queue_quad_tile(numbers.range(20, 256), 13);
+      queue_quad_tile(numbers.range(20, 256), 14);
+      wait_cycles(numbers.range(1, 1200));
+      case (round % 4)
+        0: edges = numbers.range(1, 2);
+        1: edges = numbers.range(3, 5);
+        2: edges = numbers.range(6, 12);
+        default: edges = numbers.range(13, 39);
+      endcase
+      core_reset_short(edges, $sformatf("short core reset %0d", round + 1));
+      probe_and_check($sformatf("short core reset %0d", round + 1), 256);
+      wait_idle(3000, "after a short core reset");
+    end
+
+    // Reset across no clk edge during a resolve pass: the partitions' last
+    // pixels land after the hub's reset, and the stream runs one word behind
+    queue_quad_tile(256, 15);
+    queue_quad_tile(256, 16);
+    wait_tiles_closed(tiles_closed + 1, 3000);
+    wait_cycles(numbers.range(60, 180));
+    core_reset_short(0, "core reset across no clk edge during a resolve pass");
+    stream_behind = 1'b1;
+    behind_known = 1'b0;
+    queue_quad_tile(256, 17);
+    queue_quad_tile(256, 18);
+    wait_idle(4000, "stream one word behind");
+    note($sformatf("stream one word behind: %0d words checked", behind_checked));
+    if (behind_checked != 2 * TILE_WORDS - 1)
+      fail("stream behind", $sformatf("%0d words checked one word behind, expected %0d", behind_checked,
+           2 * TILE_WORDS - 1));
+    core_phase();
+    core_reset_assert();
+    #(CORE_RESET_NS);
+    core_reset_release();
+    probe_and_check("full reset after the stream ran behind", 256);
+
+    // Ring reset between two ring_clk edges
+    ring_write_shadows(numbers.color(), random_tolerance());
+    ring_wait_sent();
+    ring_reset_short("ring reset between two edges");
+    ring_check_after_reset("registers after a ring reset between two edges");
+
+    // Memory tests cut off by core resets that the ring half misses, ended
+    // by a core reset that it sees and by a ring reset
+    ring_configure(numbers.color(), random_tolerance());
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(100);
+      ring_write(8, 8'h01);
+      wait_cycles(300);
+      core_reset_short(numbers.range(1, 4), "short core reset during a memory test");
+      if (ring_saw_core_reset)
+        fail("bench sequencing", "the ring half saw a reset planned to be missed");
+      probe_and_check("after a memory test cut off by a short core reset", 256);
+      wait_cycles(BIST_TEST_CYCLES);
+      ring_check_register(9, 1, "BIST state long after a short core reset during the test");
+      ring_write(8, 8'h01);
+      ring_check_register(9, 1, "BIST start while the state reads running");
+      if (round == 0) begin
+        core_phase();
+        core_reset_assert();
+        #(CORE_RESET_NS);
+        core_reset_release();
+        ring_check_register(9, 3, "BIST state after a core reset that the ring half sees");
+      end else begin
+        ring_reset_pulse("ring reset after a memory test cut off");
+        ring_check_register(9, 0, "BIST state after a ring reset");
+      end
+      probe_and_check("after the BIST state left running", 256);
+    end
+    ring_write(8, 8'h01);
+    bist_wait(8'h02, 10000, state, running_reads, last_running);
+    probe_and_check("after a memory test that ran to its end", 256);
+  endtask
+
+  // Test mode: the reset ports drive the synchronous resets directly
+  task automatic run_test_mode();
+    logic [7:0] first;
+    int clear;
+    int base;
+    stimulus.coverage_low = 0;
+    stimulus.coverage_high = 40;
+    ring_gap_limit = 1;
+
+    // Enter test mode with both resets low
+    checks_enabled = 1'b1;
+    #0.2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    model_core_reset();
+    model_both_reset();
+    #(20.0);
+    test_mode = 1'b1;
+    #(40.0 + numbers.range(0, 20));
+
+    // Release the ring, then configure while the core is held
+    first = 8'(numbers.range(0, 255));
+    ring_queue_packet(8'd0, 8'h80, first);
+    test_reset_ports(1'b0, 1'b1);
+    ring_wait_sent();
+    ring_check_register(0, int'(first), "first packet after the ring reset in test mode");
+    ring_check_after_reset("registers after both resets in test mode");
+    ring_configure(numbers.color(), random_tolerance());
+    #(CROSSING_NS + 10.0);
+    ready_delay = TEST_MODE_RESET_TO_READY;
+    test_reset_ports(1'b1, 1'b1);
+    core_release_follow();
+    note("test mode: both resets released");
+    probe_and_check("test mode after both resets", 256);
+
+    // Core reset alone in mid tile
+    queue_quad_tile(256, 1);
+    queue_quad_tile(256, 2);
+    wait_accepted(accepted_beats + 257 + 100, 3000, "core reset point in test mode");
+    test_reset_ports(1'b0, 1'b1);
+    model_core_reset();
+    #(CORE_RESET_NS);
+    test_reset_ports(1'b1, 1'b1);
+    core_release_follow();
+    trim_beats();
+    note("test mode: core reset alone in mid tile");
+    probe_and_check("test mode after a core reset alone", 256);
+    wait_idle(3000, "test mode after a core reset alone");
+
+    // Ring reset alone over shadow writes that were not committed
+    clear = numbers.color();
+    ring_write(0, 8'(clear));
+    ring_write(4, 8'(clear >> 8));
+    ring_check_register(0, clear & 8'hFF, "shadow clear color before the ring reset");
+    ring_quiesce();
+    base = ring_bytes_taken;
+    ring_queue_bytes(8'd0, 8'h09, 8'h00, 6);
+    while (ring_bytes_taken < base + 2)
+      @(negedge ring_clk);
+    test_reset_ports(1'b1, 1'b0);
+    model_ring_reset();
+    #(RING_RESET_NS);
+    ring_queue_packet(8'd0, 8'h81, 8'(numbers.range(0, 255)));
+    test_reset_ports(1'b1, 1'b1);
+    ring_wait_sent();
+    note("test mode: ring reset alone");
+    ring_check_after_reset("registers after a ring reset alone in test mode");
+    probe_and_check("test mode after a ring reset alone", 256);
+
+    // Leave test mode with both resets low
+    test_reset_ports(1'b0, 1'b0);
+    model_core_reset();
+    model_both_reset();
+    #(20.0);
+    test_mode = 1'b0;
+    #(40.0);
+    ring_queue_packet(8'd0, 8'h80, 8'(numbers.range(0, 255)));
+    ring_reset_release();
+    ring_wait_sent();
+    ring_configure(numbers.color(), random_tolerance());
+    #(CROSSING_NS + 10.0);
+    ready_delay = RESET_TO_READY;
+    core_reset_release();
+    note("test mode left with both resets low");
+    probe_and_check("after test mode", 256);
   endtask
 
   // Reference cases
@@ -1893,7 +2351,7 @@ module hussar_aar_tb;
     // Watchdog at about twice the run's length
     case (test_name)
       "workload": limit_cycles = 25000;
-      "resets": limit_cycles = 60000;
+      "resets": limit_cycles = 100000;
       default: limit_cycles = 20000;
     endcase
     fork
@@ -1920,6 +2378,7 @@ module hussar_aar_tb;
           run_bist();
       end
       "resets": run_resets();
+      "test_mode": run_test_mode();
       "cases": run_cases();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
@@ -1938,7 +2397,10 @@ module hussar_aar_tb;
     note($sformatf("%0d beats, %0d fragments (merge %0d, insert %0d, evict %0d, drop %0d, no effect %0d), %0d tiles",
          accepted_beats, accepted_fragments, outcome_count[OUTCOME_MERGE], outcome_count[OUTCOME_INSERT],
          outcome_count[OUTCOME_EVICT], outcome_count[OUTCOME_DROP], outcome_count[OUTCOME_NONE], tiles_closed));
-    note($sformatf("%0d stream words and %0d ring bytes checked", stream_words, ring_bytes_checked));
+    note($sformatf("%0d stream words and %0d ring bytes checked, frag_ready timed after %0d resets", stream_words,
+         ring_bytes_checked, ready_checks));
+    if (ready_checks == 0)
+      fail("end of run", "frag_ready never timed after a reset");
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
