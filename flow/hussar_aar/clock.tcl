@@ -77,6 +77,106 @@ foreach entry $macro_clock_pins {
 }
 attach_macro_clocks $sram_clock_pins BUFx8_ASAP7_75t_L
 
+# Give register clock pins far from their leaf buffer a branch of their own
+# The tree builder left the ring's core port flops on a leaf buffer 100 um
+# away, and the router put that leaf net on M2, where the clock edge at the
+# flops slowed to 124 ps at TT. Leaf nets that reached 46 um kept 55 ps. Pins
+# more than 50 um from their leaf buffer are grouped within 50 um, and each
+# group gets a branch of the same depth: a copy of the leaf's parent buffer
+# beside it, driving a copy of the leaf buffer at the group's centre. The long
+# wire is then the branch's own, and the parent's other leaves keep their load.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu 50]
+set far_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set leaf [[$iterm getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+  lassign [$leaf getAvgXY] found leaf_x leaf_y
+  lassign [$iterm getAvgXY] found x y
+  if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
+    dict lappend far_pins [[$iterm getNet] getName] [list $x $y $iterm]
+  }
+}
+set count 0
+dict for {net_name pins} $far_pins {
+  set leaf_net [$block findNet $net_name]
+  set leaf_inst [[$leaf_net getFirstOutput] getInst]
+  set parent [[[$leaf_inst findITerm A] getNet] getFirstOutput]
+  if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    error "clock: [$leaf_inst getName] drives far register clock pins and has no parent buffer"
+  }
+  set parent_inst [$parent getInst]
+  set feed [[$parent_inst findITerm A] getNet]
+  lassign [$parent_inst getLocation] parent_x parent_y
+
+  # Group the pins from west to east, each group spanning at most the reach
+  set groups {}
+  foreach entry [lsort -integer -index 0 $pins] {
+    lassign $entry x y iterm
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] x0 y0 x1 y1 members
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+      if {$x1 - $x0 + $y1 - $y0 <= $reach} {
+        lset groups $index [list $x0 $y0 $x1 $y1 [linsert $members end $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y $x $y [list $iterm]]
+    }
+  }
+
+  # Build a branch for each group
+  foreach group $groups {
+    lassign $group x0 y0 x1 y1 members
+    set branch_net [odb::dbNet_create $block clknet_branch_$count]
+    $branch_net setSigType CLOCK
+    set upper [odb::dbInst_create $block [$parent_inst getMaster] clkbuf_branch_$count]
+    [$upper findITerm A] connect $feed
+    [$upper findITerm Y] connect $branch_net
+    $upper setLocation $parent_x $parent_y
+    $upper setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block clknet_far_$count]
+    $group_net setSigType CLOCK
+    set lower [odb::dbInst_create $block [$leaf_inst getMaster] clkbuf_far_$count]
+    [$lower findITerm A] connect $branch_net
+    [$lower findITerm Y] connect $group_net
+    $lower setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $lower setPlacementStatus PLACED
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    puts "clock: [llength $members] register clock pins of $net_name on clkbuf_far_$count, fed from [$feed getName]"
+    incr count
+  }
+
+  # Remove a leaf buffer left with the tree builder's dummy loads alone
+  set loads {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {![llength [lsearch -all -inline -not -glob [lmap inst $loads {$inst getName}] clkload*]]} {
+    puts "clock: removed [$leaf_inst getName] and its [llength $loads] dummy loads"
+    foreach inst $loads {
+      odb::dbInst_destroy $inst
+    }
+    odb::dbInst_destroy $leaf_inst
+    odb::dbNet_destroy $leaf_net
+  }
+}
+puts "clock: $count branches for register clock pins more than 50 um from their leaf buffer"
+
+
 # Feed the partitions through trunks of equal depth from the clock port
 # A partition's clock pin hung on the tree's root net lies up to 230 um from
 # the root's driver, and its edge slowed to 500 ps there, which the
@@ -148,8 +248,12 @@ for {set round 1} {$round <= 24} {incr round} {
 }
 repair_clock_nets
 
-# Bring early port registers to within 30 ps of their clock's mean arrival
-delay_early_port_registers ss 30 BUFx4_ASAP7_75t_L 4
+# Bring early port registers to within 15 ps of their clock's mean arrival
+# The routed tree's mean arrival at SS came out 18 ps later than this stage's
+# placement estimate on run t9, while the stream's output registers behind
+# their short gated branch came out 9 ps earlier, so registers left 23 ps early
+# here ended 50.5 ps early.
+delay_early_port_registers ss 15 BUFx4_ASAP7_75t_L 4
 detailed_placement
 
 # Read the constraints again against the built tree
@@ -167,7 +271,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 isolate_scan_inputs $buffer_cell
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+# The boundary margins and the reset ports' hold need more buffers than the
+# default limit of 20% of the instances (RSZ-0060)
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
 detailed_placement
 optimize_mirroring
 check_placement -verbose

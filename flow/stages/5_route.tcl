@@ -30,7 +30,8 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+# Allow hold buffers past the default limit of 20% of the instances (RSZ-0060)
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
 
