@@ -328,3 +328,58 @@ Sign-off reads the two SRAM views from ``build/macros/``, which
 instance at 1 GHz, and the power check adds the specification's estimate
 (3 mW for a 128x64 two-port, 7 mW for a 256x128) on top of the view, so with
 the kit's views each SRAM would count both.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of both levels for chip integration into
+``build/handoff/<level>/``, after ``make signoff``. It reads the final
+database of each level and the sign-off run of that level in
+``build/signoff/<level>/``, and it stops before any session if a layout or view
+file differs from the one that the sign-off run judged, or if an input is
+missing. ``scripts/handoff.py`` runs the OpenROAD sessions two at a time, one
+thread each, and takes about half an hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``<level>.gds``, ``<level>.lef``
+     - layout, and the abstract with its pins, obstructions and supply pins
+   * - ``lib/<level>_<corner>.lib``
+     - timing models at SS, TT and FF. The partition's are the views that the
+       top reads. The top's are written from its final database with the
+       sign-off parasitics, one corner a session, by
+       ``scripts/handoff/top_views.tcl``
+   * - ``netlist/<level>.v``, ``<level>_pg.v``
+     - the final netlist, and the one with supply connections for LVS
+   * - ``spef/<level>_<corner>.spef``
+     - the parasitics of the sign-off run
+   * - ``sdc/<mode>_<corner>.sdc``
+     - each mode's constraints with the sourced files inlined and the
+       reference register of the port budgets written in, one file a corner
+   * - ``timing/``, ``timing_summary.rst``
+     - worst paths of every clock and interface, and setup and hold summaries
+       for every mode and corner
+   * - ``ir/``, ``ir_summary.rst``, ``ir_drop_<net>.png``
+     - static drop at 1.25 times the workload power, the worst instances, the
+       drop maps and, at the top, the sum over both levels
+   * - ``activity/``
+     - the workload run's activity that the power and IR figures rest on
+   * - ``MANIFEST.rst``, ``SHA256SUMS``
+     - every file with its purpose, corner or mode and source, the commit and
+       the sign-off verdict
+
+The manifests, summaries and drop maps are the files to keep in
+``runs/handoff/<level>/``; the rest is built.
+
+Maps
+----
+
+``make maps-<level>`` draws the placement density, the routing congestion
+after global routing and the static IR drop on VDD and VSS at the power virus
+of one database (``MAP_STAGE=3_place``, ``5_1_grt`` or ``6_final``), each with
+a legend, into ``build/<level>/maps_<stage>/``. Its ``maps.txt`` lists the
+worst bins of each map. The IR assumptions are those of ``make ir``, shared in
+``scripts/lib/ir.tcl``.
