@@ -37,10 +37,10 @@ cts_script.hussar_aar := flow/hussar_aar/clock.tcl
 # Inputs of each stage
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
 synth.inputs = $(rtl.$(1)) flow/stages/1_synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
-floorplan.inputs = build/$(1)/1_synth.v flow/stages/2_floorplan.tcl $(filter-out flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/hold.tcl,$(flow_lib)) \
+floorplan.inputs = build/$(1)/1_synth.v flow/stages/2_floorplan.tcl $(filter-out flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/hold.tcl flow/lib/cts_stage.tcl,$(flow_lib)) \
   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
   $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-place.inputs = build/$(1)/2_floorplan.odb flow/stages/3_place.tcl $(filter-out flow/lib/clock.tcl flow/lib/hold.tcl,$(flow_lib)) \
+place.inputs = build/$(1)/2_floorplan.odb flow/stages/3_place.tcl $(filter-out flow/lib/clock.tcl flow/lib/hold.tcl flow/lib/cts_stage.tcl,$(flow_lib)) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))

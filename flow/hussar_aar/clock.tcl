@@ -2,12 +2,7 @@
 
 set start [clock seconds]
 source flow/lib/setup.tcl
-source flow/lib/clock.tcl
-source flow/lib/hold.tcl
-set build build/$level
-proc progress {text} {
-  puts "4_cts: $text ([expr {[clock seconds] - $::start}] s)"
-}
+source flow/lib/cts_stage.tcl
 progress $design
 
 # Feed a block's clock pin through a chain of buffers from the clock port's net
@@ -55,27 +50,8 @@ proc block_register_arrival {iterm corner} {
   return [expr {$arrival + $latency}]
 }
 
-read_db $build/3_place.odb
-read_sdc $flow_sdc
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-
 # Build the register tree
-set macro_clock_pins [detach_macro_clocks]
-progress "clock_tree_synthesis"
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
-set sram_clock_pins {}
-set block_clock_pins {}
-foreach entry $macro_clock_pins {
-  set master [[[ord::get_db_block] findInst [lindex $entry 0]] getMaster]
-  if {[$master getName] in $blocks} {
-    lappend block_clock_pins $entry
-  } else {
-    lappend sram_clock_pins $entry
-  }
-}
-attach_macro_clocks $sram_clock_pins BUFx8_ASAP7_75t_L
+set block_clock_pins [build_register_trees]
 
 # Give register clock pins far from their leaf buffer a branch of their own
 # The tree builder left the ring's core port flops on a leaf buffer 100 um
@@ -176,13 +152,11 @@ dict for {net_name pins} $far_pins {
 }
 puts "clock: $count branches for register clock pins more than 50 um from their leaf buffer"
 
-
 # Feed the partitions through trunks of equal depth from the clock port
 # A partition's clock pin hung on the tree's root net lies up to 230 um from
 # the root's driver, and its edge slowed to 500 ps there, which the
 # partition's view turns into 150 ps more hold at every input. Each trunk has
 # one BUFx12f per 60 um of the longest one, so the trunks' delays match.
-set block [ord::get_db_block]
 set longest 0.0
 foreach entry $block_clock_pins {
   lassign $entry inst_name pin_name root_name
@@ -246,49 +220,11 @@ for {set round 1} {$round <= 24} {incr round} {
     }
   }
 }
-repair_clock_nets
 
-# Bring early port registers to within 15 ps of their clock's mean arrival
+# Repair on the tree, with port registers within 15 ps of the mean
 # The routed tree's mean arrival at SS came out 18 ps later than this stage's
 # placement estimate on run t9, while the stream's output registers behind
 # their short gated branch came out 9 ps earlier, so registers left 23 ps early
-# here ended 50.5 ps early.
-delay_early_port_registers ss 15 BUFx4_ASAP7_75t_L 4
-detailed_placement
-
-# Read the constraints again against the built tree
-# Port budgets now count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew -digits 1
-report_clock_latency -digits 1
-
-# Repair setup, then hold with a margin for the top's flat timing
-progress "repair_timing"
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-isolate_scan_inputs $buffer_cell
-estimate_parasitics -placement
-# The boundary margins and the reset ports' hold need more buffers than the
-# default limit of 20% of the instances (RSZ-0060)
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Timing with the tree, before routing
-progress "timing at SS and FF with placement parasitics"
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 10 -format end -digits 1
-report_checks -path_delay min -group_path_count 10 -format end -digits 1
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -fields {slew cap fanout} -digits 1
-report_design_area
-
-write_db $build/4_cts.odb
-progress "wrote $build/4_cts.odb"
+# here ended 50.5 ps early. The boundary margins and the reset ports' hold need
+# more buffers than the default limit of 20% of the instances (RSZ-0060).
+repair_on_clock_tree 15 {-max_buffer_percent 50}

@@ -2,36 +2,12 @@
 
 set start [clock seconds]
 source flow/lib/setup.tcl
-source flow/lib/clock.tcl
-source flow/lib/hold.tcl
-set build build/$level
-proc progress {text} {
-  puts "4_cts: $text ([expr {[clock seconds] - $::start}] s)"
-}
+source flow/lib/cts_stage.tcl
 progress $design
 
-read_db $build/3_place.odb
-read_sdc $flow_sdc
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
-
 # Build the register tree
-set macro_clock_pins [detach_macro_clocks]
-progress "clock_tree_synthesis"
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
-set sram_clock_pins {}
-set block_clock_pins {}
-foreach entry $macro_clock_pins {
-  set master [[[ord::get_db_block] findInst [lindex $entry 0]] getMaster]
-  if {[$master getName] in $blocks} {
-    lappend block_clock_pins $entry
-  } else {
-    lappend sram_clock_pins $entry
-  }
-}
-set macro_clock_buffer BUFx8_ASAP7_75t_L
-attach_macro_clocks $sram_clock_pins $macro_clock_buffer
+set block_clock_pins [build_register_trees]
+
 # Take each hardened block's clock from a tree net within 80 um of its pin
 if {[llength $block_clock_pins]} {
   set_propagated_clock [all_clocks]
@@ -39,44 +15,6 @@ if {[llength $block_clock_pins]} {
   attach_block_clocks $block_clock_pins ss 80
   estimate_parasitics -placement
 }
-repair_clock_nets
 
-# Bring early port registers to within 30 ps of their clock's mean arrival
-set_propagated_clock [all_clocks]
-delay_early_port_registers ss 30 BUFx4_ASAP7_75t_L 4
-detailed_placement
-
-# Read the constraints again against the built tree
-# Port budgets now count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew -digits 1
-report_clock_latency -digits 1
-
-# Repair setup, then hold with a margin for the top's flat timing
-progress "repair_timing"
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-isolate_scan_inputs $buffer_cell
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Timing with the tree, before routing
-progress "timing at SS and FF with placement parasitics"
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 10 -format end -digits 1
-report_checks -path_delay min -group_path_count 10 -format end -digits 1
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -fields {slew cap fanout} -digits 1
-report_design_area
-
-write_db $build/4_cts.odb
-progress "wrote $build/4_cts.odb"
+# Repair on the tree, with port registers within 30 ps of the mean
+repair_on_clock_tree 30

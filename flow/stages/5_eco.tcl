@@ -92,6 +92,28 @@ progress "$hold_swaps cells swapped to RVT"
 # Speed setup misses with LVT where hold keeps 10 ps
 set setup_swaps [swap_on_misses max 0.0 _ASAP7_75t_R _ASAP7_75t_L slack_min 10.0 6 $swaps]
 progress "$setup_swaps cells swapped to LVT"
+# Speed clock gates whose enable misses with LVT
+# A faster gate has a shorter enable setup, but its gated clock comes earlier
+# too, so a swap stands only if the worst setup slack does not fall and the
+# worst hold slack stays above the lesser of its old value and 1 ps.
+set gate_swaps 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin [$path_end pin]
+  if {[get_property $pin lib_pin_name] ne "ENA"} continue
+  set db_inst [sta::sta_to_db_inst [$pin instance]]
+  set master [$db_inst getMaster]
+  if {![string match ICG*_ASAP7_75t_R [$master getName]]} continue
+  set setup_before [sta::worst_slack_cmd max]
+  set hold_before [sta::worst_slack_cmd min]
+  $db_inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_R _ASAP7_75t_L} [$master getName]]]
+  if {[sta::worst_slack_cmd max] < $setup_before || [sta::worst_slack_cmd min] < min($hold_before, 1e-12)} {
+    $db_inst swapMaster $master
+    continue
+  }
+  puts $swaps [list [$db_inst getName] [[$db_inst getMaster] getName]]
+  incr gate_swaps
+}
+progress "$gate_swaps clock gates swapped to LVT"
 close $swaps
 
 progress "timing after the ECO"
