@@ -96,9 +96,10 @@ set_output_delay {*}$ring -max $test_port_delay [get_ports {scan_out[19]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
 
 # Scan enable and test mode also reach the ring's flops and clock gates, a
-# crossing that counts the input delay, so it is bounded by that and one core
-# period rather than by the core period alone.
-set_max_delay [expr {$enable_port_delay + 1000}] -ignore_clock_latency -from $enable_inputs -to [get_clocks ring_clk]
+# crossing that counts the input delay. The tester changes both only while
+# the clocks run at the 100 MHz test rate, so they are bounded by the input
+# delay and 5 ns, which leaves 1 ns of the ring clock's period.
+set_max_delay [expr {$enable_port_delay + 5000}] -ignore_clock_latency -from $enable_inputs -to [get_clocks ring_clk]
 
 # Reset ports in test mode
 # With test_mode high each reset port drives its synchronous resets through the
