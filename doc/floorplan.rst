@@ -51,10 +51,10 @@ core bare.
      - 117.504 x 96.66 um, 358 rows, 11,358.0 um\ :sup:`2`
    * - macros
      - 8 ``fakeregfile_128x64``, 2,247 um\ :sup:`2`
-   * - utilization after placement
-     - 48.6%
-   * - expected after routing
-     - 54%
+   * - placement density
+     - 0.427, from 32.7% of the free area
+   * - utilization after routing (run r3)
+     - 53.9% with macros, 42.5% of the free area
 
 Entry macros
 ~~~~~~~~~~~~
@@ -162,7 +162,9 @@ Top
 Outline
 ~~~~~~~
 
-The top is 560.088 um wide and 111.24 um tall. The partitions stand on the
+The top is 560.088 um wide and 113.94 um tall, 63,816 um\ :sup:`2` inside the
+die goal of 64,000 um\ :sup:`2`. The height is the partition's 97.2 um, the
+16.2 um spine and one row of 0.27 um at each edge. The partitions stand on the
 core's south edge (y = 0.27 um), and the spine strip above them is 16.2 um
 tall. The die width is rounded up to whole sites past P3.
 
@@ -220,7 +222,7 @@ Pins
    * - ``ring_*``, ``scan_en``, ``scan_in[19:16]``, ``scan_out[19:16]``,
        ``test_mode``
      - west
-     - beside the spine, 95.9 to 111.2
+     - beside the spine, 98.5 to 113.9
    * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
      - north
      - over the scan pins of partition k, within 2 um of them
@@ -269,7 +271,7 @@ The M8 straps cross the partitions' M7 pins and join them with vias wherever
 they cross. Cut pitches are 0.078 um from M6 to M8 and 0.114 um from M8 to M9.
 
 The bumps lie on a 50 um pitch in two rows, 25 um above and below the middle
-of the block (y = 30.62 and 80.62 um), eleven to a row from x = 30.044 um.
+of the block (y = 31.97 and 81.97 um), eleven to a row from x = 30.044 um.
 VDD and VSS alternate along each row and between the rows, so each net has
 eleven bumps. Each bump feeds the straps of its net under its 16 um pad.
 
