@@ -220,6 +220,9 @@ scan-sim-%: build/%/6_final.spef
 four-state-%: build/%/6_final.spef
 	timeout 30m scripts/four_state.py $*
 
+check-test-enable-%: build/%/6_final.spef
+	timeout 10m scripts/check_test_enable.py $*
+
 scan-sim-hussar_aar four-state-hussar_aar: build/aar_partition/6_final.spef
 
 # Memory test of all 34 macros from the register ring, on both levels' final netlists
@@ -249,7 +252,7 @@ signoff-%: build/%/6_final.gds build/%/1_synth_ports.v $(macro_views)
 signoff-hussar_aar: signoff-aar_partition $(partition_views)
 
 signoff: signoff-aar_partition signoff-hussar_aar flat-timing \
-  $(foreach level,$(LEVELS),measure-$(level) scan-sim-$(level) four-state-$(level))
+  $(foreach level,$(LEVELS),measure-$(level) scan-sim-$(level) four-state-$(level) check-test-enable-$(level))
 
 # Hand-off views of both levels, from the final databases and their sign-off runs
 # Run it after make signoff. The script fails when a view or layout file has

@@ -27,6 +27,10 @@ CHECK_FROM = 8
 BROKEN_OUTPUT = {"aar_partition": "in_credit", "hussar_aar": "frag_ready"}
 RESET_REGISTER = "reset_n"
 
+# Reset selects of the top's two synchronizers, whose outputs drive the
+# synchronous resets
+SELECTS = {"core": "u_core_reset.u_select", "ring": "u_ring.u_ring_reset_sync.u_select"}
+
 
 def rtl_files(level):
     files = []
@@ -45,6 +49,11 @@ def break_rtl(files, level, damage, work):
         own = os.path.join(ROOT, "rtl", "partition" if level == "aar_partition" else "top", f"{level}.v")
         pattern = r"\.(" + output + r")(\s*)\(\s*" + output + r"\s*\)"
         replacement = r".\1\2()"
+    elif damage == "select":
+        # Leave test_mode open at the selects of both synchronizers
+        own = os.path.join(ROOT, "rtl", "common", "aar_reset_sync.v")
+        pattern = r"(\.A1\s*\()\s*test_mode\s*(\))"
+        replacement = r"\1\2"
     else:
         own = os.path.join(ROOT, "rtl", "partition", "aar_partition.v")
         pattern = r"(\b" + RESET_REGISTER + r"\s*<=\s*)rst_n\s*;"
@@ -60,7 +69,14 @@ def break_rtl(files, level, damage, work):
 
 
 def break_netlist(sources, level, damage):
-    if damage == "output":
+    if damage == "select":
+        # Leave test_mode open at the core synchronizer's select
+        path = sources[0]
+        with open(path) as source:
+            text = source.read()
+        pattern = r"(\s" + re.escape("\\" + SELECTS["core"]) + r"\s+\((?:(?!\);).)*?\.A1\()[^()]*(\))"
+        text, count = re.subn(pattern, r"\1\2", text, count=1, flags=re.S)
+    elif damage == "output":
         # Rename the output's net inside the module, so that the port is undriven
         path = sources[0]
         output = BROKEN_OUTPUT[level]
@@ -87,12 +103,17 @@ def break_netlist(sources, level, damage):
 
 def read_results(lines):
     outputs = []
+    selects = []
     opened = None
     finished = False
     for line in lines:
         match = re.match(r"^FOUR_STATE output (\S+) (-?\d+) (\S+)$", line)
         if match:
             outputs.append((match.group(1), int(match.group(2)), match.group(3)))
+            continue
+        match = re.match(r"^FOUR_STATE select (core|ring) (\d+) (\S+)$", line)
+        if match:
+            selects.append((match.group(1), int(match.group(2)), match.group(3)))
             continue
         match = re.match(r"^FOUR_STATE opened (-?\d+)$", line)
         if match:
@@ -104,7 +125,25 @@ def read_results(lines):
             raise CannotRun(line)
     if not finished or not outputs or opened is None:
         raise CannotRun("the testbench did not finish")
-    return outputs, opened
+    return outputs, selects, opened
+
+
+def write_select_paths(level, view, sources, work):
+    # Name the selects' outputs for the testbench, in the RTL or in the netlist
+    path = os.path.join(work, "select_paths.vh")
+    lines = []
+    for name, instance in SELECTS.items():
+        if view == "rtl":
+            reference = f"dut.{instance}.Y"
+        else:
+            with open(sources[0]) as netlist:
+                if not re.search(r"\s" + re.escape("\\" + instance) + r"\s+\(", netlist.read()):
+                    raise CannotRun(f"the netlist has no instance {instance}")
+            reference = f"dut.netlist.\\{instance} .Y"
+        lines.append(f"`define {name.upper()}_SELECT {reference}")
+    with open(path, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    return path
 
 
 def simulate_view(tool, level, view, args, work, damage):
@@ -118,27 +157,34 @@ def simulate_view(tool, level, view, args, work, damage):
         sources = rtl_files(level)
         if damage:
             sources = break_rtl(sources, level, damage, work)
+        paths = [write_select_paths(level, view, sources, work)] if level == "hussar_aar" else []
+        sources = kit_model_files() + sources
         defines.append(f"DUT={level}")
     else:
-        netlist = setting(args.netlist, "NETLIST", f"build/{level}/6_final.v")
-        partition_netlist = setting(args.partition_netlist, "PARTITION_NETLIST", "build/aar_partition/6_final.v")
+        netlist = setting(args.netlist, "NETLIST", f"{args.build}/{level}/6_final.v")
+        partition_netlist = setting(args.partition_netlist, "PARTITION_NETLIST",
+                                    f"{args.build}/aar_partition/6_final.v")
         say(tool, f"{level} netlist: {netlist}" + (f", partition {partition_netlist}" if level == "hussar_aar" else ""))
         sources, wrapper, _, _ = prepare_netlists(level, netlist, partition_netlist, work)
         if damage:
             break_netlist(sources, level, damage)
+        paths = [write_select_paths(level, view, sources, work)] if level == "hussar_aar" else []
         sources = kit_model_files() + sources
         defines.append(f"DUT={wrapper}")
     if damage == "output":
         say(tool, f"BREAK: {BROKEN_OUTPUT[level]} cut from its driver in the {view} copy")
     elif damage == "reset":
         say(tool, f"BREAK: the partition's {RESET_REGISTER} register never takes the reset in the {view} copy")
+    elif damage == "select":
+        where = "both reset selects" if view == "rtl" else SELECTS["core"]
+        say(tool, f"BREAK: test_mode left open at {where} in the {view} copy")
     testbench = os.path.join(ROOT, "tb", "four_state", "four_state_tb.v")
 
     # Simulate from reset
-    executable = compile_simulation(tool, [testbench] + macro_model_files() + sources,
+    executable = compile_simulation(tool, paths + [testbench] + macro_model_files() + sources,
                                     "four_state_tb", defines, work, "four_state")
     lines = run_simulation(tool, executable, [f"+check_from={CHECK_FROM}"], work, "four_state", args.timeout)
-    outputs, opened = read_results(lines)
+    outputs, selects, opened = read_results(lines)
 
     # Judge every control output
     failed = 0
@@ -147,31 +193,44 @@ def simulate_view(tool, level, view, args, work, damage):
         failed += 0 if passed else 1
         when = "never unknown" if last_unknown < 0 else f"last unknown in cycle {last_unknown}"
         say(tool, f"{view} {name}: {when}, {value} at the end: {'PASS' if passed else 'FAIL'}")
+    for name, unknown, value in selects:
+        passed = unknown == 0
+        failed += 0 if passed else 1
+        say(tool, f"{view} {SELECTS[name]}/Y: {unknown} unknown values after the ports are driven, {value} at the end: "
+                  f"{'PASS' if passed else 'FAIL'}")
+    if level == "hussar_aar" and len(selects) != len(SELECTS):
+        raise CannotRun("the testbench reported no reset select")
     if opened < 0:
         failed += 1
         say(tool, f"{view}: the block did not open for traffic within the run: FAIL")
     else:
         say(tool, f"{view}: the block opened for traffic in cycle {opened}")
-    return len(outputs) + 1, failed, opened
+    return len(outputs) + len(selects) + 1, failed, opened
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--view", choices=("rtl", "netlist", "both"), default="both")
-    parser.add_argument("--netlist", help="default $NETLIST or build/LEVEL/6_final.v")
-    parser.add_argument("--partition-netlist", help="top only, default $PARTITION_NETLIST or build/aar_partition/6_final.v")
-    parser.add_argument("--work", help="default $WORK or build/four_state/LEVEL")
+    parser.add_argument("--build", help="build folder, default $BUILD or build")
+    parser.add_argument("--netlist", help="default $NETLIST or BUILD/LEVEL/6_final.v")
+    parser.add_argument("--partition-netlist",
+                        help="top only, default $PARTITION_NETLIST or BUILD/aar_partition/6_final.v")
+    parser.add_argument("--work", help="default $WORK or BUILD/four_state/LEVEL")
     parser.add_argument("--timeout", type=int, default=1800, help="simulation limit in seconds")
-    parser.add_argument("--break", dest="damage", choices=("output", "reset"),
+    parser.add_argument("--break", dest="damage", choices=("output", "reset", "select"),
                         help="damage the simulated copy on purpose to show that the check fails: cut one control "
-                             "output from its driver, or keep the partition from ever taking its reset")
+                             "output from its driver, keep the partition from ever taking its reset, or leave "
+                             "test_mode open at the reset selects (the core one alone in the netlist)")
     args = parser.parse_args()
 
     tool = "four_state"
     level = args.level
     os.chdir(ROOT)
-    work = setting(args.work, "WORK", f"build/four_state/{level}")
+    args.build = setting(args.build, "BUILD", "build")
+    if args.damage == "select" and level != "hussar_aar":
+        parser.error("the reset selects are in the top alone")
+    work = setting(args.work, "WORK", f"{args.build}/four_state/{level}")
     views = ["rtl", "netlist"] if args.view == "both" else [args.view]
     started = time.time()
     say(tool, f"{level}: {' and '.join(views)}, control outputs checked from clk cycle {CHECK_FROM} of reset")

@@ -13,8 +13,16 @@ module four_state_tb;
   localparam RESET_CYCLES = 50;
   localparam RUN_CYCLES = 400;
 
+  // Test mode is raised and lowered again while both resets are low, each
+  // time for two ring_clk cycles
+  localparam TEST_MODE_RISE = 10;
+  localparam TEST_MODE_FALL = 30;
+
   reg clk = 1'b0;
   reg rst_n;
+  reg scan_en = 1'b0;
+  reg test_mode = 1'b0;
+  reg driven = 1'b0;
   integer cycle = 0;
   integer check_from;
 
@@ -54,14 +62,32 @@ module four_state_tb;
     .ring_in_data   (8'd0),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .scan_in        (20'd0),
     .scan_out       (scan_out)
   );
 
   wire [OUTPUTS-1:0] controls = {ring_out_valid, m_axis_tlast, m_axis_tvalid, frag_ready};
   wire started = frag_ready;
+
+  // Synchronous resets at the reset synchronizers' selects
+  wire core_select = `CORE_SELECT;
+  wire ring_select = `RING_SELECT;
+  integer core_select_unknown = 0;
+  integer ring_select_unknown = 0;
+
+  always @(core_select or driven)
+    if (driven && core_select !== 1'b0 && core_select !== 1'b1) begin
+      core_select_unknown = core_select_unknown + 1;
+      $display("FOUR_STATE unknown core select = %b at %0t in cycle %0d", core_select, $time, cycle);
+    end
+
+  always @(ring_select or driven)
+    if (driven && ring_select !== 1'b0 && ring_select !== 1'b1) begin
+      ring_select_unknown = ring_select_unknown + 1;
+      $display("FOUR_STATE unknown ring select = %b at %0t in cycle %0d", ring_select, $time, cycle);
+    end
 
   function [8*16-1:0] control_name;
     input integer index;
@@ -86,7 +112,7 @@ module four_state_tb;
   `DUT dut (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (1'b0),
+    .scan_en         (scan_en),
     .scan_in         (4'd0),
     .scan_out        (scan_out),
     .in_valid        (1'b0),
@@ -166,9 +192,25 @@ module four_state_tb;
 `ifdef LEVEL_TOP
     ring_rst_n = 1'b0;
 `endif
+    #(CLK_HALF_NS / 4);
+    driven = 1'b1;
+
+`ifdef LEVEL_TOP
+    // Enter and leave test mode while both resets are low
+    repeat (TEST_MODE_RISE) @(posedge clk);
+    #(CLK_HALF_NS / 2);
+    test_mode = 1'b1;
+    $display("FOUR_STATE test mode raised in cycle %0d", cycle);
+    repeat (TEST_MODE_FALL - TEST_MODE_RISE) @(posedge clk);
+    #(CLK_HALF_NS / 2);
+    test_mode = 1'b0;
+    $display("FOUR_STATE test mode lowered in cycle %0d", cycle);
+    repeat (RESET_CYCLES - TEST_MODE_FALL) @(posedge clk);
+`else
+    repeat (RESET_CYCLES) @(posedge clk);
+`endif
 
     // Release both resets away from the clock edges
-    repeat (RESET_CYCLES) @(posedge clk);
     #(CLK_HALF_NS / 2);
     rst_n = 1'b1;
 `ifdef LEVEL_TOP
@@ -183,6 +225,10 @@ module four_state_tb;
     // Report every output and when the block opened
     for (index = 0; index < OUTPUTS; index = index + 1)
       $display("FOUR_STATE output %0s %0d %b", control_name(index), last_unknown[index], controls[index]);
+`ifdef LEVEL_TOP
+    $display("FOUR_STATE select core %0d %b", core_select_unknown, core_select);
+    $display("FOUR_STATE select ring %0d %b", ring_select_unknown, ring_select);
+`endif
     $display("FOUR_STATE opened %0d", started_at);
     $display("FOUR_STATE DONE");
     $finish;
