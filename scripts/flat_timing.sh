@@ -3,78 +3,171 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-export OUT_DIR=${OUT_DIR:-build/hussar_aar}
+build=${1:-build}
+export BUILD_DIR=$build
+export OUT_DIR=${OUT_DIR:-$build/hussar_aar}
+export PATH_COUNT=${PATH_COUNT:-20}
+parallel=${JOBS:-3}
+if [ ! -d "$build" ]; then
+  echo "flat_timing: FAIL no build folder $build"
+  exit 1
+fi
+if ! [[ "$parallel" =~ ^[1-9][0-9]*$ ]]; then
+  echo "flat_timing: FAIL JOBS must be a positive number, not $parallel"
+  exit 1
+fi
 mkdir -p "$OUT_DIR"
 table=$OUT_DIR/flat_timing.txt
 rm -f "$table"
-sessions=("func ss" "shift ss" "func ff" "shift ff")
-echo "flat_timing: ${#sessions[@]} sta sessions, one corner each, into $OUT_DIR"
-echo "flat_timing: negative slack is recorded, not failed; only a session that cannot run fails"
+sessions=("func ss" "shift ss" "capture ss" "func ff" "shift ff" "capture ff")
+echo "flat_timing: ${#sessions[@]} sta sessions on $build, one corner each, $parallel at a time, into $OUT_DIR"
+echo "flat_timing: negative slack is recorded, not failed; a session that cannot run or a missing report section fails"
 
 # Run one mode at one corner
 run_session() {
-  local mode=$1
-  local corner=$2
-  local log=$OUT_DIR/flat_timing_${mode}_${corner}.log
-  rm -f "$OUT_DIR/flat_timing_${mode}_${corner}.rows"
-  MODE=$mode CORNER=$corner timeout 1h sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl 2>&1 \
-    | tee "$log" | grep --line-buffered -E '^flat_timing:'
-  return "${PIPESTATUS[0]}"
+  local base=$OUT_DIR/flat_timing_$1_$2
+  rm -f "$base.rows" "$base.rpt" "$base.status"
+  MODE=$1 CORNER=$2 timeout 1h sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl 2>&1 \
+    | tee "$base.log" | grep --line-buffered -E '^flat_timing:'
+  echo "${PIPESTATUS[0]}" >"$base.status"
 }
 
-# Start the sessions side by side
+# Start the sessions, a few at a time
 start=$SECONDS
-pids=()
 for session in "${sessions[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+    wait -n
+  done
   run_session $session &
-  pids+=($!)
 done
+wait
 
-# Collect them
+# Count the lines under each heading of a report
+section_sizes() {
+  awk '/^== / { title = substr($0, 4); size[title] = 0; next }
+       title != "" && NF { size[title]++ }
+       END { for (title in size) print title "\t" size[title] }' "$1"
+}
+
+# Check each session's exit, figures and report sections
 failed=0
-for index in "${!sessions[@]}"; do
-  read -r mode corner <<<"${sessions[$index]}"
-  rows=$OUT_DIR/flat_timing_${mode}_${corner}.rows
-  if ! wait "${pids[$index]}"; then
-    echo "flat_timing: $mode at $corner FAILED, see $OUT_DIR/flat_timing_${mode}_${corner}.log"
+for session in "${sessions[@]}"; do
+  read -r mode corner <<<"$session"
+  base=$OUT_DIR/flat_timing_${mode}_${corner}
+  status=$(cat "$base.status" 2>/dev/null || echo none)
+  if [ "$status" != 0 ]; then
+    echo "flat_timing: $mode at $corner FAILED (exit $status), see $base.log"
     failed=$((failed + 1))
-  elif [ ! -s "$rows" ]; then
-    echo "flat_timing: $mode at $corner wrote no figures"
+    continue
+  fi
+  checks="setup hold"
+  [ "$corner" = ff ] && checks=hold
+  rows=(unclocked unconstrained elapsed)
+  sections=()
+  for check in $checks; do
+    rows+=("timing	$check" "crossing	$check")
+    sections+=("$check: worst endpoints" "$check: worst endpoints through partition pins"
+      "$check: worst paths through partition pins in full")
+    if [ "$mode" != func ]; then
+      rows+=("enable	$check")
+      sections+=("scan_en $check: worst SE pins" "scan_en $check: SE pins without a check"
+        "scan_en $check: worst path in full")
+    fi
+  done
+  sizes=$(section_sizes "$base.rpt" 2>/dev/null)
+  missing=0
+  for row in "${rows[@]}"; do
+    if ! grep -q "^$row	" "$base.rows" 2>/dev/null; then
+      echo "flat_timing: $mode at $corner has no figure '${row/	/ }' in $base.rows"
+      missing=$((missing + 1))
+    fi
+  done
+  for section in "${sections[@]}"; do
+    size=$(awk -F'\t' -v title="$section" '$1 == title { print $2 }' <<<"$sizes")
+    if [ -z "$size" ] || [ "$size" -eq 0 ]; then
+      echo "flat_timing: $mode at $corner has no section '$section' in $base.rpt"
+      missing=$((missing + 1))
+    fi
+  done
+  if [ "$missing" -gt 0 ]; then
     failed=$((failed + 1))
   fi
 done
 if [ "$failed" -gt 0 ]; then
-  echo "flat_timing: $failed of ${#sessions[@]} sessions could not run, no table written"
+  echo "flat_timing: $failed of ${#sessions[@]} sessions failed or are incomplete, no table written"
   exit 1
 fi
 
-# Write the summary table
+# Read one figure of a session
+figure() {
+  awk -F'\t' -v key="$2" -v check="$3" -v field="$4" \
+    '$1 == key && (check == "" || $2 == check) { print $field; exit }' "$OUT_DIR/flat_timing_$1.rows"
+}
+
+# Write the summary
+first=${sessions[0]// /_}
 {
   echo "Flat timing of hussar_aar with aar_partition as u_partition_0 to u_partition_3"
   echo
-  echo "top netlist        ${TOP_NETLIST:-build/hussar_aar/6_final.v}"
-  echo "partition netlist  ${PARTITION_NETLIST:-build/aar_partition/6_final.v}"
-  if [ "${PARASITICS:-spef}" = none ]; then
-    echo "parasitics         none"
-  else
-    echo "top SPEF           ${TOP_SPEF:-build/hussar_aar/6_final.spef}"
-    echo "partition SPEF     ${PARTITION_SPEF:-build/aar_partition/6_final.spef}, read for each instance"
-  fi
-  echo "clocks             ${CLOCKS:-propagated}"
-  for session in "${sessions[@]}"; do
-    read -r mode corner <<<"$session"
-    echo "$mode $corner: $(head -1 "$OUT_DIR/flat_timing_${mode}_${corner}.rows" | sed 's/^# //')"
+  for key in "top netlist" "partition netlist" "top SPEF" "partition SPEF" clocks annotation "leaf cells"; do
+    value=$(figure "$first" "$key" "" 2)
+    [ -n "$value" ] && printf '%-18s %s\n' "$key" "$value"
   done
   echo
-  echo "Slack and TNS in ps. The crossing columns give the worst path through a pin of any partition."
+  echo "Slack and TNS in ps. Setup is judged at SS, hold at SS and FF. The port budgets count from the mean"
+  echo "clock arrival at the top's own registers, as in the top's sign-off."
   echo
   {
-    printf 'mode\tcorner\tcheck\tworst slack\tTNS\tviolating endpoints\tcrossing slack\tworst crossing path\n'
+    printf 'mode\tcorner\tsetup WNS\tsetup TNS\tsetup violations\thold WNS\thold TNS\thold violations'
+    printf '\tunclocked register pins\tunconstrained endpoints\tsession (s)\n'
     for session in "${sessions[@]}"; do
       read -r mode corner <<<"$session"
-      grep -v '^#' "$OUT_DIR/flat_timing_${mode}_${corner}.rows"
+      name=${mode}_$corner
+      setup="-	-	-"
+      if [ "$corner" = ss ]; then
+        setup="$(figure "$name" timing setup 3)	$(figure "$name" timing setup 4)	$(figure "$name" timing setup 5)"
+      fi
+      hold="$(figure "$name" timing hold 3)	$(figure "$name" timing hold 4)	$(figure "$name" timing hold 5)"
+      printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$mode" "$corner" "$setup" "$hold" \
+        "$(figure "$name" unclocked "" 2)" "$(figure "$name" unconstrained "" 2)" "$(figure "$name" elapsed "" 2)"
+    done
+  } | column -t -s $'\t'
+  echo
+  echo "Worst path through a pin of any partition"
+  echo
+  {
+    printf 'mode\tcorner\tcheck\tslack\tpath\n'
+    for session in "${sessions[@]}"; do
+      read -r mode corner <<<"$session"
+      awk -F'\t' -v mode="$mode" -v corner="$corner" '$1 == "crossing" { print mode "\t" corner "\t" $2 "\t" $3 "\t" $4 }' \
+        "$OUT_DIR/flat_timing_${mode}_${corner}.rows"
+    done
+  } | column -t -s $'\t'
+  echo
+  echo "scan_en from its port into the SE pin of every scan flop and clock gate, at the test clock's period"
+  echo
+  {
+    printf 'mode\tcorner\tcheck\tSE pins\ttimed\theld constant\twithout a check\tWNS\tTNS\tviolations\tworst SE pin\n'
+    for session in "${sessions[@]}"; do
+      read -r mode corner <<<"$session"
+      awk -F'\t' -v mode="$mode" -v corner="$corner" \
+        '$1 == "enable" { print mode "\t" corner "\t" $2 "\t" $3 "\t" $4 "\t" $5 "\t" $6 "\t" $7 "\t" $8 "\t" $9 "\t" $10 }' \
+        "$OUT_DIR/flat_timing_${mode}_${corner}.rows"
     done
   } | column -t -s $'\t'
 } >"$table"
+
+# Count the misses
+misses=$(for session in "${sessions[@]}"; do cat "$OUT_DIR/flat_timing_${session// /_}.rows"; done | awk -F'\t' '
+  $1 == "timing" && $3 < 0 { count++ }
+  ($1 == "unclocked" || $1 == "unconstrained") && $2 > 0 { count++ }
+  $1 == "enable" && ($5 > 0 || $6 > 0 || $9 > 0) { count++ }
+  END { print count + 0 }')
+echo >>"$table"
+if [ "$misses" -eq 0 ]; then
+  echo "Every check is met." >>"$table"
+else
+  echo "$misses checks miss: negative slack, unclocked registers, unconstrained endpoints, or SE pins that scan_en does not reach." >>"$table"
+fi
 cat "$table"
-echo "flat_timing: wrote $table in $((SECONDS - start)) s"
+echo "flat_timing: wrote $table in $((SECONDS - start)) s, $misses checks miss"

@@ -23,15 +23,16 @@ proc setting {name default} {
 }
 set corner [setting CORNER ss]
 set mode [setting MODE func]
-set top_netlist [setting TOP_NETLIST build/hussar_aar/6_final.v]
-set partition_netlist [setting PARTITION_NETLIST build/aar_partition/6_final.v]
+set build [setting BUILD_DIR build]
+set top_netlist [setting TOP_NETLIST $build/hussar_aar/6_final.v]
+set partition_netlist [setting PARTITION_NETLIST $build/aar_partition/6_final.v]
 # The kit has one set of extraction rules, so one SPEF serves every corner. A path may name the corner as {corner}.
-set top_spef [string map [list \{corner\} $corner] [setting TOP_SPEF build/hussar_aar/6_final.spef]]
-set partition_spef [string map [list \{corner\} $corner] [setting PARTITION_SPEF build/aar_partition/6_final.spef]]
-set out_dir [setting OUT_DIR build/hussar_aar]
+set top_spef [string map [list \{corner\} $corner] [setting TOP_SPEF $build/hussar_aar/6_final.spef]]
+set partition_spef [string map [list \{corner\} $corner] [setting PARTITION_SPEF $build/aar_partition/6_final.spef]]
+set out_dir [setting OUT_DIR $build/hussar_aar]
 set parasitics [setting PARASITICS spef]
 set clocks [setting CLOCKS propagated]
-set path_count [setting PATH_COUNT 10]
+set path_count [setting PATH_COUNT 20]
 set session ${mode}_$corner
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 
@@ -61,8 +62,11 @@ proc captured {command} {
 if {$corner ni {ss ff}} {
   stop "CORNER must be ss or ff, not $corner"
 }
-if {$mode ni {func shift}} {
-  stop "MODE must be func or shift, not $mode"
+if {$mode ni {func shift capture}} {
+  stop "MODE must be func, shift or capture, not $mode"
+}
+if {![string is integer -strict $path_count] || $path_count < 1} {
+  stop "PATH_COUNT must be a positive number, not $path_count"
 }
 if {$parasitics ni {spef none}} {
   stop "PARASITICS must be spef or none, not $parasitics"
@@ -252,7 +256,8 @@ if {$parasitics eq "spef"} {
     } else {
       stop "cannot find the unannotated driver $name"
     }
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"]] > $own} {
+    # A pin without a net gives the net NULL
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"]] > $own} {
       lappend loaded $name
     } else {
       incr unloaded
@@ -268,11 +273,46 @@ if {$parasitics eq "spef"} {
 }
 
 # Read the constraints of the mode
+# The partitions' clock inputs are held at 0 while the SDC is read, so that
+# its port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's sign-off, where each partition is a timing view.
+# Over all registers the mean falls some 45 ps earlier and shifts every port
+# path. Case analysis is used, because with the pins disabled instead,
+# OpenSTA went on to report every register behind them as unclocked.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+set clock_entries [get_pins -of_objects [get_nets [lmap instance $partitions {string cat $instance /clk}]] \
+  -filter "direction == input && is_hierarchical == 0"]
+foreach instance $partitions {
+  if {![llength [lsearch -all -glob [lmap pin $clock_entries {get_full_name $pin}] $instance/*]]} {
+    stop "the clock of $instance reaches no cell"
+  }
+}
 progress "reading constraints/hussar_aar/$mode.sdc, $clocks clocks"
-read_sdc constraints/hussar_aar/$mode.sdc
+set_case_analysis 0 $clock_entries
+captured [list read_sdc constraints/hussar_aar/$mode.sdc]
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
+  set top_means [lmap clock {clk ring_clk} {mean_clock_arrival $clock}]
+}
+unset_case_analysis $clock_entries
+
+# Check the port reference pins
+if {$clocks eq "propagated"} {
+  set references {}
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    regexp {^([^,]+),(.*)$} $key -> clock name
+    if {[string match u_partition_* $name]} {
+      stop "the port budgets of $clock count from $name inside a partition"
+    }
+    dict set references $clock $name
+  }
+  foreach clock {clk ring_clk} mean $top_means {
+    if {![dict exists $references $clock]} {
+      stop "the SDC gave the ports of $clock no reference pin"
+    }
+    progress [format "ports of %s count from %s, mean arrival %.1f ps at the top's registers, %.1f ps at all" \
+      $clock [dict get $references $clock] $mean [mean_clock_arrival $clock]]
+  }
 }
 
 # Add the partition's own constraints
@@ -304,20 +344,87 @@ foreach instance $partitions {
 }
 progress "clk reaches [join [lmap instance $partitions {dict get $clocked $instance}] {, }] registers in the partitions"
 
-# Report each check of this corner
-set checks [expr {$corner eq "ss" ? {max min} : {min}}]
-set boundary [get_pins [lmap instance $partitions {string cat $instance /*}]]
+# Count the unclocked registers and the unconstrained endpoints
+# A clock gate whose test enable is held at 1 passes no rising edge in
+# OpenSTA, which leaves its registers clocked but their inputs unconstrained.
+lassign [captured {check_setup -no_clock -unconstrained_endpoints}] result setup_text
+set unclocked 0
+set unconstrained 0
+foreach line [split [string trim $setup_text] \n] {
+  if {[regexp {There (?:is|are) (\d+) unclocked} $line -> count]} {
+    set unclocked $count
+  } elseif {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
+    set unconstrained $count
+  } else {
+    stop "cannot read check_setup: $line"
+  }
+}
+progress "$unclocked register clock pins without a clock, $unconstrained unconstrained endpoints"
+
+# Start the report and the figures
 set report $out_dir/flat_timing_$session.rpt
 set rows $out_dir/flat_timing_$session.rows
 file delete $report $rows
-set row_lines {}
+set row_lines [list "top netlist\t$top_netlist" "partition netlist\t$partition_netlist"]
+if {$parasitics eq "spef"} {
+  lappend row_lines "top SPEF\t$top_spef" "partition SPEF\t$partition_spef, read for each instance"
+}
+lappend row_lines "annotation\t$annotation_text" "clocks\t$clocks" "leaf cells\t$leaf_count" "unclocked\t$unclocked" \
+  "unconstrained\t$unconstrained"
+
+# Write a heading into the report
+proc section {title} {
+  set file [open $::report a]
+  puts $file "\n== $title\n"
+  close $file
+}
+
+# Describe path ends, one line each
+# A path end lives only until the next path search, so each is read at once.
+proc describe {path_ends} {
+  lmap path_end $path_ends {
+    format "%12.1f  %s <- %s" [sta::time_sta_ui [$path_end slack]] \
+      [get_full_name [$path_end pin]] [get_full_name [[[$path_end path] start_path] pin]]
+  }
+}
+
+# List described path ends into the report, worst first
+proc list_ends {title lines} {
+  section $title
+  set file [open $::report a]
+  puts $file [format "%12s  %s" "slack (ps)" "endpoint <- startpoint"]
+  puts $file [expr {[llength $lines] ? [join $lines \n] : "no path"}]
+  close $file
+}
+
+# Report each check of this corner
+set checks [expr {$corner eq "ss" ? {max min} : {min}}]
+set boundary [get_pins [lmap instance $partitions {string cat $instance /*}]]
 foreach side $checks {
   set check [dict get {max setup min hold} $side]
   progress "timing $check"
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
-  set violations [sta::endpoint_violation_count $side]
-  set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -sort_by_slack]
+
+  # Count the violating endpoints from their paths
+  # OpenSTA's own count also took in the four trunk drivers of the partitions'
+  # clocks, which the case analysis above had briefly left without a load.
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set name [get_full_name [$path_end pin]]
+    if {$slack < 0 && (![dict exists $failing $name] || $slack < [dict get $failing $name])} {
+      dict set failing $name $slack
+    }
+  }
+  set violations [dict size $failing]
+  set sum [tcl::mathop::+ 0.0 {*}[dict values $failing]]
+  if {($violations > 0) != ($worst < 0) || abs($sum - $total) > 0.5} {
+    stop [format "%s worst slack %.1f ps and TNS %.1f ps disagree with %d violating endpoints summing to %.1f ps" \
+      $check $worst $total $violations $sum]
+  }
+  set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count $path_count \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
   if {![llength $crossing]} {
     stop "no $check path crosses a partition boundary"
   }
@@ -327,18 +434,95 @@ foreach side $checks {
   set to [get_full_name [$path_end pin]]
   progress [format "%s worst %.1f ps, TNS %.1f ps, %d violating endpoints, crossing %.1f ps from %s to %s" \
     $check $worst $total $violations $crossing_slack $from $to]
-  lappend row_lines [format "%s\t%s\t%s\t%.1f\t%.1f\t%d\t%.1f\t%s -> %s" \
-    $mode $corner $check $worst $total $violations $crossing_slack $from $to]
-  report_checks -path_delay $side -group_path_count 3 -format end -digits 1 >> $report
-  report_checks -path_delay $side -through $boundary -group_path_count $path_count -endpoint_path_count 1 \
-    -unique_paths_to_endpoint -sort_by_slack -format end -digits 1 >> $report
+  lappend row_lines [format "timing\t%s\t%.1f\t%.1f\t%d" $check $worst $total $violations]
+  lappend row_lines [format "crossing\t%s\t%.1f\t%s -> %s" $check $crossing_slack $from $to]
+  set crossing_lines [describe [lrange $crossing 0 [expr {$path_count - 1}]]]
+  set worst_ends [find_timing_paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -sort_by_slack]
+  list_ends "$check: worst endpoints" [describe [lrange $worst_ends 0 [expr {$path_count - 1}]]]
+  list_ends "$check: worst endpoints through partition pins" $crossing_lines
+  section "$check: worst paths through partition pins in full"
   report_checks -path_delay $side -through $boundary -group_path_count 3 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 }
 
-# Keep the rows for the summary table
+# Time scan_en into every SE pin
+# The mode's own reports hold scan_en (capture) or the scan flops' SE pins
+# (shift) constant. Both are freed here, so that scan_en is timed at the test
+# clock's period, with its 4.0 ns input budget, into the SE pin of every scan
+# flop and clock gate of both levels, where it falls before each capture edge
+# and rises after it.
+if {$mode in {shift capture}} {
+  set scan_flops [get_cells -filter "ref_name =~ SDFH*" {* u_partition_*/*}]
+  set clock_gates [get_cells -filter "ref_name =~ ICG*" {* u_partition_*/*}]
+  set enable_pins [get_pins -of_objects [concat $scan_flops $clock_gates] -filter "lib_pin_name == SE"]
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set period [get_property [get_clocks clk] period]
+  progress [format "scan_en freed into %d scan flops and %d clock gates, clk period %.0f ps" \
+    [llength $scan_flops] [llength $clock_gates] $period]
+  foreach side $checks {
+    set check [dict get {max setup min hold} $side]
+    set path_ends [find_timing_paths -from [get_ports scan_en] -to $enable_pins -path_delay $side \
+      -group_path_count [llength $enable_pins] -endpoint_path_count 1 -sort_by_slack]
+    set timed {}
+    foreach path_end $path_ends {
+      set name [get_full_name [$path_end pin]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![dict exists $timed $name] || $slack < [dict get $timed $name]} {
+        dict set timed $name $slack
+      }
+    }
+    set failing [dict filter $timed script {name slack} {expr {$slack < 0}}]
+    set violations [dict size $failing]
+    set total [tcl::mathop::+ 0.0 {*}[dict values $failing]]
+    set constant {}
+    set unchecked {}
+    foreach pin $enable_pins {
+      set name [get_full_name $pin]
+      if {[dict exists $timed $name]} continue
+      if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        lappend constant $name
+      } else {
+        lappend unchecked $name
+      }
+    }
+    if {[llength $path_ends]} {
+      set path_end [lindex $path_ends 0]
+      set worst [format %.1f [sta::time_sta_ui [$path_end slack]]]
+      set endpoint [get_full_name [$path_end pin]]
+    } else {
+      set worst none
+      set endpoint none
+    }
+    progress [format "scan_en %s: %d of %d SE pins timed, worst %s ps at %s, %d violating, %d held constant, %d without a %s check" \
+      $check [dict size $timed] [llength $enable_pins] $worst $endpoint $violations [llength $constant] \
+      [llength $unchecked] $check]
+    foreach kind {constant unchecked} {
+      if {[llength [set $kind]]} {
+        progress "scan_en $check [expr {$kind eq {constant} ? {held constant at} : {without a check at}}] [join [lrange [set $kind] 0 2] {, }]"
+      }
+    }
+    lappend row_lines [format "enable\t%s\t%d\t%d\t%d\t%d\t%s\t%.1f\t%d\t%s" $check [llength $enable_pins] \
+      [dict size $timed] [llength $constant] [llength $unchecked] $worst $total $violations $endpoint]
+    list_ends "scan_en $check: worst SE pins" [describe [lrange $path_ends 0 [expr {$path_count - 1}]]]
+    section "scan_en $check: SE pins without a check"
+    set file [open $report a]
+    set names [concat [lmap name $constant {string cat $name " (held constant)"}] $unchecked]
+    puts $file [expr {[llength $names] ? [join $names \n] : "none"}]
+    close $file
+    section "scan_en $check: worst path in full"
+    report_checks -from [get_ports scan_en] -to $enable_pins -path_delay $side -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $report
+  }
+}
+
+# Keep the figures for the summary
+lappend row_lines "elapsed\t[expr {[clock seconds] - $start}]"
 set file [open $rows w]
-puts $file "# $annotation_text, $clocks clocks, $leaf_count leaf cells"
 puts $file [join $row_lines \n]
 close $file
 progress "wrote $report and $rows"
