@@ -214,6 +214,24 @@ with the partitions).
      - 0
      - 0
      - 6086
+   * - t9 top on routed partition views (clean checkout), sign-off s6 and s7 against mended views
+     - top
+     - GDS, SIGNOFF OPEN
+     - -38.7
+     - n/a
+     - -71.1
+     - 0
+     - 0
+     - n/a
+   * - r3 outline 97.2 um, density 0.427, test controls, gate ECO; sign-off s8
+     - partition
+     - GDS, SIGNOFF PASS in s8 (record check written)
+     - +5.6
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 6061
 
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.
@@ -221,17 +239,5 @@ the placed levels are in ``pictures/``, written by ``make pictures``.
 Open items
 ----------
 
-* The partition's whole sign-off run s2 fails slack (hold -0.9 ps at FF on
-  two scan inputs), clocks (clock-pin slew 143.6 ps at TT behind the clock
-  gates, port register skew 68.5 ps at SS) and electrical (four ports
-  without a buffer), and its mutant bar is open. No repair was run on the
-  routed database.
-* The partition's routed utilization is 54.7% against the 54% target.
-* The top's whole sign-off run s3 fails structure, crossings, IR (2.22%
-  against 1.9%), slack (test ports in func mode, hold up to -29.7 ps),
-  clocks, electrical and levels, and its mutant bar is open.
-* Flat timing reads hold -9.3 ps at FF on 160 paths from the hub into the
-  partitions: the top is built against partition views written from the
-  partition's clock-tree database, not from its routed one.
-* The partition's register-file pairs face channels of 12.66 um, above the
-  plan's 10 um, because the outer macros sit flush with the core edges.
+The open items of the latest runs are kept in the README's status and in
+``signoff/pending``.

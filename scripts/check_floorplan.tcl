@@ -134,6 +134,10 @@ proc check_pins {pattern side x_low x_high} {
     if {![string match $pattern [string map {\\ {}} [$bterm getName]]]} {
       continue
     }
+    # Supply ports are the straps over the whole block, on no edge
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
     incr count
     lassign [side_of $bterm] found x y
     if {$found ne $side || $x < $x_low - 0.01 || $x > $x_high + 0.01} {

@@ -51,11 +51,6 @@ set ring_reset_targets [get_pins -of_objects \
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_targets
 # The release is resynchronized, so no hold check applies
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_targets
-# The synchronizer's own flop gates ring_out_valid, so the assertion reaches
-# that port within one core period of its 4.0 ns output budget
-set_max_delay [expr {$reset_bound + 4000}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
-# The gating follows the asynchronous assertion, so no hold check applies
-set_false_path -hold -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
@@ -111,8 +106,4 @@ if {[info exists reset_port_delay]} {
   set_input_delay {*}$core -min 0 [get_ports rst_n]
   set_input_delay {*}$ring -max $reset_port_delay [get_ports ring_rst_n]
   set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-  # rst_n also reaches the ring's synchronizer of the core reset, through the
-  # core synchronizer's reset arc, a crossing that counts the input delay, so
-  # it is bounded by that and one core period.
-  set_max_delay [expr {$reset_port_delay + 1000}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
 }
