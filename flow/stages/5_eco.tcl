@@ -96,11 +96,19 @@ progress "$setup_swaps cells swapped to LVT"
 # A faster gate has a shorter enable setup, but its gated clock comes earlier
 # too, so a swap stands only if the worst setup slack does not fall and the
 # worst hold slack stays above the lesser of its old value and 1 ps.
-set gate_swaps 0
+# The gates are listed first, since a swap leaves the found paths stale.
+set gate_names {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
   set pin [$path_end pin]
   if {[get_property $pin lib_pin_name] ne "ENA"} continue
-  set db_inst [sta::sta_to_db_inst [$pin instance]]
+  lappend gate_names [get_full_name [$pin instance]]
+}
+set gate_swaps 0
+foreach gate_name [lsort -unique $gate_names] {
+  set db_inst [[ord::get_db_block] findInst [string map {\\ {}} $gate_name]]
+  if {$db_inst eq "NULL"} {
+    error "5_eco: no instance $gate_name"
+  }
   set master [$db_inst getMaster]
   if {![string match ICG*_ASAP7_75t_R [$master getName]]} continue
   set setup_before [sta::worst_slack_cmd max]
