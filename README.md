@@ -22,89 +22,95 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 ## Status
 
 **The partition is signed off; the top is not.** The partition
-(`aar_partition`, run r2) gives SIGNOFF PASS in sign-off run s5. Its
-utilization, which `signoff` does not measure, is 55.1% against the 54%
-target and stands in `signoff/pending`, and its mutant bar is met only with
-the partition-level bench, which `signoff` counts outside a release (the
-top-level bench alone catches 25 of 30). The top (`hussar_aar`, run t9) has
-had a whole sign-off run, s7, which ends SIGNOFF OPEN: slack, clocks and mutants fail, each with its row in `signoff/pending`, and every other check passes. The top of run t9 was
-built against partition views whose bus pins had no timing arcs (record t9),
-so its clock tree and repairs never saw the paths between the hub and the
-partitions. The views are mended, and sign-off run s7 and the flat timing
-below judge the t9 database against them, but the top's database has not
-been rebuilt on the mended views: `make final` rebuilds it from its
-floorplan.
+(`aar_partition`, run r3) gives SIGNOFF PASS in sign-off run s8, in the
+modes `func`, `shift` and `capture`, at 53.9% utilization inside its die goal.
+The top (`hussar_aar`, run t10) has been rebuilt on the partition's views
+with the new test controls and routed with 0 violations. Its ECO, final and
+sign-off stages were still running when this status was written, so the
+top's column below gives run t9 and sign-off run s7 of the previous build,
+whose misses stand in `signoff/pending`.
 
-Both levels were built by make in a clean checkout: the partition's stages
-by the flow of commit `4ef2d55` up to routing and of commit `9e29d58` for
-its ECO and final stages (the later commits change no input of those
-stages), the top by the flow of commit `9e29d58`, and the partition's views
-again by commit `3b6cfb3`, on 2026-12-24 on this machine. Figures come
-from runs r2, t9, s5 and s7 of [runs/README.rst](runs/README.rst), with
-excerpts in [runs/excerpts](runs/excerpts).
+This build changed the test controls (every clock gate's test enable is
+`scan_en`, `test_mode` selects each reset port past its synchronizer, and a
+`capture` mode is signed off), grew the partition to 97.2 um for 54%
+utilization, set its placement density from its own utilization, balanced
+each partition's trunk to the median register latency that its views now
+carry, gave the views' boundary paths margins in the flow, branched far
+register clock pins off the tree, and swaps a clock gate whose enable misses
+to LVT in the routed ECO (records u1, d1, v2).
 
-| target (specification) | limit | partition (`aar_partition`, r2, s5) | top (`hussar_aar`, t9, s7) |
+The partition's stages were built by make in this checkout from commits
+`052520e` (synthesis to routing) to `039cc11` (ECO, final views), on
+2026-12-24 on this machine. Figures come from runs r3 and s8 (partition) and
+t9 and s7 (top) of [runs/README.rst](runs/README.rst), with excerpts in
+[runs/excerpts](runs/excerpts).
+
+| target (specification) | limit | partition (`aar_partition`, r3, s8) | top (`hussar_aar`, previous build t9, s7) |
 |---|---|---|---|
-| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +4.8, +146.5, +204.9 ps | **-38.7 ps**, +122.6, +199.0 ps (hub to `u_partition_3`) |
-| setup at SS (shift) | slack >= 0 at 100 MHz | +8.50 ns | +5.2 ps |
-| hold at SS, TT, FF (func and shift) | slack >= 0 | +27.4, +17.1, +11.2 ps | **-71.1, -58.7, -54.7 ps** (partition outputs into the hub) |
-| flat timing across the hierarchy | slack >= 0 | n/a | **setup -88.6 ps (func SS), hold -86.6 ps (SS), -62.4 ps (FF)** (`make flat-timing`) |
+| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +5.6, +155.7, +211.5 ps | **-38.7 ps**, +122.6, +199.0 ps |
+| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.08 ns, +9.01 ns | +5.2 ps (shift; capture not judged) |
+| hold at SS, TT, FF (all modes) | slack >= 0 | +18.3, +14.6, +2.4 ps | **-71.1, -58.7, -54.7 ps** |
+| flat timing across the hierarchy | slack >= 0 | n/a | **setup -88.6 ps, hold -86.6 ps (SS), -62.4 ps (FF)** |
 | DRC, LVS | no class beyond a stock block's; clean | pass; clean | pass; clean |
-| router violations | 0 | 0 | 0 |
-| static IR drop at the workload | 0.5% partition, 1.9% top | 0.18% VDD, 0.27% VSS (M7 pins) | 0.92% VDD, 0.93% VSS (22 bumps) |
-| power at the workload | none | 31.8 mW (24.0 mW SRAM estimate) | 147.2 mW |
-| clock-pin slew at TT | 60 ps | 42.6 ps | **124.2 ps** (13 ring synchronizer flops) |
-| port register skew | 50 ps | 39.1 ps at SS | **50.5 ps** at SS |
-| partition utilization | 54% (routed) | **55.1%** with macros | 80% with the partitions |
-| channels between partitions | at most 12 um | n/a | 9.98 and 10.03 um |
+| router violations | 0 | 0 | 0 (t10: 0) |
+| static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.30 mV) | 0.92% VDD, 0.93% VSS |
+| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 147.2 mW |
+| clock-pin slew at TT | 60 ps | 38.4 ps | **124.2 ps** |
+| port register skew | 50 ps | 41.6 ps | **50.5 ps** at SS |
+| utilization (routed, with macros) | 54% | 53.9% | n/a |
+| die area | goal 11,450 um2 partition, 64,000 um2 top | 11,421 um2 | 62,304 um2 (t10: 63,816 um2) |
 | SLVT share | at most 32% | 0% | 0% |
 | tile end to next tile's first beat | at most 272 cycles | 261 cycles | 261 cycles |
 | accumulate stall cycles | 0 | 0 | 0 |
-| coverage, lines and branches | 90% | pass | pass |
-| mutants, all modules | 26 of 30 | 26 of 30 (25 by the top-level bench) | **25 of 30** |
-| scan shift, every chain | pass | 4 of 4 (902 each) | 23 of 23 (16 partition, 3 of 879, 1 of 166) |
-| four-state start-up | no unknown control output | pass, 27 checks | pass, 11 checks |
+| coverage, lines and branches | 90% | 99.6%, 99.6% | pass |
+| mutants, design.json bench alone | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 27 of 30, 19 of 20 (function run of this RTL) |
+| scan shift and capture | pass | 13 of 13 | to run on t10 |
+| four-state start-up and test-mode change | no unknown control output | pass, 27 checks | to run on t10 |
+| clock gates' SE from `scan_en` | every gate | pass | to run on t10 |
 
 Bold figures miss their limit. The utilization, SLVT and channel figures
-come from `scripts/measure.tcl` on the final databases, the scan and
-four-state figures from `make scan-sim-<level>` and `make four-state-<level>`
-on the final netlists. The SRAMs count the specification's power estimate
-alone, because sign-off reads copies of their views without the kit's power
-(record i1). The SRAM power and the paths through the SRAMs rest on their
+come from `scripts/measure.tcl` on the final databases, the scan, four-state
+and test-enable figures from `make scan-sim-<level>`, `make
+four-state-<level>` and `make check-test-enable-<level>` on the final
+netlists. The SRAMs count the specification's power estimate alone (record
+i1), and the SRAM power and the paths through the SRAMs rest on their
 typical-only views and are estimates.
 
 ### Open items
 
-- The top is to be rebuilt on the mended partition views, and then repaired
-  across the partition boundary, which flat timing reads at -88.6 ps of setup
-  and -86.6 ps of hold.
-- The routed ECO swaps Vt only, because detailed routing in this OpenROAD
-  reroutes every net of a routed database (record e1_e2). Misses that need
-  new buffers, such as hold on the top's input ports, stay for the next
-  build.
-- The top's clock-tree script repeats the repair and report steps of the
-  partition's stage script; the two can share one file once the partition is
-  rebuilt.
-- The partition's utilization is 55.1% against 54%.
-- The mutant bars rest on survivors that change no port in specified
-  operation (`signoff/pending`).
-- `tb/unit/aar_partition_tb.sv` fails under random initial values, because it
-  judges outputs before reset has taken effect. No check runs it.
-- With `test_mode` high and `scan_en` low the netlists do not behave as the
-  RTL, because synthesis moved register enables into clock gates whose test
-  enable then holds them open. The interface holds both low in operation.
-- The specification leaves open what a reset shorter than its 40-cycle
-  minimum does, when a memory-test start that arrives during the clearing
-  pass completes, and where `in_open` falls in terms of the partition's
-  ports.
+- The top of run t10 is to be finished (ECO, final views, GDS) and judged by
+  `signoff run` in all three modes, flat timing, the scan, four-state and
+  test-enable checks, and the memory test on the whole final netlist
+  (`make bist-sim`).
+- The partition's views are optimistic at the boundary: their check arcs
+  carry no on-chip variation and assume a sharp edge, and their
+  clock-to-output is the late path alone, so flat timing read boundary paths
+  up to 60 ps worse than the views on run t9 (record v2). The flow works to
+  margins that cover the gap; the views and flat timing do not yet agree
+  within 10 ps.
+- Adding cells to a routed database is not practical here: detailed routing
+  after a 20-buffer ECO on the routed top was still iterating over the whole
+  design after more than an hour. The routed ECO swaps Vt only.
+- The partition's hold slack at FF is 2.4 ps, under the 4 to 6 ps by which
+  flat timing has read a block's hold worse than the block alone.
+- The partition's routing log of run r3 and its clock-tree log were lost
+  when two make invocations restarted those stages; the databases were not
+  changed (record u1).
+- The specification's three former gaps (a reset below its minimum, a memory
+  test started during the clearing pass, `in_open` at the partition's ports)
+  are settled, and the bench checks the first and the third. The second is
+  checked only by the partition-level bench.
+- A core reset pulse that spans no clock edge makes every later tile stream
+  one word late until a full reset, and a short core reset that the ring
+  misses leaves the configuration at 0. Both are below the specified minimum
+  and are stated in the specification.
 
 ### RTL freeze
 
-The RTL is frozen as of this commit. Later RTL changes need a reason from a
-report, a review or a failing test. The die of the partition is
-117.504 x 94.5 um (11,104 um2), routed at 55.1% utilization with its eight
-register files; the top's die is 560.088 x 111.24 um (62,304 um2), with the
-four partitions, two tile buffers and the hub's logic.
+The RTL is frozen. Since the freeze it changed once, for the test controls
+of the design review's rows T1 to T7. The partition's die is
+117.504 x 97.2 um (11,421 um2); the top's is 560.088 x 113.94 um
+(63,816 um2), with the four partitions, two tile buffers and the hub's logic.
 
 ## Tools
 
@@ -128,10 +134,16 @@ the project's own scripts on the final netlists and databases:
 
 | target | script | checks |
 |---|---|---|
-| `flat-timing` | `scripts/flat_timing.sh` | setup at SS, hold at SS and FF, both modes, top and partitions flat in sta |
-| `scan-sim-<level>` | `scripts/scan_shift.py` | a pattern through every chain, length and polarity, no unknown bit |
+| `flat-timing` | `scripts/flat_timing.sh` | setup at SS, hold at SS and FF, func, shift and capture, `scan_en` into every SE pin, top and partitions flat in sta |
+| `scan-sim-<level>` | `scripts/scan_shift.py` | a pattern through every chain, then a capture with `test_mode` high and one with each reset port asserted |
 | `four-state-<level>` | `scripts/four_state.py` | no control output unknown after reset, RTL and netlist, Icarus |
 | `measure-<level>` | `scripts/measure.tcl` | utilization, channels, SLVT share, port sides |
+| `check-test-enable-<level>` | `scripts/check_test_enable.py` | every clock gate's and scan flop's SE from `scan_en`, no `test_mode` at the partition |
+
+Outside `make signoff`, `make bist-sim` runs the memory test of all 34 macros
+from the ring on the final netlists with fault cases, `make handoff` writes
+the hand-off views of both levels after sign-off, and `make maps-<level>`
+draws density, congestion and IR maps.
 
 Each script prints its progress and fails when it cannot run.
 
@@ -142,5 +154,5 @@ The test command, which CI runs, is
 It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the partition through placement with `signoff run --early`
 and the floorplan check (and shows that check failing on a deliberately
-broken database), and the top's synthesis with `signoff run --early` on its
-netlist.
+broken database), the partition's unit bench from zeros, ones and random
+starts, and the top's synthesis with `signoff run --early` on its netlist.
