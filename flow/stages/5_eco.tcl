@@ -45,11 +45,13 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # Swap cells on the data paths of misses for their twins of the other Vt
-# The twins share footprint and pins, so the routing stands as it is. Detailed
-# routing of this version reroutes every net of a routed database, not only
-# the changed ones, so the ECO adds no cell. A cell is swapped only where the
-# slack of the other kind through it, at every corner, stays above its guard.
-# Each swap is written to the swap list.
+# The twins share footprint and pins, so the routing stands as it is. The ECO
+# adds no cell, because detailed routing after an added cell passes over the
+# whole die in every iteration, stops with DRT-1231 on pins of nets that no edit
+# touched, and flags the clock nets' pin wires against their non-default
+# spacing. A cell is swapped only where the slack of the other kind through
+# it, at every corner, stays above its guard. Each swap is written to the swap
+# list.
 proc swap_on_misses {path_delay slack_max from_suffix to_suffix guard_property guard rounds swaps} {
   set swapped 0
   for {set round 1} {$round <= $rounds} {incr round} {
