@@ -232,6 +232,15 @@ with the partitions).
      - 0
      - 0
      - 6061
+   * - t10 top on r3's views, median-latency trunks, boundary margins, far-pin branches, gate ECO; sign-off s9 and s10
+     - top
+     - GDS, SIGNOFF OPEN
+     - -17.4
+     - 0
+     - -10.9
+     - 0
+     - 0
+     - 51023
 
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.

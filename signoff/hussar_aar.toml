@@ -172,9 +172,16 @@ reason = "The BIST result is loaded at the core edge that raises the acknowledge
 # Asynchronous resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["ring_rst_n"]
 modes = ["func"]
-reason = "Each reset port reaches only its own aar_reset_sync, which asserts asynchronously and releases on the second edge of its clock."
+reason = "ring_rst_n reaches only its own aar_reset_sync, which asserts asynchronously and releases on the second edge of ring_clk, and whose select feeds the ring node's reset register alone."
+
+# The core reset's select passes the port on its B pin in every mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n reaches its aar_reset_sync and, through the B pin of the OA21 select, the core's synchronous resets. With test_mode at 0 the select is rst_n & stage2, and rst_n clears stage2 asynchronously, so a fall of rst_n only repeats the synchronizer's asynchronous assertion, and a rise is held off until stage2 rises on the second clk edge."
 
 # In the test modes test_mode may select the reset ports past their synchronizers
 [[crossing]]
