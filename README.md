@@ -24,11 +24,14 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 **The partition is signed off; the top is not.** The partition
 (`aar_partition`, run r3) gives SIGNOFF PASS in sign-off run s8, in the
 modes `func`, `shift` and `capture`, at 53.9% utilization inside its die goal.
-The top (`hussar_aar`, run t10) has been rebuilt on the partition's views
-with the new test controls and routed with 0 violations. Its ECO, final and
-sign-off stages were still running when this status was written, so the
-top's column below gives run t9 and sign-off run s7 of the previous build,
-whose misses stand in `signoff/pending`.
+The top (`hussar_aar`, run t10) was rebuilt on the partition's views with the
+new test controls and routed with 0 violations. Its whole sign-off run s9
+ends SIGNOFF FAIL: slack, clocks, electrical and macros miss by small
+margins (below), and crossings failed on the core reset's OA21 select, which
+is now listed as a crossing of its own. Every miss stands in
+`signoff/pending`, and sign-off run s10 on the same databases, with those
+rows, was running when this status was written. Flat timing meets on every
+path between the hub and the partitions; its misses are the top's own.
 
 This build changed the test controls (every clock gate's test enable is
 `scan_en`, `test_mode` selects each reset port past its synchronizer, and a
@@ -37,69 +40,89 @@ utilization, set its placement density from its own utilization, balanced
 each partition's trunk to the median register latency that its views now
 carry, gave the views' boundary paths margins in the flow, branched far
 register clock pins off the tree, and swaps a clock gate whose enable misses
-to LVT in the routed ECO (records u1, d1, v2).
+to LVT in the routed ECO (records u1, d1, v2, e3).
 
-The partition's stages were built by make in this checkout from commits
-`052520e` (synthesis to routing) to `039cc11` (ECO, final views), on
-2026-12-24 on this machine. Figures come from runs r3 and s8 (partition) and
-t9 and s7 (top) of [runs/README.rst](runs/README.rst), with excerpts in
+Both levels were built by make in this checkout on 2026-12-24 on this
+machine: the partition from commit `052520e` (synthesis to routing) to
+`039cc11` (ECO and final views), the top from `6c8bf8f` (clock tree) to
+`1389c75` (ECO and final stages, run directly). Figures come from runs r3,
+s8, t10 and s9 of [runs/README.rst](runs/README.rst), with excerpts in
 [runs/excerpts](runs/excerpts).
 
-| target (specification) | limit | partition (`aar_partition`, r3, s8) | top (`hussar_aar`, previous build t9, s7) |
+| target (specification) | limit | partition (`aar_partition`, r3, s8) | top (`hussar_aar`, t10, s9) |
 |---|---|---|---|
-| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +5.6, +155.7, +211.5 ps | **-38.7 ps**, +122.6, +199.0 ps |
-| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.08 ns, +9.01 ns | +5.2 ps (shift; capture not judged) |
-| hold at SS, TT, FF (all modes) | slack >= 0 | +18.3, +14.6, +2.4 ps | **-71.1, -58.7, -54.7 ps** |
-| flat timing across the hierarchy | slack >= 0 | n/a | **setup -88.6 ps, hold -86.6 ps (SS), -62.4 ps (FF)** |
+| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +5.6, +155.7, +211.5 ps | **-17.4 ps** (2 scan outputs), +125.2, +188.0 ps |
+| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.08 ns, +9.01 ns | +764.7 ps, +160.7 ps |
+| hold at SS, TT, FF (all modes) | slack >= 0 | +18.3, +14.6, +2.4 ps | **-1.3**, +4.1, **-10.9 ps** (12 endpoints in the crossbar) |
+| flat timing across the hierarchy | slack >= 0 | n/a | **setup -17.4 ps, hold -1.3 ps (SS), -10.9 ps (FF)**; boundary paths +86.8 ps setup, +36.6 ps hold |
 | DRC, LVS | no class beyond a stock block's; clean | pass; clean | pass; clean |
-| router violations | 0 | 0 | 0 (t10: 0) |
-| static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.30 mV) | 0.92% VDD, 0.93% VSS |
-| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 147.2 mW |
-| clock-pin slew at TT | 60 ps | 38.4 ps | **124.2 ps** |
-| port register skew | 50 ps | 41.6 ps | **50.5 ps** at SS |
+| router violations | 0 | 0 | 0 |
+| static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.30 mV) | 1.05% VDD, 0.93% VSS |
+| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 148.4 mW |
+| clock-pin slew at TT | 60 ps | 38.4 ps | 39.7 ps |
+| port register skew | 50 ps | 41.6 ps | **62.0 ps** at SS |
+| slew, capacitance, fanout | Liberty limits | pass | **5 pins at 382 to 388 ps** (limit 320) |
 | utilization (routed, with macros) | 54% | 53.9% | n/a |
-| die area | goal 11,450 um2 partition, 64,000 um2 top | 11,421 um2 | 62,304 um2 (t10: 63,816 um2) |
+| die area | goal 11,450 um2 partition, 64,000 um2 top | 11,421 um2 | 63,816 um2 |
+| channels between partitions | at most 12 um | n/a | 9.98 and 10.03 um |
 | SLVT share | at most 32% | 0% | 0% |
 | tile end to next tile's first beat | at most 272 cycles | 261 cycles | 261 cycles |
 | accumulate stall cycles | 0 | 0 | 0 |
-| coverage, lines and branches | 90% | 99.6%, 99.6% | pass |
-| mutants, design.json bench alone | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 27 of 30, 19 of 20 (function run of this RTL) |
-| scan shift and capture | pass | 13 of 13 | to run on t10 |
-| four-state start-up and test-mode change | no unknown control output | pass, 27 checks | to run on t10 |
-| clock gates' SE from `scan_en` | every gate | pass | to run on t10 |
+| coverage, lines and branches | 90% | 99.6%, 99.6% | 99.8%, 99.3% |
+| mutants, design.json bench alone | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 27 of 30, 19 of 20 |
+| scan shift and two capture phases | pass | pass | 37 of 37 |
+| four-state start-up and test-mode change | no unknown control output | pass | 15 of 15, RTL and netlist |
+| clock gates' SE from `scan_en` | every gate | pass | 4 of 4 |
+| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases (`make bist-sim`) |
 
 Bold figures miss their limit. The utilization, SLVT and channel figures
 come from `scripts/measure.tcl` on the final databases, the scan, four-state
 and test-enable figures from `make scan-sim-<level>`, `make
 four-state-<level>` and `make check-test-enable-<level>` on the final
-netlists. The SRAMs count the specification's power estimate alone (record
-i1), and the SRAM power and the paths through the SRAMs rest on their
-typical-only views and are estimates.
+netlists (excerpts in `runs/excerpts/own_checks.txt`). The SRAMs count the
+specification's power estimate alone (record i1), and the SRAM power and
+the paths through the SRAMs rest on their typical-only views and are
+estimates. The memory test on the whole netlist runs without delays, because
+Icarus could not read the routed delays in useful time (record b1).
 
 ### Open items
 
-- The top of run t10 is to be finished (ECO, final views, GDS) and judged by
-  `signoff run` in all three modes, flat timing, the scan, four-state and
-  test-enable checks, and the memory test on the whole final netlist
-  (`make bist-sim`).
-- The partition's views are optimistic at the boundary: their check arcs
-  carry no on-chip variation and assume a sharp edge, and their
-  clock-to-output is the late path alone, so flat timing read boundary paths
-  up to 60 ps worse than the views on run t9 (record v2). The flow works to
-  margins that cover the gap; the views and flat timing do not yet agree
-  within 10 ps.
+Each has its row in `signoff/pending`.
+
+- Top slack (`hussar_aar:slack`): two top scan chains end in the crossbar,
+  250 um from their west-edge ports, and miss the test ports' 450 ps func
+  budget by 17.4 ps; twelve crossbar hold endpoints miss by up to 10.9 ps at
+  FF. The global-route repair read them clean before its own re-estimate,
+  and the routed ECO can only swap Vt.
+- Top port register skew (`hussar_aar:clocks`): 62.0 ps at SS. The core
+  reset synchronizer's flop now gates `frag_ready` and `m_axis_tvalid`, so it
+  counts as a port register, and it is clocked 57 ps after the mean.
+- Top slew (`hussar_aar:electrical`): five long placement-buffer nets exceed
+  the 320 ps Liberty limit after detailed routing.
+- Top partition abstract (`hussar_aar:macros`): the top was placed and
+  routed against the partition's abstract from its global-routed database,
+  to start before the partition was routed, and is judged against the routed
+  partition's abstract, whose obstructions differ. The pins are the same,
+  and DRC and LVS of the flat layout pass.
+- Flat timing (`flat_timing`): the same top misses as above, and 181 SE pins
+  of the ring get no `scan_en` hold check, because `scan_en` is timed against
+  `clk` only.
+- The partition's views still disagree with flat timing on boundary paths by
+  more than 10 ps (views pessimistic in setup by 20 to 77 ps, optimistic in
+  hold by 65 to 87 ps at SS). The flow's boundary margins cover the gap, and
+  flat timing, which meets on all of them, is the judge (record v2).
 - Adding cells to a routed database is not practical here: detailed routing
-  after a 20-buffer ECO on the routed top was still iterating over the whole
-  design after more than an hour. The routed ECO swaps Vt only.
+  after a 20-buffer ECO passed over the whole die in every iteration and
+  stopped on untouched pins (record e3).
 - The partition's hold slack at FF is 2.4 ps, under the 4 to 6 ps by which
-  flat timing has read a block's hold worse than the block alone.
-- The partition's routing log of run r3 and its clock-tree log were lost
-  when two make invocations restarted those stages; the databases were not
-  changed (record u1).
-- The specification's three former gaps (a reset below its minimum, a memory
-  test started during the clearing pass, `in_open` at the partition's ports)
-  are settled, and the bench checks the first and the third. The second is
-  checked only by the partition-level bench.
+  flat timing has read a block's hold worse than alone; flat timing of this
+  build reads no partition-internal hold miss.
+- The partition's routing and clock-tree logs of run r3 were lost when two
+  make invocations restarted those stages; the databases were not changed
+  (record u1). `make` now sees the partition's stamps as stale, so a
+  `make signoff` rebuilds it.
+- The release (`signoff run --release`, `make handoff`, the tag) was not
+  reached.
 - A core reset pulse that spans no clock edge makes every later tile stream
   one word late until a full reset, and a short core reset that the ring
   misses leaves the configuration at 0. Both are below the specified minimum
