@@ -262,3 +262,72 @@ arc into the partition's clock and data. The last step joins the three into
 timed alone is flagged, since the view then does not match its netlist and
 SPEF. The script fails on a missing file, on a path whose parts do not give
 its slack again and on a partition pin that it cannot name.
+
+Run t10
+-------
+
+The fix of the first cause went into the flow: the partition's abstract
+stage writes its median register latency at each corner (345.0 ps at SS,
+256.6 ps at TT and 206.9 ps at FF on run r3), and the top's clock stage
+balances each trunk on its own to the top's median. The second cause was
+not fixed in the model. The flow SDC gives the partitions' clock pins 90 ps
+of setup and 30 ps of hold uncertainty and the hub registers that partition
+outputs reach 24 ps of hold, so that repair covers the gap, and flat timing
+is the judge.
+
+At the clock stage of t10 the four partitions came within 8 ps of the top's
+median at SS (591.9, 586.3, 584.5 and 583.6 ps against 584.4 ps, with
+placement parasitics and the views of the partition's global-routed
+database). Routed and flat, the partitions' registers sit at 610.9, 604.5,
+575.2 and 569.9 ps at SS, so the routed trunks spread 41 ps again, the two
+western ones late. The views of the routed partition put its median 8 ps
+earlier than those of the global-routed one that the top was balanced to.
+
+Boundary paths of t10, from ``scripts/boundary_compare.sh build ss func``
+and ``build ff func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - direction
+     - worst view-based (ps)
+     - worst flat (ps)
+     - flat less view on the 20 worst
+   * - setup, SS
+     - hub to partition
+     - +60.3
+     - +86.8
+     - +18 to +77
+   * - setup, SS
+     - partition to hub
+     - +97.1
+     - +115.8
+     - +17 to +23
+   * - hold, SS
+     - hub to partition
+     - +100.4
+     - +35.4
+     - -65 to -87
+   * - hold, SS
+     - partition to hub
+     - +70.9
+     - +36.6
+     - -34 to -36
+   * - hold, FF
+     - hub to partition
+     - +27.8
+     - +3.6
+     - about -24
+   * - hold, FF
+     - partition to hub
+     - +36.4
+     - +17.3
+     - about -19
+
+Every boundary path meets in flat timing, the judge, but the views and flat
+timing do not agree within 10 ps. In setup the views are now pessimistic,
+in hold optimistic, and the script flags 40 check arcs that differ by more
+than 1 ps from the partition timed alone. The remaining work is in the
+model: views written with the partition's own derates and a realistic input
+edge, or a separate early clock-to-output table.
