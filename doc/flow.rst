@@ -251,16 +251,23 @@ with chains of up to 36 delay buffers. The top has a clock-tree script of its
 own, ``flow/hussar_aar/clock.tcl``, which feeds each partition's pin through
 a trunk of ``BUFx12f`` from the clock port's net, one stage per 60 um of the
 longest trunk (five stages for 271 um), spread evenly on the line from the
-port to the pin. Every trunk has the same number of stages, so their delays
-match. Hung directly on the tree's root net, as the partition's stage script
+port to the pin. Every trunk has the same number of stages. Hung directly on the tree's root net, as the partition's stage script
 would do, the pins of the outer partitions saw a 500 ps edge, which the
 partition's view turns into some 150 ps more hold at every input, and hold
-repair ran out of buffers (RSZ-0060). After the trunks are built, buffers go
-ahead of the top's tree, one at a time, until the median register latency of
-the top and of the partitions (the trunk's arrival plus the view's
-``max_clock_tree_path``) differ by less than 12 ps at SS. In the trial on the
-early views that took twelve buffers, and the median reached 587 ps at the
-top and 597 ps in the partitions.
+repair ran out of buffers (RSZ-0060). After the trunks are built, each
+partition is balanced on its own, because trunks of equal stages on unequal
+wires left the partitions 55 ps apart. A partition's register latency is its
+pin's arrival plus its median register latency from the clock port, which the
+abstract stage writes beside each view (``aar_partition_<corner>.latency``);
+the view's ``max_clock_tree_path`` is the latest register's and put the
+target 39 ps late. Buffers go ahead of the top's tree while the latest
+partition is more than 12 ps after the top's median, and ahead of each
+partition's pin while it is more than 12 ps early, at SS. Register clock pins
+more than 50 um from their leaf buffer then get a branch of the same depth,
+a copy of the leaf's parent beside it driving a copy of the leaf at the
+pins' centre, because such a leaf routed on M2 slowed their edge to 124 ps.
+The steps that both levels share, the tree build and the repair and report
+steps, are in ``flow/lib/cts_stage.tcl``.
 
 The tree builder treats clock gates like macros and delays them to the
 registers' insertion delay, so that much of each partition's 400 ps or so of
@@ -269,8 +276,9 @@ the others by their gate's own branch, except behind the memory-test gates,
 which sit two gates deep and came out 68 ps early at SS. Port budgets count
 from the mean arrival, so a port register far from the mean loses the
 difference from its port's budget. ``delay_early_port_registers`` puts a
-``BUFx4`` ahead of every port register more than 30 ps early at SS, one leaf
-net at a time, and repeats that up to four times.
+``BUFx4`` ahead of every port register more than 30 ps early at SS (15 ps at
+the top, whose routed tree moved its mean 18 ps later than the estimate),
+one leaf net at a time, and repeats that up to four times.
 
 The SDC is read again once the tree is built, with ``::clock_tree_built``
 set, so that the port budgets count from the registers' mean clock arrival.
