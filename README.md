@@ -70,9 +70,9 @@ s8, t10 and s9 of [runs/README.rst](runs/README.rst), with excerpts in
 | accumulate stall cycles | 0 | 0 | 0 |
 | coverage, lines and branches | 90% | 99.6%, 99.6% | 99.8%, 99.3% |
 | mutants, design.json bench alone | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 27 of 30, 19 of 20 |
-| scan shift and two capture phases | pass | pass | 37 of 37 |
-| four-state start-up and test-mode change | no unknown control output | pass | 15 of 15, RTL and netlist |
-| clock gates' SE from `scan_en` | every gate | pass | 4 of 4 |
+| scan shift and two capture phases | pass | 13 of 13 | 37 of 37 |
+| four-state start-up and test-mode change | no unknown control output | 27 of 27 | 15 of 15, RTL and netlist |
+| clock gates' SE from `scan_en` | every gate | 3 of 3 | 4 of 4 |
 | memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases (`make bist-sim`) |
 
 Bold figures miss their limit. The utilization, SLVT and channel figures
