@@ -25,13 +25,14 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 (`aar_partition`, run r3) gives SIGNOFF PASS in sign-off run s8, in the
 modes `func`, `shift` and `capture`, at 53.9% utilization inside its die goal.
 The top (`hussar_aar`, run t10) was rebuilt on the partition's views with the
-new test controls and routed with 0 violations. Its whole sign-off run s9
-ends SIGNOFF FAIL: slack, clocks, electrical and macros miss by small
-margins (below), and crossings failed on the core reset's OA21 select, which
-is now listed as a crossing of its own. Every miss stands in
-`signoff/pending`, and sign-off run s10 on the same databases, with those
-rows, was running when this status was written. Flat timing meets on every
-path between the hub and the partitions; its misses are the top's own.
+new test controls and routed with 0 violations. Its whole sign-off run s10
+ends SIGNOFF OPEN: slack, clocks, electrical and macros miss by small margins
+(below), each with its row in `signoff/pending`, and every other check passes,
+crossings included. The run s9 before it, which recorded the figures, ended
+FAIL on those three checks before their rows were written and on the core
+reset's OA21 select, which is now listed as a crossing of its own. Flat
+timing meets on every path between the hub and the partitions; its misses
+are the top's own.
 
 This build changed the test controls (every clock gate's test enable is
 `scan_en`, `test_mode` selects each reset port past its synchronizer, and a
@@ -46,10 +47,10 @@ Both levels were built by make in this checkout on 2026-12-24 on this
 machine: the partition from commit `052520e` (synthesis to routing) to
 `039cc11` (ECO and final views), the top from `6c8bf8f` (clock tree) to
 `1389c75` (ECO and final stages, run directly). Figures come from runs r3,
-s8, t10 and s9 of [runs/README.rst](runs/README.rst), with excerpts in
+s8, t10, s9 and s10 of [runs/README.rst](runs/README.rst), with excerpts in
 [runs/excerpts](runs/excerpts).
 
-| target (specification) | limit | partition (`aar_partition`, r3, s8) | top (`hussar_aar`, t10, s9) |
+| target (specification) | limit | partition (`aar_partition`, r3, s8) | top (`hussar_aar`, t10, s9 and s10) |
 |---|---|---|---|
 | setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +5.6, +155.7, +211.5 ps | **-17.4 ps** (2 scan outputs), +125.2, +188.0 ps |
 | setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.08 ns, +9.01 ns | +764.7 ps, +160.7 ps |
