@@ -44,6 +44,12 @@ report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# A level's own repairs on the incrementally routed design, from its setup
+if {[info exists route_repair_script]} {
+  progress "source $route_repair_script"
+  source $route_repair_script
+}
 write_db $build/5_1_grt.odb
 
 # Fill the rows
