@@ -34,6 +34,9 @@ views.hussar_aar := $(partition_views)
 cts_script.aar_partition := flow/stages/4_cts.tcl
 cts_script.hussar_aar := flow/hussar_aar/clock.tcl
 
+# Repairs of the routing stage that a level adds, named in its setup
+route_repair.hussar_aar := flow/hussar_aar/route_repair.tcl
+
 # Inputs of each stage
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
 synth.inputs = $(rtl.$(1)) flow/stages/1_synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
@@ -46,7 +49,7 @@ stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-route.inputs = $(call stage.inputs,$(1),4_cts,5_route)
+route.inputs = $(call stage.inputs,$(1),4_cts,5_route) $(route_repair.$(1))
 eco.inputs = $(call stage.inputs,$(1),5_route,5_eco)
 final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))

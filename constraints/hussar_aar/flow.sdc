@@ -14,6 +14,12 @@ set enable_port_delay 4000
 set reset_port_delay 4000
 source constraints/hussar_aar/ports.sdc
 
+# Give the outputs of the top's own chains 60 ps more in the flow
+# Their chains end wherever placement leaves the last flop, up to 250 um from
+# the port, and on run t10 the routed wire of two of them read 35 ps slower
+# than the global-route estimate that repair had met.
+set_output_delay {*}$core -max [expr {$test_port_delay + 60}] [get_ports {scan_out[16] scan_out[17] scan_out[18]}]
+
 # scan_en reaches only the SE pins of the scan flops and the clock gates, in
 # the partitions too, and the tester changes it only while both clocks run at
 # the 100 MHz test rate, so its setup takes ten core periods.

@@ -30,11 +30,8 @@ proc build_trunk {port_net iterm stages buffer_master} {
   $iterm connect $net
 }
 
-# Median latency of a block's registers at a corner: its pin's arrival and its own tree, in ps
-proc block_register_arrival {iterm corner} {
-  global block_latency
-  set master_name [[[$iterm getInst] getMaster] getName]
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+# Clock arrival at a pin at a corner, in ps
+proc pin_clock_arrival {pin corner} {
   set arrival ""
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
     if {[dict exists $corners $corner]} {
@@ -44,10 +41,18 @@ proc block_register_arrival {iterm corner} {
   if {$arrival eq ""} {
     error "clock: no clock arrival at [get_full_name $pin]"
   }
+  return $arrival
+}
+
+# Median latency of a block's registers at a corner: its pin's arrival and its own tree, in ps
+proc block_register_arrival {iterm corner} {
+  global block_latency
+  set master_name [[[$iterm getInst] getMaster] getName]
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set latency_file [open $block_latency($master_name,$corner)]
   set latency [string trim [read $latency_file]]
   close $latency_file
-  return [expr {$arrival + $latency}]
+  return [expr {[pin_clock_arrival $pin $corner] + $latency}]
 }
 
 # Build the register tree
@@ -151,6 +156,58 @@ dict for {net_name pins} $far_pins {
   }
 }
 puts "clock: $count branches for register clock pins more than 50 um from their leaf buffer"
+
+# Feed late branches from further up the tree
+# The branch's long wire slows the edge at its lower buffer, and on run t10 it
+# put u_core_reset.stage2_reg, a port register, 57 ps after the mean at TT. A
+# branch whose registers are more than 20 ps after their clock's median at SS
+# takes its feed from one buffer further up, unless that leaves it more than
+# 20 ps early.
+set_propagated_clock [all_clocks]
+proc branch_lateness {pins} {
+  estimate_parasitics -placement
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_clock_arrival $pin ss]}]
+  }
+  set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [[lindex $pins 0] vertices] 0] rise]] 0]
+  set arrivals {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    if {[dict exists $corners ss]} {
+      lappend arrivals [sta::time_sta_ui [dict get $corners ss]]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [expr {$sum / [llength $pins] - [lindex $arrivals [expr {[llength $arrivals] / 2}]]}]
+}
+for {set index 0} {$index < $count} {incr index} {
+  set upper [$block findInst clkbuf_branch_$index]
+  set pins {}
+  foreach iterm [[$block findNet clknet_far_$index] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set lateness [branch_lateness $pins]
+  puts [format "clock: clkbuf_branch_%d registers %.1f ps from their clock's median at SS" $index $lateness]
+  while {$lateness > 20.0} {
+    set feed [[$upper findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    [$upper findITerm A] disconnect
+    [$upper findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+    set earlier [branch_lateness $pins]
+    if {$earlier < -20.0} {
+      [$upper findITerm A] disconnect
+      [$upper findITerm A] connect $feed
+      break
+    }
+    set lateness $earlier
+    puts [format "clock: clkbuf_branch_%d fed from %s, its registers %.1f ps from their clock's median" \
+            $index [[[$upper findITerm A] getNet] getName] $lateness]
+  }
+}
 
 # Feed the partitions through trunks of equal depth from the clock port
 # A partition's clock pin hung on the tree's root net lies up to 230 um from

@@ -44,6 +44,9 @@ set cts_cluster_diameter 40
 set setup_margin 10
 set hold_margin 15
 
+# Repairs of the routing stage after its common ones
+set route_repair_script flow/hussar_aar/route_repair.tcl
+
 # Global routing capacity taken off each layer
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
