@@ -34,32 +34,40 @@ proc port_register_offsets {} {
 }
 
 # Balance the port registers on the global routes
-# The clock stage delays early port registers on placement parasitics, and on
-# run t10 a group delayed there came out 62 ps late, while the global-route
-# estimate of every port register's offset from the mean came within 9 ps of
-# the routed one. Delay buffers that now feed registers over 25 ps late are
-# removed. The resizer removes them, because editing the nets directly, or
-# inserting a buffer, during an incremental global route stopped OpenROAD.
-for {set round 1} {$round <= 2} {incr round} {
+# The clock stage balances port registers on placement parasitics, and on run
+# t10 a crossbar group delayed there came out 62 ps late, while the
+# global-route estimate of every port register's offset from the mean came
+# within 9 ps of the routed one. The clock buffer that drives port registers
+# more than 25 ps late takes its input from one buffer further up the tree.
+# The pins are moved in the database, because removing or inserting a cell
+# during an incremental global route stopped OpenROAD (EST-0104).
+for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
-  set late_buffers {}
   set offsets [port_register_offsets]
+  set late_drivers {}
   foreach {pin offset} $offsets {
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$offset > 25.0 && $driver ne "NULL" && [string match clkdelay_* [[$driver getInst] getName]]} {
-      dict set late_buffers [[$driver getInst] getName] 1
+    if {$offset > 25.0} {
+      dict set late_drivers [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] 1
     }
   }
   set sorted [lsort -real [dict values $offsets]]
-  progress [format "port registers from %.1f to %.1f ps of their mean at SS, %d delay buffers feed late ones" \
-              [lindex $sorted 0] [lindex $sorted end] [dict size $late_buffers]]
-  if {![dict size $late_buffers]} break
+  progress [format "port registers from %.1f to %.1f ps of their mean at SS, %d clock buffers drive late ones" \
+              [lindex $sorted 0] [lindex $sorted end] [dict size $late_drivers]]
 
-  # The list is never empty here, since an empty one removes every buffer
   global_route -start_incremental
-  remove_buffers {*}[dict keys $late_buffers]
-  detailed_placement
+  set moved 0
+  foreach driver [dict keys $late_drivers] {
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
+    set feed [[[$parent getInst] findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $feed
+    puts "route_repair: [$driver getName] fed from [$feed getName]"
+    incr moved
+  }
   global_route -end_incremental
+  if {!$moved} break
 }
 
 # Repair again on the new global routes
