@@ -461,6 +461,17 @@ if {$mode in {shift capture}} {
   } else {
     unset_case_analysis [get_ports scan_en]
   }
+  # Time scan_en against ring_clk too, from the ring's own reference pin
+  # The SDC times scan_en against clk alone and bounds its path into the ring,
+  # which gives the ring's SE pins a setup check and no hold check. The copy
+  # on ring_clk reaches the ring's pins alone.
+  set ring_reference {}
+  if {$clocks eq "propagated"} {
+    set ring_reference [list -reference_pin [get_pins [dict get $references ring_clk]]]
+  }
+  set_input_delay -add_delay -clock ring_clk {*}$ring_reference -max 4000 [get_ports scan_en]
+  set_input_delay -add_delay -clock ring_clk {*}$ring_reference -min 0 [get_ports scan_en]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
   set period [get_property [get_clocks clk] period]
   progress [format "scan_en freed into %d scan flops and %d clock gates, clk period %.0f ps" \
     [llength $scan_flops] [llength $clock_gates] $period]

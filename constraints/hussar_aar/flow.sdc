@@ -42,25 +42,12 @@ set_multicycle_path 9 -hold -from [get_ports rst_n] -to [get_clocks clk]
 # estimates miss
 set_max_transition 250 [current_design]
 
-# Boundary margins for the partition views
-# The views' check arcs carry no on-chip variation and assume a BUFx4 edge at
-# the pin, and their clock-to-output comes from the late path alone, so flat
-# timing read the boundary paths up to 60 ps worse in setup and 22 ps and 16 ps
-# worse in hold than the views did. Repair works to these totals, and the
-# sign-off modes keep 30 ps and 8 ps, with flat timing as the judge.
+# Setup margin for the partition views
+# The views' setup arcs carry the partition's derates and the pin's edge, and
+# read up to 9 ps optimistic against flat timing on the 20 worst boundary
+# paths (record v2), so repair gets 10 ps more on the partitions' clock pins.
+# A pin uncertainty replaces the clock's, so this is the total.
 set partition_clock_pins [get_pins -quiet u_partition_*/clk]
 if {[llength $partition_clock_pins]} {
-  set_clock_uncertainty -setup 90 $partition_clock_pins
-  set_clock_uncertainty -hold 30 $partition_clock_pins
-  set partition_outputs [get_pins -of_objects [get_cells u_partition_*] -filter "direction == output"]
-  set hub_clock_pins {}
-  foreach path [find_timing_paths -through $partition_outputs -path_delay min \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
-    if {[get_property $endpoint direction] ne "input"} continue
-    lappend hub_clock_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter is_register_clock]
-  }
-  if {[llength $hub_clock_pins]} {
-    set_clock_uncertainty -hold 24 [lsort -unique $hub_clock_pins]
-  }
+  set_clock_uncertainty -setup 40 $partition_clock_pins
 }
