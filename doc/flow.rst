@@ -68,7 +68,18 @@ driving cell would be counted into every arc of the view. From the final
 database, whose bus ports are joined, ``write_timing_model`` declares each
 bus with no member and writes its bits as separate pins, and the stage moves
 the bits into their buses, without which the top links its pins to empty
-members that have no arc. Views of the
+members that have no arc. The views are then made to agree with flat timing
+of both netlists on the boundary paths (record v2). The ports carry no load
+in the session, since ``write_timing_model`` would add it to every pin
+capacitance and clock-to-output table and the top loads the pins again.
+Every setup and hold arc is timed again with the partition's 5% derates,
+from an ideal source, and written as a table over the clock pin's edge and
+the data pin's edge, because the tool writes scalars at the driving cell's
+edge and leaves the derates out. Each clock-to-output arc gets an early copy
+for hold, the late table less the gap between the late and early paths. The
+two copies carry the conditions ``scan_en | !scan_en`` and
+``!scan_en | scan_en``, which always hold, because OpenSTA merges two
+unconditioned arcs between the same pins. Views of the
 partition's clock-tree database, with placement parasitics, differ from the
 routed partition's by more than the latency: on the database of run r1 their
 clock-to-output delays were 40 ps later at FF (82 ps at SS) and their input
@@ -266,6 +277,9 @@ partition's pin while it is more than 12 ps early, at SS. Register clock pins
 more than 50 um from their leaf buffer then get a branch of the same depth,
 a copy of the leaf's parent beside it driving a copy of the leaf at the
 pins' centre, because such a leaf routed on M2 slowed their edge to 124 ps.
+A branch's long wire slows the edge at its lower buffer, so a branch whose
+registers are more than 20 ps after their clock's median at SS takes its
+feed from one buffer further up, unless that leaves it more than 20 ps early.
 The steps that both levels share, the tree build and the repair and report
 steps, are in ``flow/lib/cts_stage.tcl``.
 
@@ -298,6 +312,21 @@ M2, 30% of M3, 20% above), repairs setup and hold again on the global-route
 parasitics, fills the rows with both flavors' fillers and routes in detail.
 The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
 and above.
+
+A level can add repairs to the routing stage in a script that its setup
+names (``route_repair_script``). The top's, ``flow/hussar_aar/route_repair.tcl``,
+first balances the port registers on the global routes. The clock buffer that
+drives port registers more than 25 ps after their clock's mean at SS takes its
+input from one buffer further up, in up to three rounds, because the
+global-route estimate of each port register's offset came within 9 ps of the
+routed one, while the clock stage's placement estimate had left a crossbar
+group 62 ps late. It then repairs slew, setup and hold twice more on the new
+global routes, because the incremental route that ends each repair moves the
+spine's long nets, and on run t10 the estimate after it read slew misses up to
+829 ps, setup at -52 ps and hold at -28 ps that the first repair had not seen.
+Cells are neither removed nor inserted outside the resizer's repairs during
+the incremental route, since both stopped OpenROAD (EST-0104 and a floating
+point exception).
 
 ``5_eco.tcl`` is the timing ECO on the routed database. Its first session
 extracts the routed wires and swaps cells for their twins of the other

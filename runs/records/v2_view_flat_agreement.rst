@@ -331,3 +331,87 @@ in hold optimistic, and the script flags 40 check arcs that differ by more
 than 1 ps from the partition timed alone. The remaining work is in the
 model: views written with the partition's own derates and a realistic input
 edge, or a separate early clock-to-output table.
+
+Views written with the partition's derates and edges
+----------------------------------------------------
+
+The views now carry what flat timing sees at the boundary. The abstract stage
+(``flow/stages/abstract.tcl``) makes four changes after
+``write_timing_model``, in the same one-corner session:
+
+* The port loads of ``ports.sdc`` are set to zero before the view is
+  written. ``write_timing_model`` had added the 10 fF of each port to the
+  pin's capacitance (10.58 fF for 0.58 fF), to the load of every
+  clock-to-output table (15.4 ps on ``px_color[1]`` at SS) and, through the
+  driving cell, about 20 ps into every check arc. This was a fourth cause,
+  found while reproducing the figures above, and the reason why the script
+  flagged 40 check arcs.
+* Every setup and hold arc is timed again with the 5% derates on, from an
+  ideal source, and written as a table over the clock pin's edge (5, 25 and
+  60 ps) and the data pin's edge (10, 40, 80, 160 and 320 ps). Each port's
+  constant comes from its worst path, and each table point from the port's
+  slack and arrival at that pair of edges.
+* Each clock-to-output arc gets an early copy, the late table less the gap
+  between the late and early arrivals timed without derates (21.9 ps on
+  ``px_color[1]`` at SS, 31.0 ps on ``bist_fail[7]``). OpenSTA merges two
+  arcs between the same pins unless their conditions differ, and reads no
+  ``ocv_derate`` group, so the copies carry the conditions
+  ``scan_en | !scan_en`` and ``!scan_en | scan_en``, which always hold. The
+  top then takes the late copy for setup and the early one for hold, with
+  ``scan_en`` free, at 0 and at 1 (checked in a small netlist).
+* The rewrite stops on a check arc without a timed value, a timed port
+  without an arc and an output without an early arrival. Each of the three
+  was seen to stop it on a broken input.
+
+Compared on the t10 top with views written from the r3 partition, flat
+slack less view-based slack on the 20 worst endpoints of each check and
+direction (``scripts/boundary_compare.sh``, ``func``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check and direction
+     - views of r3 as built
+     - views written as above
+   * - setup SS, hub to partition
+     - +11.6 to +77.0
+     - -3.4 to -1.5
+   * - setup SS, partition to hub
+     - +16.9 to +22.6
+     - -7.3 to -1.4
+   * - hold SS, hub to partition
+     - -87.1 to -65.0
+     - -2.7 to +0.7
+   * - hold SS, partition to hub
+     - -36.2 to -33.7
+     - +3.4 to +3.8
+   * - hold FF, hub to partition
+     - -38.5 to -23.7
+     - +0.3 to +8.1
+   * - hold FF, partition to hub
+     - -19.3 to -17.2
+     - +1.2 to +1.5
+   * - setup FF, hub to partition
+     - -5.3 to +21.6
+     - -9.0 to -0.9
+   * - setup FF, partition to hub
+     - +9.1 to +19.3
+     - -1.8 to +7.0
+
+All 160 rows agree within 10 ps. The views are now up to 9.0 ps optimistic in
+setup and slightly pessimistic in hold, so the flow SDC keeps 10 ps of extra
+setup uncertainty on the partitions' clock pins and drops the other boundary
+margins. The largest remaining gaps start or end at a top port (``scan_in``
+at -8.8 ps, of which -8.0 ps is the launch clock), where the port budget's
+reference moves in flat timing as described above.
+
+Limits of the model: each table point comes from the worst path through the
+pin, so other endpoints of the same pin are covered pessimistically; the
+early tables are exact only where the late and early paths share the output
+driver; the clock-to-output tables and the tree latency still assume an ideal
+clock edge; and the always-true conditions depend on how OpenSTA treats
+conditional arcs. Each corner's session now takes about three minutes in
+place of one. The ``shift`` and ``capture`` modes and the TT corner were not
+compared, and the partition step of ``boundary_compare`` still splits the
+check arcs at the ``BUFx4`` edge without derates, so its split of a check
+arc's difference no longer applies.
