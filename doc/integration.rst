@@ -241,7 +241,14 @@ there for flat timing and for checking the top.
      - Timing arcs at the ports alone, one corner a file, written from the
        routed level with its extracted parasitics. The arcs include the
        clock insertion delay. Paths through the SRAMs rest on their
-       typical-only views with a 10% derate and are estimates.
+       typical-only views with a 10% derate and are estimates. In the
+       partition's views each setup and hold arc is a table over the clock
+       and data edges with the partition's 5% derates inside, and each
+       clock-to-output arc has a late and an early copy. The copies carry
+       the conditions ``scan_en | !scan_en`` and ``!scan_en | scan_en``,
+       which always hold, so that a timer keeps both, and a timer that
+       ignores conditions reads the late copy for hold as well, which is
+       pessimistic.
    * - final netlist
      - Kit cells and SRAM instances. Simulate the SRAMs with the project's
        models in ``rtl/macro_models``, because the kit's models do not match
