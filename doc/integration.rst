@@ -246,9 +246,8 @@ there for flat timing and for checking the top.
        and data edges with the partition's 5% derates inside, and each
        clock-to-output arc has a late and an early copy. The copies carry
        the conditions ``scan_en | !scan_en`` and ``!scan_en | scan_en``,
-       which always hold, so that a timer keeps both, and a timer that
-       ignores conditions reads the late copy for hold as well, which is
-       pessimistic.
+       which always hold, so that OpenSTA keeps both and takes the late
+       copy for setup and the early one for hold.
    * - final netlist
      - Kit cells and SRAM instances. Simulate the SRAMs with the project's
        models in ``rtl/macro_models``, because the kit's models do not match
