@@ -48,7 +48,10 @@ set hold_margin 15
 set route_repair_script flow/hussar_aar/route_repair.tcl
 
 # Global routing capacity taken off each layer
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# With 20% off M4 to M7, the incremental route of the hold repair at global
+# route on run t11 stopped on a local hot spot (GRT-0232), while the whole
+# route used 16% of the capacity. The router asked for 11%.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
 # Fillers
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
