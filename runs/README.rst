@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run below was made on this machine with four threads, and detailed
-routing with eight (ten for the top's routing from run t9 on). Slack is the worst setup slack against the flow SDC at
+routing with eight (ten for the top's routing from run t9 on), except t11
+and t12, whose stages before routing ran with six. Slack is the worst setup slack against the flow SDC at
 SS, with 5% OCV and 30 ps of uncertainty, and hold is the worst at SS and FF.
 Up to placement the clocks are ideal and the parasitics are placement
 estimates, so hold says little there. Clock-tree runs use placement
@@ -241,6 +242,33 @@ with the partitions).
      - 0
      - 0
      - 51023
+   * - r4 r3's placement routed again by the current stages, views with derated check tables; sign-off s11 and s12 (record r4_t11)
+     - partition
+     - GDS, SIGNOFF PASS in s11 and s12 (record check written in s12)
+     - +19.1
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 6114
+   * - t11 top on r4's views, late branches fed higher, port registers balanced and repaired again at global route
+     - top
+     - global route, hold repair stopped (GRT-0232)
+     - -44.9 before repair
+     - n/a
+     - -14.3 before repair
+     - 0 before repair
+     - n/a
+     - n/a
+   * - t12 as t11, 10% off M4 to M7 in global routing
+     - top
+     - see the README's status
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.

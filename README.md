@@ -11,8 +11,6 @@ crossbar, the spine, two 256x128 tile buffers, the stream output and an
 
 ![hussar_aar after routing](runs/pictures/hussar_aar_final.png)
 
-![aar_partition after routing](runs/pictures/aar_partition_final.png)
-
 The specification is [doc/specification.rst](doc/specification.rst), the
 user's view of the ports and registers [doc/interface.rst](doc/interface.rst),
 the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
@@ -22,55 +20,50 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 ## Status
 
 **The partition is signed off; the top is not.** The partition
-(`aar_partition`, run r3) gives SIGNOFF PASS in sign-off run s8, in the
-modes `func`, `shift` and `capture`, at 53.9% utilization inside its die goal.
-The top (`hussar_aar`, run t10) was rebuilt on the partition's views with the
-new test controls and routed with 0 violations. Its whole sign-off run s10
-ends SIGNOFF OPEN: slack, clocks, electrical and macros miss by small margins
-(below), each with its row in `signoff/pending`, and every other check passes,
-crossings included. The run s9 before it, which recorded the figures, ended
-FAIL on those three checks before their rows were written and on the core
-reset's OA21 select, which is now listed as a crossing of its own. Flat
-timing meets on every path between the hub and the partitions; its misses
-are the top's own.
+(`aar_partition`, run r4) gives SIGNOFF PASS in sign-off run s11, in the
+modes `func`, `shift` and `capture`, at 53.8% utilization inside its die
+goal. Its timing views now agree with flat timing within 10 ps on the 20
+worst boundary endpoints of every check (record v2).
 
-This build changed the test controls (every clock gate's test enable is
-`scan_en`, `test_mode` selects each reset port past its synchronizer, and a
-`capture` mode is signed off), grew the partition to 97.2 um for 54%
-utilization, set its placement density from its own utilization, balanced
-each partition's trunk to the median register latency that its views now
-carry, gave the views' boundary paths margins in the flow, branched far
-register clock pins off the tree, and swaps a clock gate whose enable misses
-to LVT in the routed ECO (records u1, d1, v2, e3).
+The top (`hussar_aar`) has no sign-off run on these views. Its last one,
+s10 of run t10, was built on the partition's earlier views and ended
+SIGNOFF OPEN on slack, clocks, electrical and macros, each with its row in
+`signoff/pending`; the top column below gives its figures. The rebuild on
+the new views, run t11, stopped in the hold repair at global route on a
+local hot spot (GRT-0232), and its successor t12, with more routing
+capacity on M4 to M7, was still routing when these figures were written
+(record r4_t11).
 
-Both levels were built by make in this checkout on 2026-12-24 on this
-machine: the partition from commit `052520e` (synthesis to routing) to
-`039cc11` (ECO and final views), the top from `6c8bf8f` (clock tree) to
-`1389c75` (ECO and final stages, run directly). Figures come from runs r3,
-s8, t10, s9 and s10 of [runs/README.rst](runs/README.rst), with excerpts in
+Run r4 was built by make in this checkout on 2026-12-24 from r3's
+placement and a clock-tree database whose inputs matched the checkout,
+through routing (commit `a9754cf`), ECO, final and views (commit `fa04d5c`,
+whose flow files are those of `0ec127e`), and signed off at `fa04d5c`. The top's t10
+figures come from commit `1389c75`. Figures come from runs r4, s11, t10
+and s10 of [runs/README.rst](runs/README.rst), with excerpts in
 [runs/excerpts](runs/excerpts).
 
-| target (specification) | limit | partition (`aar_partition`, r3, s8) | top (`hussar_aar`, t10, s9 and s10) |
+| target (specification) | limit | partition (`aar_partition`, r4, s11) | top (`hussar_aar`, t10, s10, earlier views) |
 |---|---|---|---|
-| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +5.6, +155.7, +211.5 ps | **-17.4 ps** (2 scan outputs), +125.2, +188.0 ps |
-| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.08 ns, +9.01 ns | +764.7 ps, +160.7 ps |
-| hold at SS, TT, FF (all modes) | slack >= 0 | +18.3, +14.6, +2.4 ps | **-1.3**, +4.1, **-10.9 ps** (12 endpoints in the crossbar) |
-| flat timing across the hierarchy | slack >= 0 | n/a | **setup -17.4 ps, hold -1.3 ps (SS), -10.9 ps (FF)**; boundary paths +86.8 ps setup, +36.6 ps hold |
+| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +19.1, +155.1, +211.4 ps | **-17.4 ps** (2 scan outputs), +125.2, +188.0 ps |
+| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.10 ns, +9.02 ns | +764.7 ps, +160.7 ps |
+| hold at SS, TT, FF (all modes) | slack >= 0 | +16.4, +13.1, +2.4 ps | **-1.3**, +4.1, **-10.9 ps** (12 endpoints in the crossbar) |
+| flat timing across the hierarchy | slack >= 0 | n/a | **setup -17.4 ps, hold -1.3 ps (SS), -10.9 ps (FF)** on t10 with r3 |
+| views against flat timing, 20 worst boundary endpoints | within 10 ps | -9.0 to +8.1 ps (r3's netlist, t10's top) | n/a |
 | DRC, LVS | no class beyond a stock block's; clean | pass; clean | pass; clean |
 | router violations | 0 | 0 | 0 |
 | static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.30 mV) | 1.05% VDD, 0.93% VSS |
 | power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 148.4 mW |
-| clock-pin slew at TT | 60 ps | 38.4 ps | 39.7 ps |
-| port register skew | 50 ps | 41.6 ps | **62.0 ps** at SS |
+| clock-pin slew at TT | 60 ps | 39.4 ps | 39.7 ps |
+| port register skew | 50 ps | 39.0 ps | **62.0 ps** at SS |
 | slew, capacitance, fanout | Liberty limits | pass | **5 pins at 382 to 388 ps** (limit 320) |
-| utilization (routed, with macros) | 54% | 53.9% | n/a |
+| utilization (routed, with macros) | 54% | 53.8% | n/a |
 | die area | goal 11,450 um2 partition, 64,000 um2 top | 11,421 um2 | 63,816 um2 |
 | channels between partitions | at most 12 um | n/a | 9.98 and 10.03 um |
 | SLVT share | at most 32% | 0% | 0% |
 | tile end to next tile's first beat | at most 272 cycles | 261 cycles | 261 cycles |
 | accumulate stall cycles | 0 | 0 | 0 |
 | coverage, lines and branches | 90% | 99.6%, 99.6% | 99.8%, 99.3% |
-| mutants, design.json bench alone | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 27 of 30, 19 of 20 |
+| mutants, design.json bench alone | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 |
 | scan shift and two capture phases | pass | 13 of 13 | 37 of 37 |
 | four-state start-up and test-mode change | no unknown control output | 27 of 27 | 15 of 15, RTL and netlist |
 | clock gates' SE from `scan_en` | every gate | 3 of 3 | 4 of 4 |
@@ -84,46 +77,42 @@ netlists (excerpts in `runs/excerpts/own_checks.txt`). The SRAMs count the
 specification's power estimate alone (record i1), and the SRAM power and
 the paths through the SRAMs rest on their typical-only views and are
 estimates. The memory test on the whole netlist runs without delays, because
-Icarus could not read the routed delays in useful time (record b1).
+Icarus could not read the routed delays in useful time (record b1). The
+views' agreement was measured with `scripts/boundary_compare.sh` in `func`
+at SS and FF, with views written by the current abstract stage from r3's final
+netlist and t10's top, before r4 existed.
 
 ### Open items
 
-Each has its row in `signoff/pending`.
+Each top item has its row in `signoff/pending`, written for run t10.
 
-- Top slack (`hussar_aar:slack`): two top scan chains end in the crossbar,
-  250 um from their west-edge ports, and miss the test ports' 450 ps func
-  budget by 17.4 ps; twelve crossbar hold endpoints miss by up to 10.9 ps at
-  FF. The global-route repair read them clean before its own re-estimate,
-  and the routed ECO can only swap Vt.
-- Top port register skew (`hussar_aar:clocks`): 62.0 ps at SS. The core
-  reset synchronizer's flop now gates `frag_ready` and `m_axis_tvalid`, so it
-  counts as a port register, and it is clocked 57 ps after the mean.
-- Top slew (`hussar_aar:electrical`): five long placement-buffer nets exceed
-  the 320 ps Liberty limit after detailed routing.
-- Top partition abstract (`hussar_aar:macros`): the top was placed and
-  routed against the partition's abstract from its global-routed database,
-  to start before the partition was routed, and is judged against the routed
-  partition's abstract, whose obstructions differ. The pins are the same,
-  and DRC and LVS of the flat layout pass.
-- Flat timing (`flat_timing`): the same top misses as above, and 181 SE pins
-  of the ring get no `scan_en` hold check, because `scan_en` is timed against
-  `clk` only.
-- The partition's views still disagree with flat timing on boundary paths by
-  more than 10 ps (views pessimistic in setup by 20 to 77 ps, optimistic in
-  hold by 65 to 87 ps at SS). The flow's boundary margins cover the gap, and
-  flat timing, which meets on all of them, is the judge (record v2).
-- Adding cells to a routed database is not practical here: detailed routing
-  after a 20-buffer ECO passed over the whole die in every iteration and
-  stopped on untouched pins (record e3).
+- The top is not built on the current views. Run t11 stopped at global
+  route and t12 had not reached sign-off (record r4_t11). The fixes that t11
+  and t12 carry for the rows below were measured on t10's databases only:
+  late far-pin branches fed from higher in the tree, port registers
+  balanced at global route (t10's worst +62.4 ps became +22.7 ps on its
+  estimate), two more repair rounds on the new global routes (t10's 30 slew
+  misses at the estimate went to none), and 60 ps more in the flow on the
+  top's own scan outputs.
+- Top slack (`hussar_aar:slack`), port register skew (`hussar_aar:clocks`)
+  and slew (`hussar_aar:electrical`): the t10 misses in the table.
+- Top partition abstract (`hussar_aar:macros`): t10 was placed and routed
+  against the abstract of the partition's global-routed database. The r4
+  abstract, from the routed partition, is the one that t11 and t12 use.
+- Flat timing (`flat_timing`): the top's misses above. `scan_en` is now also
+  timed against `ring_clk` into the ring's SE pins; on t10 with r3 in
+  `shift` at SS all 17,566 SE pins get a hold check, the worst at +81.4 ps.
+- IR hot spot: on t10 the hub's column between the tile buffers rises to
+  6.96 mV (0.99%) at its south end, more than 50 um from the nearest VDD
+  bump, within the top's 1.9% but not even (record i2). Finer M8 and M9
+  straps over the column or a bump row at its end were not tried.
+- Adding cells to a routed database was tried once on the top and was not
+  practical (record e3); the routed ECO swaps Vt only.
 - The partition's hold slack at FF is 2.4 ps, under the 4 to 6 ps by which
-  flat timing has read a block's hold worse than alone; flat timing of this
-  build reads no partition-internal hold miss.
-- The partition's routing and clock-tree logs of run r3 were lost when two
-  make invocations restarted those stages; the databases were not changed
-  (record u1). `make` now sees the partition's stamps as stale, so a
-  `make signoff` rebuilds it.
-- The release (`signoff run --release`, `make handoff`, the tag) was not
-  reached.
+  flat timing has read a block's hold worse than alone.
+- The release (`make signoff` from a clean checkout, `signoff run
+  --release`, `make handoff`, the tag) was not reached, because the top is
+  not signed off.
 - A core reset pulse that spans no clock edge makes every later tile stream
   one word late until a full reset, and a short core reset that the ring
   misses leaves the configuration at 0. Both are below the specified minimum
