@@ -415,3 +415,34 @@ place of one. The ``shift`` and ``capture`` modes and the TT corner were not
 compared, and the partition step of ``boundary_compare`` still splits the
 check arcs at the ``BUFx4`` edge without derates, so its split of a check
 arc's difference no longer applies.
+
+On run r4
+---------
+
+With the final netlist and views of partition run r4 and the top of t10,
+``scripts/boundary_compare.sh build ss func`` and ``build ff func`` give,
+flat less view-based slack on the 20 worst endpoints of each check and
+direction, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - hub to partition
+     - -2.9 to -1.5
+     - -1.1 to +0.7
+     - -8.9 to -0.9
+     - +0.3 to +8.9
+   * - partition to hub
+     - -7.8 to -2.0
+     - +3.4 to +3.8
+     - -2.1 to +7.0
+     - +1.2 to +1.4
+
+Every row agrees within 10 ps. The top of t10 was built on r3's earlier
+views, so its boundary slacks here are those of that layout, not of a top
+repaired on r4's views.

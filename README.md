@@ -48,7 +48,7 @@ and s10 of [runs/README.rst](runs/README.rst), with excerpts in
 | setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.10 ns, +9.02 ns | +764.7 ps, +160.7 ps |
 | hold at SS, TT, FF (all modes) | slack >= 0 | +16.4, +13.1, +2.4 ps | **-1.3**, +4.1, **-10.9 ps** (12 endpoints in the crossbar) |
 | flat timing across the hierarchy | slack >= 0 | n/a | **setup -17.4 ps, hold -1.3 ps (SS), -10.9 ps (FF)** on t10 with r3 |
-| views against flat timing, 20 worst boundary endpoints | within 10 ps | -9.0 to +8.1 ps (r3's netlist, t10's top) | n/a |
+| views against flat timing, 20 worst boundary endpoints | within 10 ps | -8.9 to +8.9 ps (r4 with t10's top) | n/a |
 | DRC, LVS | no class beyond a stock block's; clean | pass; clean | pass; clean |
 | router violations | 0 | 0 | 0 |
 | static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.30 mV) | 1.05% VDD, 0.93% VSS |
@@ -79,8 +79,7 @@ the paths through the SRAMs rest on their typical-only views and are
 estimates. The memory test on the whole netlist runs without delays, because
 Icarus could not read the routed delays in useful time (record b1). The
 views' agreement was measured with `scripts/boundary_compare.sh` in `func`
-at SS and FF, with views written by the current abstract stage from r3's final
-netlist and t10's top, before r4 existed.
+at SS and FF, on r4's final netlist and views with t10's top.
 
 ### Open items
 
