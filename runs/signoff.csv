@@ -2,18 +2,18 @@ name,figure,value
 aar_partition,bench_accumulate_stall_cycles,0
 aar_partition,bench_cycles,11288
 aar_partition,bench_turnaround_cycles,261
-aar_partition,cell_area_um2,3813.41
+aar_partition,cell_area_um2,3809.72
 aar_partition,core_area_um2,11357.9
 aar_partition,die_area_um2,11421.4
 aar_partition,excepted_endpoints,0
 aar_partition,exceptions,3
-aar_partition,hold_slack_ns,0.002393
+aar_partition,hold_slack_ns,0.002434
 aar_partition,period_ns,1
-aar_partition,power_mw,31.9769
-aar_partition,setup_slack_ns,0.005561
+aar_partition,power_mw,31.9803
+aar_partition,setup_slack_ns,0.019118
 aar_partition,synth_cells,18890
 aar_partition,timed_endpoints,23954
-aar_partition,wire_length_um,160613
+aar_partition,wire_length_um,160553
 hussar_aar,bench_accumulate_stall_cycles,0
 hussar_aar,bench_cycles,11288
 hussar_aar,bench_turnaround_cycles,261

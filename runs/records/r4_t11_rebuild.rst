@@ -14,7 +14,7 @@ routed again by the current routing, ECO and final stages. The routing stage too
 and the ECO swapped one cell and one clock gate to LVT. The abstract LEF of
 r4 is identical to r3's.
 
-Sign-off run s11 of r4 gives SIGNOFF PASS in ``func``, ``shift`` and
+Sign-off runs s11 and s12 (``--record``) of r4 give SIGNOFF PASS in ``func``, ``shift`` and
 ``capture``, with its figures within a few picoseconds of r3's:
 
 .. list-table::
@@ -22,7 +22,7 @@ Sign-off run s11 of r4 gives SIGNOFF PASS in ``func``, ``shift`` and
 
    * - figure
      - r3, s8
-     - r4, s11
+     - r4, s11 and s12
    * - setup at SS, TT, FF (func)
      - +5.6, +155.7, +211.5 ps
      - +19.1, +155.1, +211.4 ps

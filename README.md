@@ -20,7 +20,8 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 ## Status
 
 **The partition is signed off; the top is not.** The partition
-(`aar_partition`, run r4) gives SIGNOFF PASS in sign-off run s11, in the
+(`aar_partition`, run r4) gives SIGNOFF PASS in sign-off runs s11 and s12
+(which wrote `runs/signoff.csv`), in the
 modes `func`, `shift` and `capture`, at 53.8% utilization inside its die
 goal. Its timing views now agree with flat timing within 10 ps on the 20
 worst boundary endpoints of every check (record v2).
@@ -37,12 +38,13 @@ capacity on M4 to M7, was still routing when these figures were written
 Run r4 was built by make in this checkout on 2026-12-24 from r3's
 placement and a clock-tree database whose inputs matched the checkout,
 through routing (commit `a9754cf`), ECO, final and views (commit `fa04d5c`,
-whose flow files are those of `0ec127e`), and signed off at `fa04d5c`. The top's t10
-figures come from commit `1389c75`. Figures come from runs r4, s11, t10
+whose flow files are those of `0ec127e`), and signed off at `fa04d5c` (s11) and `49672f4` (s12); neither changed
+the partition's flow files after `0ec127e`. The top's t10
+figures come from commit `1389c75`. Figures come from runs r4, s11, s12, t10
 and s10 of [runs/README.rst](runs/README.rst), with excerpts in
 [runs/excerpts](runs/excerpts).
 
-| target (specification) | limit | partition (`aar_partition`, r4, s11) | top (`hussar_aar`, t10, s10, earlier views) |
+| target (specification) | limit | partition (`aar_partition`, r4, s11, s12) | top (`hussar_aar`, t10, s10, earlier views) |
 |---|---|---|---|
 | setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +19.1, +155.1, +211.4 ps | **-17.4 ps** (2 scan outputs), +125.2, +188.0 ps |
 | setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.10 ns, +9.02 ns | +764.7 ps, +160.7 ps |
