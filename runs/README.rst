@@ -262,12 +262,12 @@ with the partitions).
      - n/a
    * - t12 as t11, 10% off M4 to M7 in global routing
      - top
-     - see the README's status
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - detailed routing, 1,451 violations after eight iterations, stopped by the session's end
+     - +5.7 at global route
+     - 0
+     - +13.8 at global route
+     - 0
+     - 1451
      - n/a
 
 Records of the runs that decided something are in ``records/``. Pictures of

@@ -138,3 +138,23 @@ a buffer inserted during the incremental route stops OpenROAD. The first
 round's setup figure came after its incremental route, and the second round
 repaired it; slew, setup and hold then met the flow SDC's margins when
 detailed routing began, 55 minutes into the stage.
+
+Detailed routing of t12 converged slowly. The violations after each
+iteration from 02:36 on were 11,003, 4,873, 4,400, 2,502, 2,055, 1,726, 1,571
+and 1,451 at 04:30, with the later iterations taking about 10 minutes each
+on two of the ten threads, which shows the violations bunched in a few
+regions. After the seventh iteration they were mostly end-of-line keep-out
+(628), shorts (377) and cut spacing (144), the most on M4::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short              107     12    111      3     91      4     26      1     14      4      4
+    eolKeepOut         108      0    140      0    257      0     87      0     24      0     12
+
+The route of t10, with 20% off M4 to M7, had ended with no violation, so
+the lower adjustment that let t12's global route through its hold repair
+leaves detailed routing a fuller M4 to M7. The session ended with t12 in
+detailed routing, so it has no routed database, ECO, final stage or
+sign-off. The next attempt should keep 20% and cut what the common hold
+repair at global route has to do instead: on t11 and t12 the worst of its
+endpoints were the stream's scan inputs, whose clock the global-route
+estimate puts about 30 ps later than routing does.

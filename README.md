@@ -31,9 +31,10 @@ s10 of run t10, was built on the partition's earlier views and ended
 SIGNOFF OPEN on slack, clocks, electrical and macros, each with its row in
 `signoff/pending`; the top column below gives its figures. The rebuild on
 the new views, run t11, stopped in the hold repair at global route on a
-local hot spot (GRT-0232), and its successor t12, with more routing
-capacity on M4 to M7, was still routing when these figures were written
-(record r4_t11).
+local hot spot (GRT-0232). Its successor t12, with 10% in place of 20%
+off M4 to M7, met the flow SDC at global route (setup +5.7 ps, hold
++13.8 ps) but converged slowly in detailed routing, with 1,451 violations
+after eight iterations when the session ended (record r4_t11).
 
 Run r4 was built by make in this checkout on 2026-12-24 from r3's
 placement and a clock-tree database whose inputs matched the checkout,
@@ -88,7 +89,8 @@ at SS and FF, on r4's final netlist and views with t10's top.
 Each top item has its row in `signoff/pending`, written for run t10.
 
 - The top is not built on the current views. Run t11 stopped at global
-  route and t12 had not reached sign-off (record r4_t11). The fixes that t11
+  route, and t12 was still in detailed routing, 1,451 violations after
+  eight iterations, when the session ended (record r4_t11). The fixes that t11
   and t12 carry for the rows below were measured on t10's databases only:
   late far-pin branches fed from higher in the tree, port registers
   balanced at global route (t10's worst +62.4 ps became +22.7 ps on its
