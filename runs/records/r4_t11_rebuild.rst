@@ -143,7 +143,7 @@ Detailed routing of t12 converged slowly. The violations after each
 iteration from 02:36 on were 11,003, 4,873, 4,400, 2,502, 2,055, 1,726, 1,571
 and 1,451 at 04:30, with the later iterations taking about 10 minutes each
 on two of the ten threads, which shows the violations bunched in a few
-regions. After the seventh iteration they were mostly end-of-line keep-out
+regions. After the eighth iteration they were mostly end-of-line keep-out
 (628), shorts (377) and cut spacing (144), the most on M4::
 
     Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
