@@ -152,7 +152,7 @@ regions. After the eighth iteration they were mostly end-of-line keep-out
 
 The route of t10, with 20% off M4 to M7, had ended with no violation, so
 the lower adjustment that let t12's global route through its hold repair
-leaves detailed routing a fuller M4 to M7. The session ended with t12 in
+leaves detailed routing a fuller M4 to M7. Run t12 was stopped in
 detailed routing, so it has no routed database, ECO, final stage or
 sign-off. The next attempt should keep 20% and cut what the common hold
 repair at global route has to do instead: on t11 and t12 the worst of its

@@ -21,9 +21,8 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 **The partition is signed off; the top is not.** The partition
 (`aar_partition`, run r4) gives SIGNOFF PASS in sign-off runs s11 and s12
-(which wrote `runs/signoff.csv`), in the
-modes `func`, `shift` and `capture`, at 53.8% utilization inside its die
-goal. Its timing views now agree with flat timing within 10 ps on the 20
+(which wrote `runs/signoff.csv`), in the modes `func`, `shift` and
+`capture`, at 53.8% utilization inside its die goal. Its timing views now agree with flat timing within 10 ps on the 20
 worst boundary endpoints of every check (record v2).
 
 The top (`hussar_aar`) has no sign-off run on these views. Its last one,
@@ -34,14 +33,14 @@ the new views, run t11, stopped in the hold repair at global route on a
 local hot spot (GRT-0232). Its successor t12, with 10% in place of 20%
 off M4 to M7, met the flow SDC at global route (setup +5.7 ps, hold
 +13.8 ps) but converged slowly in detailed routing, with 1,451 violations
-after eight iterations when the session ended (record r4_t11).
+after eight iterations, and was stopped there (record r4_t11).
 
 Run r4 was built by make in this checkout on 2026-12-24 from r3's
 placement and a clock-tree database whose inputs matched the checkout,
 through routing (commit `a9754cf`), ECO, final and views (commit `fa04d5c`,
-whose flow files are those of `0ec127e`), and signed off at `fa04d5c` (s11) and `49672f4` (s12); neither changed
-the partition's flow files after `0ec127e`. The top's t10
-figures come from commit `1389c75`. Figures come from runs r4, s11, s12, t10
+whose flow files are those of `0ec127e`), and signed off at `fa04d5c`
+(s11) and `49672f4` (s12), neither of which changed the partition's flow
+files after `0ec127e`. The top's t10 figures come from commit `1389c75`. Figures come from runs r4, s11, s12, t10
 and s10 of [runs/README.rst](runs/README.rst), with excerpts in
 [runs/excerpts](runs/excerpts).
 
@@ -90,7 +89,7 @@ Each top item has its row in `signoff/pending`, written for run t10.
 
 - The top is not built on the current views. Run t11 stopped at global
   route, and t12 was still in detailed routing, 1,451 violations after
-  eight iterations, when the session ended (record r4_t11). The fixes that t11
+  eight iterations, when it was stopped (record r4_t11). The fixes that t11
   and t12 carry for the rows below were measured on t10's databases only:
   late far-pin branches fed from higher in the tree, port registers
   balanced at global route (t10's worst +62.4 ps became +22.7 ps on its
