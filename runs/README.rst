@@ -262,7 +262,7 @@ with the partitions).
      - n/a
    * - t12 as t11, 10% off M4 to M7 in global routing
      - top
-     - detailed routing, 1,451 violations after eight iterations, stopped by the session's end
+     - detailed routing, 1,451 violations after eight iterations, then stopped
      - +5.7 at global route
      - 0
      - +13.8 at global route

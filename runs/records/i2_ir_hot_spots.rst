@@ -44,8 +44,7 @@ Maps: ``runs/pictures/maps/aar_partition_r4_final_ir_vdd.png`` and
 Top t10
 -------
 
-The top's routed database of this session's build (t12) was not ready when
-this record was written, so the maps come from the routed database of run
+The top's run t12 has no routed database, so the maps come from the routed database of run
 t10, whose floorplan, grid and bumps t12 shares. At 215.8 mW the drop is not
 even. The four partitions' supply pins read 8.0 to 8.6 mV on VDD (up to
 1.22%), the spine along the north edge 3 to 5 mV, and the hub's column
@@ -78,8 +77,8 @@ top. The hub's south end is a local hot spot nonetheless: the nearest VDD
 bumps lie 50 um and more from it, and its column between the tile buffers is
 fed only by the core grid's straps. Straps on M8 and M9 at a finer pitch over
 the column, or a bump row at its south end, are the fix. Either changes the
-top's floorplan stage, and no rebuild fitted into this session after t12
-had started, so the hot spot stays open with these figures.
+top's floorplan stage, and no rebuild was run for it, so the hot spot stays
+open with these figures.
 
 Maps: ``runs/pictures/maps/hussar_aar_t10_final_ir_vdd.png`` and
 ``_ir_vss.png``, with density and congestion.
