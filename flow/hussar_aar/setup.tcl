@@ -48,10 +48,14 @@ set hold_margin 15
 set route_repair_script flow/hussar_aar/route_repair.tcl
 
 # Global routing capacity taken off each layer
-# With 20% off M4 to M7, the incremental route of the hold repair at global
-# route on run t11 stopped on a local hot spot (GRT-0232), while the whole
-# route used 16% of the capacity. The router asked for 11%.
-set route_adjustments {M2 0.5 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# Run t10 took 20% off M4 to M7 and routed in detail with no violation. Run
+# t12 took 10% off them, after the hold repair's incremental route of run
+# t11 had stopped on a local hot spot (GRT-0232), and its detailed routing
+# still had 1,348 violations after nine iterations, most of them end-of-line
+# keep-out and shorts on M2 to M4. Run t12's clock stage left 301 hold
+# endpoints at global route against t11's 562, and its repair added 39 hold
+# buffers, so the 20% of t10 is taken again.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # Fillers
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
