@@ -73,12 +73,77 @@ logic is packed at up to 95% density:
 
 Sign-off run s10 of t10 read 1.05% on VDD and 0.93% on VSS against the top's
 share of 1.9%, so the drop meets its limit with the partition's 0.19% on
-top. The hub's south end is a local hot spot nonetheless: the nearest VDD
-bumps lie 50 um and more from it, and its column between the tile buffers is
-fed only by the core grid's straps. Straps on M8 and M9 at a finer pitch over
-the column, or a bump row at its south end, are the fix. Either changes the
-top's floorplan stage, and no rebuild was run for it, so the hot spot stays
-open with these figures.
+top. The hub's south end is the worst point of the top's own logic: its
+VDD bump is the one at (280, 82) um, 82 um to the north, the two nearest
+VDD bumps of the other row stand over the tile buffers' outer edges, and
+the bump plan is the specification's (two rows on a 50 um pitch), so it
+cannot gain a bump. The worst point of the whole top, though, is at the
+partitions' supply pins, 1.6 mV above it.
+
+Grid variants on t10's routed database
+--------------------------------------
+
+To find which part of the grid sets the drop at the hub's south end,
+``scripts/ir_grid_variant.tcl`` removed t10's grid, built it again from a
+variant of ``flow/hussar_aar/pdn.tcl`` and wrote a copy of the database,
+and ``scripts/maps.tcl`` analyzed each copy at the same power virus. The
+variants change only the grid and are fit only for this analysis, since
+new straps may overlap signal wires. The unchanged script (``base``)
+reproduced t10's figures to the microvolt, so the grid is built again
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - change to pdn.tcl
+     - hub's south end, VDD (mV)
+     - partitions' pins, VDD / VSS (mV)
+     - hub's column, VSS (mV)
+   * - ``base``
+     - none
+     - 6.96
+     - 8.58 / 7.17
+     - 6.12
+   * - ``m7``
+     - M7 straps at a 5.4 um pitch in place of 10.8 um
+     - 6.46
+     - 8.58 / 7.14
+     - 5.75
+   * - ``m56``
+     - M5 and M6 straps at a 1.35 um pitch in place of 2.7 um
+     - 5.88
+     - 8.56 / 7.15
+     - 5.55 (worst bin now at (120, 45))
+   * - ``m89``
+     - M8 and M9 straps 2.0 um wide at a 5.0 um pitch in place of 6.0 um
+       (2.0 um is the layers' maximum width)
+     - 5.74
+     - 5.42 / 7.81
+     - 5.55
+
+Halving the M7 pitch takes 7% off the south end, halving the M5 and M6
+pitch 16%, and neither moves the worst point of the die, at the partitions'
+pins. The lower layers would give up twice their present share of tracks
+(M6 straps would take 43% of the layer) for 1.1 mV at a point that is
+already 1.6 mV under the die's worst. The M8 and M9 variant shows where the
+drop is set: with the straps at a 5 um pitch, the partitions' VDD pins drop
+from 8.58 to 5.42 mV while their VSS pins rise from 7.17 to 7.81 mV, so the
+drop at the partitions' pins follows how the straps of each rail fall under
+the 16 um bump pads and over the partitions' M7 pins, not the lower grid.
+A grid that places each rail's M8 and M9 straps in step with the bump pads
+would lower both rails; it was not built, and it changes the top's
+floorplan stage and so every later stage. The hub's south end stays at
+0.99% on t10 with these figures, within the top's share, and nothing was
+changed.
+
+The variants were run with
+
+.. code-block:: text
+
+   LEVEL=hussar_aar ODB=<t10 6_final.odb> PDN=<variant of pdn.tcl> OUTPUT=<copy>.odb \
+     openroad -exit -no_init scripts/ir_grid_variant.tcl
+   LEVEL=hussar_aar ODB=<copy>.odb OUT=<maps folder> openroad -exit -no_init scripts/maps.tcl
 
 Maps: ``runs/pictures/maps/hussar_aar_t10_final_ir_vdd.png`` and
 ``_ir_vss.png``, with density and congestion.
