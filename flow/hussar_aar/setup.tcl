@@ -24,6 +24,15 @@ set vts {LVT RVT}
 # Constraints
 set flow_sdc constraints/hussar_aar/flow.sdc
 
+# Placement density
+# At the fixed density of 0.60, run t13's placement filled the hub's 10 um bins
+# under the spine junction, north of the tile buffers, to 64 to 66%, and the
+# clock stage's buffers and the scan inputs' hold buffers took them to 89 to
+# 91%. The global route then saturated that junction. Standard cells fill
+# 9.9% of the free area at the floorplan, so a margin of 0.30 places at a
+# density of about 0.40 and leaves room for the later buffers.
+set place_density_margin 0.30
+
 # Routing
 set min_route_layer M2
 set max_route_layer M7
