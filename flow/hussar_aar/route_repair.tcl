@@ -54,20 +54,25 @@ for {set round 1} {$round <= 3} {incr round} {
   progress [format "port registers from %.1f to %.1f ps of their mean at SS, %d clock buffers drive late ones" \
               [lindex $sorted 0] [lindex $sorted end] [dict size $late_drivers]]
 
-  global_route -start_incremental
-  set moved 0
+  # Each late driver with a buffer above it takes that buffer's input net
+  set moves {}
   foreach driver [dict keys $late_drivers] {
     if {![string match BUF* [[$driver getMaster] getName]]} continue
     set parent [[[$driver findITerm A] getNet] getFirstOutput]
     if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
-    set feed [[[$parent getInst] findITerm A] getNet]
+    lappend moves $driver [[[$parent getInst] findITerm A] getNet]
+  }
+  # An incremental route with nothing changed, after one that moved a pin,
+  # left the parasitics inconsistent on run t14 (EST-0104), so none is opened
+  # without a move.
+  if {![llength $moves]} break
+  global_route -start_incremental
+  foreach {driver feed} $moves {
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect $feed
     puts "route_repair: [$driver getName] fed from [$feed getName]"
-    incr moved
   }
   global_route -end_incremental
-  if {!$moved} break
 }
 
 # Repair again on the new global routes
