@@ -13,6 +13,13 @@ route_threads.hussar_aar := 10
 KLAYOUT := klayout
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# Thread counts of each level's stages
+# A run repeats exactly only at the thread count that made it, so each level's
+# stages keep the count of its recorded runs: the top's stages ran with six
+# threads and its routing stage with ten.
+threads.aar_partition := $(THREADS)
+threads.hussar_aar := 6
+stage_openroad = openroad -exit -no_init -threads $(threads.$(1))
 STAMP := flow/stamp.sh
 
 # Sources of each level
@@ -121,25 +128,25 @@ build/%/1_synth.v: build/%/.inputs/synth.sha
 
 # Synthesized netlist with the RTL's bus ports, for sign-off
 build/%/1_synth_ports.v: build/%/1_synth.v flow/stages/1_ports.tcl flow/lib/ports.tcl
-	LEVEL=$* PHASE=join timeout 10m $(OPENROAD) flow/stages/1_ports.tcl
-	LEVEL=$* PHASE=write timeout 10m $(OPENROAD) flow/stages/1_ports.tcl
+	LEVEL=$* PHASE=join timeout 10m $(call stage_openroad,$*) flow/stages/1_ports.tcl
+	LEVEL=$* PHASE=write timeout 10m $(call stage_openroad,$*) flow/stages/1_ports.tcl
 
 build/hussar_aar/1_synth_ports.v: $(partition_views)
 
 # Floorplan and power grid
 build/%/2_floorplan.odb: build/%/.inputs/floorplan.sha
 	mkdir -p build/$*/.run && cp flow/stages/2_floorplan.tcl build/$*/.run/
-	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/2_floorplan.log build/$*/.run/2_floorplan.tcl
+	LEVEL=$* timeout 1h $(call stage_openroad,$*) -log build/$*/2_floorplan.log build/$*/.run/2_floorplan.tcl
 
 # Placement with scan
 build/%/3_place.odb: build/%/.inputs/place.sha
 	mkdir -p build/$*/.run && cp flow/stages/3_place.tcl build/$*/.run/
-	LEVEL=$* timeout 2h $(OPENROAD) -log build/$*/3_place.log build/$*/.run/3_place.tcl
+	LEVEL=$* timeout 2h $(call stage_openroad,$*) -log build/$*/3_place.log build/$*/.run/3_place.tcl
 
 # Clock tree and repair
 build/%/4_cts.odb: build/%/.inputs/cts.sha
 	mkdir -p build/$*/.run && cp $(cts_script.$*) build/$*/.run/4_cts.tcl
-	LEVEL=$* timeout 2h $(OPENROAD) -log build/$*/4_cts.log build/$*/.run/4_cts.tcl
+	LEVEL=$* timeout 2h $(call stage_openroad,$*) -log build/$*/4_cts.log build/$*/.run/4_cts.tcl
 
 # Global and detailed routing
 build/%/5_route.odb: build/%/.inputs/route.sha
@@ -152,13 +159,13 @@ build/%/5_eco.odb: build/%/.inputs/eco.sha
 	mkdir -p build/$*/.run && cp flow/stages/5_eco.tcl build/$*/.run/
 	LEVEL=$* PHASE=find timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  -log build/$*/5_eco.log build/$*/.run/5_eco.tcl
-	LEVEL=$* PHASE=apply timeout 1h $(OPENROAD) -log build/$*/5_eco_apply.log build/$*/.run/5_eco.tcl
+	LEVEL=$* PHASE=apply timeout 1h $(call stage_openroad,$*) -log build/$*/5_eco_apply.log build/$*/.run/5_eco.tcl
 
 # Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha
 	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl build/$*/.run/
-	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/6_final.log build/$*/.run/6_final.tcl
-	LEVEL=$* timeout 1h $(OPENROAD) -log build/$*/6_report.log build/$*/.run/6_report.tcl
+	LEVEL=$* timeout 1h $(call stage_openroad,$*) -log build/$*/6_final.log build/$*/.run/6_final.tcl
+	LEVEL=$* timeout 1h $(call stage_openroad,$*) -log build/$*/6_report.log build/$*/.run/6_report.tcl
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.def: build/%/6_final.spef ;
 
@@ -190,7 +197,7 @@ pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png runs/pictur
 
 # Static IR estimate on the placed levels, vectorless
 build/%/ir_3_place.txt: build/%/3_place.odb scripts/ir_estimate.tcl scripts/lib/ir.tcl scripts/lib/bumps.tcl
-	LEVEL=$* IR_STAGE=3_place timeout 30m $(OPENROAD) -log build/$*/ir_3_place.log scripts/ir_estimate.tcl
+	LEVEL=$* IR_STAGE=3_place timeout 30m $(call stage_openroad,$*) -log build/$*/ir_3_place.log scripts/ir_estimate.tcl
 
 build/hussar_aar/ir_3_place.txt: build/aar_partition/ir_3_place.txt
 
