@@ -39,8 +39,10 @@ proc port_register_offsets {} {
 # global-route estimate of every port register's offset from the mean came
 # within 9 ps of the routed one. The clock buffer that drives port registers
 # more than 25 ps late takes its input from one buffer further up the tree.
-# The pins are moved in the database, because removing or inserting a cell
-# during an incremental global route stopped OpenROAD (EST-0104).
+# The pins are moved through the timer's network edits, because removing or
+# inserting a cell during an incremental global route stopped OpenROAD
+# (EST-0104), and so did the next repair after a pin moved in the database
+# alone, on run t14.
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set offsets [port_register_offsets]
@@ -62,14 +64,13 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
     lappend moves $driver [[[$parent getInst] findITerm A] getNet]
   }
-  # An incremental route with nothing changed, after one that moved a pin,
-  # left the parasitics inconsistent on run t14 (EST-0104), so none is opened
-  # without a move.
+  # No incremental route is opened without a move
   if {![llength $moves]} break
   global_route -start_incremental
   foreach {driver feed} $moves {
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $feed
+    set pin [get_pins [$driver getName]/A]
+    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+    connect_pin [$feed getName] $pin
     puts "route_repair: [$driver getName] fed from [$feed getName]"
   }
   global_route -end_incremental
