@@ -33,48 +33,19 @@ proc port_register_offsets {} {
   return $offsets
 }
 
-# Balance the port registers on the global routes
-# The clock stage balances port registers on placement parasitics, and on run
-# t10 a crossbar group delayed there came out 62 ps late, while the
-# global-route estimate of every port register's offset from the mean came
-# within 9 ps of the routed one. The clock buffer that drives port registers
-# more than 25 ps late takes its input from one buffer further up the tree.
-# The pins are moved through the timer's network edits, because removing or
+# Report the port registers' offsets on the global routes
+# On run t10 a crossbar group balanced at the clock stage came out 62 ps late
+# after routing, while the global-route estimate of every port register's
+# offset from the mean came within 9 ps of the routed one. Feeding a late
+# clock buffer from one level further up the tree was tried here: removing or
 # inserting a cell during an incremental global route stopped OpenROAD
-# (EST-0104), and so did the next repair after a pin moved in the database
-# alone, on run t14.
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -global_routing
-  set offsets [port_register_offsets]
-  set late_drivers {}
-  foreach {pin offset} $offsets {
-    if {$offset > 25.0} {
-      dict set late_drivers [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] 1
-    }
-  }
-  set sorted [lsort -real [dict values $offsets]]
-  progress [format "port registers from %.1f to %.1f ps of their mean at SS, %d clock buffers drive late ones" \
-              [lindex $sorted 0] [lindex $sorted end] [dict size $late_drivers]]
-
-  # Each late driver with a buffer above it takes that buffer's input net
-  set moves {}
-  foreach driver [dict keys $late_drivers] {
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
-    set parent [[[$driver findITerm A] getNet] getFirstOutput]
-    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
-    lappend moves $driver [[[$parent getInst] findITerm A] getNet]
-  }
-  # No incremental route is opened without a move
-  if {![llength $moves]} break
-  global_route -start_incremental
-  foreach {driver feed} $moves {
-    set pin [get_pins [$driver getName]/A]
-    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
-    connect_pin [$feed getName] $pin
-    puts "route_repair: [$driver getName] fed from [$feed getName]"
-  }
-  global_route -end_incremental
-}
+# (EST-0104), and on run t14 so did the first repair after one input pin was
+# moved, whether the pin was moved in the database or through the timer's
+# network edits, inside an incremental route or before a full one. The stage
+# therefore only reports the offsets, which sign-off bounds at 50 ps.
+estimate_parasitics -global_routing
+set offsets [lsort -real [dict values [port_register_offsets]]]
+progress [format "port registers from %.1f to %.1f ps of their mean at SS" [lindex $offsets 0] [lindex $offsets end]]
 
 # Repair again on the new global routes
 # The incremental route that ends the first repair moves the repaired nets
