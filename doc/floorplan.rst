@@ -204,6 +204,17 @@ the fragment pins down to the stream output. A 2 um halo on every block
 removes the rows of the 4 um gaps beside the hub, which could hold nothing but
 taps.
 
+The top's placement density is set from its own figures too. Its standard
+cells fill 11.3% of the free area when the placer starts, after the scan
+flops are swapped in, and the placer is given that share plus 30 points
+(0.413). At the stock 0.60 (runs t10 to t13) the placer filled the 10 um
+bins of the hub under the spine junction, north of the tile buffers, to 64
+to 66%, the clock stage's buffers and the scan inputs' hold buffers took
+them to 89 to 91%, and the global route saturated the junction: the hold
+repair's incremental route stopped there (GRT-0232, run t11), and with less
+capacity held back, detailed routing could not clear it (run t12). At 0.413
+the same bins hold 46 to 49% after placement (run t14).
+
 Pins
 ~~~~
 

@@ -315,18 +315,18 @@ and above.
 
 A level can add repairs to the routing stage in a script that its setup
 names (``route_repair_script``). The top's, ``flow/hussar_aar/route_repair.tcl``,
-first balances the port registers on the global routes. The clock buffer that
-drives port registers more than 25 ps after their clock's mean at SS takes its
-input from one buffer further up, in up to three rounds, because the
-global-route estimate of each port register's offset came within 9 ps of the
-routed one, while the clock stage's placement estimate had left a crossbar
-group 62 ps late. It then repairs slew, setup and hold twice more on the new
-global routes, because the incremental route that ends each repair moves the
-spine's long nets, and on run t10 the estimate after it read slew misses up to
-829 ps, setup at -52 ps and hold at -28 ps that the first repair had not seen.
-Cells are neither removed nor inserted outside the resizer's repairs during
-the incremental route, since both stopped OpenROAD (EST-0104 and a floating
-point exception).
+first reports the port registers' offsets from their clock's mean at SS on
+the global routes, whose estimate came within 9 ps of the routed offsets on
+run t10. It moved no clock pin: feeding a late clock buffer from one level
+further up was tried, and on run t14 the first repair after a single moved
+pin stopped on EST-0104, whether the pin was moved in the database or
+through the timer's network edits. It then repairs slew, setup and hold
+twice more on the new global routes, because the incremental route that
+ends each repair moves the spine's long nets, and on run t10 the estimate
+after it read slew misses up to 829 ps, setup at -52 ps and hold at -28 ps
+that the first repair had not seen. Cells are neither removed nor inserted
+outside the resizer's repairs during the incremental route, since both
+stopped OpenROAD (EST-0104 and a floating point exception).
 
 ``5_eco.tcl`` is the timing ECO on the routed database. Its first session
 extracts the routed wires and swaps cells for their twins of the other
