@@ -17,16 +17,16 @@ aar_partition,wire_length_um,160553
 hussar_aar,bench_accumulate_stall_cycles,0
 hussar_aar,bench_cycles,11288
 hussar_aar,bench_turnaround_cycles,261
-hussar_aar,cell_area_um2,2441.16
+hussar_aar,cell_area_um2,2407.44
 hussar_aar,core_area_um2,63514
 hussar_aar,die_area_um2,63816.4
 hussar_aar,excepted_endpoints,582
 hussar_aar,exceptions,14
-hussar_aar,hold_slack_ns,-0.010877
+hussar_aar,hold_slack_ns,0.002705
 hussar_aar,max_delays_ns,20.45
 hussar_aar,period_ns,1
-hussar_aar,power_mw,148.398
-hussar_aar,setup_slack_ns,-0.01737
+hussar_aar,power_mw,148.074
+hussar_aar,setup_slack_ns,0.010843
 hussar_aar,synth_cells,8910
 hussar_aar,timed_endpoints,19956
-hussar_aar,wire_length_um,198005
+hussar_aar,wire_length_um,186507
