@@ -3,7 +3,7 @@ Runs
 
 Every run below was made on this machine with four threads, and detailed
 routing with eight (ten for the top's routing from run t9 on), except t11
-and t12, whose stages before routing ran with six. Slack is the worst setup slack against the flow SDC at
+to t14, whose stages before routing ran with six. Slack is the worst setup slack against the flow SDC at
 SS, with 5% OCV and 30 ps of uncertainty, and hold is the worst at SS and FF.
 Up to placement the clocks are ideal and the parasitics are placement
 estimates, so hold says little there. Clock-tree runs use placement
@@ -269,6 +269,24 @@ with the partitions).
      - 0
      - 1451
      - n/a
+   * - t13 as t12, 20% off M4 to M7 again (record t13_t14)
+     - top
+     - global route, stopped in the hold repair (562 endpoints, t11's figures)
+     - -44.9 before repair
+     - n/a
+     - -14.3 before repair
+     - 0 before repair
+     - n/a
+     - n/a
+   * - t14 placement density 0.413 from the free area's utilization, 20% off M4 to M7, no clock-pin moves at global route; sign-off s14, release runs (record t13_t14)
+     - top
+     - GDS, SIGNOFF PASS in s14 (record written)
+     - +7.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 50989
 
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.

@@ -114,8 +114,45 @@ extracted parasitics.
 Not checked
 -----------
 
-The netlists of the current RTL, in which the partition has no
-``test_mode`` port, were not yet routed, so the run on them is still to be
-made. Only one macro is faulty in each run, with the two fault kinds of the
+Only one macro is faulty in each run, with the two fault kinds of the
 models. A core or ring reset during the test is not part of this bench
 (the top-level testbench covers it on RTL).
+
+On the final netlists of runs r4 and t14
+----------------------------------------
+
+``make bist-sim`` ran on the final netlists of partition r4 and top t14,
+the ones that sign-off runs s12 and s14 judged, in which the partition has
+no ``test_mode`` port. Icarus Verilog without delays, as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - result
+     - simulation (s)
+   * - ``good``
+     - none
+     - pass
+     - 90
+   * - ``regfile``
+     - bit 5 stuck at 1, ``u_partition_2``, ``entry[1].pair[1]``
+     - pass
+     - 88
+   * - ``regfile_coupling``
+     - coupling, word 96 into word 32, ``u_partition_1``, ``entry[2].pair[0]``
+     - pass
+     - 88
+   * - ``tile_buffer``
+     - bit 5 stuck at 1, ``u_hub.u_tile_buffer.u_ram_1``
+     - pass
+     - 82
+   * - ``tile_buffer_coupling``
+     - coupling, word 96 into word 32, ``u_hub.u_tile_buffer.u_ram_0``
+     - pass
+     - 78
+
+Compilation took 31 s and the run 205 s with three simulations at a time.
+The same five cases had passed on r4 with t10's netlist before t14 was
+built (201 s). The delays stay out for the reasons above.

@@ -147,3 +147,22 @@ The variants were run with
 
 Maps: ``runs/pictures/maps/hussar_aar_t10_final_ir_vdd.png`` and
 ``_ir_vss.png``, with density and congestion.
+
+Top t14
+-------
+
+Run t14 keeps t10's grid and bumps, and its placement is spread more thinly
+under the spine junction (record t13_t14). ``make maps-hussar_aar
+MAP_STAGE=6_final`` at 214.7 mW gives nearly t10's picture: the partitions'
+VDD pins at 8.00 to 8.58 mV (up to 1.225%), the hub's south end at 6.84 mV
+(0.98%), VSS at the partitions' pins up to 7.17 mV. Sign-off run s14 reads
+1.22% on VDD (8.57 mV) and 0.94% on VSS (6.61 mV) against the top's share of
+1.9%, and its own analysis puts the worst VDD pin in the hub's column, at
+the clock branch buffer ``clkbuf_branch_0`` at (268.3, 17.8) um, with VSS's
+worst at ``clkbuf_branch_8`` beside it. So on t14 the hub's column holds
+sign-off's worst point of both rails, at 64% of the share, and it is not
+cleared: the variants above show that the lower grid's pitch takes at most
+18% off it, and the fix that the M8 and M9 variant points to, straps placed
+in step with the bump pads, was not built. Maps:
+``runs/pictures/maps/hussar_aar_t14_final_ir_vdd.png`` and ``_ir_vss.png``,
+with density and congestion.

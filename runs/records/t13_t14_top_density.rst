@@ -120,3 +120,82 @@ full global route (a session, whose estimate then also missed routes on
 other nets, EST-0026). The hook now only reports the
 offsets; t14's were -15.5 to +27.0 ps at global route, inside sign-off's
 50 ps.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing of t14 ended with no violation after eight iterations, in
+a routing stage of 60 minutes on ten threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - t12 (0.60, 10% off M4 to M7)
+     - t14 (0.413, 20% off M4 to M7)
+   * - 1
+     - 11,003
+     - 6,847
+   * - 2
+     - 4,873
+     - 1,224
+   * - 3
+     - 4,400
+     - 838
+   * - 4
+     - 2,502
+     - 92
+   * - 5
+     - 2,055
+     - 7
+   * - 6
+     - 1,726
+     - 2
+   * - 7
+     - 1,571
+     - 2
+   * - 8
+     - 1,451
+     - 0
+
+On the extracted routed database the flow SDC read setup +7.3 ps and hold
++6.5 ps, so the routed ECO found nothing to swap. Sign-off run s14 then gave
+SIGNOFF PASS in ``func``, ``shift`` and ``capture`` (``runs/excerpts/hussar_aar_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t10, s10
+     - t14, s14
+   * - setup at SS, TT, FF (func)
+     - -17.4, +125.2, +188.0 ps
+     - +10.8, +139.2, +203.4 ps
+   * - hold at SS, TT, FF
+     - -1.3, +4.1, -10.9 ps
+     - +17.5, +12.1, +2.7 ps
+   * - port register skew at SS, TT, FF (func)
+     - 62.0, 56.9, 57.5 ps
+     - 23.4, 30.3, 36.1 ps
+   * - clock-pin slew at TT
+     - 39.7 ps
+     - 44.5 ps
+   * - worst input slew at SS (limit 320 ps)
+     - 388 ps, 5 pins over
+     - 301 ps
+   * - IR drop, VDD and VSS
+     - 1.05%, 0.93%
+     - 1.22%, 0.94%
+   * - power at the workload
+     - 148.4 mW
+     - 148.1 mW
+   * - wire length
+     - 198.0 mm
+     - 186.5 mm
+
+Flat timing across the hierarchy with r4 (``make flat-timing``) met every
+check: setup +11.0 ps at SS in ``func``, hold +17.5 ps at SS and +3.1 ps at
+FF in every mode, and all 17,566 SE pins timed from ``scan_en`` in ``shift``
+and ``capture``, the worst hold +18.7 ps at FF (``runs/excerpts/flat_timing.txt``).
+The top's port registers were not moved at global route, and came out
+within 36.1 ps of their mean at every corner.

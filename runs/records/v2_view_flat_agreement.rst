@@ -446,3 +446,35 @@ direction, in ps:
 Every row agrees within 10 ps. The top of t10 was built on r3's earlier
 views, so its boundary slacks here are those of that layout, not of a top
 repaired on r4's views.
+
+On runs r4 and t14
+------------------
+
+The top of run t14 was built, repaired and signed off on r4's views. The
+same comparison on its final netlist and parasitics, 20 endpoints of each
+check and direction at SS and FF in ``func``, flat less view-based slack in
+ps (``runs/excerpts/boundary_views.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - hub to partition
+     - -2.0 to -1.6
+     - -2.7 to -0.1
+     - -7.7 to -0.9
+     - +0.1 to +4.7
+   * - partition to hub
+     - -7.9 to -3.3
+     - +3.3 to +3.5
+     - -2.7 to +5.8
+     - +1.2 to +1.3
+
+All 160 rows agree within 10 ps. The worst flat boundary paths of t14 are
+the configuration bus into ``u_partition_3`` at +57.7 ps setup and the
+``px_color`` paths into the gather queues at +52.6 ps hold, both at SS
+(``runs/excerpts/flat_timing.txt``).
