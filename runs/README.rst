@@ -242,7 +242,7 @@ with the partitions).
      - 0
      - 0
      - 51023
-   * - r4 r3's placement routed again by the current stages, views with derated check tables; sign-off s11 and s12 (record r4_t11)
+   * - r4 r3's placement routed again by the current stages, views with derated check tables; sign-off s11 and s12 (record r4_t11), release runs s13, s15, s18 and s20
      - partition
      - GDS, SIGNOFF PASS in s11 and s12 (record check written in s12)
      - +19.1
@@ -278,7 +278,7 @@ with the partitions).
      - 0 before repair
      - n/a
      - n/a
-   * - t14 placement density 0.413 from the free area's utilization, 20% off M4 to M7, no clock-pin moves at global route; sign-off s14, release runs (record t13_t14)
+   * - t14 placement density 0.413 from the free area's utilization, 20% off M4 to M7, no clock-pin moves at global route; sign-off s14, release runs s16, s17 and s19 (record t13_t14)
      - top
      - GDS, SIGNOFF PASS in s14 (record written)
      - +7.3
@@ -287,6 +287,14 @@ with the partitions).
      - 0
      - 0
      - 50989
+
+Sign-off runs s13 to s20 of 2026-12-25 are the closing and release runs:
+s13 (``--release``, partition) and s14 (``--record``, top) in the project's
+checkout; s15 and s16 (``make signoff``), s17 and s18 (``--release``) in a
+clean clone at commit ``fde9006``; s19 and s20 (``--release``, top and
+partition) in a second clean clone at ``fde9006`` where the lock check
+could run. Excerpts: ``excerpts/hussar_aar_signoff.txt``,
+``excerpts/aar_partition_release.txt`` and ``excerpts/release.txt``.
 
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.

@@ -19,45 +19,62 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 ## Status
 
-**The partition is signed off; the top is not.** The partition
-(`aar_partition`, run r4) gives SIGNOFF PASS in sign-off runs s11 and s12
-(which wrote `runs/signoff.csv`), in the modes `func`, `shift` and
-`capture`, at 53.8% utilization inside its die goal. Its timing views now agree with flat timing within 10 ps on the 20
-worst boundary endpoints of every check (record v2).
+**Both levels are signed off.** The partition (`aar_partition`, run r4)
+and the top (`hussar_aar`, run t14, built on r4's views) each give SIGNOFF
+PASS in the modes `func`, `shift` and `capture`, with an empty pending
+list (`signoff/pending`). Flat timing across the hierarchy meets every
+check, and the partition's timing views agree with flat timing within 10 ps
+on the 20 worst boundary endpoints of every check and direction (record v2).
 
-The top (`hussar_aar`) has no sign-off run on these views. Its last one,
-s10 of run t10, was built on the partition's earlier views and ended
-SIGNOFF OPEN on slack, clocks, electrical and macros, each with its row in
-`signoff/pending`; the top column below gives its figures. The rebuild on
-the new views, run t11, stopped in the hold repair at global route on a
-local hot spot (GRT-0232). Its successor t12, with 10% in place of 20%
-off M4 to M7, met the flow SDC at global route (setup +5.7 ps, hold
-+13.8 ps) but converged slowly in detailed routing, with 1,451 violations
-after eight iterations, and was stopped there (record r4_t11).
+**Release 1.0.** The release runs were made at commit `fde9006` on
+2026-12-25, from clean clones of the repository with `build/` linked to the
+build folder of runs r4 and t14, whose stage stamps matched the checkout,
+so no flow stage ran again; make rewrote only the port-joined netlists and
+the SRAMs' sign-off views, whose rules go by file dates
+(`runs/excerpts/release.txt`):
 
-Run r4 was built by make in this checkout on 2026-12-24 from r3's
-placement and a clock-tree database whose inputs matched the checkout,
-through routing (commit `a9754cf`), ECO, final and views (commit `fa04d5c`,
-whose flow files are those of `0ec127e`), and signed off at `fa04d5c`
-(s11) and `49672f4` (s12), neither of which changed the partition's flow
-files after `0ec127e`. The top's t10 figures come from commit `1389c75`. Figures come from runs r4, s11, s12, t10
-and s10 of [runs/README.rst](runs/README.rst), with excerpts in
-[runs/excerpts](runs/excerpts).
+- `make signoff`: SIGNOFF PASS at `aar_partition` (run s15) and at
+  `hussar_aar` (run s16), flat timing clean, and the project's own scripts
+  passing at both levels (`runs/excerpts/own_checks.txt`).
+- `signoff run --release`: SIGNOFF PASS at `hussar_aar` (runs s17 and
+  s19) and at `aar_partition` (runs s18 and s20). Runs s19 and s20 ran
+  where the lock check could compare the locked limits, and passed it;
+  in s15 to s18 it read N/A.
+- `make handoff`: both levels' hand-off folders built from s15 and s16;
+  their manifests, timing and IR summaries and drop maps are in
+  [runs/handoff](runs/handoff). The IR drop at 1.25 times the workload
+  power sums over the two levels to 1.72% on VDD and 1.41% on VSS, within
+  3%.
+- `.ci/run` passed, 11 of 11 steps, on a clean clone at `fde9006`.
 
-| target (specification) | limit | partition (`aar_partition`, r4, s11, s12) | top (`hussar_aar`, t10, s10, earlier views) |
+The tag `v1.0` is on the commit that adds this section. It and the commits
+between it and `fde9006` change only the README, the records, the excerpts
+and the hand-off summaries, none of which the flow, sign-off or the tests
+read.
+
+The top column comes from run t14 and sign-off run s14 (`--record`, which
+wrote `runs/signoff.csv`), the partition column from run r4 and sign-off
+runs s11 and s12 (`--record`). Run t14 was built by make in this checkout
+on 2026-12-25 with the flow files of commit `662487f`; run r4 on
+2026-12-24 with the partition's flow files of `0ec127e`, which no later
+commit changed. The runs are listed in [runs/README.rst](runs/README.rst),
+with excerpts in [runs/excerpts](runs/excerpts) and records in
+[runs/records](runs/records).
+
+| target (specification) | limit | partition (`aar_partition`, r4, s12) | top (`hussar_aar`, t14, s14) |
 |---|---|---|---|
-| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +19.1, +155.1, +211.4 ps | **-17.4 ps** (2 scan outputs), +125.2, +188.0 ps |
-| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.10 ns, +9.02 ns | +764.7 ps, +160.7 ps |
-| hold at SS, TT, FF (all modes) | slack >= 0 | +16.4, +13.1, +2.4 ps | **-1.3**, +4.1, **-10.9 ps** (12 endpoints in the crossbar) |
-| flat timing across the hierarchy | slack >= 0 | n/a | **setup -17.4 ps, hold -1.3 ps (SS), -10.9 ps (FF)** on t10 with r3 |
-| views against flat timing, 20 worst boundary endpoints | within 10 ps | -8.9 to +8.9 ps (r4 with t10's top) | n/a |
+| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +19.1, +155.1, +211.4 ps | +10.8, +139.2, +203.4 ps |
+| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.10 ns, +9.02 ns | +831.7 ps, +263.6 ps |
+| hold at SS, TT, FF (all modes) | slack >= 0 | +16.4, +13.1, +2.4 ps | +17.5, +12.1, +2.7 ps |
+| flat timing across the hierarchy, all modes | slack >= 0 | n/a | setup +11.0 ps (SS), hold +17.5 ps (SS), +3.1 ps (FF) |
+| views against flat timing, 20 worst boundary endpoints | within 10 ps | n/a | -7.9 to +5.8 ps at SS and FF |
 | DRC, LVS | no class beyond a stock block's; clean | pass; clean | pass; clean |
 | router violations | 0 | 0 | 0 |
-| static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.30 mV) | 1.05% VDD, 0.93% VSS |
-| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 148.4 mW |
-| clock-pin slew at TT | 60 ps | 39.4 ps | 39.7 ps |
-| port register skew | 50 ps | 39.0 ps | **62.0 ps** at SS |
-| slew, capacitance, fanout | Liberty limits | pass | **5 pins at 382 to 388 ps** (limit 320) |
+| static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.30 mV) | 1.22% VDD, 0.94% VSS |
+| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 148.1 mW |
+| clock-pin slew at TT | 60 ps | 39.4 ps | 44.5 ps |
+| port register skew (func) | 50 ps | 39.0 ps | 23.4, 30.3, 36.1 ps at SS, TT, FF |
+| slew, capacitance, fanout | Liberty limits | pass | pass (worst slew 301 ps, limit 320) |
 | utilization (routed, with macros) | 54% | 53.8% | n/a |
 | die area | goal 11,450 um2 partition, 64,000 um2 top | 11,421 um2 | 63,816 um2 |
 | channels between partitions | at most 12 um | n/a | 9.98 and 10.03 um |
@@ -69,52 +86,52 @@ and s10 of [runs/README.rst](runs/README.rst), with excerpts in
 | scan shift and two capture phases | pass | 13 of 13 | 37 of 37 |
 | four-state start-up and test-mode change | no unknown control output | 27 of 27 | 15 of 15, RTL and netlist |
 | clock gates' SE from `scan_en` | every gate | 3 of 3 | 4 of 4 |
-| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases (`make bist-sim`) |
+| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r4 and t14 netlists (`make bist-sim`) |
 
-Bold figures miss their limit. The utilization, SLVT and channel figures
-come from `scripts/measure.tcl` on the final databases, the scan, four-state
-and test-enable figures from `make scan-sim-<level>`, `make
-four-state-<level>` and `make check-test-enable-<level>` on the final
-netlists (excerpts in `runs/excerpts/own_checks.txt`). The SRAMs count the
-specification's power estimate alone (record i1), and the SRAM power and
-the paths through the SRAMs rest on their typical-only views and are
-estimates. The memory test on the whole netlist runs without delays, because
-Icarus could not read the routed delays in useful time (record b1). The
-views' agreement was measured with `scripts/boundary_compare.sh` in `func`
-at SS and FF, on r4's final netlist and views with t10's top.
+The utilization, SLVT and channel figures come from `scripts/measure.tcl`
+on the final databases; the scan, four-state and test-enable figures from
+`make scan-sim-<level>`, `make four-state-<level>` and `make
+check-test-enable-<level>` on the final netlists (excerpts in
+`runs/excerpts/own_checks.txt`); flat timing from `make flat-timing`
+(`runs/excerpts/flat_timing.txt`); the views' agreement from
+`scripts/boundary_compare.sh` in `func` at SS and FF on r4 and t14
+(`runs/excerpts/boundary_views.txt`). The SRAMs count the specification's
+power estimate alone (record i1), and the SRAM power and the paths through
+the SRAMs rest on their typical-only views and are estimates. The memory
+test on the whole netlist runs without delays, because Icarus could not
+read the routed delays in useful time (record b1).
+
+### How the top closed
+
+Runs t11 to t13 failed at the same place: the placer packed the hub's cells
+under the spine junction, north of the tile buffers, to the fixed density
+of 0.60, and the clock stage's buffers took those bins to about 90%, so the
+hold repair's incremental route stopped there (t11, t13) or detailed
+routing could not clear it (t12). Run t14 places the top at its free-area
+utilization plus 0.30 (0.413); its global-route hold repair fell from 562
+to 148 endpoints and from over 40 minutes to 3, detailed routing ended
+clean after eight iterations, and the routed design met the flow SDC
+before the ECO (record t13_t14).
 
 ### Open items
 
-Each top item has its row in `signoff/pending`, written for run t10.
+The pending list is empty. These are weaknesses and gaps that no sign-off
+check fails on:
 
-- The top is not built on the current views. Run t11 stopped at global
-  route, and t12 was still in detailed routing, 1,451 violations after
-  eight iterations, when it was stopped (record r4_t11). The fixes that t11
-  and t12 carry for the rows below were measured on t10's databases only:
-  late far-pin branches fed from higher in the tree, port registers
-  balanced at global route (t10's worst +62.4 ps became +22.7 ps on its
-  estimate), two more repair rounds on the new global routes (t10's 30 slew
-  misses at the estimate went to none), and 60 ps more in the flow on the
-  top's own scan outputs.
-- Top slack (`hussar_aar:slack`), port register skew (`hussar_aar:clocks`)
-  and slew (`hussar_aar:electrical`): the t10 misses in the table.
-- Top partition abstract (`hussar_aar:macros`): t10 was placed and routed
-  against the abstract of the partition's global-routed database. The r4
-  abstract, from the routed partition, is the one that t11 and t12 use.
-- Flat timing (`flat_timing`): the top's misses above. `scan_en` is now also
-  timed against `ring_clk` into the ring's SE pins; on t10 with r3 in
-  `shift` at SS all 17,566 SE pins get a hold check, the worst at +81.4 ps.
-- IR hot spot: on t10 the hub's column between the tile buffers rises to
-  6.96 mV (0.99%) at its south end, more than 50 um from the nearest VDD
-  bump, within the top's 1.9% but not even (record i2). Finer M8 and M9
-  straps over the column or a bump row at its end were not tried.
-- Adding cells to a routed database was tried once on the top and was not
-  practical (record e3); the routed ECO swaps Vt only.
-- The partition's hold slack at FF is 2.4 ps, under the 4 to 6 ps by which
-  flat timing has read a block's hold worse than alone.
-- The release (`make signoff` from a clean checkout, `signoff run
-  --release`, `make handoff`, the tag) was not reached, because the top is
-  not signed off.
+- IR hot spot: sign-off's worst VDD point on t14 is in the hub's column
+  between the tile buffers, 8.57 mV (1.22%) at a clock branch buffer,
+  within the top's 1.9% but not even. Three grid variants on t10's database
+  took 7 to 18% off the column's drop; the fix that they point to, M8 and
+  M9 straps placed in step with the bump pads, was not built (record i2).
+- The top's routing hook does not balance port registers: every way of
+  moving a clock buffer's input tried at global route left the next repair
+  stopped (EST-0104). t14's port registers came out within 36.1 ps of
+  their mean without it.
+- The routed ECO swaps Vt only. Adding cells to a routed database was tried
+  once on the top and was not practical (record e3); t14 needed no swap.
+- The hold slack at FF is small at both levels: +2.4 ps in the partition,
+  +2.7 ps at the top, +3.1 ps flat.
+- The memory test on the whole netlist runs without delays (record b1).
 - A core reset pulse that spans no clock edge makes every later tile stream
   one word late until a full reset, and a short core reset that the ring
   misses leaves the configuration at 0. Both are below the specified minimum
