@@ -47,10 +47,9 @@ the SRAMs' sign-off views, whose rules go by file dates
   3%.
 - `.ci/run` passed, 11 of 11 steps, on a clean clone at `fde9006`.
 
-The tag `v1.0` is on the commit that adds this section. It and the commits
-between it and `fde9006` change only the README, the records, the excerpts
-and the hand-off summaries, none of which the flow, sign-off or the tests
-read.
+The tag `v1.0` is on the last commit of the release. The commits after
+`fde9006` up to it change only the README, the records, the excerpts and the
+hand-off summaries, none of which the flow, sign-off or the tests read.
 
 The top column comes from run t14 and sign-off run s14 (`--record`, which
 wrote `runs/signoff.csv`), the partition column from run r4 and sign-off
