@@ -41,8 +41,10 @@ views.hussar_aar := $(partition_views)
 cts_script.aar_partition := flow/stages/4_cts.tcl
 cts_script.hussar_aar := flow/hussar_aar/clock.tcl
 
-# Repairs of the routing stage that a level adds, named in its setup
-route_repair.hussar_aar := flow/hussar_aar/route_repair.tcl
+# Routing stage script of each level
+# The top repairs on full global routes of its own, not incremental ones.
+route_script.aar_partition := flow/stages/5_route.tcl
+route_script.hussar_aar := flow/hussar_aar/route.tcl
 
 # Inputs of each stage
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
@@ -56,7 +58,8 @@ stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-route.inputs = $(call stage.inputs,$(1),4_cts,5_route) $(route_repair.$(1))
+route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) \
+  flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 eco.inputs = $(call stage.inputs,$(1),5_route,5_eco)
 final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
@@ -125,6 +128,8 @@ build/%/1_synth.v: build/%/.inputs/synth.sha
 
 # Each openroad stage runs a copy of its script, which openroad reads as it
 # goes, so that the checkout can be edited during a run.
+# OpenROAD buffers its -log file, and one routing stage's log showed nothing
+# for two hours, so each session's output goes through tee instead.
 
 # Synthesized netlist with the RTL's bus ports, for sign-off
 build/%/1_synth_ports.v: build/%/1_synth.v flow/stages/1_ports.tcl flow/lib/ports.tcl
@@ -136,36 +141,36 @@ build/hussar_aar/1_synth_ports.v: $(partition_views)
 # Floorplan and power grid
 build/%/2_floorplan.odb: build/%/.inputs/floorplan.sha
 	mkdir -p build/$*/.run && cp flow/stages/2_floorplan.tcl build/$*/.run/
-	LEVEL=$* timeout 1h $(call stage_openroad,$*) -log build/$*/2_floorplan.log build/$*/.run/2_floorplan.tcl
+	LEVEL=$* timeout 1h $(call stage_openroad,$*) build/$*/.run/2_floorplan.tcl 2>&1 | tee build/$*/2_floorplan.log
 
 # Placement with scan
 build/%/3_place.odb: build/%/.inputs/place.sha
 	mkdir -p build/$*/.run && cp flow/stages/3_place.tcl build/$*/.run/
-	LEVEL=$* timeout 2h $(call stage_openroad,$*) -log build/$*/3_place.log build/$*/.run/3_place.tcl
+	LEVEL=$* timeout 2h $(call stage_openroad,$*) build/$*/.run/3_place.tcl 2>&1 | tee build/$*/3_place.log
 
 # Clock tree and repair
 build/%/4_cts.odb: build/%/.inputs/cts.sha
 	mkdir -p build/$*/.run && cp $(cts_script.$*) build/$*/.run/4_cts.tcl
-	LEVEL=$* timeout 2h $(call stage_openroad,$*) -log build/$*/4_cts.log build/$*/.run/4_cts.tcl
+	LEVEL=$* timeout 2h $(call stage_openroad,$*) build/$*/.run/4_cts.tcl 2>&1 | tee build/$*/4_cts.log
 
 # Global and detailed routing
 build/%/5_route.odb: build/%/.inputs/route.sha
-	mkdir -p build/$*/.run && cp flow/stages/5_route.tcl build/$*/.run/
-	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(route_threads.$*) -log build/$*/5_route.log build/$*/.run/5_route.tcl
+	mkdir -p build/$*/.run && cp $(route_script.$*) build/$*/.run/5_route.tcl
+	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(route_threads.$*) build/$*/.run/5_route.tcl 2>&1 | tee build/$*/5_route.log
 
 # Timing ECO on the routed database
 # The swaps are chosen in one session and applied in a second one.
 build/%/5_eco.odb: build/%/.inputs/eco.sha
 	mkdir -p build/$*/.run && cp flow/stages/5_eco.tcl build/$*/.run/
 	LEVEL=$* PHASE=find timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
-	  -log build/$*/5_eco.log build/$*/.run/5_eco.tcl
-	LEVEL=$* PHASE=apply timeout 1h $(call stage_openroad,$*) -log build/$*/5_eco_apply.log build/$*/.run/5_eco.tcl
+	  build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco.log
+	LEVEL=$* PHASE=apply timeout 1h $(call stage_openroad,$*) build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco_apply.log
 
 # Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha
 	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl build/$*/.run/
-	LEVEL=$* timeout 1h $(call stage_openroad,$*) -log build/$*/6_final.log build/$*/.run/6_final.tcl
-	LEVEL=$* timeout 1h $(call stage_openroad,$*) -log build/$*/6_report.log build/$*/.run/6_report.tcl
+	LEVEL=$* timeout 1h $(call stage_openroad,$*) build/$*/.run/6_final.tcl 2>&1 | tee build/$*/6_final.log
+	LEVEL=$* timeout 1h $(call stage_openroad,$*) build/$*/.run/6_report.tcl 2>&1 | tee build/$*/6_report.log
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.def: build/%/6_final.spef ;
 
@@ -177,7 +182,7 @@ build/%/6_final.gds: build/%/.inputs/gds.sha
 build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract.sha
 	mkdir -p build/aar_partition/.run && cp flow/stages/abstract.tcl build/aar_partition/.run/abstract_$*.tcl
 	LEVEL=aar_partition CORNER=$* SOURCE=$(VIEW_SOURCE) timeout 1h $(OPENROAD) \
-	  -log build/aar_partition/abstract_$*.log build/aar_partition/.run/abstract_$*.tcl
+	  build/aar_partition/.run/abstract_$*.tcl 2>&1 | tee build/aar_partition/abstract_$*.log
 
 build/aar_partition/aar_partition.lef: build/aar_partition/aar_partition_ss.lib ;
 build/aar_partition/aar_partition_%.latency: build/aar_partition/aar_partition_%.lib ;
@@ -186,18 +191,18 @@ build/aar_partition/aar_partition_%.latency: build/aar_partition/aar_partition_%
 runs/pictures/%_place.png: build/%/3_place.odb scripts/picture.tcl
 	mkdir -p runs/pictures
 	LEVEL=$* STAGE=3_place RESOLUTION=$(if $(filter hussar_aar,$*),0.3,0.2) PICTURE=$@ \
-	  timeout 10m $(OPENROAD) -log build/$*/picture.log scripts/picture.tcl
+	  timeout 10m $(OPENROAD) scripts/picture.tcl 2>&1 | tee build/$*/picture.log
 
 runs/pictures/%_final.png: build/%/6_final.spef scripts/picture.tcl
 	mkdir -p runs/pictures
 	LEVEL=$* STAGE=6_final RESOLUTION=$(if $(filter hussar_aar,$*),0.3,0.2) PICTURE=$@ \
-	  timeout 10m $(OPENROAD) -log build/$*/picture_final.log scripts/picture.tcl
+	  timeout 10m $(OPENROAD) scripts/picture.tcl 2>&1 | tee build/$*/picture_final.log
 
 pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png runs/pictures/$(level)_final.png)
 
 # Static IR estimate on the placed levels, vectorless
 build/%/ir_3_place.txt: build/%/3_place.odb scripts/ir_estimate.tcl scripts/lib/ir.tcl scripts/lib/bumps.tcl
-	LEVEL=$* IR_STAGE=3_place timeout 30m $(call stage_openroad,$*) -log build/$*/ir_3_place.log scripts/ir_estimate.tcl
+	LEVEL=$* IR_STAGE=3_place timeout 30m $(call stage_openroad,$*) scripts/ir_estimate.tcl 2>&1 | tee build/$*/ir_3_place.log
 
 build/hussar_aar/ir_3_place.txt: build/aar_partition/ir_3_place.txt
 
@@ -208,7 +213,7 @@ ir: $(foreach level,$(LEVELS),build/$(level)/ir_3_place.txt)
 MAP_STAGE := 3_place
 maps-%: build/%/$(MAP_STAGE).odb scripts/maps.tcl scripts/lib/ir.tcl scripts/lib/bumps.tcl
 	LEVEL=$* ODB=build/$*/$(MAP_STAGE).odb OUT=build/$*/maps_$(MAP_STAGE) \
-	  timeout 1h $(OPENROAD) -log build/$*/maps_$(MAP_STAGE).log scripts/maps.tcl
+	  timeout 1h $(OPENROAD) scripts/maps.tcl 2>&1 | tee build/$*/maps_$(MAP_STAGE).log
 
 maps-hussar_aar: build/aar_partition/ir_3_place.txt
 

@@ -53,9 +53,6 @@ set cts_cluster_diameter 40
 set setup_margin 10
 set hold_margin 15
 
-# Repairs of the routing stage after its common ones
-set route_repair_script flow/hussar_aar/route_repair.tcl
-
 # Global routing capacity taken off each layer
 # Run t10 took 20% off M4 to M7 and routed in detail with no violation. Run
 # t12 took 10% off them, after the hold repair's incremental route of run
