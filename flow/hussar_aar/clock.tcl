@@ -5,6 +5,35 @@ source flow/lib/setup.tcl
 source flow/lib/cts_stage.tcl
 progress $design
 
+# Isolate only the scan inputs that miss hold
+# Release 1.0 gave every scan input with a shared driver a buffer of its own,
+# 2,791 of them, and placed them beside their flops, half of them in the spine
+# junction over the hub. An input that meets hold with the margin needs none.
+proc isolate_scan_inputs {buffer_cell} {
+  global hold_margin
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set count 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SI]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
+    set pin [get_pins "[$inst getName]/SI"]
+    if {[get_property $pin slack_min] >= $hold_margin} {
+      incr kept
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name scan_hold_$count -net_name scan_hold_net_$count
+    incr count
+  }
+  puts "hold: $count scan inputs given a buffer of their own, $kept meet hold with the margin"
+}
+
 # Feed a block's clock pin through a chain of buffers from the clock port's net
 # The stages are spread evenly on the straight line from the port to the pin,
 # so that every wire of the chain is short and the pin sees a sharp edge.
@@ -277,6 +306,127 @@ for {set round 1} {$round <= 24} {incr round} {
     }
   }
 }
+
+# Give each large clock buffer a slot of its own beside a strap pair
+# Sign-off's worst drop on release 1.0 was at clkbuf_branch_0, one of several
+# BUFx12f copies placed on their parent's site and legalized side by side in
+# the hub's column. Each BUFx8 and BUFx12f of the tree now stands against an M5
+# VDD and VSS strap pair, with no other such buffer in its gap between pairs in
+# its own row or the rows next to it, and is locked there.
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+set pairs {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire getDX] >= [$wire getDY]} continue
+      dict lappend pairs $net_name [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+set spans {}
+foreach power [dict get $pairs VDD] {
+  lassign $power x0 x1 y0 y1
+  foreach ground [dict get $pairs VSS] {
+    lassign $ground gx0 gx1 gy0 gy1
+    if {$gy1 <= $y0 || $gy0 >= $y1 || abs(($gx0 + $gx1) - ($x0 + $x1)) > [ord::microns_to_dbu 0.8]} continue
+    lappend spans [list [expr {min($x0, $gx0)}] [expr {max($x1, $gx1)}] [expr {max($y0, $gy0)}] [expr {min($y1, $gy1)}]]
+  }
+}
+set spans [lsort -integer -index 0 $spans]
+puts "clock: [llength $spans] M5 strap pairs"
+
+# Check a slot against the rows and the fixed cells
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED} && ![[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    dict lappend fixed_boxes $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+  }
+}
+proc in_rows {x y width} {
+  if {[dict exists $::fixed_boxes $y]} {
+    foreach box [dict get $::fixed_boxes $y] {
+      if {$x < [lindex $box 1] && $x + $width > [lindex $box 0]} {
+        return 0
+      }
+    }
+  }
+  if {[dict exists $::row_boxes $y]} {
+    foreach box [dict get $::row_boxes $y] {
+      if {$x >= [lindex $box 0] && $x + $width <= [lindex $box 1]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Find the nearest free slot beside a strap pair within a window, as {x y gap}
+proc strap_slot {x y width rows reach} {
+  global spans taken row_dbu site_dbu
+  set best {}
+  set best_distance 1e30
+  set row_y [expr {$y - $y % $row_dbu}]
+  for {set index 0} {$index < [llength $spans]} {incr index} {
+    lassign [lindex $spans $index] x0 x1 y0 y1
+    if {abs($x0 - $x) > $reach} continue
+    for {set row [expr {$row_y - $rows * $row_dbu}]} {$row <= $row_y + $rows * $row_dbu} {incr row $row_dbu} {
+      if {$row < $y0 || $row + $row_dbu > $y1} continue
+      set right [expr {(($x1 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+      set left [expr {($x0 / $site_dbu) * $site_dbu - $width}]
+      foreach {candidate gap} [list $right $index $left [expr {$index - 1}]] {
+        if {[dict exists $taken [list $gap [expr {$row / $row_dbu}]]] || ![in_rows $candidate $row $width]} continue
+        set distance [expr {abs($candidate - $x) + abs($row - $y)}]
+        if {$distance < $best_distance} {
+          set best [list $candidate $row $gap]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Place the buffers, widening the search for any that the tree builder left over a block
+set taken {}
+set moved 0
+set largest 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF(x8|x12f)_} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set slot {}
+  foreach {rows reach} {4 12 40 60 400 200} {
+    set slot [strap_slot $x $y $width $rows [ord::microns_to_dbu $reach]]
+    if {[llength $slot]} break
+  }
+  if {![llength $slot]} {
+    error "clock: no free slot beside a strap pair for [$inst getName]"
+  }
+  lassign $slot slot_x slot_y gap
+  $inst setLocation $slot_x $slot_y
+  $inst setPlacementStatus LOCKED
+  foreach offset {-1 0 1} {
+    dict set taken [list $gap [expr {$slot_y / $row_dbu + $offset}]] 1
+  }
+  incr moved
+  set largest [expr {max($largest, [ord::dbu_to_microns [expr {abs($slot_x - $x) + abs($slot_y - $y)}]])}]
+}
+puts [format "clock: %d large clock buffers beside strap pairs, moved at most %.1f um" $moved $largest]
+
+# Offer the kit's hold buffers to repair
+# The kit's dont-use list bars every xp67 cell, which takes HB1xp67 to
+# HB4xp67 with it, so release 1.0 built its hold delay from BUFx2 chains of up
+# to five cells.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
 # Repair on the tree, with port registers within 15 ps of the mean
 # The routed tree's mean arrival at SS came out 18 ps later than this stage's
