@@ -269,17 +269,55 @@ The top routes signals on M2 to M7 and keeps M8 and M9 for power.
      - vertical straps, outside the partitions
      - 0.544
      - 10.8
+   * - M5, M7
+     - extra straps in the hub's logic column, from its south edge to the
+       tile buffers' north edge
+     - 0.12, 0.544
+     - 2.7, 10.8, halfway between the core's own
    * - M8
      - horizontal straps over the whole block
      - 2.0
-     - 6.0
+     - 6.25
    * - M9
      - vertical straps over the whole block, supply pins
      - 2.0
-     - 6.0
+     - 6.25
 
-The M8 straps cross the partitions' M7 pins and join them with vias wherever
-they cross. Cut pitches are 0.078 um from M6 to M8 and 0.114 um from M8 to M9.
+The M8 and M9 straps are placed from the bump plan. Their pitch of 6.25 um
+divides the bump pitch, and each net's straps stand a quarter pitch off the
+pad centres (on M9 VDD to the west and VSS to the east, on M8 VSS to the
+south and VDD to the north), so that every pad covers the same three straps of
+its own net on each layer. The M8 straps cross the partitions' M7 pins and
+join them with vias wherever they cross. Cut pitches are 0.078 um from M6 to
+M8 and 0.114 um from M8 to M9.
+
+The grid's share of each layer, from ``scripts/grid_share.tcl`` on the
+floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - core
+     - hub column
+   * - M1, M2
+     - 1.3%
+     - 6.0%
+   * - M5
+     - 2.6%
+     - 13.3%
+   * - M6
+     - 5.7%
+     - 21.3%
+   * - M7
+     - 7.5%
+     - 17.9%
+   * - M8
+     - 61.7%
+     - 61.7%
+   * - M9
+     - 63.6%
+     - 64.5%
 
 The bumps lie on a 50 um pitch in two rows, 25 um above and below the middle
 of the block (y = 31.97 and 81.97 um), eleven to a row from x = 30.044 um.
@@ -295,9 +333,9 @@ pins and the top's cells.
 Most of that drop is in M8 and M9, where the current spreads from each pad.
 For a pad of radius a that feeds a region of radius b with uniform load, the
 drop is about I R/(2 pi) (ln(b/a) - 1/2), where R is the sheet resistance of
-the net's straps. Straps of 2.0 um need 1.0 um of spacing, so a pitch of 6.0 um
-gives each net a third of the layer and R is three times the layer's own (0.4
-ohm per square on M9, 0.34 on M8), about 1.1 ohm per square. With a = 8 um and
+the net's straps. Straps of 2.0 um need 1.0 um of spacing, so a pitch of 6.25 um
+gives each net 32% of the layer and R is about three times the layer's own
+(0.4 ohm per square on M9, 0.34 on M8), about 1.2 ohm per square. With a = 8 um and
 b = 42.5 um (the block's area over eleven bumps), a bump of 29 mA drops
 5.9 mV, 0.85%. Straps of 1.6 um every 10.8 um would hold 15% of the layer and
 drop more than twice as much.

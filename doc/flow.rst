@@ -302,7 +302,17 @@ and the routed design reads a few picoseconds worse than placement.
 Before hold repair, every scan input whose driver has other loads gets a
 buffer of its own (``flow/lib/hold.tcl``). The resizer repairs hold at the
 driver and declines wherever the driver's other loads are short of setup
-slack, which left most scan paths unrepaired.
+slack, which left most scan paths unrepaired. The top isolates only the scan
+inputs that miss hold with the margin (1,568 of 2,791 on run t14's
+placement), since the buffers of the rest crowded the spine junction over the
+hub.
+
+After repair, the top's clock stage locks each ``BUFx8`` and ``BUFx12f`` of
+its tree beside an M5 VDD and VSS strap pair, with no other one in the same
+gap between pairs in its own row or the rows next to it. The moves follow the
+repair's legalization and stay under 5 um. Release 1.0 had placed branch
+buffers on their parent's site, and sign-off's worst drop was at two of them
+side by side in the hub's column.
 
 Routing and final views
 -----------------------
@@ -313,20 +323,26 @@ parasitics, fills the rows with both flavors' fillers and routes in detail.
 The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
 and above.
 
-A level can add repairs to the routing stage in a script that its setup
-names (``route_repair_script``). The top's, ``flow/hussar_aar/route_repair.tcl``,
-first reports the port registers' offsets from their clock's mean at SS on
-the global routes, whose estimate came within 9 ps of the routed offsets on
-run t10. It moved no clock pin: feeding a late clock buffer from one level
-further up was tried, and on run t14 the first repair after a single moved
-pin stopped on EST-0104, whether the pin was moved in the database or
-through the timer's network edits. It then repairs slew, setup and hold
-twice more on the new global routes, because the incremental route that
-ends each repair moves the spine's long nets, and on run t10 the estimate
-after it read slew misses up to 829 ps, setup at -52 ps and hold at -28 ps
-that the first repair had not seen. Cells are neither removed nor inserted
-outside the resizer's repairs during the incremental route, since both
-stopped OpenROAD (EST-0104 and a floating point exception).
+The top has a routing stage of its own, ``flow/hussar_aar/route.tcl``. It
+routes globally four times and repairs slew, setup and hold between the
+routes, each time on a full global route rather than an incremental one.
+Incremental routes after repair stopped OpenROAD on earlier runs (EST-0104
+after a moved clock pin, GRT-0229 on an edge whose usage wrapped round), and
+in one clean build of release 1.0 one rerouted the junction's dirty nets on
+one thread for two hours. A full route of the top takes one to two minutes.
+Each round is limited to 20 minutes: a shell started beside the session
+ends the stage with a message when a round overruns, since a route that
+cannot settle cannot be interrupted from Tcl. After each route the stage
+reports the port registers' offsets from their clock's mean at SS, whose
+global-route estimate came within 9 ps of the routed offsets on run t10. No
+clock pin is moved at this stage, because every such move stopped the
+following repair with EST-0104 on run t14. The hold delay cells ``HB1xp67``
+to ``HB4xp67``, which the kit's dont-use list bars with the rest of the
+``xp67`` cells, are offered to repair here and at the clock stage.
+
+Each stage's output goes through ``tee`` into its log, since OpenROAD
+buffers a ``-log`` file and one routing stage's log showed nothing for two
+hours.
 
 ``5_eco.tcl`` is the timing ECO on the routed database. Its first session
 extracts the routed wires and swaps cells for their twins of the other

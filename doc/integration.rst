@@ -144,7 +144,8 @@ Power
 -----
 
 The top's supply pins are its M9 straps, 2.0 um wide and running north to
-south over the whole block, one strap of each net every 6.0 um. The M8
+south over the whole block, one strap of each net every 6.25 um, placed so
+that each bump pad of either net covers three straps of its own net. The M8
 straps below them run east to west with the same width and pitch, and they
 join the partitions' M7 straps wherever they cross.
 
@@ -153,8 +154,8 @@ north of its middle line (y = 31.97 and 81.97 um), eleven to a row from
 x = 30.044 um. VDD and VSS alternate along each row and between the rows,
 with VDD at the south-west bump, so each net has eleven bumps. Connect every
 bump to the M9 straps of its net under its 16 um pad. The sign-off IR
-analysis feeds each such strap at the pad's centre and 6 um to either side
-of it, from the points that ``scripts/bump_sources.tcl`` writes into
+analysis feeds each such strap over its whole run under the pad, at points
+2 um apart, from the points that ``scripts/bump_sources.tcl`` writes into
 ``signoff/hussar_aar_sources.toml`` from the final database. If your bumps
 sit elsewhere, the IR reports do not apply and the analysis must be run
 again with your positions.

@@ -16,8 +16,14 @@ set die [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer M9]
 
 # Feed points on each net's M9 straps under each pad
-# A point sits on the strap's centre line at the pad's middle and 6 um either side.
+# Sign-off feeds each point over a 2 um square, so points 2 um apart along the
+# strap's centre line cover its whole run under the pad, which the bump
+# contacts over its full footprint.
 set half [expr {$bump_pad_size / 2.0}]
+set offsets {}
+for {set offset [expr {1.0 - $half}]} {$offset < $half} {set offset [expr {$offset + 2.0}]} {
+  lappend offsets $offset
+}
 set points {VDD {} VSS {}}
 foreach site [bump_sites [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]] {
   lassign $site net_name x y
@@ -35,7 +41,7 @@ foreach site [bump_sites [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$
       set y_high [ord::dbu_to_microns [$wire yMax]]
       set centre [expr {($x_low + $x_high) / 2.0}]
       if {$centre < $x - $half || $centre > $x + $half} continue
-      foreach offset {-6.0 0.0 6.0} {
+      foreach offset $offsets {
         set point_y [expr {$y + $offset}]
         if {$point_y < $y_low || $point_y > $y_high} continue
         dict lappend points $net_name [format {["M9", %.3f, %.3f]} $centre $point_y]

@@ -307,12 +307,30 @@ for {set round 1} {$round <= 24} {incr round} {
   }
 }
 
+# Offer the kit's hold buffers to repair
+# The kit's dont-use list bars every xp67 cell, which takes HB1xp67 to
+# HB4xp67 with it, so release 1.0 built its hold delay from BUFx2 chains of up
+# to five cells.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+
+# Repair on the tree, with port registers within 15 ps of the mean
+# The routed tree's mean arrival at SS came out 18 ps later than this stage's
+# placement estimate on run t9, while the stream's output registers behind
+# their short gated branch came out 9 ps earlier, so registers left 23 ps early
+# here ended 50.5 ps early. The boundary margins and the reset ports' hold need
+# more buffers than the default limit of 20% of the instances (RSZ-0060).
+repair_on_clock_tree 15 {-max_buffer_percent 50}
+
 # Give each large clock buffer a slot of its own beside a strap pair
 # Sign-off's worst drop on release 1.0 was at clkbuf_branch_0, one of several
 # BUFx12f copies placed on their parent's site and legalized side by side in
 # the hub's column. Each BUFx8 and BUFx12f of the tree now stands against an M5
 # VDD and VSS strap pair, with no other such buffer in its gap between pairs in
-# its own row or the rows next to it, and is locked there.
+# its own row or the rows next to it, and is locked there. This follows the
+# repair's legalization, so that the moves stay within a few microns: moved
+# ahead of it, buffers that the tree builder had left over a block went up to
+# 25 um and put port registers 37 ps late at global route.
+set block [ord::get_db_block]
 set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 set pairs {}
@@ -393,7 +411,7 @@ proc strap_slot {x y width rows reach} {
   return $best
 }
 
-# Place the buffers, widening the search for any that the tree builder left over a block
+# Place the buffers, widening the search where the nearest gaps are taken
 set taken {}
 set moved 0
 set largest 0.0
@@ -404,7 +422,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   set slot {}
-  foreach {rows reach} {4 12 40 60 400 200} {
+  foreach {rows reach} {4 12 40 60} {
     set slot [strap_slot $x $y $width $rows [ord::microns_to_dbu $reach]]
     if {[llength $slot]} break
   }
@@ -422,16 +440,12 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock: %d large clock buffers beside strap pairs, moved at most %.1f um" $moved $largest]
 
-# Offer the kit's hold buffers to repair
-# The kit's dont-use list bars every xp67 cell, which takes HB1xp67 to
-# HB4xp67 with it, so release 1.0 built its hold delay from BUFx2 chains of up
-# to five cells.
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-
-# Repair on the tree, with port registers within 15 ps of the mean
-# The routed tree's mean arrival at SS came out 18 ps later than this stage's
-# placement estimate on run t9, while the stream's output registers behind
-# their short gated branch came out 9 ps earlier, so registers left 23 ps early
-# here ended 50.5 ps early. The boundary margins and the reset ports' hold need
-# more buffers than the default limit of 20% of the instances (RSZ-0060).
-repair_on_clock_tree 15 {-max_buffer_percent 50}
+# Legalize around the locked buffers and write the database again
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $build/4_cts.odb
+progress "wrote $build/4_cts.odb with the large clock buffers beside strap pairs"
