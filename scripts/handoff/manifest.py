@@ -213,12 +213,10 @@ def write_manifest(facts, out, build, checkout, git, run_names, timing, ir_rows,
     report = facts["report"]
     files = facts["files"]
     commit = git["commit"] + (f", with {git['modified']} modified files" if git["modified"] else "")
-    origin = [
-        ["checkout", f"{checkout} at {commit}"],
-        ["build", str(build) if Path(build).resolve() == Path(build) else f"{build} ({Path(build).resolve()})"],
-    ]
+    # Name the commit and the runs, never the machine's folders
+    origin = [["commit", commit]]
     if "build_commit" in git:
-        origin.append(["build checkout", f"{git['build_checkout']} at {git['build_commit']}"])
+        origin.append(["build made at commit", git["build_commit"]])
     origin += [
         ["flow run", run_names.get(level, "not named")],
         ["final database", f"build/{level}/6_final.odb, written {stamp(files['odb'])}"],
