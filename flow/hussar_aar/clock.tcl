@@ -354,11 +354,13 @@ foreach power [dict get $pairs VDD] {
 set spans [lsort -integer -index 0 $spans]
 puts "clock: [llength $spans] M5 strap pairs"
 
-# Check a slot against the rows and the fixed cells
+# Check a slot against the rows and the fixed cells, and give its row's orientation
+# A locked cell keeps the orientation that it is given, and one flipped against
+# its row puts its supply pins on the other net's rails.
 set row_boxes {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict lappend row_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  dict lappend row_boxes [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 set fixed_boxes {}
 foreach inst [$block getInsts] {
@@ -367,25 +369,25 @@ foreach inst [$block getInsts] {
     dict lappend fixed_boxes $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
   }
 }
-proc in_rows {x y width} {
+proc slot_orient {x y width} {
   if {[dict exists $::fixed_boxes $y]} {
     foreach box [dict get $::fixed_boxes $y] {
       if {$x < [lindex $box 1] && $x + $width > [lindex $box 0]} {
-        return 0
+        return ""
       }
     }
   }
   if {[dict exists $::row_boxes $y]} {
     foreach box [dict get $::row_boxes $y] {
       if {$x >= [lindex $box 0] && $x + $width <= [lindex $box 1]} {
-        return 1
+        return [lindex $box 2]
       }
     }
   }
-  return 0
+  return ""
 }
 
-# Find the nearest free slot beside a strap pair within a window, as {x y gap}
+# Find the nearest free slot beside a strap pair within a window, as {x y gap orientation}
 proc strap_slot {x y width rows reach} {
   global spans taken row_dbu site_dbu
   set best {}
@@ -399,10 +401,12 @@ proc strap_slot {x y width rows reach} {
       set right [expr {(($x1 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
       set left [expr {($x0 / $site_dbu) * $site_dbu - $width}]
       foreach {candidate gap} [list $right $index $left [expr {$index - 1}]] {
-        if {[dict exists $taken [list $gap [expr {$row / $row_dbu}]]] || ![in_rows $candidate $row $width]} continue
+        if {[dict exists $taken [list $gap [expr {$row / $row_dbu}]]]} continue
+        set orient [slot_orient $candidate $row $width]
+        if {$orient eq ""} continue
         set distance [expr {abs($candidate - $x) + abs($row - $y)}]
         if {$distance < $best_distance} {
-          set best [list $candidate $row $gap]
+          set best [list $candidate $row $gap $orient]
           set best_distance $distance
         }
       }
@@ -429,7 +433,8 @@ foreach inst [$block getInsts] {
   if {![llength $slot]} {
     error "clock: no free slot beside a strap pair for [$inst getName]"
   }
-  lassign $slot slot_x slot_y gap
+  lassign $slot slot_x slot_y gap orient
+  $inst setOrient $orient
   $inst setLocation $slot_x $slot_y
   $inst setPlacementStatus LOCKED
   foreach offset {-1 0 1} {
@@ -443,6 +448,27 @@ puts [format "clock: %d large clock buffers beside strap pairs, moved at most %.
 # Legalize around the locked buffers and write the database again
 detailed_placement
 check_placement -verbose
+
+# Check every cell's orientation against its row
+# check_placement passes a cell flipped against its row, whose supply pins
+# then sit on the other net's rails, as 111 locked buffers of run t15 did.
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set flipped {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isBlock] || ![dict exists $row_orients $y]} continue
+  set orient [dict get $row_orients $y]
+  if {[$inst getOrient] ni [list $orient [string map {R0 MY MX R180} $orient]]} {
+    lappend flipped [$inst getName]
+  }
+}
+if {[llength $flipped]} {
+  error "clock: [llength $flipped] cells flipped against their rows: [lrange $flipped 0 9]"
+}
+puts "clock: every cell lies in its row's orientation"
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
