@@ -92,7 +92,11 @@ set hold_swaps [swap_on_misses min 2.0 _ASAP7_75t_L _ASAP7_75t_R slack_max 30.0 
 progress "$hold_swaps cells swapped to RVT"
 
 # Speed setup misses with LVT where hold keeps 10 ps
-set setup_swaps [swap_on_misses max 0.0 _ASAP7_75t_R _ASAP7_75t_L slack_min 10.0 6 $swaps]
+# A level's target lies above zero where sign-off's extraction reads its
+# paths slower than OpenRCX: on the top's run t15, sign-off read the fragment
+# inputs' paths to the crossbar 5 ps slower than this stage did.
+array set setup_target {aar_partition 0.0 hussar_aar 10.0}
+set setup_swaps [swap_on_misses max $setup_target($level) _ASAP7_75t_R _ASAP7_75t_L slack_min 10.0 6 $swaps]
 progress "$setup_swaps cells swapped to LVT"
 # Speed clock gates whose enable misses with LVT
 # A faster gate has a shorter enable setup, but its gated clock comes earlier
