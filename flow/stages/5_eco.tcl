@@ -52,12 +52,12 @@ report_tns -min -digits 1
 # spacing. A cell is swapped only where the slack of the other kind through
 # it, at every corner, stays above its guard. Each swap is written to the swap
 # list.
-proc swap_on_misses {path_delay slack_max from_suffix to_suffix guard_property guard rounds swaps} {
+proc swap_on_misses {path_delay slack_max from_suffix to_suffix guard_property guard rounds swaps {corner_args {}}} {
   set swapped 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 2000 \
-                        -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack] {
+                        -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack {*}$corner_args] {
       # The path's pins run from the endpoint back to the clock source, so the
       # data path ends at the start register's clock pin.
       foreach pin [[$path_end path] pins] {
@@ -90,12 +90,24 @@ set swaps [open $build/5_eco_swaps.txt.tmp w]
 # Slow hold misses within 2 ps with RVT where setup keeps 30 ps
 set hold_swaps [swap_on_misses min 2.0 _ASAP7_75t_L _ASAP7_75t_R slack_max 30.0 6 $swaps]
 progress "$hold_swaps cells swapped to RVT"
+# Hold margins of a level at each corner, kept where setup keeps 30 ps
+# The top keeps release 1.0's sign-off hold margins (+17.5 ps at SS, +2.7 ps
+# at FF) with a few picoseconds for the difference between this stage's
+# extraction and sign-off's. The partition has no margin here, so that its
+# routed database and its views stay as release 1.1 built them.
+array set hold_target {aar_partition {} hussar_aar {ss 20.0 ff 6.0}}
+foreach {corner target} $hold_target($level) {
+  set count [swap_on_misses min $target _ASAP7_75t_L _ASAP7_75t_R slack_max 30.0 6 $swaps [list -corner $corner]]
+  progress "$count cells swapped to RVT for hold under $target ps at $corner"
+}
 
 # Speed setup misses with LVT where hold keeps 10 ps
 # A level's target lies above zero where sign-off's extraction reads its
 # paths slower than OpenRCX: on the top's run t15, sign-off read the fragment
-# inputs' paths to the crossbar 5 ps slower than this stage did.
-array set setup_target {aar_partition 0.0 hussar_aar 10.0}
+# inputs' paths to the crossbar 5 ps slower than this stage did. The top's
+# target of +20 ps keeps release 1.0's sign-off setup margin of +10.8 ps at
+# SS: at +10 ps here, sign-off read +5.0 ps; at +20 ps, +14.9 ps.
+array set setup_target {aar_partition 0.0 hussar_aar 20.0}
 set setup_swaps [swap_on_misses max $setup_target($level) _ASAP7_75t_R _ASAP7_75t_L slack_min 10.0 6 $swaps]
 progress "$setup_swaps cells swapped to LVT"
 # Speed clock gates whose enable misses with LVT
