@@ -7,26 +7,26 @@ aar_partition,core_area_um2,11357.9
 aar_partition,die_area_um2,11421.4
 aar_partition,excepted_endpoints,0
 aar_partition,exceptions,3
-aar_partition,hold_slack_ns,0.002434
+aar_partition,hold_slack_ns,0.001825
 aar_partition,period_ns,1
-aar_partition,power_mw,31.9803
-aar_partition,setup_slack_ns,0.019118
+aar_partition,power_mw,31.9798
+aar_partition,setup_slack_ns,0.013671
 aar_partition,synth_cells,18890
 aar_partition,timed_endpoints,23954
-aar_partition,wire_length_um,160553
+aar_partition,wire_length_um,160547
 hussar_aar,bench_accumulate_stall_cycles,0
 hussar_aar,bench_cycles,11288
 hussar_aar,bench_turnaround_cycles,261
-hussar_aar,cell_area_um2,2407.44
+hussar_aar,cell_area_um2,2288.23
 hussar_aar,core_area_um2,63514
 hussar_aar,die_area_um2,63816.4
 hussar_aar,excepted_endpoints,582
 hussar_aar,exceptions,14
-hussar_aar,hold_slack_ns,0.002705
+hussar_aar,hold_slack_ns,0.005226
 hussar_aar,max_delays_ns,20.45
 hussar_aar,period_ns,1
-hussar_aar,power_mw,148.074
-hussar_aar,setup_slack_ns,0.010843
+hussar_aar,power_mw,147.704
+hussar_aar,setup_slack_ns,0.014898
 hussar_aar,synth_cells,8910
 hussar_aar,timed_endpoints,19956
-hussar_aar,wire_length_um,186507
+hussar_aar,wire_length_um,178144
