@@ -350,7 +350,14 @@ threshold voltage, which share footprint and pins, so the routing stands. On
 the data path of every hold miss within 2 ps each LVT cell becomes RVT where
 the setup slack through it stays above 30 ps, and on the path of every setup
 miss each RVT cell becomes LVT where the hold slack through it stays above
-10 ps, in up to six rounds each. The swaps go to ``5_eco_swaps.txt``, and a
+10 ps, in up to six rounds each. The top sets targets above zero: each path
+under +20 ps of hold slack at SS or +6 ps at FF has its LVT cells made RVT
+where setup keeps 30 ps, and each path under +20 ps of setup slack has its
+RVT cells made LVT where hold keeps 10 ps. Sign-off's extraction reads the
+top's fragment-input paths about 5 ps slower than OpenRCX, and these
+targets keep release 1.0's sign-off margins (run t15: setup +14.9 ps at SS,
+hold +25.3 ps at SS and +5.2 ps at FF, with 323 swaps). The partition's
+targets stay at zero. The swaps go to ``5_eco_swaps.txt``, and a
 second session applies them to the routed database and writes
 ``5_eco.odb``, because extraction drops the router's patches from the
 database of the session that runs it. The ECO adds no cell: detailed routing

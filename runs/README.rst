@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every run below was made on this machine with four threads, and detailed
-routing with eight (ten for the top's routing from run t9 on), except t11
-to t14, whose stages before routing ran with six. Slack is the worst setup slack against the flow SDC at
+Every run below was made on a machine of this kind with four threads, and
+detailed routing with eight (ten for the top's routing from run t9 on),
+except t11 to t15, whose stages before routing ran with six. Runs r5 and
+t15 were made on a newer machine of the same kind than the runs before
+them. Slack is the worst setup slack against the flow SDC at
 SS, with 5% OCV and 30 ps of uncertainty, and hold is the worst at SS and FF.
 Up to placement the clocks are ideal and the parasitics are placement
 estimates, so hold says little there. Clock-tree runs use placement
@@ -287,8 +289,88 @@ with the partitions).
      - 0
      - 0
      - 50989
+   * - j1 t14's placement (r4 views), clock stage with the HB hold cells and scan inputs isolated only where hold misses; release 1.0's routing stage (record r5_t15)
+     - top
+     - global route, stopped in the common repair's incremental route (GRT-0229)
+     - -14.3 before repair
+     - n/a
+     - -12.9 before repair
+     - 0
+     - n/a
+     - n/a
+   * - j2 j1's clock tree, the top's own routing stage with four full global routes (scratch)
+     - top
+     - global route; detailed routing stopped by hand after the first iterations
+     - +7.0 at the third global route
+     - 0
+     - +4.1 at the third global route
+     - 0
+     - n/a
+     - n/a
+   * - j3 j2 with the large clock buffers placed beside strap pairs before the repair (scratch)
+     - top
+     - first global route, stopped (port registers 36.8 ps late)
+     - -29.9 before repair
+     - n/a
+     - -7.8 before repair
+     - 0
+     - n/a
+     - n/a
+   * - j4 j3 with the buffers placed after the repair's legalization (scratch)
+     - top
+     - global route
+     - -9.8 at the last global route
+     - n/a
+     - +13.5 at the last global route
+     - 0
+     - n/a
+     - n/a
+   * - j5 j4 with grid g3 from the floorplan on, r4 views (scratch)
+     - top
+     - global route
+     - +1.7 at the last global route
+     - 0
+     - +9.1 at the last global route
+     - 0
+     - n/a
+     - n/a
+   * - r5 clean build from an empty build folder in a clean clone; sign-off s22 (``--record``) and s26 (``--release``), both SIGNOFF PASS (record r5_t15)
+     - partition
+     - GDS
+     - +13.7
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 6114
+   * - t15 clean build on r5's views, grid g3, the top's own routing stage; the routed ECO at the top's targets of commit ``dab14f9``; sign-off s25 (``--record``) and s28 (``--release``), both SIGNOFF PASS; s23 and s24 judged its earlier ECO settings (record r5_t15)
+     - top
+     - GDS
+     - +20.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 50870
 
-Sign-off runs s13 to s20 of 2026-12-25 are the closing and release runs:
+Sign-off runs s22 to s28 of 2026-12-25 are release 1.1's, all in the
+release clone: s22 (``--record``, partition, SIGNOFF PASS); s23
+(``--record``, top, FAIL on setup at SS by 4.5 ps with the routed ECO's
+former setup target of 0 ps); s24 (``--record``, top, SIGNOFF PASS at a
+setup target of +10 ps); s25 (``--record``, top, SIGNOFF PASS with the kept
+ECO targets); s26 (``--release``, partition, SIGNOFF PASS) and s28
+(``--release``, top, SIGNOFF PASS) at the release commit ``36167b2``, beside
+the locked limits. Run s27 (``--release``, top) ran alongside s26 and
+failed two items, ``levels`` and ``record``: it read the partition's sign-off
+folder while s26 had emptied it, so it found no run that judged the
+partition's GDS and counted the top without the partitions' power (19.8 mW).
+The top's run reads the partition's, so the two run in turn, as ``make
+signoff`` orders them. A first partition run before
+s22 stopped on a missing port-joined netlist, which make had not yet
+written, and is not numbered. Excerpts: ``excerpts/aar_partition_signoff.txt``,
+``excerpts/hussar_aar_signoff.txt`` and ``excerpts/release.txt``.
+
+Sign-off runs s13 to s20 of 2026-12-25 are release 1.0's closing and release runs:
 s13 (``--release``, partition) and s14 (``--record``, top) in the project's
 checkout; s15 and s16 (``make signoff``), s17 and s18 (``--release``) in a
 clean clone at commit ``fde9006``; s19 and s20 (``--release``, top and

@@ -11,13 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-checkout          /var/cache/hussar-aar/rel at fde9006e520dfa3802dbeeb35a81ddaa392379ed
-build             /var/cache/hussar-aar/rel/build (/var/cache/hussar-aar/s4)
-flow run          r4
-final database    build/aar_partition/6_final.odb, written 2026-12-24 23:36
-sign-off run      build/signoff/aar_partition, s15
-sign-off verdict  SIGNOFF PASS, started 2026-12-25 08:22, report written 2026-12-25 08:32
-hand-off written  2026-12-25 09:25
+commit            36167b2eee656bf364f0e10e7d4d41f24adc1b26
+flow run          r5
+final database    build/aar_partition/6_final.odb, written 2026-12-25 18:49
+sign-off run      build/signoff/aar_partition, s26
+sign-off verdict  SIGNOFF PASS, started 2026-12-25 20:59, report written 2026-12-25 21:07
+hand-off written  2026-12-25 21:42
 ================  =======================================================================
 
 Files
@@ -77,15 +76,15 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      19.1       0.0        0             16.4      0.0       0            19.1            16.4
-func     TT      155.1      0.0        0             13.1      0.0       0            155.1           13.1
-func     FF      211.4      0.0        0             2.4       0.0       0            211.4           2.4
-shift    SS      8097.1     0.0        0             16.4      0.0       0            8097.1          16.4
-shift    TT      8416.5     0.0        0             13.1      0.0       0            8416.5          13.1
-shift    FF      8602.7     0.0        0             2.4       0.0       0            8602.7          2.4
-capture  SS      9019.1     0.0        0             16.4      0.0       0            9019.1          16.4
-capture  TT      9155.1     0.0        0             13.1      0.0       0            9155.1          13.1
-capture  FF      9211.4     0.0        0             2.4       0.0       0            9211.4          2.4
+func     SS      13.7       0.0        0             18.9      0.0       0            13.7            18.9
+func     TT      155.1      0.0        0             15.1      0.0       0            155.1           15.1
+func     FF      210.9      0.0        0             1.8       0.0       0            210.9           1.8
+shift    SS      8086.2     0.0        0             18.9      0.0       0            8086.2          18.9
+shift    TT      8408.8     0.0        0             15.1      0.0       0            8408.8          15.1
+shift    FF      8594.6     0.0        0             1.8       0.0       0            8594.6          1.8
+capture  SS      9013.7     0.0        0             18.9      0.0       0            9013.7          18.9
+capture  TT      9155.1     0.0        0             15.1      0.0       0            9155.1          15.1
+capture  FF      9210.9     0.0        0             1.8       0.0       0            9210.9          1.8
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
@@ -96,8 +95,8 @@ Static drop at 1.25 times the workload power, from an ``analyze_power_grid`` run
 ===  ===================  ===========  ============  ======  ===================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
 ===  ===================  ===========  ============  ======  ===================
-VDD  0.150                0.188        1.31          1.2502  22 pin shapes on M7
-VSS  0.186                0.233        1.63          1.2500  22 pin shapes on M7
+VDD  0.151                0.189        1.32          1.2500  22 pin shapes on M7
+VSS  0.186                0.232        1.63          1.2496  22 pin shapes on M7
 ===  ===================  ===========  ============  ======  ===================
 
 Power-virus activity

@@ -3,47 +3,47 @@
 Timing of aar_partition
 =======================
 
-Each mode is timed at each corner in a session of its own, on the final netlist with the sign-off run's parasitics and the constraints of the checkout, with clocks propagated. Slack and TNS are in ps. The sign-off columns give the worst slack that sign-off run s15 reported for the mode and corner (setup, output and recovery checks, and hold, output and removal checks).
+Each mode is timed at each corner in a session of its own, on the final netlist with the sign-off run's parasitics and the constraints of the checkout, with clocks propagated. Slack and TNS are in ps. The sign-off columns give the worst slack that sign-off run s26 reported for the mode and corner (setup, output and recovery checks, and hold, output and removal checks).
 
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      19.1       0.0        0             16.4      0.0       0            19.1            16.4
-func     TT      155.1      0.0        0             13.1      0.0       0            155.1           13.1
-func     FF      211.4      0.0        0             2.4       0.0       0            211.4           2.4
-shift    SS      8097.1     0.0        0             16.4      0.0       0            8097.1          16.4
-shift    TT      8416.5     0.0        0             13.1      0.0       0            8416.5          13.1
-shift    FF      8602.7     0.0        0             2.4       0.0       0            8602.7          2.4
-capture  SS      9019.1     0.0        0             16.4      0.0       0            9019.1          16.4
-capture  TT      9155.1     0.0        0             13.1      0.0       0            9155.1          13.1
-capture  FF      9211.4     0.0        0             2.4       0.0       0            9211.4          2.4
+func     SS      13.7       0.0        0             18.9      0.0       0            13.7            18.9
+func     TT      155.1      0.0        0             15.1      0.0       0            155.1           15.1
+func     FF      210.9      0.0        0             1.8       0.0       0            210.9           1.8
+shift    SS      8086.2     0.0        0             18.9      0.0       0            8086.2          18.9
+shift    TT      8408.8     0.0        0             15.1      0.0       0            8408.8          15.1
+shift    FF      8594.6     0.0        0             1.8       0.0       0            8594.6          1.8
+capture  SS      9013.7     0.0        0             18.9      0.0       0            9013.7          18.9
+capture  TT      9155.1     0.0        0             15.1      0.0       0            9155.1          15.1
+capture  FF      9210.9     0.0        0             1.8       0.0       0            9210.9          1.8
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 By capture clock
 ----------------
 
-=======  ======  =====  =====  ======  ===  ======  ==================================================================================
+=======  ======  =====  =====  ======  ===  ======  ===================================================================================
 mode     corner  clock  check  WNS     TNS  misses  worst path
-=======  ======  =====  =====  ======  ===  ======  ==================================================================================
-func     SS      clk    setup  19.1    0.0  0       u_insert_unit.decide_entries[111]_reg/QN -> u_insert_unit.write_entries[202]_reg/D
-func     SS      clk    hold   16.4    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
+=======  ======  =====  =====  ======  ===  ======  ===================================================================================
+func     SS      clk    setup  13.7    0.0  0       u_insert_unit.capture_low[1]_reg/QN -> u_insert_unit.looped_match[3]_reg/D
+func     SS      clk    hold   18.9    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
 func     TT      clk    setup  155.1   0.0  0       in_valid -> _31822_/ENA
-func     TT      clk    hold   13.1    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-func     FF      clk    setup  211.4   0.0  0       in_valid -> _31822_/ENA
-func     FF      clk    hold   2.4     0.0  0       u_resolve_unit.reading_reg/QN -> u_resolve_unit.read_valid_reg/D
-shift    SS      clk    setup  8097.1  0.0  0       scan_en -> u_bist.u_clock_gate.u_icg/SE
-shift    SS      clk    hold   16.4    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-shift    TT      clk    setup  8416.5  0.0  0       scan_en -> u_bist.u_clock_gate.u_icg/SE
-shift    TT      clk    hold   13.1    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-shift    FF      clk    setup  8602.7  0.0  0       scan_en -> u_bist.u_clock_gate.u_icg/SE
-shift    FF      clk    hold   2.4     0.0  0       u_resolve_unit.reading_reg/QN -> u_resolve_unit.read_valid_reg/D
-capture  SS      clk    setup  9019.1  0.0  0       u_insert_unit.decide_entries[111]_reg/QN -> u_insert_unit.write_entries[202]_reg/D
-capture  SS      clk    hold   16.4    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
+func     TT      clk    hold   15.1    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
+func     FF      clk    setup  210.9   0.0  0       in_valid -> _31822_/ENA
+func     FF      clk    hold   1.8     0.0  0       u_insert_unit.write_entries[194]_reg/QN -> u_resolve_unit.capture_color[103]_reg/SI
+shift    SS      clk    setup  8086.2  0.0  0       scan_en -> u_bist.u_clock_gate.u_icg/SE
+shift    SS      clk    hold   18.9    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
+shift    TT      clk    setup  8408.8  0.0  0       scan_en -> u_bist.u_clock_gate.u_icg/SE
+shift    TT      clk    hold   15.1    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
+shift    FF      clk    setup  8594.6  0.0  0       scan_en -> u_bist.u_clock_gate.u_icg/SE
+shift    FF      clk    hold   1.8     0.0  0       u_insert_unit.write_entries[194]_reg/QN -> u_resolve_unit.capture_color[103]_reg/SI
+capture  SS      clk    setup  9013.7  0.0  0       u_insert_unit.capture_low[1]_reg/QN -> u_insert_unit.looped_match[3]_reg/D
+capture  SS      clk    hold   18.9    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
 capture  TT      clk    setup  9155.1  0.0  0       in_valid -> _31822_/ENA
-capture  TT      clk    hold   13.1    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-capture  FF      clk    setup  9211.4  0.0  0       in_valid -> _31822_/ENA
-capture  FF      clk    hold   2.4     0.0  0       u_resolve_unit.reading_reg/QN -> u_resolve_unit.read_valid_reg/D
-=======  ======  =====  =====  ======  ===  ======  ==================================================================================
+capture  TT      clk    hold   15.1    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
+capture  FF      clk    setup  9210.9  0.0  0       in_valid -> _31822_/ENA
+capture  FF      clk    hold   1.8     0.0  0       u_insert_unit.write_entries[194]_reg/QN -> u_resolve_unit.capture_color[103]_reg/SI
+=======  ======  =====  =====  ======  ===  ======  ===================================================================================
 
 By interface
 ------------
@@ -56,16 +56,16 @@ func mode
 ===================  ========  ========  ========  =======  =======  =======
 interface            setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
 ===================  ========  ========  ========  =======  =======  =======
-fragment input in    60.2      155.1     211.4     82.3     47.5     26.8
-fragment input out   189.6     248.0     279.5     137.3    94.3     66.8
-resolved pixels in   94.9      186.0     234.7     106.5    58.2     34.9
-resolved pixels out  126.2     204.0     247.1     113.8    78.9     56.3
-configuration in     65.2      171.2     229.2     86.0     47.9     28.0
-memory test in       81.5      180.1     233.7     113.9    58.8     31.5
-memory test out      50.5      164.6     225.8     131.4    85.1     54.4
-scan in              91.8      185.9     237.2     52.5     29.4     17.5
-scan out             98.9      184.9     230.0     104.3    72.5     50.8
-reset in             79.8      178.5     232.1     116.9    65.4     38.8
+fragment input in    57.1      155.1     210.9     78.3     47.0     26.1
+fragment input out   194.9     249.3     280.8     141.4    94.8     67.5
+resolved pixels in   93.7      187.8     236.0     100.8    56.2     32.6
+resolved pixels out  128.1     202.6     246.2     117.9    79.7     57.8
+configuration in     63.3      172.5     230.0     82.6     47.9     27.4
+memory test in       79.3      181.1     234.4     109.2    57.5     29.9
+memory test out      50.9      162.2     224.4     132.9    83.6     53.5
+scan in              88.5      186.2     237.3     49.6     29.9     17.3
+scan out             100.2     183.4     228.8     107.7    72.5     51.2
+reset in             77.2      179.4     232.6     112.3    64.1     37.1
 ===================  ========  ========  ========  =======  =======  =======
 
 shift mode
@@ -74,16 +74,16 @@ shift mode
 ===================  ========  ========  ========  =======  =======  =======
 interface            setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
 ===================  ========  ========  ========  =======  =======  =======
-fragment input in    9060.2    9155.1    9211.4    82.3     47.5     26.8
-fragment input out   9189.6    9248.0    9279.5    137.3    94.3     66.8
-resolved pixels in   9094.9    9186.0    9234.7    106.5    58.2     34.9
-resolved pixels out  9126.2    9204.0    9247.1    113.8    78.9     56.3
-configuration in     9065.2    9171.2    9229.2    86.0     47.9     28.0
-memory test in       9081.5    9180.1    9233.7    113.9    58.8     31.5
-memory test out      9050.5    9164.6    9225.8    131.4    85.1     54.4
-scan in              8097.1    8416.5    8602.7    52.5     29.4     17.5
-scan out             9098.9    9184.9    9230.0    104.3    72.5     50.8
-reset in             9079.8    9178.5    9232.1    116.9    65.4     38.8
+fragment input in    9057.1    9155.1    9210.9    78.3     47.0     26.1
+fragment input out   9194.9    9249.3    9280.8    141.4    94.8     67.5
+resolved pixels in   9093.7    9187.8    9236.0    100.8    56.2     32.6
+resolved pixels out  9128.1    9202.6    9246.2    117.9    79.7     57.8
+configuration in     9063.3    9172.5    9230.0    82.6     47.9     27.4
+memory test in       9079.3    9181.2    9234.4    109.2    57.5     29.9
+memory test out      9050.9    9162.2    9224.4    132.9    83.6     53.5
+scan in              8086.2    8408.8    8594.6    49.6     29.9     17.3
+scan out             9100.2    9183.4    9228.8    107.7    72.5     51.2
+reset in             9077.2    9179.4    9232.6    112.3    64.1     37.1
 ===================  ========  ========  ========  =======  =======  =======
 
 capture mode
@@ -92,16 +92,16 @@ capture mode
 ===================  ========  ========  ========  =======  =======  =======
 interface            setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
 ===================  ========  ========  ========  =======  =======  =======
-fragment input in    9060.2    9155.1    9211.4    82.3     47.5     26.8
-fragment input out   9189.6    9248.0    9279.5    137.3    94.3     66.8
-resolved pixels in   9094.9    9186.0    9234.7    106.5    58.2     34.9
-resolved pixels out  9126.2    9204.0    9247.1    113.8    78.9     56.3
-configuration in     9065.2    9171.2    9229.2    86.0     47.9     28.0
-memory test in       9081.5    9180.1    9233.7    113.9    58.8     31.5
-memory test out      9050.5    9164.6    9225.8    131.4    85.1     54.4
-scan in              9091.8    9185.9    9237.2    52.5     29.4     17.5
-scan out             9098.9    9184.9    9230.0    104.3    72.5     50.8
-reset in             9079.8    9178.5    9232.1    116.9    65.4     38.8
+fragment input in    9057.1    9155.1    9210.9    78.3     47.0     26.1
+fragment input out   9194.9    9249.3    9280.8    141.4    94.8     67.5
+resolved pixels in   9093.7    9187.8    9236.0    100.8    56.2     32.6
+resolved pixels out  9128.1    9202.6    9246.2    117.9    79.7     57.8
+configuration in     9063.3    9172.5    9230.0    82.6     47.9     27.4
+memory test in       9079.3    9181.2    9234.4    109.2    57.5     29.9
+memory test out      9050.9    9162.2    9224.4    132.9    83.6     53.5
+scan in              9088.5    9186.2    9237.3    49.6     29.9     17.3
+scan out             9100.2    9183.4    9228.8    107.7    72.5     51.2
+reset in             9077.2    9179.4    9232.6    112.3    64.1     37.1
 ===================  ========  ========  ========  =======  =======  =======
 
 The worst paths of every clock and interface are in ``timing/<mode>_<corner>.rpt``.

@@ -11,13 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-checkout          /var/cache/hussar-aar/rel at fde9006e520dfa3802dbeeb35a81ddaa392379ed
-build             /var/cache/hussar-aar/rel/build (/var/cache/hussar-aar/s4)
-flow run          t14
-final database    build/hussar_aar/6_final.odb, written 2026-12-25 07:26
-sign-off run      build/signoff/hussar_aar, s16
-sign-off verdict  SIGNOFF PASS, started 2026-12-25 08:32, report written 2026-12-25 09:16
-hand-off written  2026-12-25 09:25
+commit            36167b2eee656bf364f0e10e7d4d41f24adc1b26
+flow run          t15
+final database    build/hussar_aar/6_final.odb, written 2026-12-25 20:28
+sign-off run      build/signoff/hussar_aar, s28
+sign-off verdict  SIGNOFF PASS, started 2026-12-25 21:17, report written 2026-12-25 21:33
+hand-off written  2026-12-25 21:42
 ================  =======================================================================
 
 Files
@@ -77,15 +76,15 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      10.8       0.0        0             17.5      0.0       0            10.8            17.5
-func     TT      139.2      0.0        0             12.1      0.0       0            139.2           12.1
-func     FF      203.4      0.0        0             2.7       0.0       0            203.4           2.7
-shift    SS      831.7      0.0        0             17.5      0.0       0            831.7           17.5
-shift    TT      888.7      0.0        0             12.1      0.0       0            888.7           12.1
-shift    FF      919.3      0.0        0             2.7       0.0       0            919.3           2.7
-capture  SS      263.6      0.0        0             17.5      0.0       0            263.6           17.5
-capture  TT      462.1      0.0        0             12.1      0.0       0            462.1           12.1
-capture  FF      563.7      0.0        0             2.7       0.0       0            563.7           2.7
+func     SS      14.9       0.0        0             25.3      0.0       0            14.9            25.3
+func     TT      132.6      0.0        0             17.6      0.0       0            132.6           17.6
+func     FF      195.5      0.0        0             5.2       0.0       0            195.5           5.2
+shift    SS      815.3      0.0        0             25.3      0.0       0            815.3           25.3
+shift    TT      876.0      0.0        0             17.6      0.0       0            876.0           17.6
+shift    FF      904.6      0.0        0             5.2       0.0       0            904.6           5.2
+capture  SS      194.2      0.0        0             25.3      0.0       0            194.2           25.3
+capture  TT      420.6      0.0        0             17.6      0.0       0            420.6           17.6
+capture  FF      540.7      0.0        0             5.2       0.0       0            540.7           5.2
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
@@ -93,17 +92,17 @@ IR drop
 
 Static drop at 1.25 times the workload power, from an ``analyze_power_grid`` run of its own, in % of 0.7 V. ``ir_summary.rst`` gives the method, the worst instances and the drop maps.
 
-===  ===================  ===========  ============  ======  ============================
+===  ===================  ===========  ============  ======  =============================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
-===  ===================  ===========  ============  ======  ============================
-VDD  1.225                1.530        10.71         1.2487  87 bump points of 2 um on M9
-VSS  0.944                1.179        8.25          1.2490  90 bump points of 2 um on M9
-===  ===================  ===========  ============  ======  ============================
+===  ===================  ===========  ============  ======  =============================
+VDD  0.948                1.183        8.28          1.2483  264 bump points of 2 um on M9
+VSS  0.796                0.993        6.95          1.2477  264 bump points of 2 um on M9
+===  ===================  ===========  ============  ======  =============================
 
 Power-virus activity
 --------------------
 
-The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 148.07 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
+The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 147.70 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
 
 Notes
 -----

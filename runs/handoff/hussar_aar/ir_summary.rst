@@ -3,14 +3,14 @@
 IR drop of hussar_aar at 1.25 times the workload power
 ======================================================
 
-The static drop is solved by ``analyze_power_grid`` on the final database at 1.25 times the power of the workload that sign-off run s16 measured (148.07 mW, so 185.09 mW here). Every instance keeps its share: the sign-off run's ``power/instances.tsv``, each fakeram_256x128 with 7.00 mW and each aar_partition with 31.98 mW added as the sign-off configuration states, all times 1.25. The grid is fed as at sign-off, and M8 and M9 take 10 ohm per um of minimum width. Because the grid is linear, the drop must come out 1.25 times sign-off's, which the ratio column checks to within 1%. Drops are in % of 0.7 V and in mV.
+The static drop is solved by ``analyze_power_grid`` on the final database at 1.25 times the power of the workload that sign-off run s28 measured (147.70 mW, so 184.63 mW here). Every instance keeps its share: the sign-off run's ``power/instances.tsv``, each fakeram_256x128 with 7.00 mW and each aar_partition with 31.98 mW added as the sign-off configuration states, all times 1.25. The grid is fed as at sign-off, and M8 and M9 take 10 ohm per um of minimum width. Because the grid is linear, the drop must come out 1.25 times sign-off's, which the ratio column checks to within 1%. Drops are in % of 0.7 V and in mV.
 
-===  ===================  ===========  ============  ======  ============================
+===  ===================  ===========  ============  ======  =============================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
-===  ===================  ===========  ============  ======  ============================
-VDD  1.225                1.530        10.71         1.2487  87 bump points of 2 um on M9
-VSS  0.944                1.179        8.25          1.2490  90 bump points of 2 um on M9
-===  ===================  ===========  ============  ======  ============================
+===  ===================  ===========  ============  ======  =============================
+VDD  0.948                1.183        8.28          1.2483  264 bump points of 2 um on M9
+VSS  0.796                0.993        6.95          1.2477  264 bump points of 2 um on M9
+===  ===================  ===========  ============  ======  =============================
 
 Both levels
 -----------
@@ -20,37 +20,37 @@ A cell in a partition sees the top's drop at the partition's pins and the partit
 ===  =================  ==============  =======  =========  ======
 net  aar_partition (%)  hussar_aar (%)  sum (%)  limit (%)  result
 ===  =================  ==============  =======  =========  ======
-VDD  0.188              1.530           1.717    3.0        within
-VSS  0.233              1.179           1.412    3.0        within
+VDD  0.189              1.183           1.371    3.0        within
+VSS  0.232              0.993           1.225    3.0        within
 ===  =================  ==============  =======  =========  ======
 
 Worst instances
 ---------------
 
-===  =====================  ===================  =================
-net  instance               master               drop at 1.25 (mV)
-===  =====================  ===================  =================
-VDD  clkbuf_branch_0        BUFx12f_ASAP7_75t_L  10.7070
-VDD  clkbuf_branch_4        BUFx12f_ASAP7_75t_L  10.7070
-VDD  _12918_                AND4x1_ASAP7_75t_L   9.4300
-VDD  u_partition_0          aar_partition        9.1310
-VDD  clkbuf_branch_8        BUFx12f_ASAP7_75t_L  8.7520
-VDD  wire4190               BUFx3_ASAP7_75t_L    8.7250
-VDD  u_partition_3          aar_partition        8.7220
-VDD  _10813_                AND2x2_ASAP7_75t_R   8.6170
-VDD  _10808_                AND2x2_ASAP7_75t_R   8.6170
-VDD  u_partition_2          aar_partition        8.3840
-VSS  clkbuf_branch_8        BUFx12f_ASAP7_75t_L  8.2510
-VSS  clkbuf_branch_3        BUFx12f_ASAP7_75t_L  8.2510
-VSS  delaybuf_30_clk        BUFx12f_ASAP7_75t_L  8.1660
-VSS  delaybuf_27_clk        BUFx12f_ASAP7_75t_L  8.1660
-VSS  u_partition_0          aar_partition        8.0900
-VSS  u_partition_3          aar_partition        8.0550
-VSS  u_partition_1          aar_partition        7.7250
-VSS  u_partition_2          aar_partition        7.6370
-VSS  clkbuf_branch_0        BUFx12f_ASAP7_75t_L  7.3670
-VSS  clkbuf_1_0_1_clk_regs  BUFx12f_ASAP7_75t_L  7.3670
-===  =====================  ===================  =================
+===  ===================================  ===================  =================
+net  instance                             master               drop at 1.25 (mV)
+===  ===================================  ===================  =================
+VDD  u_partition_3                        aar_partition        8.2800
+VDD  u_partition_0                        aar_partition        8.1170
+VDD  u_partition_1                        aar_partition        7.5920
+VDD  u_partition_2                        aar_partition        7.5860
+VDD  clkbuf_branch_0                      BUFx12f_ASAP7_75t_L  5.9430
+VDD  _12879_                              OR5x1_ASAP7_75t_L    5.9150
+VDD  clkbuf_branch_8                      BUFx12f_ASAP7_75t_L  5.8860
+VDD  _12876_                              OR4x1_ASAP7_75t_L    5.8520
+VDD  _12880_                              OR4x1_ASAP7_75t_L    5.7390
+VDD  clkbuf_branch_4                      BUFx12f_ASAP7_75t_L  5.6170
+VSS  u_partition_0                        aar_partition        6.9510
+VSS  u_partition_3                        aar_partition        6.8290
+VSS  u_partition_1                        aar_partition        6.3550
+VSS  u_partition_2                        aar_partition        6.3000
+VSS  u_hub.u_tile_buffer.u_ram_0.u_macro  fakeram_256x128      4.8530
+VSS  u_hub.u_tile_buffer.u_ram_1.u_macro  fakeram_256x128      4.6190
+VSS  hold7114                             HB4xp67_ASAP7_75t_R  4.4560
+VSS  clkbuf_1_1_0_clk_regs                BUFx12f_ASAP7_75t_L  4.4560
+VSS  _09747_                              AO21x1_ASAP7_75t_R   4.4400
+VSS  clkbuf_macro_0                       BUFx8_ASAP7_75t_L    4.3920
+===  ===================================  ===================  =================
 
 The drop maps show M1 on a 2 um grid at the same power.
 
