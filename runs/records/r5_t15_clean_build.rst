@@ -444,7 +444,14 @@ more than t14's grid at the partitions' VDD pins, as on t14's placement
 
 The flat hold at FF, +2.9 ps, is inside ``u_partition_0`` on r5's worst hold
 path (+1.8 ps in the partition's own sign-off); the partition was taken as
-built, as release 1.1 asks, and no partition ECO was tried. Port register
+built, as release 1.1 asks. After the release runs, a partition hold target
+of +6 ps at FF was tried in a scratch copy of the release build: the ECO
+swapped 15 cells to RVT, and the partition's flow timing went from +1.8 to
++3.7 ps of hold at FF and from +13.7 to +11.8 ps of setup at SS. Its LEF and
+its SS and FF views came out byte-identical, but its TT view did not, and
+every top stage reads all three views, so the top would have been rebuilt
+from synthesis; it was not built into release 1.1, and sign-off did not
+judge it. Port register
 skew grew by 8 to 13 ps against release 1.0 and stays within the 50 ps limit.
 
 Missed targets and their attempts
@@ -466,6 +473,11 @@ the hub column's south end lies under a VSS bump, 50 um from the nearest VDD
 bumps, so its VDD arrives through M8 across the tile buffers and down the
 column (record i2: halving the M5 and M6 pitch took 16% off it); the VSS
 bins lie in the channels between partitions, under VDD bumps.
+
+Flat hold at FF (+2.9 ps against +3.1 ps). One attempt, the partition ECO
+hold target above, which was not built into the release. What limits it:
+the path is r5's own worst hold path, and the partition is taken as its
+clean build made it.
 
 Clock buffers among the ten worst instances. Attempts: buffers placed beside
 strap pairs before the repair's legalization (j3, stopped at port register

@@ -44,7 +44,8 @@ later stages ran. The commits from `dab14f9` to `36167b2` change only
 excerpts, pictures, `runs/signoff.csv`, `signoff/pending` and one report
 script, none of which a flow stage reads. The commits after
 `36167b2` change only the README, the flow document, the records, the
-excerpts and the hand-off summaries. The repository holds no tag: the release is named by its commit.
+excerpts, the hand-off summaries and the wording of one of the project's
+own rows in `signoff/pending`, which sign-off does not judge. The repository holds no tag: the release is named by its commit.
 `make handoff` wrote both levels' hand-off folders from s26 and s28; their
 manifests name the commit and the runs, and the drop at 1.25 times the
 workload power sums over the two levels to 1.37% on VDD and 1.23% on VSS,
@@ -144,7 +145,10 @@ What limits each missed target (record r5_t15 gives the attempts):
 - Flat hold at FF, +2.9 ps: the path lies inside `u_partition_0`
   (`write_entries[194]` to a scan input of `capture_color[103]`), r5's own
   worst hold path at +1.8 ps. Release 1.1 takes the clean partition as
-  built, and no partition ECO was tried.
+  built. A partition ECO with a hold target of +6 ps at FF, tried after
+  the release runs, raised the partition's flow hold at FF to +3.7 ps but
+  changed its TT view, which would rebuild the top; it is not in the
+  release.
 
 ### Open items
 
