@@ -485,8 +485,8 @@ timing), after it (j4 and t15, which moved ``clkbuf_branch_0`` from 8.57 to
 4.76 mV), and the hub column's extra straps under them (g2, g3). What limits
 it: the logic cells beside each buffer read within 0.1 mV of it
 (``_12879_`` 4.74 mV beside ``clkbuf_branch_0`` 4.76 mV), so the drop is the
-region's, not the buffers' own current; with the four partitions and two
-tile buffers first in each rail's list, any cell of the hottest region
+region's, not the buffers' own current; with the four partitions (and on
+VSS the two tile buffers) first in each rail's list, any cell of the hottest region
 stands in the ten, and the branch buffers stand there because the tree
 builder places them in the hub column's south end.
 

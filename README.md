@@ -135,8 +135,9 @@ What limits each missed target (record r5_t15 gives the attempts):
   across the tile buffers. The VSS bins lie in the channels between
   partitions, under VDD bumps. The column's extra M5 and M7 straps took 9%
   off its VDD bin at placement.
-- Clock buffers among the ten worst: after the four partitions and two
-  tile buffers, the next cells of each list are the hottest region's, and
+- Clock buffers among the ten worst: after the four partitions (and on VSS
+  the two tile buffers), the next cells of each list are the hottest
+  region's, and
   the logic cells beside each listed buffer read within 0.1 mV of it
   (`_12879_` 4.74 mV beside `clkbuf_branch_0` 4.76 mV). The buffers now
   stand beside strap pairs, one to a gap, which took `clkbuf_branch_0`
@@ -155,7 +156,7 @@ What limits each missed target (record r5_t15 gives the attempts):
 Beyond the six pending rows, these are weaknesses and gaps that no
 sign-off check fails on:
 
-- Three partition-to-hub setup endpoints at SS (`scan_out[1]` to `[3]`,
+- Three partition-to-hub setup endpoints at SS (a pending row; `scan_out[1]` to `[3]`,
   with over 200 ps of slack) read 11.2 to 12.4 ps worse flat than with the
   views, mostly in the launch clock's latency; the other 157 of the 160
   compared endpoints lie within 10 ps. The comparison also prints that 40
