@@ -261,8 +261,11 @@ build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_vi
 macro-views: $(macro_views)
 
 # Whole sign-off of both levels, partition first, then the project's own scripts
+# SIGNOFF_FLAGS passes flags to both sign-off runs, for example --record, which
+# writes their figures to runs/signoff.csv, or --release.
+SIGNOFF_FLAGS :=
 signoff-%: build/%/6_final.gds build/%/1_synth_ports.v $(macro_views)
-	signoff run signoff/$*.toml --out build/signoff/$* 2>&1 | tee build/$*/signoff.log
+	signoff run signoff/$*.toml --out build/signoff/$* $(SIGNOFF_FLAGS) 2>&1 | tee build/$*/signoff.log
 
 signoff-hussar_aar: signoff-aar_partition $(partition_views)
 

@@ -93,9 +93,12 @@ progress "$hold_swaps cells swapped to RVT"
 # Hold margins of a level at each corner, kept where setup keeps 30 ps
 # The top keeps release 1.0's sign-off hold margins (+17.5 ps at SS, +2.7 ps
 # at FF) with a few picoseconds for the difference between this stage's
-# extraction and sign-off's. The partition has no margin here, so that its
-# routed database and its views stay as release 1.1 built them.
-array set hold_target {aar_partition {} hussar_aar {ss 20.0 ff 6.0}}
+# extraction and sign-off's. The partition keeps +6 ps at FF, since flat
+# timing's worst hold path at FF lies inside a partition: on run r5, with no
+# partition target, it read +1.8 ps alone and +2.9 ps flat, under release
+# 1.0's flat +3.1 ps; with +6 ps here, r5's routed database read +3.7 ps at
+# FF in this stage, and setup at SS fell from +13.7 to +11.8 ps.
+array set hold_target {aar_partition {ff 6.0} hussar_aar {ss 20.0 ff 6.0}}
 foreach {corner target} $hold_target($level) {
   set count [swap_on_misses min $target _ASAP7_75t_L _ASAP7_75t_R slack_max 30.0 6 $swaps [list -corner $corner]]
   progress "$count cells swapped to RVT for hold under $target ps at $corner"
