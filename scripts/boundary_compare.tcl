@@ -423,6 +423,8 @@ if {$step eq "view"} {
     set pin [get_pins $instance/clk]
     set arrival [expr {([clock_arrival $pin min] + [clock_arrival $pin max]) / 2}]
     lappend clock_rows [list pin $instance [format %.1f $arrival] 1]
+    lappend clock_rows [list clk_slew_max $instance [format %.2f [get_property $pin slew_max_rise]] 1]
+    lappend clock_rows [list clk_slew_min $instance [format %.2f [get_property $pin slew_min_rise]] 1]
     progress [format "%s/clk at %.1f ps, with the view's tree %.1f to %.1f ps" $instance $arrival \
       [expr {$arrival + $tree_min}] [expr {$arrival + $tree_max}]]
   }
@@ -481,7 +483,12 @@ if {$step eq "view"} {
     if {[partition_of $end] ne ""} {
       set input_edge [expr {[dict get $parts edge] eq "^" ? "rise" : "fall"}]
       set port [string range $key [string length [partition_of $key]/] end]
-      dict set needs [list in $port $input_edge $side] ""
+      # The pin's slew at the top, the worst of the instances that need the arc
+      set slew [get_property [get_pins $key] slew_${side}_$input_edge]
+      set need [list in $port $input_edge $side]
+      if {![dict exists $needs $need] || $slew > [dict get $needs $need]} {
+        dict set needs $need [format %.2f $slew]
+      }
     }
     lappend rows [list $check $direction $key [dict get $parts slack] [dict get $parts launch] [dict get $parts data] \
       [dict get $parts capture] [dict get $parts check] [dict get $parts start] [dict get $parts end] \
@@ -500,23 +507,49 @@ if {$step eq "partition"} {
   read_verilog $partition_netlist
   link_checked aar_partition
 
-  # Time the partition as its views are written
-  # write_timing_model leaves out every derate, port delay and port load, and
-  # keeps the driving cell, so the same is done here. The SPEF is read after the
-  # loads, because a later set_load is not timed until it is read again.
+  # Time the partition as its views are written, at the top's slews and loads
+  # The views keep the derates of the partition's clocks.sdc: an output arc of
+  # a view is 1.05 times the same arc timed alone without derates. Each check arc
+  # is timed at the slew that the top gives the pin and the clock pin (the mean
+  # of the four partitions), where the view's table is read. The SPEF is read
+  # after the loads, because a later set_load is not timed until it is read again.
+  # The SDC's driving cell is left out, since it overrides set_input_transition.
   set ::clock_tree_built 1
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
   read_sdc $views_sdc
+  rename set_driving_cell {}
+  rename sdc_set_driving_cell set_driving_cell
   set_propagated_clock [all_clocks]
   set_load 0 [all_inputs]
   foreach need $needs {
-    lassign $need kind port edge side load
+    lassign $need kind port edge side value
     if {$kind eq "out"} {
-      set_load $load [get_ports $port]
+      set_load $value [get_ports $port]
+    } else {
+      set_input_transition -$edge -$side $value [get_ports $port]
     }
+  }
+  foreach side {max min} {
+    set slews {}
+    foreach row [read_rows view_clock] {
+      if {[lindex $row 0] eq "clk_slew_$side"} {
+        lappend slews [lindex $row 2]
+      }
+    }
+    if {[llength $slews] != [llength $partitions]} {
+      stop "view_clock holds [llength $slews] clock pin slews at $side, not [llength $partitions]"
+    }
+    set sum 0.0
+    foreach slew $slews {
+      set sum [expr {$sum + $slew}]
+    }
+    set clock_slew [expr {$sum / [llength $slews]}]
+    set_input_transition -$side $clock_slew [get_ports clk]
+    progress [format "clk slew %.1f ps at %s" $clock_slew $side]
   }
   read_spef_checked $partition_spef
   check_annotation
-  unset_timing_derate
 
   # Register latencies of the partition alone
   set values [dict get [register_latencies] top]
@@ -526,7 +559,7 @@ if {$step eq "partition"} {
   }
   set mean [expr {$sum / [llength $values]}]
   set sorted [lsort -real $values]
-  progress [format "%d registers from an ideal clk, latency %.1f to %.1f ps, median %.1f ps, mean %.1f ps" \
+  progress [format "%d registers from clk at the top's slew, latency %.1f to %.1f ps, median %.1f ps, mean %.1f ps" \
     [llength $values] [lindex $sorted 0] [lindex $sorted end] [median $values] $mean]
   write_rows partition_clock [list [list alone median [format %.1f [median $values]] [llength $values]] \
     [list alone mean [format %.1f $mean] [llength $values]] [list alone least [format %.1f [lindex $sorted 0]] 1] \
@@ -581,6 +614,7 @@ if {$step eq "table"} {
   # is split in the ratio of its clock latency to the whole arc.
   set table {}
   set mismatches 0
+  set largest_mismatch 0.0
   foreach row $flat_rows {
     lassign $row check direction key flat_slack flat_launch flat_data flat_capture flat_check start end crossings
     set side [expr {$check eq "setup" ? "max" : "min"}]
@@ -614,6 +648,9 @@ if {$step eq "table"} {
       set capture [expr {$capture + $alone_clock}]
       set data [expr {$data + $alone_data}]
       set check_part [expr {$side eq "max" ? $check_part - $alone_data + $alone_clock : $check_part - $alone_clock + $alone_data}]
+      if {abs($alone_arc - $margin) > $largest_mismatch} {
+        set largest_mismatch [expr {abs($alone_arc - $margin)}]
+      }
       if {abs($alone_arc - $margin) > 1.0} {
         incr mismatches
         append note [format "arc %.1f, alone %.1f " $margin $alone_arc]
@@ -672,10 +709,10 @@ if {$step eq "table"} {
       $instance $pin [dict get $latencies flat $instance] [expr {$pin + [dict get $latencies tree min]}] \
       [expr {$pin + [dict get $latencies tree max]}] [expr {$pin + [dict get $latencies alone median]}]]
   }
-  lappend lines "Partition alone from an ideal clk: median [dict get $latencies alone median], mean [dict get $latencies alone mean],\
+  lappend lines "Partition alone from clk at the top's slew: median [dict get $latencies alone median], mean [dict get $latencies alone mean],\
  [dict get $latencies alone least] to [dict get $latencies alone largest] ps; its view's tree [dict get $latencies tree min] to [dict get $latencies tree max] ps"
   if {$mismatches} {
-    lappend lines "$mismatches check arcs differ by over 1 ps from the partition timed alone: the view does not match the netlist and SPEF"
+    lappend lines [format "%d check arcs differ by over 1 ps from the partition timed alone, by up to %.1f ps" $mismatches $largest_mismatch]
   }
   set report $out_dir/boundary_compare.txt
   set file [open $report w]
