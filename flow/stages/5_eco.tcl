@@ -109,8 +109,13 @@ foreach {corner target} $hold_target($level) {
 # paths slower than OpenRCX: on the top's run t15, sign-off read the fragment
 # inputs' paths to the crossbar 5 ps slower than this stage did. The top's
 # target of +20 ps keeps release 1.0's sign-off setup margin of +10.8 ps at
-# SS: at +10 ps here, sign-off read +5.0 ps; at +20 ps, +14.9 ps.
-array set setup_target {aar_partition 0.0 hussar_aar 20.0}
+# SS: at +10 ps here, sign-off read +5.0 ps; at +20 ps, +14.9 ps. The
+# partition's target of +14 ps keeps flat setup at SS over release 1.0's
+# +11.0 ps: flat timing's worst setup path at SS lies inside a partition (r5:
+# +13.7 ps alone and flat), the hold target above took r5's setup at SS to
+# +11.8 ps, and the partition's placement does not repeat exactly from one
+# build to the next.
+array set setup_target {aar_partition 14.0 hussar_aar 20.0}
 set setup_swaps [swap_on_misses max $setup_target($level) _ASAP7_75t_R _ASAP7_75t_L slack_min 10.0 6 $swaps]
 progress "$setup_swaps cells swapped to LVT"
 # Speed clock gates whose enable misses with LVT
