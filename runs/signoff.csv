@@ -7,10 +7,10 @@ aar_partition,core_area_um2,11357.9
 aar_partition,die_area_um2,11421.4
 aar_partition,excepted_endpoints,0
 aar_partition,exceptions,3
-aar_partition,hold_slack_ns,0.001825
+aar_partition,hold_slack_ns,0.003723
 aar_partition,period_ns,1
-aar_partition,power_mw,31.9798
-aar_partition,setup_slack_ns,0.013671
+aar_partition,power_mw,31.9795
+aar_partition,setup_slack_ns,0.018052
 aar_partition,synth_cells,18890
 aar_partition,timed_endpoints,23954
 aar_partition,wire_length_um,160547
@@ -25,7 +25,7 @@ hussar_aar,exceptions,14
 hussar_aar,hold_slack_ns,0.005226
 hussar_aar,max_delays_ns,20.45
 hussar_aar,period_ns,1
-hussar_aar,power_mw,147.704
+hussar_aar,power_mw,147.703
 hussar_aar,setup_slack_ns,0.014898
 hussar_aar,synth_cells,8910
 hussar_aar,timed_endpoints,19956
