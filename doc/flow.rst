@@ -357,7 +357,13 @@ RVT cells made LVT where hold keeps 10 ps. Sign-off's extraction reads the
 top's fragment-input paths about 5 ps slower than OpenRCX, and these
 targets keep release 1.0's sign-off margins (run t15: setup +14.9 ps at SS,
 hold +25.3 ps at SS and +5.2 ps at FF, with 323 swaps). The partition's
-targets stay at zero. The swaps go to ``5_eco_swaps.txt``, and a
+targets are +6 ps of hold at FF and +14 ps of setup at SS, since flat
+timing's worst hold path at FF and worst setup path at SS lay inside a
+partition: on r5's routed database they swapped 15 cells to RVT and 17 to
+LVT, and took its sign-off from +13.7 to +18.1 ps of setup at SS and from
++1.8 to +3.7 ps of hold at FF (run r7). Where a path's cells are all LVT
+already, the setup target can do nothing: on the clean build r6 it left
++3.3 ps. The swaps go to ``5_eco_swaps.txt``, and a
 second session applies them to the routed database and writes
 ``5_eco.odb``, because extraction drops the router's patches from the
 database of the session that runs it. The ECO adds no cell: detailed routing

@@ -3,9 +3,9 @@ Runs
 
 Every run below was made on a machine of this kind with four threads, and
 detailed routing with eight (ten for the top's routing from run t9 on),
-except t11 to t15, whose stages before routing ran with six. Runs r5 and
-t15 were made on a newer machine of the same kind than the runs before
-them. Slack is the worst setup slack against the flow SDC at
+except t11 to t16, whose stages before routing ran with six. Runs r5 to
+r7, t15 and t16 were made on a newer machine of the same kind than the runs
+before them. Slack is the worst setup slack against the flow SDC at
 SS, with 5% OCV and 30 ps of uncertainty, and hold is the worst at SS and FF.
 Up to placement the clocks are ideal and the parasitics are placement
 estimates, so hold says little there. Clock-tree runs use placement
@@ -352,8 +352,42 @@ with the partitions).
      - 0
      - 0
      - 50870
+   * - r6 clean build from an empty build folder in a clean clone at ``a791eb7`` with the routed ECO of ``e79eb19``; its clock stage's database differs from r5's; sign-off s29 (``--record``, in that clone only) SIGNOFF PASS; not used (record r6_r7_t16)
+     - partition
+     - GDS
+     - +3.3
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 6113
+   * - r7 r5's routed database with the routed ECO of ``e79eb19`` (hold +6 ps at FF, setup +14 ps at SS); sign-off s30 (``--record``) and s32 (``--release``), both SIGNOFF PASS (record r6_r7_t16)
+     - partition
+     - GDS
+     - +18.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 6114
+   * - t16 make's rebuild of the top on r7's views; every database up to the final one byte-identical to t15's, a new GDS; sign-off s31 (``--record``) and s33 (``--release``), both SIGNOFF PASS (record r6_r7_t16)
+     - top
+     - GDS
+     - +20.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 50870
 
-Sign-off runs s22 to s28 of 2026-12-25 are release 1.1's, all in the
+Sign-off runs s29 to s33 of 2026-12-26 are release 1.1's second set:
+s29 (``--record``, partition r6, SIGNOFF PASS, in r6's clone only), s30
+and s31 (``--record``, r7 and t16, SIGNOFF PASS), and s32 and s33
+(``--release``, r7 and t16, in turn) at the release commit ``3b8008e``,
+beside the locked limits. Excerpts: ``excerpts/aar_partition_signoff.txt``,
+``excerpts/hussar_aar_signoff.txt`` and ``excerpts/release.txt``.
+
+Sign-off runs s22 to s28 of 2026-12-25 are release 1.1's first set, all in the
 release clone: s22 (``--record``, partition, SIGNOFF PASS); s23
 (``--record``, top, FAIL on setup at SS by 4.5 ps with the routed ECO's
 former setup target of 0 ps); s24 (``--record``, top, SIGNOFF PASS at a
@@ -367,16 +401,16 @@ partition's GDS and counted the top without the partitions' power (19.8 mW).
 The top's run reads the partition's, so the two run in turn, as ``make
 signoff`` orders them. A first partition run before
 s22 stopped on a missing port-joined netlist, which make had not yet
-written, and is not numbered. Excerpts: ``excerpts/aar_partition_signoff.txt``,
-``excerpts/hussar_aar_signoff.txt`` and ``excerpts/release.txt``.
+written, and is not numbered. Their excerpts are those of commit
+``36167b2``; s30 to s33 replaced them in ``excerpts/``.
 
 Sign-off runs s13 to s20 of 2026-12-25 are release 1.0's closing and release runs:
 s13 (``--release``, partition) and s14 (``--record``, top) in the project's
 checkout; s15 and s16 (``make signoff``), s17 and s18 (``--release``) in a
 clean clone at commit ``fde9006``; s19 and s20 (``--release``, top and
 partition) in a second clean clone at ``fde9006`` where the lock check
-could run. Excerpts: ``excerpts/hussar_aar_signoff.txt``,
-``excerpts/aar_partition_release.txt`` and ``excerpts/release.txt``.
+could run. Their excerpts are in the repository's history, before release
+1.1 replaced them.
 
 Records of the runs that decided something are in ``records/``. Pictures of
 the placed levels are in ``pictures/``, written by ``make pictures``.

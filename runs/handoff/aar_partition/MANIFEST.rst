@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            36167b2eee656bf364f0e10e7d4d41f24adc1b26
-flow run          r5
-final database    build/aar_partition/6_final.odb, written 2026-12-25 18:49
-sign-off run      build/signoff/aar_partition, s26
-sign-off verdict  SIGNOFF PASS, started 2026-12-25 20:59, report written 2026-12-25 21:07
-hand-off written  2026-12-25 21:42
+commit            3b8008e0b8d025bb503a1d668441157984988006
+flow run          r7
+final database    build/aar_partition/6_final.odb, written 2026-12-25 23:21
+sign-off run      build/signoff/aar_partition, s32
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 00:29, report written 2026-12-26 00:35
+hand-off written  2026-12-26 01:00
 ================  =======================================================================
 
 Files
@@ -76,15 +76,15 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      13.7       0.0        0             18.9      0.0       0            13.7            18.9
+func     SS      18.1       0.0        0             18.9      0.0       0            18.1            18.9
 func     TT      155.1      0.0        0             15.1      0.0       0            155.1           15.1
-func     FF      210.9      0.0        0             1.8       0.0       0            210.9           1.8
-shift    SS      8086.2     0.0        0             18.9      0.0       0            8086.2          18.9
+func     FF      210.9      0.0        0             3.7       0.0       0            210.9           3.7
+shift    SS      8086.3     0.0        0             18.9      0.0       0            8086.3          18.9
 shift    TT      8408.8     0.0        0             15.1      0.0       0            8408.8          15.1
-shift    FF      8594.6     0.0        0             1.8       0.0       0            8594.6          1.8
-capture  SS      9013.7     0.0        0             18.9      0.0       0            9013.7          18.9
+shift    FF      8594.6     0.0        0             3.7       0.0       0            8594.6          3.7
+capture  SS      9018.1     0.0        0             18.9      0.0       0            9018.1          18.9
 capture  TT      9155.1     0.0        0             15.1      0.0       0            9155.1          15.1
-capture  FF      9210.9     0.0        0             1.8       0.0       0            9210.9          1.8
+capture  FF      9210.9     0.0        0             3.7       0.0       0            9210.9          3.7
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop

@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            36167b2eee656bf364f0e10e7d4d41f24adc1b26
-flow run          t15
-final database    build/hussar_aar/6_final.odb, written 2026-12-25 20:28
-sign-off run      build/signoff/hussar_aar, s28
-sign-off verdict  SIGNOFF PASS, started 2026-12-25 21:17, report written 2026-12-25 21:33
-hand-off written  2026-12-25 21:42
+commit            3b8008e0b8d025bb503a1d668441157984988006
+flow run          t16
+final database    build/hussar_aar/6_final.odb, written 2026-12-26 00:01
+sign-off run      build/signoff/hussar_aar, s33
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 00:35, report written 2026-12-26 00:50
+hand-off written  2026-12-26 01:00
 ================  =======================================================================
 
 Files

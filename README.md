@@ -19,56 +19,65 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 ## Status
 
-**Release 1.1: both levels signed off from a clean build.** The partition
-(`aar_partition`, run r5) and the top (`hussar_aar`, run t15, built on
-r5's views) were built by make from an empty build folder in a clean clone
-of the repository, and each gives SIGNOFF PASS in the modes `func`, `shift`
-and `capture`: sign-off runs s22 and s25 (`--record`, which wrote
-`runs/signoff.csv`), and `signoff run --release` runs s26 (partition) and
-s28 (top) at the release commit `36167b2`, beside the locked limits. Flat
-timing across the hierarchy meets every check. Four of release 1.1's
-targets are missed: the top's VDD drop, the 5 um drop bins of both rails,
-clock buffers among the ten worst instances, and flat hold at FF against
-release 1.0. They stand, with three boundary endpoints where the views
-differ from flat timing by more than the project's 10 ps, as six of the
-project's own rows in `signoff/pending`, which sign-off does not judge
-(below).
+**Release 1.1: both levels signed off, every timing target met.** The
+partition (`aar_partition`, run r7) and the top (`hussar_aar`, run t16,
+built on r7's views) each give SIGNOFF PASS in the modes `func`, `shift`
+and `capture`: sign-off runs s30 and s31 (`--record`, which wrote
+`runs/signoff.csv`), and `signoff run --release` runs s32 (partition) and
+s33 (top) at the release commit `3b8008e`, beside the locked limits. Flat
+timing across the hierarchy meets every check. Three of release 1.1's
+targets are missed, all on the top's IR drop: the VDD drop, the 5 um drop
+bins of both rails, and clock buffers among the ten worst instances. They
+stand, with three boundary endpoints where the views differ from flat timing
+by more than the project's 10 ps, as five of the project's own rows in
+`signoff/pending`, which sign-off does not judge (below).
 
-**How release 1.1 was built.** The clone started at commit `e1a871b` on
-2026-12-25 with `build/` empty, and make built both levels from synthesis
-to GDS. Sign-off run s23 then failed the top's setup at SS by 4.5 ps, so the
-routed ECO gained setup and hold targets for the top (commits `d5ab109` and
-`dab14f9`), and make reran the ECO, final and GDS stages of the top; the
-partition's ECO stage ran again with a byte-identical output, so none of its
-later stages ran. The commits from `dab14f9` to `36167b2` change only
-excerpts, pictures, `runs/signoff.csv`, `signoff/pending` and one report
-script, none of which a flow stage reads. The commits after
-`36167b2` change only the README, the flow document, the records, the
-excerpts, the hand-off summaries and the wording of one of the project's
-own rows in `signoff/pending`, which sign-off does not judge. The repository holds no tag: the release is named by its commit.
-`make handoff` wrote both levels' hand-off folders from s26 and s28; their
+**How release 1.1 was built, and what does not repeat.** A clean clone
+started at commit `e1a871b` on 2026-12-25 with `build/` empty, and make
+built both levels from synthesis to GDS (runs r5 and t15, record r5_t15).
+Flat hold at FF then read +2.9 ps, inside a partition, against release
+1.0's +3.1 ps. The routed ECO gained partition targets, +6 ps of hold at FF
+and +14 ps of setup at SS (commits `a791eb7` and `e79eb19`). In a clone of
+`e79eb19` whose build folder was a copy of that first clone's, make reran
+the partition's ECO stage on r5's routed database and everything after it
+(run r7), and rebuilt the top from its floorplan stage on r7's views (run
+t16). t16's databases up to its final one are byte-identical to t15's, so
+only its GDS, which merges the partition's, is new. The commits after
+`e79eb19` up to `3b8008e` change only `runs/signoff.csv`, the excerpts and
+`signoff/pending`, which no flow stage reads. Later commits change only the
+documents and records.
+
+**The partition does not repeat from an empty build folder.** A second
+clean build of the same partition inputs on this machine at the same thread
+counts (run r6) had the same synthesis, floorplan and placement databases
+as r5, but its clock stage's database differed, and after the same ECO it
+gave +3.3 ps of setup at SS (s29), on a path whose cells are all LVT
+already. A build on an earlier machine gave +4.0 ps. Each passes sign-off,
+but a top on such a partition would bind flat setup at SS near +3 ps, under
+release 1.0's +11.0 ps. So release 1.1's partition rests on r5's routed
+database, and a build from an empty folder at the release commit is not
+shown to meet the timing targets (record r6_r7_t16).
+
+The repository holds no tag: the release is named by its commit. `make
+handoff` wrote both levels' hand-off folders from s32 and s33; their
 manifests name the commit and the runs, and the drop at 1.25 times the
 workload power sums over the two levels to 1.37% on VDD and 1.23% on VSS,
-within 3% ([runs/handoff](runs/handoff)). `.ci/run` passed, 11 of 11
-steps, on a clean clone at `36167b2` with an empty HOME
-(`runs/excerpts/release.txt`).
-An earlier clean build of the same partition inputs on another machine of
-this kind, whose build folder did not survive, had given +4.0 ps of setup at
-SS; r5 gives +13.7 ps (record r5_t15).
+within 3% ([runs/handoff](runs/handoff)). `.ci/run` passed on a clean
+clone at `3b8008e` with an empty HOME (`runs/excerpts/release.txt`).
 
-The table's partition column comes from run r5 and sign-off run s22, the
-top column from run t15 and sign-off run s25. The runs are listed in
+The table's partition column comes from run r7 and sign-off run s30, the
+top column from run t16 and sign-off run s31. The runs are listed in
 [runs/README.rst](runs/README.rst), with excerpts in
 [runs/excerpts](runs/excerpts) and records in [runs/records](runs/records);
 record r5_t15 compares release 1.0 and 1.1 and gives each missed target's
-attempts.
+attempts, and record r6_r7_t16 the partition targets and the repeat build.
 
-| target (specification) | limit | partition (`aar_partition`, r5, s22) | top (`hussar_aar`, t15, s25) |
+| target (specification) | limit | partition (`aar_partition`, r7, s30) | top (`hussar_aar`, t16, s31) |
 |---|---|---|---|
-| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +13.7, +155.1, +210.9 ps | +14.9, +132.6, +195.5 ps |
-| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.09 ns, +9.01 ns | +830.4 ps, +830.4 ps |
-| hold at SS, TT, FF (all modes) | slack >= 0 | +18.9, +15.1, +1.8 ps | +25.3, +17.6, +5.2 ps |
-| flat timing across the hierarchy, all modes | slack >= 0 | n/a | setup +13.7 ps (SS), hold +22.9 ps (SS), +2.9 ps (FF) |
+| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +18.1, +155.1, +210.9 ps | +14.9, +132.6, +195.5 ps |
+| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.09 ns, +9.02 ns | +830.4 ps, +830.4 ps |
+| hold at SS, TT, FF (all modes) | slack >= 0 | +18.9, +15.1, +3.7 ps | +25.3, +17.6, +5.2 ps |
+| flat timing across the hierarchy, all modes | slack >= 0 | n/a | setup +14.9 ps (SS), hold +22.9 ps (SS), +4.8 ps (FF) |
 | views against flat timing, 20 worst boundary endpoints | within 10 ps | n/a | -12.4 to +6.7 ps; 157 of 160 within |
 | DRC, LVS | no class beyond a stock block's; clean | pass; clean | pass; clean |
 | router violations | 0 | 0 | 0 |
@@ -88,7 +97,7 @@ attempts.
 | scan shift and two capture phases | pass | 13 of 13 | 37 of 37 |
 | four-state start-up and test-mode change | no unknown control output | 27 of 27 | 15 of 15, RTL and netlist |
 | clock gates' SE from `scan_en` | every gate | 3 of 3 | 4 of 4 |
-| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r5 and t15 netlists (`make bist-sim`) |
+| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r7 and t16 netlists (`make bist-sim`) |
 
 The utilization, SLVT and channel figures come from `scripts/measure.tcl`
 on the final databases; the scan, four-state and test-enable figures from
@@ -96,7 +105,7 @@ on the final databases; the scan, four-state and test-enable figures from
 check-test-enable-<level>` on the final netlists (excerpts in
 `runs/excerpts/own_checks.txt`); flat timing from `make flat-timing`
 (`runs/excerpts/flat_timing.txt`); the views' agreement from
-`scripts/boundary_compare.sh` in `func` at SS and FF on r5 and t15
+`scripts/boundary_compare.sh` in `func` at SS and FF on r7 and t16
 (`runs/excerpts/boundary_views.txt`), all in the release clone. The SRAMs
 count the specification's power estimate alone (record i1), and the SRAM
 power and the paths through the SRAMs rest on their typical-only views and
@@ -108,19 +117,20 @@ because Icarus could not read the routed delays in useful time (record b1).
 At the workload power, against release 1.0 (run t14, sign-off s14) where a
 target keeps a 1.0 figure:
 
-| target | 1.0 | 1.1 (t15, s25) | |
+| target | 1.0 | 1.1 (r7, t16; s30, s31) | |
 |---|---|---|---|
-| both levels from an empty build, SIGNOFF PASS in all modes, `--release` beside the lock | no | s22, s25; s26, s28 | met |
+| both levels from an empty build, SIGNOFF PASS in all modes, `--release` beside the lock | no | s30, s31; s32, s33; the partition from r5's routed database (above) | met, with the partition's repeat open |
 | top's worst static drop by sign-off, each rail, at most 0.85% | 1.22% VDD, 0.94% VSS | 0.95% VDD, 0.80% VSS | VDD missed |
 | no 5 um logic bin over 5.0 mV (`make maps-hussar_aar MAP_STAGE=6_final`) | 6.84 mV | 6.27 mV VDD, 5.85 mV VSS | missed |
 | no clock buffer among the ten worst instances of either rail | half of each rail's ten | 3 on VDD, 2 on VSS | missed |
-| setup at SS at least +10.8 ps (top), +11.0 ps (flat) | +10.8, +11.0 ps | +14.9, +13.7 ps | met |
+| setup at SS at least +10.8 ps (top), +11.0 ps (flat) | +10.8, +11.0 ps | +14.9, +14.9 ps | met |
 | hold at SS at least +17.5 ps (top) | +17.5 ps | +25.3 ps | met |
-| hold at FF at least +2.7 ps (top), +3.1 ps (flat) | +2.7, +3.1 ps | +5.2, +2.9 ps | flat missed |
+| hold at FF at least +2.7 ps (top), +3.1 ps (flat) | +2.7, +3.1 ps | +5.2, +4.8 ps | met |
 | port register skew within 50 ps, clock-pin slew within 60 ps | 36.1, 44.5 ps | 44.2, 44.8 ps | met |
 | router violations 0, DRC and LVS clean | yes | yes | met |
 
-What limits each missed target (record r5_t15 gives the attempts):
+What limits each missed target (record r5_t15 gives the attempts; the top's
+databases of t16 are t15's, so its figures stand):
 
 - VDD drop, 0.95%: the worst point of both rails is at the partitions'
   supply pins, which M8 and M9 feed. Four grids were judged by sign-off's
@@ -143,33 +153,29 @@ What limits each missed target (record r5_t15 gives the attempts):
   stand beside strap pairs, one to a gap, which took `clkbuf_branch_0`
   from 8.57 to 4.76 mV, but the tree builder places the branch buffers in
   the column's south end.
-- Flat hold at FF, +2.9 ps: the path lies inside `u_partition_0`
-  (`write_entries[194]` to a scan input of `capture_color[103]`), r5's own
-  worst hold path at +1.8 ps. Release 1.1 takes the clean partition as
-  built. A partition ECO with a hold target of +6 ps at FF, tried after
-  the release runs, raised the partition's flow hold at FF to +3.7 ps but
-  changed its TT view, which would rebuild the top; it is not in the
-  release.
 
 ### Open items
 
-Beyond the six pending rows, these are weaknesses and gaps that no
+Beyond the five pending rows, these are weaknesses and gaps that no
 sign-off check fails on:
 
+- The partition does not repeat from an empty build folder: its clock
+  stage's database differs from one run to the next, and the clean builds
+  gave +13.7 (r5), +3.3 (r6) and, on an earlier machine, +4.0 ps of setup
+  at SS. Release 1.1 rests on r5's routed database; where the clock stage's
+  result changes has not been found.
 - Three partition-to-hub setup endpoints at SS (a pending row; `scan_out[1]` to `[3]`,
   with over 200 ps of slack) read 11.2 to 12.4 ps worse flat than with the
-  views, mostly in the launch clock's latency; the other 157 of the 160
-  compared endpoints lie within 10 ps. The comparison also prints that 40
-  of the views' check arcs differ by over 1 ps from the partition timed
-  alone; that line was not followed up.
+  views: 5.2 to 6.3 ps in the launch clock, 4.2 ps in the hub's capture
+  clock and about 2 ps in the data path. The other 157 of the 160 compared
+  endpoints lie within 10 ps. Timed alone at the top's slews with the
+  views' derates, the partition's check arcs lie within 2.6 ps of the
+  views' (14 of them over 1 ps at SS, 8 at FF).
 - Port register skew at the top grew by 8 to 13 ps against release 1.0
   (44.2 ps at FF), within the 50 ps limit.
-- The routed partition does not repeat from one machine to another: two
-  clean builds of the same inputs at the same thread count gave +4.0 and
-  +13.7 ps of setup at SS.
 - The routed ECO swaps Vt only. Adding cells to a routed database was tried
   once on the top and was not practical (record e3).
-- The hold slack at FF is small in the partition: +1.8 ps alone, +2.9 ps
+- The hold slack at FF is small in the partition: +3.7 ps alone, +4.8 ps
   flat.
 - The memory test on the whole netlist runs without delays (record b1).
 - A core reset pulse that spans no clock edge makes every later tile stream
