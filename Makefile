@@ -20,6 +20,13 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 threads.aar_partition := $(THREADS)
 threads.hussar_aar := 6
 stage_openroad = openroad -exit -no_init -threads $(threads.$(1))
+# The partition's clock stage runs on one thread. At four, optimize_mirroring
+# in the stage's session mirrored 12,173, 12,174 and 12,175 cells in three runs
+# from byte-identical databases, and the routed partition did not repeat (+13.7
+# and +3.3 ps of setup at SS in two clean builds); at one thread two runs wrote
+# byte-identical databases. The top's clock stage repeated at six threads.
+cts_threads.aar_partition := 1
+cts_threads.hussar_aar := $(threads.hussar_aar)
 STAMP := flow/stamp.sh
 
 # Sources of each level
@@ -151,7 +158,7 @@ build/%/3_place.odb: build/%/.inputs/place.sha
 # Clock tree and repair
 build/%/4_cts.odb: build/%/.inputs/cts.sha
 	mkdir -p build/$*/.run && cp $(cts_script.$*) build/$*/.run/4_cts.tcl
-	LEVEL=$* timeout 2h $(call stage_openroad,$*) build/$*/.run/4_cts.tcl 2>&1 | tee build/$*/4_cts.log
+	LEVEL=$* timeout 2h openroad -exit -no_init -threads $(cts_threads.$*) build/$*/.run/4_cts.tcl 2>&1 | tee build/$*/4_cts.log
 
 # Global and detailed routing
 build/%/5_route.odb: build/%/.inputs/route.sha

@@ -30,7 +30,9 @@ targets are missed, all on the top's IR drop: the VDD drop, the 5 um drop
 bins of both rails, and clock buffers among the ten worst instances. They
 stand, with three boundary endpoints where the views differ from flat timing
 by more than the project's 10 ps, as five of the project's own rows in
-`signoff/pending`, which sign-off does not judge (below).
+`signoff/pending`, which sign-off does not judge (below). A fourth target,
+a release built from an empty build folder, is met only in part: the
+released partition does not repeat from an empty folder (below).
 
 **How release 1.1 was built, and what does not repeat.** A clean clone
 started at commit `e1a871b` on 2026-12-25 with `build/` empty, and make
@@ -119,7 +121,7 @@ target keeps a 1.0 figure:
 
 | target | 1.0 | 1.1 (r7, t16; s30, s31) | |
 |---|---|---|---|
-| both levels from an empty build, SIGNOFF PASS in all modes, `--release` beside the lock | no | s30, s31; s32, s33; the partition from r5's routed database (above) | met, with the partition's repeat open |
+| both levels from an empty build, SIGNOFF PASS in all modes, `--release` beside the lock | no | s30, s31; s32, s33; r7 is r5's routed database, from an empty build at `e1a871b`, with the release's ECO; an empty build at the release's flow gave r6 (above) | SIGNOFF PASS and `--release` met; the empty build not met as written |
 | top's worst static drop by sign-off, each rail, at most 0.85% | 1.22% VDD, 0.94% VSS | 0.95% VDD, 0.80% VSS | VDD missed |
 | no 5 um logic bin over 5.0 mV (`make maps-hussar_aar MAP_STAGE=6_final`) | 6.84 mV | 6.27 mV VDD, 5.85 mV VSS | missed |
 | no clock buffer among the ten worst instances of either rail | half of each rail's ten | 3 on VDD, 2 on VSS | missed |
