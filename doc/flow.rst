@@ -13,8 +13,14 @@ You run a stage of one level with ``make <stage>-<level>``, for example
 ``make synth-aar_partition`` or ``make route-hussar_aar``. ``make final``
 builds both levels to GDS, the partition first, ``make signoff`` then runs
 the sign-off command and the project's own checks on both, and ``make clean``
-removes both build folders. Every OpenROAD session runs with four threads,
-and detailed routing with eight (ten at the top), so a run repeats exactly. Each stage runs a
+removes both build folders. The partition's OpenROAD sessions run with four
+threads, the top's with six, and detailed routing with eight (ten at the
+top). The partition's clock stage runs on one thread: at four,
+``optimize_mirroring`` in that stage's session mirrored a different number
+of cells in each of three runs from byte-identical databases, so two clean
+builds of the same inputs routed to +13.7 and +3.3 ps of setup at SS (record
+r6_r7_t16). With that, a run is meant to repeat exactly at these thread
+counts; the top's stages repeated byte for byte in runs t15 and t16. Each stage runs a
 copy of its script from ``build/<level>/.run/``, because OpenROAD reads a
 script as it goes and an edit during a run would otherwise reach it.
 

@@ -123,8 +123,28 @@ whose database differs is the clock stage. So release 1.1's partition rests
 on one database, r5's, as release 1.0's rested on r4's: a build from an
 empty folder at the release commit gives SIGNOFF PASS at the partition, but
 it may give flat setup at SS under release 1.0's +11.0 ps, and its top was
-not built. Finding where the clock stage's result changes from one run to
-the next, and making it repeat, is open.
+not built.
+
+Where the clock stage stops repeating: the stage was run four more times on
+r5's placement database in scratch clones, writing its database before the
+last legalisation and before ``optimize_mirroring``:
+
+- Two runs at four threads wrote byte-identical databases at both points,
+  and identical logs up to ``optimize_mirroring``, which then mirrored
+  12,175 and 12,174 cells (r5: 12,173; r6: 12,175).
+- ``optimize_mirroring`` in fresh sessions that read the same pre-mirroring
+  database mirrored 12,174 cells six times out of six, at one and at four
+  threads, with byte-identical output.
+- Two runs of the whole stage at one thread wrote the same pre-mirroring
+  database as the runs at four threads, mirrored 12,176 cells each, and
+  wrote byte-identical databases, in 737 and 761 s against about 570 s.
+
+So the stage's own ``optimize_mirroring`` at four threads does not repeat,
+from a state that its database does not hold. Commit ``ec7132d``, after the
+release, runs the partition's clock stage on one thread; the top's clock
+stage repeated at six threads (t15 and t16) and is unchanged. r7 keeps r5's
+clock stage, so a build from an empty folder at ``ec7132d`` gives a
+partition other than r7.
 
 Boundary comparison
 -------------------

@@ -58,14 +58,20 @@ already. A build on an earlier machine gave +4.0 ps. Each passes sign-off,
 but a top on such a partition would bind flat setup at SS near +3 ps, under
 release 1.0's +11.0 ps. So release 1.1's partition rests on r5's routed
 database, and a build from an empty folder at the release commit is not
-shown to meet the timing targets (record r6_r7_t16).
+shown to meet the timing targets (record r6_r7_t16). The clock stage's
+`optimize_mirroring` was found not to repeat at four threads from
+byte-identical databases, and to repeat at one; commit `ec7132d`, after the
+release, runs the partition's clock stage on one thread. A build from an
+empty folder at that commit therefore gives a partition other than r7, and
+no top has been built on one.
 
 The repository holds no tag: the release is named by its commit. `make
 handoff` wrote both levels' hand-off folders from s32 and s33; their
 manifests name the commit and the runs, and the drop at 1.25 times the
 workload power sums over the two levels to 1.37% on VDD and 1.23% on VSS,
-within 3% ([runs/handoff](runs/handoff)). `.ci/run` passed on a clean
-clone at `3b8008e` with an empty HOME (`runs/excerpts/release.txt`).
+within 3% ([runs/handoff](runs/handoff)). `.ci/run` passed, 11 of 11
+steps, on a clean clone at `2bc9446` (the release's documents) with an
+empty HOME (`runs/excerpts/release.txt`).
 
 The table's partition column comes from run r7 and sign-off run s30, the
 top column from run t16 and sign-off run s31. The runs are listed in
@@ -161,11 +167,12 @@ databases of t16 are t15's, so its figures stand):
 Beyond the five pending rows, these are weaknesses and gaps that no
 sign-off check fails on:
 
-- The partition does not repeat from an empty build folder: its clock
-  stage's database differs from one run to the next, and the clean builds
-  gave +13.7 (r5), +3.3 (r6) and, on an earlier machine, +4.0 ps of setup
-  at SS. Release 1.1 rests on r5's routed database; where the clock stage's
-  result changes has not been found.
+- The released partition does not repeat from an empty build folder: at
+  four threads its clock stage's `optimize_mirroring` differs from one run
+  to the next, and the clean builds gave +13.7 (r5), +3.3 (r6) and, on an
+  earlier machine, +4.0 ps of setup at SS. Release 1.1 rests on r5's routed
+  database. The stage now runs on one thread (commit `ec7132d`); the
+  partition that this gives has not been taken to a top or to sign-off.
 - Three partition-to-hub setup endpoints at SS (a pending row; `scan_out[1]` to `[3]`,
   with over 200 ps of slack) read 11.2 to 12.4 ps worse flat than with the
   views: 5.2 to 6.3 ps in the launch clock, 4.2 ps in the hub's capture
