@@ -3,9 +3,9 @@ Runs
 
 Every run below was made on a machine of this kind with four threads, and
 detailed routing with eight (ten for the top's routing from run t9 on),
-except t11 to t16, whose stages before routing ran with six. Runs r5 to
-r7, t15 and t16 were made on a newer machine of the same kind than the runs
-before them. Slack is the worst setup slack against the flow SDC at
+except t11 to t17, whose stages before routing ran with six, and r8, whose
+clock stage ran with one. Runs r5 to r8 and t15 to t17 were made on a newer
+machine of the same kind than the runs before them. Slack is the worst setup slack against the flow SDC at
 SS, with 5% OCV and 30 ps of uncertainty, and hold is the worst at SS and FF.
 Up to placement the clocks are ideal and the parasitics are placement
 estimates, so hold says little there. Clock-tree runs use placement
@@ -379,6 +379,29 @@ with the partitions).
      - 0
      - 0
      - 50870
+   * - r8 clean build from an empty build folder in a clean clone at ``ec7132d`` (clock stage on one thread), twice side by side with byte-identical databases and views; views byte-identical to r7's; sign-off s34 (``--release``) SIGNOFF PASS (record r6_r7_t16)
+     - partition
+     - GDS
+     - +18.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 6114
+   * - t17 clean build of the top on r8's views, in r8's build folder; every database byte-identical to t16's; sign-off s35 (``--release``) SIGNOFF PASS (record r6_r7_t16)
+     - top
+     - GDS
+     - +20.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 50870
+
+Sign-off runs s34 and s35 of 2026-12-26 are release 1.1's release runs:
+``--release`` on r8 and then on t17, at the release commit ``ced260a``, in a
+clean clone whose build folder started empty, beside the locked limits, both
+SIGNOFF PASS. Excerpt: ``excerpts/release.txt``.
 
 Sign-off runs s29 to s33 of 2026-12-26 are release 1.1's second set:
 s29 (``--record``, partition r6, SIGNOFF PASS, in r6's clone only), s30

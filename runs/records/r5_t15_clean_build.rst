@@ -18,7 +18,9 @@ partition as run r5 and the top on r5's views as run t15. The changes below
 were judged on r4's views and t14's placement before the release build.
 After this record, the routed ECO gained partition targets, and release 1.1
 was signed off again on run r7 (r5's routed database with that ECO) and run
-t16 (the top on r7's views), which meet flat hold at FF (record r6_r7_t16).
+t16 (the top on r7's views), which meet flat hold at FF, and released on
+runs r8 and t17, built from empty build folders with the partition's clock
+stage on one thread (record r6_r7_t16).
 
 Partition r5
 ------------

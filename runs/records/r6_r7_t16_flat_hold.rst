@@ -1,4 +1,4 @@
-Runs r6, r7 and t16: flat hold at FF, and a partition that does not repeat
+Runs r6 to r8, t16 and t17: flat hold at FF, and a partition that repeats
 ==========================================================================
 
 Release 1.1 as first signed off (runs r5 and t15, release commit
@@ -138,6 +138,10 @@ last legalisation and before ``optimize_mirroring``:
 - Two runs of the whole stage at one thread wrote the same pre-mirroring
   database as the runs at four threads, mirrored 12,176 cells each, and
   wrote byte-identical databases, in 737 and 761 s against about 570 s.
+  These two runs also wrote the two extra databases in the stage's session,
+  and mirrored 12,176 cells; the committed stage at one thread, without
+  them, mirrored 12,174 in both clean builds below. The session's state
+  counts, not only the database.
 
 So the stage's own ``optimize_mirroring`` at four threads does not repeat,
 from a state that its database does not hold. Commit ``ec7132d``, after the
@@ -145,6 +149,41 @@ release, runs the partition's clock stage on one thread; the top's clock
 stage repeated at six threads (t15 and t16) and is unchanged. r7 keeps r5's
 clock stage, so a build from an empty folder at ``ec7132d`` gives a
 partition other than r7.
+
+Release build: runs r8 and t17
+------------------------------
+
+Two clean clones at ``ec7132d`` built the partition with ``make -j2
+final-aar_partition abstract`` from empty build folders, side by side (run
+r8 and its twin). Synthesis, floorplan and placement were r5's again; the
+clock stage mirrored 12,174 cells in both; detailed routing went 7,569,
+1,437, 983, 39, 4, 4, 0 in both; the ECO swapped 15 cells to RVT for the FF
+hold target, 17 to LVT for the setup target and one clock gate to LVT, the
+same list as r7's. Every database, the netlist and the LEF and Liberty views
+of the two builds are byte-identical; the GDS files differ in 256 bytes, all
+in the time stamps of the library and structure records. r8's netlist and
+views are byte-identical to r7's, its DEF differs from r7's in the wires of
+a few nets (28 lines), and its flow timing is r7's: setup at SS +18.1 ps,
+hold at FF +3.7 ps.
+
+r8's build folder then went into a clean clone of ``ced260a``, whose changes
+since ``ec7132d`` are documents alone, and make built the top from
+synthesis (run t17). Every database of t17 from the floorplan to the final
+one, its netlist and its ECO's swap list are byte-identical to t16's (and so
+to t15's); its SPEF differs only in its date line. In that clone, beside the
+locked limits, ``signoff run --release`` gave SIGNOFF PASS at the partition
+(s34) and then at the top (s35), with the record check against
+``runs/signoff.csv`` as s30 and s31 wrote it. s34's figures equal s30's:
+setup +18.1, +155.1, +210.9 ps, hold +18.9, +15.1, +3.7 ps, port skew 40.8,
+36.9, 34.7 ps, clock-pin slew 38.6 ps, IR drop 0.15% VDD and 0.19% VSS,
+31.98 mW. s35's equal s31's: setup +14.9, +132.6, +195.5 ps, hold +25.3,
++17.6, +5.2 ps, port skew 36.5, 42.9, 44.2 ps, clock-pin slew 44.8 ps, IR
+drop 0.95% VDD and 0.80% VSS with the same ten worst instances, 147.7 mW.
+In the same clone, ``make flat-timing`` read setup at SS +14.9 ps, hold at
+SS +22.9 ps and at FF +4.8 ps; the project's own checks and the memory test
+passed (``runs/excerpts/own_checks.txt``); ``scripts/boundary_compare.sh``
+gave the same tables as on r7 and t16; and ``make handoff`` wrote both
+hand-off folders from s34 and s35.
 
 Boundary comparison
 -------------------

@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            3b8008e0b8d025bb503a1d668441157984988006
-flow run          r7
-final database    build/aar_partition/6_final.odb, written 2026-12-25 23:21
-sign-off run      build/signoff/aar_partition, s32
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 00:29, report written 2026-12-26 00:35
-hand-off written  2026-12-26 01:00
+commit            ced260ab3c394ffe28ff68f0800c9962c7d707d4
+flow run          r8
+final database    build/aar_partition/6_final.odb, written 2026-12-26 02:08
+sign-off run      build/signoff/aar_partition, s34
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 02:12, report written 2026-12-26 02:18
+hand-off written  2026-12-26 03:32
 ================  =======================================================================
 
 Files

@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            3b8008e0b8d025bb503a1d668441157984988006
-flow run          t16
-final database    build/hussar_aar/6_final.odb, written 2026-12-26 00:01
-sign-off run      build/signoff/hussar_aar, s33
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 00:35, report written 2026-12-26 00:50
-hand-off written  2026-12-26 01:00
+commit            ced260ab3c394ffe28ff68f0800c9962c7d707d4
+flow run          t17
+final database    build/hussar_aar/6_final.odb, written 2026-12-26 02:58
+sign-off run      build/signoff/hussar_aar, s35
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 03:05, report written 2026-12-26 03:22
+hand-off written  2026-12-26 03:32
 ================  =======================================================================
 
 Files

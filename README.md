@@ -19,68 +19,57 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 ## Status
 
-**Release 1.1: both levels signed off, every timing target met.** The
-partition (`aar_partition`, run r7) and the top (`hussar_aar`, run t16,
-built on r7's views) each give SIGNOFF PASS in the modes `func`, `shift`
-and `capture`: sign-off runs s30 and s31 (`--record`, which wrote
-`runs/signoff.csv`), and `signoff run --release` runs s32 (partition) and
-s33 (top) at the release commit `3b8008e`, beside the locked limits. Flat
-timing across the hierarchy meets every check. Three of release 1.1's
-targets are missed, all on the top's IR drop: the VDD drop, the 5 um drop
-bins of both rails, and clock buffers among the ten worst instances. They
-stand, with three boundary endpoints where the views differ from flat timing
-by more than the project's 10 ps, as five of the project's own rows in
-`signoff/pending`, which sign-off does not judge (below). A fourth target,
-a release built from an empty build folder, is met only in part: the
-released partition does not repeat from an empty folder (below).
+**Release 1.1: both levels built from an empty build folder and signed
+off, every timing target met.** The partition (`aar_partition`, run r8)
+and the top (`hussar_aar`, run t17, built on r8's views) were built by make
+from an empty build folder in a clean clone, and each gives SIGNOFF PASS in
+the modes `func`, `shift` and `capture`: `signoff run --release` runs s34
+(partition) and s35 (top) at the release commit `ced260a`, beside the
+locked limits. Flat timing across the hierarchy meets every check. Three of
+release 1.1's targets are missed, all on the top's IR drop: the VDD drop,
+the 5 um drop bins of both rails, and clock buffers among the ten worst
+instances. They stand, with three boundary endpoints where the views differ
+from flat timing by more than the project's 10 ps, as five of the project's
+own rows in `signoff/pending`, which sign-off does not judge (below).
 
-**How release 1.1 was built, and what does not repeat.** A clean clone
-started at commit `e1a871b` on 2026-12-25 with `build/` empty, and make
-built both levels from synthesis to GDS (runs r5 and t15, record r5_t15).
-Flat hold at FF then read +2.9 ps, inside a partition, against release
-1.0's +3.1 ps. The routed ECO gained partition targets, +6 ps of hold at FF
-and +14 ps of setup at SS (commits `a791eb7` and `e79eb19`). In a clone of
-`e79eb19` whose build folder was a copy of that first clone's, make reran
-the partition's ECO stage on r5's routed database and everything after it
-(run r7), and rebuilt the top from its floorplan stage on r7's views (run
-t16). t16's databases up to its final one are byte-identical to t15's, so
-only its GDS, which merges the partition's, is new. The commits after
-`e79eb19` up to `3b8008e` change only `runs/signoff.csv`, the excerpts and
-`signoff/pending`, which no flow stage reads. Later commits change only the
-documents and records.
-
-**The partition does not repeat from an empty build folder.** A second
-clean build of the same partition inputs on this machine at the same thread
-counts (run r6) had the same synthesis, floorplan and placement databases
-as r5, but its clock stage's database differed, and after the same ECO it
-gave +3.3 ps of setup at SS (s29), on a path whose cells are all LVT
-already. A build on an earlier machine gave +4.0 ps. Each passes sign-off,
-but a top on such a partition would bind flat setup at SS near +3 ps, under
-release 1.0's +11.0 ps. So release 1.1's partition rests on r5's routed
-database, and a build from an empty folder at the release commit is not
-shown to meet the timing targets (record r6_r7_t16). The clock stage's
-`optimize_mirroring` was found not to repeat at four threads from
-byte-identical databases, and to repeat at one; commit `ec7132d`, after the
-release, runs the partition's clock stage on one thread. A build from an
-empty folder at that commit therefore gives a partition other than r7, and
-no top has been built on one.
+**How release 1.1 was built.** A first clean build (runs r5 and t15,
+record r5_t15) missed flat hold at FF by 0.2 ps, inside a partition. The
+routed ECO gained partition targets, +6 ps of hold at FF and +14 ps of
+setup at SS (commits `a791eb7` and `e79eb19`), and runs r7 and t16 applied
+them to r5's routed database, which met every timing target. A second clean
+build of the partition (run r6) then gave +3.3 ps of setup at SS: the
+partition did not repeat from an empty folder, because the clock stage's
+`optimize_mirroring` gave a different result in each run at four threads
+from byte-identical databases. Commit `ec7132d` runs the partition's clock
+stage on one thread. Two clean clones at `ec7132d` then built the partition
+from empty build folders (run r8 and its twin), and every database and view
+of the two came out byte-identical; their GDS files differ only in 256 bytes
+of time stamps. r8's timing views are byte-identical to r7's. make then
+built the top from synthesis in r8's build folder, in a clone of `ced260a`,
+whose changes since `ec7132d` are documents alone (run t17). t17's
+databases up to the final one are byte-identical to t16's and t15's. The
+release runs s34 and s35 were made in that clone. `runs/signoff.csv` holds
+the figures that runs s30 and s31 recorded from r7 and t16, against which
+the release runs' record check passed; r8 and t17 gave the same figures.
+Later commits change only the documents, records, excerpts and hand-off
+summaries (record r6_r7_t16).
 
 The repository holds no tag: the release is named by its commit. `make
-handoff` wrote both levels' hand-off folders from s32 and s33; their
+handoff` wrote both levels' hand-off folders from s34 and s35; their
 manifests name the commit and the runs, and the drop at 1.25 times the
 workload power sums over the two levels to 1.37% on VDD and 1.23% on VSS,
 within 3% ([runs/handoff](runs/handoff)). `.ci/run` passed, 11 of 11
 steps, on a clean clone at `2bc9446` (the release's documents) with an
 empty HOME (`runs/excerpts/release.txt`).
 
-The table's partition column comes from run r7 and sign-off run s30, the
-top column from run t16 and sign-off run s31. The runs are listed in
+The table's partition column comes from run r8 and sign-off run s34, the
+top column from run t17 and sign-off run s35. The runs are listed in
 [runs/README.rst](runs/README.rst), with excerpts in
 [runs/excerpts](runs/excerpts) and records in [runs/records](runs/records);
 record r5_t15 compares release 1.0 and 1.1 and gives each missed target's
-attempts, and record r6_r7_t16 the partition targets and the repeat build.
+attempts, and record r6_r7_t16 the partition targets and the repeat builds.
 
-| target (specification) | limit | partition (`aar_partition`, r7, s30) | top (`hussar_aar`, t16, s31) |
+| target (specification) | limit | partition (`aar_partition`, r8, s34) | top (`hussar_aar`, t17, s35) |
 |---|---|---|---|
 | setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +18.1, +155.1, +210.9 ps | +14.9, +132.6, +195.5 ps |
 | setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.09 ns, +9.02 ns | +830.4 ps, +830.4 ps |
@@ -105,7 +94,7 @@ attempts, and record r6_r7_t16 the partition targets and the repeat build.
 | scan shift and two capture phases | pass | 13 of 13 | 37 of 37 |
 | four-state start-up and test-mode change | no unknown control output | 27 of 27 | 15 of 15, RTL and netlist |
 | clock gates' SE from `scan_en` | every gate | 3 of 3 | 4 of 4 |
-| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r7 and t16 netlists (`make bist-sim`) |
+| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r8 and t17 netlists (`make bist-sim`) |
 
 The utilization, SLVT and channel figures come from `scripts/measure.tcl`
 on the final databases; the scan, four-state and test-enable figures from
@@ -113,7 +102,7 @@ on the final databases; the scan, four-state and test-enable figures from
 check-test-enable-<level>` on the final netlists (excerpts in
 `runs/excerpts/own_checks.txt`); flat timing from `make flat-timing`
 (`runs/excerpts/flat_timing.txt`); the views' agreement from
-`scripts/boundary_compare.sh` in `func` at SS and FF on r7 and t16
+`scripts/boundary_compare.sh` in `func` at SS and FF on r8 and t17
 (`runs/excerpts/boundary_views.txt`), all in the release clone. The SRAMs
 count the specification's power estimate alone (record i1), and the SRAM
 power and the paths through the SRAMs rest on their typical-only views and
@@ -125,9 +114,9 @@ because Icarus could not read the routed delays in useful time (record b1).
 At the workload power, against release 1.0 (run t14, sign-off s14) where a
 target keeps a 1.0 figure:
 
-| target | 1.0 | 1.1 (r7, t16; s30, s31) | |
+| target | 1.0 | 1.1 (r8, t17; s34, s35) | |
 |---|---|---|---|
-| both levels from an empty build, SIGNOFF PASS in all modes, `--release` beside the lock | no | s30, s31; s32, s33; r7 is r5's routed database, from an empty build at `e1a871b`, with the release's ECO; an empty build at the release's flow gave r6 (above) | SIGNOFF PASS and `--release` met; the empty build not met as written |
+| both levels from an empty build, SIGNOFF PASS in all modes, `--release` beside the lock | no | r8 and t17 from empty build folders; s34, s35 | met |
 | top's worst static drop by sign-off, each rail, at most 0.85% | 1.22% VDD, 0.94% VSS | 0.95% VDD, 0.80% VSS | VDD missed |
 | no 5 um logic bin over 5.0 mV (`make maps-hussar_aar MAP_STAGE=6_final`) | 6.84 mV | 6.27 mV VDD, 5.85 mV VSS | missed |
 | no clock buffer among the ten worst instances of either rail | half of each rail's ten | 3 on VDD, 2 on VSS | missed |
@@ -138,7 +127,7 @@ target keeps a 1.0 figure:
 | router violations 0, DRC and LVS clean | yes | yes | met |
 
 What limits each missed target (record r5_t15 gives the attempts; the top's
-databases of t16 are t15's, so its figures stand):
+databases of t17 are t15's, so its figures stand):
 
 - VDD drop, 0.95%: the worst point of both rails is at the partitions'
   supply pins, which M8 and M9 feed. Four grids were judged by sign-off's
@@ -167,12 +156,14 @@ databases of t16 are t15's, so its figures stand):
 Beyond the five pending rows, these are weaknesses and gaps that no
 sign-off check fails on:
 
-- The released partition does not repeat from an empty build folder: at
-  four threads its clock stage's `optimize_mirroring` differs from one run
-  to the next, and the clean builds gave +13.7 (r5), +3.3 (r6) and, on an
-  earlier machine, +4.0 ps of setup at SS. Release 1.1 rests on r5's routed
-  database. The stage now runs on one thread (commit `ec7132d`); the
-  partition that this gives has not been taken to a top or to sign-off.
+- The partition repeats only with its clock stage on one thread: at four
+  threads the stage's `optimize_mirroring` differed from run to run, and
+  clean builds gave +13.7 (r5), +3.3 (r6) and, on an earlier machine,
+  +4.0 ps of setup at SS. At one thread two clean builds on this machine
+  came out byte-identical; a build on another machine has not been tried.
+  That the one-thread build lands on r7's views is what the two builds
+  showed, not a margin: another draw of the clock stage could bind flat
+  setup at SS near +3 ps, as r6 did.
 - Three partition-to-hub setup endpoints at SS (a pending row; `scan_out[1]` to `[3]`,
   with over 200 ps of slack) read 11.2 to 12.4 ps worse flat than with the
   views: 5.2 to 6.3 ps in the launch clock, 4.2 ps in the hub's capture
