@@ -59,7 +59,7 @@ handoff` wrote both levels' hand-off folders from s34 and s35; their
 manifests name the commit and the runs, and the drop at 1.25 times the
 workload power sums over the two levels to 1.37% on VDD and 1.23% on VSS,
 within 3% ([runs/handoff](runs/handoff)). `.ci/run` passed, 11 of 11
-steps, on a clean clone at `2bc9446` (the release's documents) with an
+steps, on a clean clone at `b407940` (the release's documents) with an
 empty HOME (`runs/excerpts/release.txt`).
 
 The table's partition column comes from run r8 and sign-off run s34, the
