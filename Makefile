@@ -48,6 +48,9 @@ views.hussar_aar := $(partition_views)
 cts_script.aar_partition := flow/stages/4_cts.tcl
 cts_script.hussar_aar := flow/hussar_aar/clock.tcl
 
+# Clock tree settings of a level that uses the common stage
+clock_settings.aar_partition := flow/aar_partition/clock.tcl
+
 # Routing stage script of each level
 # The top repairs on full global routes of its own, not incremental ones.
 route_script.aar_partition := flow/stages/5_route.tcl
@@ -63,11 +66,11 @@ place.inputs = build/$(1)/2_floorplan.odb flow/stages/3_place.tcl $(filter-out f
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(flow_lib) \
+cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(clock_settings.$(1)) $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-eco.inputs = $(call stage.inputs,$(1),5_route,5_eco)
+eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) flow/$(1)/eco.tcl
 final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
 gds.hussar_aar := build/aar_partition/6_final.gds
@@ -173,6 +176,20 @@ build/%/5_eco.odb: build/%/.inputs/eco.sha
 	  build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco.log
 	LEVEL=$* PHASE=apply timeout 1h $(call stage_openroad,$*) build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco_apply.log
 
+# Metal-only ECO on spare cells, from a routed database and a change script
+# For example: make eco-metal-aar_partition CHANGES=eco/aar_partition/NAME.tcl
+# The base is not rebuilt here, so that a change meets the database that it
+# was written for.
+BASE = build/$*/6_final.odb
+CHANGES =
+OUT = build/$*/eco/$(basename $(notdir $(CHANGES)))
+ECO_METAL_THREADS := 8
+eco-metal-%: FORCE
+	test -f "$(CHANGES)" && test -f "$(BASE)"
+	mkdir -p $(OUT)/.run && cp flow/stages/eco_metal.tcl $(OUT)/.run/
+	LEVEL=$* BASE=$(BASE) CHANGES=$(CHANGES) OUT=$(OUT) timeout 3h \
+	  openroad -exit -no_init -threads $(ECO_METAL_THREADS) $(OUT)/.run/eco_metal.tcl 2>&1 | tee $(OUT)/eco_metal.log
+
 # Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha
 	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl build/$*/.run/
@@ -194,16 +211,17 @@ build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract.sh
 build/aar_partition/aar_partition.lef: build/aar_partition/aar_partition_ss.lib ;
 build/aar_partition/aar_partition_%.latency: build/aar_partition/aar_partition_%.lib ;
 
-# Layout pictures for the records, written from the placed databases
+# Layout pictures for the records, written from the placed and final databases
+# The spare groups' highlight needs the GUI, which runs offscreen.
 runs/pictures/%_place.png: build/%/3_place.odb scripts/picture.tcl
 	mkdir -p runs/pictures
 	LEVEL=$* STAGE=3_place RESOLUTION=$(if $(filter hussar_aar,$*),0.3,0.2) PICTURE=$@ \
-	  timeout 10m $(OPENROAD) scripts/picture.tcl 2>&1 | tee build/$*/picture.log
+	  QT_QPA_PLATFORM=offscreen timeout 10m openroad -gui -no_init -threads $(THREADS) scripts/picture.tcl 2>&1 | tee build/$*/picture.log
 
 runs/pictures/%_final.png: build/%/6_final.spef scripts/picture.tcl
 	mkdir -p runs/pictures
 	LEVEL=$* STAGE=6_final RESOLUTION=$(if $(filter hussar_aar,$*),0.3,0.2) PICTURE=$@ \
-	  timeout 10m $(OPENROAD) scripts/picture.tcl 2>&1 | tee build/$*/picture_final.log
+	  QT_QPA_PLATFORM=offscreen timeout 10m openroad -gui -no_init -threads $(THREADS) scripts/picture.tcl 2>&1 | tee build/$*/picture_final.log
 
 pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png runs/pictures/$(level)_final.png)
 
@@ -256,6 +274,16 @@ measure-%: build/%/6_final.odb
 	LEVEL=$* ODB=build/$*/6_final.odb REPORT=build/$*/measure.txt \
 	  timeout 10m openroad -exit -no_init -threads 1 scripts/measure.tcl
 
+# Spare cell groups of the routed levels, and their list for ECOs
+spares-%: build/%/6_final.odb
+	LEVEL=$* ODB=build/$*/6_final.odb LIST=runs/spares/$*.tsv RADIUS=20 \
+	  timeout 10m openroad -exit -no_init -threads 1 scripts/spare_cells.tcl
+
+# Decap count, capacitance and leakage of the routed levels
+decap-%: build/%/6_final.odb scripts/decap_report.tcl flow/lib/decap_values.tsv
+	LEVEL=$* ODB=build/$*/6_final.odb REPORT=build/$*/decap.txt \
+	  timeout 10m openroad -exit -no_init -threads 1 scripts/decap_report.tcl
+
 # Power sources of the top under its bumps, for its sign-off configuration
 signoff/hussar_aar_sources.toml: build/hussar_aar/6_final.odb scripts/bump_sources.tcl scripts/lib/bumps.tcl
 	ODB=build/hussar_aar/6_final.odb OUTPUT=$@ timeout 10m openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
@@ -277,7 +305,7 @@ signoff-%: build/%/6_final.gds build/%/1_synth_ports.v $(macro_views)
 signoff-hussar_aar: signoff-aar_partition $(partition_views)
 
 signoff: signoff-aar_partition signoff-hussar_aar flat-timing \
-  $(foreach level,$(LEVELS),measure-$(level) scan-sim-$(level) four-state-$(level) check-test-enable-$(level))
+  $(foreach level,$(LEVELS),measure-$(level) spares-$(level) decap-$(level) scan-sim-$(level) four-state-$(level) check-test-enable-$(level))
 
 # Hand-off views of both levels, from the final databases and their sign-off runs
 # Run it after make signoff. The script fails when a view or layout file has

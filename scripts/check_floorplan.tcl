@@ -10,8 +10,77 @@ source scripts/lib/floorplan.tcl
 read_db $odb_file
 set block [ord::get_db_block]
 
+# Recognise an isolated spare flop
+# Every input is on a net that one tie cell alone drives, and every output is open.
+proc isolated_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        return 0
+      }
+      continue
+    }
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set ties 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        continue
+      }
+      if {![$other isOutputSignal] || [[[$other getInst] getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} {
+        return 0
+      }
+      incr ties
+    }
+    if {$ties != 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Break the database on request, to show that the check fails
-if {[info exists ::env(BREAK)]} {
+# BREAK=spare moves a load of the first spare flop's tie net onto the flop's
+# output, so that the flop is no longer isolated.
+if {[info exists ::env(BREAK)] && $::env(BREAK) eq "spare"} {
+  set broken 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![isolated_spare $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set tie_net [$iterm getNet]
+        break
+      }
+    }
+    foreach load [$tie_net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $inst} {
+        $tie_net setDoNotTouch 0
+        [$load getInst] setDoNotTouch 0
+        set net [odb::dbNet_create $block "[$inst getName]_break"]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+          }
+        }
+        $load connect $net
+        puts "check_floorplan: [$inst getName] drives [[$load getInst] getName]/[[$load getMTerm] getName] on purpose"
+        set broken 1
+        break
+      }
+    }
+    break
+  }
+  if {!$broken} {
+    puts "check_floorplan: no spare flop to break"
+  }
+} elseif {[info exists ::env(BREAK)]} {
   foreach inst [$block getInsts] {
     if {[lsearch -exact $macros [[$inst getMaster] getName]] >= 0} {
       set flipped [expr {[$inst getOrient] eq "MY" ? "R0" : "MY"}]
@@ -367,17 +436,24 @@ if {$chain_file ne ""} {
     foreach name [concat $on_chain $left_out] {
       set listed($name) 1
     }
-    set missing 0
+    # Spare flops stay off the chains, and are known by their connections, not their names
+    set missing {}
+    set spares 0
     foreach inst $flop_insts {
       set name [string map {\\ {}} [$inst getName]]
-      if {![info exists listed($name)]} {
-        incr missing
+      if {[info exists listed($name)]} {
+        continue
+      }
+      if {[isolated_spare $inst]} {
+        incr spares
+      } else {
+        lappend missing $name
       }
     }
-    if {$missing > 0} {
-      fail "$missing flops neither on a chain nor listed as left out"
+    if {[llength $missing] > 0} {
+      fail "[llength $missing] flops neither on a chain, listed as left out, nor isolated spares: [lrange $missing 0 4]"
     } else {
-      pass "[llength $on_chain] flops on chains, [llength $left_out] left out"
+      pass "[llength $on_chain] flops on chains, [llength $left_out] left out, $spares isolated spares off the chains"
     }
     # Only asynchronous-reset flops, those of the reset synchronizers, may stay off
     foreach inst $flop_insts {

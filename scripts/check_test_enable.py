@@ -6,9 +6,9 @@ import os
 import sys
 import time
 
-from scan_shift import (CLOCK_GATE, LEVELS, ROOT, SCAN_FLOP, CannotRun, X, macro_outputs, module_ports,
-                        parse_function, read_instances, read_liberty_cells, read_text, same_function_cells, say,
-                        setting, ternary_table)
+from scan_shift import (CLOCK_GATE, LEVELS, ROOT, SCAN_FLOP, CannotRun, X, isolated_spares, macro_outputs,
+                        module_ports, parse_function, port_bits, read_instances, read_liberty_cells, read_text,
+                        same_function_cells, say, setting, ternary_table)
 
 TOOL = "check_test_enable"
 
@@ -91,11 +91,15 @@ def main():
         buffers.add("assign")
 
         # Collect the test enable pins
+        # Isolated spare flops have every input tied and are on no chain, so their SE is not traced.
+        port_nets = {bit for bits in port_bits(ports).values() for bit in bits}
+        spares = isolated_spares(instances, assignments, port_nets, library)
+        say(TOOL, f"{level}: {len(spares)} isolated spare flops left out")
         sinks = []
         for kind, name, pins in instances:
             if CLOCK_GATE.match(kind):
                 sinks.append(("clock gate", name, pins.get("SE", [None])[0]))
-            elif SCAN_FLOP.match(kind):
+            elif SCAN_FLOP.match(kind) and name not in spares:
                 sinks.append(("scan flop", name, pins.get("SE", [None])[0]))
             elif kind == "aar_partition":
                 sinks.append(("partition", name, pins.get("scan_en", [None])[0]))

@@ -96,6 +96,8 @@ step partition-floorplan env LEVEL=aar_partition ODB=build/aar_partition/3_place
   CHAINS=build/aar_partition/scan_chains.txt openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 step partition-floorplan-bad fails env LEVEL=aar_partition ODB=build/aar_partition/3_place.odb \
   CHAINS=build/aar_partition/scan_chains.txt BREAK=1 openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+step partition-floorplan-spare fails env LEVEL=aar_partition ODB=build/aar_partition/3_place.odb \
+  CHAINS=build/aar_partition/scan_chains.txt BREAK=spare openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # Top from its synthesized netlist
 step top-synth make synth-hussar_aar abstract VIEW_SOURCE=3_place

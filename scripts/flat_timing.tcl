@@ -13,6 +13,7 @@ foreach level {aar_partition hussar_aar} {
 }
 set vts $all_vts
 source flow/lib/kit.tcl
+source scripts/lib/spares.tcl
 
 # Read a setting from the environment
 proc setting {name default} {
@@ -196,6 +197,28 @@ if {[llength $open_pins]} {
 set leaf_count [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
 progress "linked $leaf_count leaf cells, every pin of the four partitions connected"
 
+# Recognise the isolated spare flops
+set spare_flops {}
+set spare_clock_pins {}
+foreach flop [get_cells -filter "ref_name =~ SDFH*" {* u_partition_*/*}] {
+  if {[isolated_spare $flop]} {
+    dict set spare_flops [get_full_name $flop] 1
+    dict set spare_clock_pins [get_full_name [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]] 1
+  }
+}
+progress "[dict size $spare_flops] isolated spare flops, off the chains with a tied clock"
+
+# Leave the isolated spare flops out of a list of flops
+proc without_spares {flops} {
+  set kept {}
+  foreach flop $flops {
+    if {![dict exists $::spare_flops [get_full_name $flop]]} {
+      lappend kept $flop
+    }
+  }
+  return $kept
+}
+
 # Read the parasitics, each partition by its instance path
 # They come ahead of the SDC, whose mean clock arrival must count the wires.
 # Each file is read once, because a second read of the same SPEF in one
@@ -322,7 +345,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 if {$mode eq "shift"} {
   # Hold the partitions' scan flops in shift, as the partition's shift.sdc does
-  set inner_flops [get_cells -quiet -filter "ref_name =~ SDFH*" u_partition_*/*]
+  set inner_flops [without_spares [get_cells -quiet -filter "ref_name =~ SDFH*" u_partition_*/*]]
   if {![llength $inner_flops]} {
     stop "no scan flops inside the partitions"
   }
@@ -347,19 +370,41 @@ progress "clk reaches [join [lmap instance $partitions {dict get $clocked $insta
 # Count the unclocked registers and the unconstrained endpoints
 # A clock gate whose test enable is held at 1 passes no rising edge in
 # OpenSTA, which leaves its registers clocked but their inputs unconstrained.
-lassign [captured {check_setup -no_clock -unconstrained_endpoints}] result setup_text
-set unclocked 0
-set unconstrained 0
+# The isolated spare flops' tied clock pins are left out of the count.
+lassign [captured {check_setup -verbose -no_clock -unconstrained_endpoints}] result setup_text
+set counted {unclocked 0 unconstrained 0}
+set listed {unclocked {} unconstrained {}}
+set heading ""
 foreach line [split [string trim $setup_text] \n] {
   if {[regexp {There (?:is|are) (\d+) unclocked} $line -> count]} {
-    set unclocked $count
+    set heading unclocked
+    dict set counted $heading $count
   } elseif {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
-    set unconstrained $count
+    set heading unconstrained
+    dict set counted $heading $count
+  } elseif {$heading ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    dict lappend listed $heading $pin
   } else {
     stop "cannot read check_setup: $line"
   }
 }
-progress "$unclocked register clock pins without a clock, $unconstrained unconstrained endpoints"
+foreach heading {unclocked unconstrained} {
+  if {[llength [dict get $listed $heading]] != [dict get $counted $heading]} {
+    stop "check_setup counts [dict get $counted $heading] $heading pins and lists [llength [dict get $listed $heading]]"
+  }
+}
+set unclocked_pins {}
+foreach pin [dict get $listed unclocked] {
+  if {![dict exists $spare_clock_pins $pin]} {
+    lappend unclocked_pins $pin
+  }
+}
+set unclocked [llength $unclocked_pins]
+set unconstrained [dict get $counted unconstrained]
+progress "$unclocked register clock pins without a clock, $unconstrained unconstrained endpoints, [expr {[dict get $counted unclocked] - $unclocked}] tied spare clock pins left out"
+foreach pin [lrange $unclocked_pins 0 4] {
+  progress "no clock at $pin"
+}
 
 # Start the report and the figures
 set report $out_dir/flat_timing_$session.rpt
@@ -453,7 +498,7 @@ foreach side $checks {
 # flop and clock gate of both levels, where it falls before each capture edge
 # and rises after it.
 if {$mode in {shift capture}} {
-  set scan_flops [get_cells -filter "ref_name =~ SDFH*" {* u_partition_*/*}]
+  set scan_flops [without_spares [get_cells -filter "ref_name =~ SDFH*" {* u_partition_*/*}]]
   set clock_gates [get_cells -filter "ref_name =~ ICG*" {* u_partition_*/*}]
   set enable_pins [get_pins -of_objects [concat $scan_flops $clock_gates] -filter "lib_pin_name == SE"]
   if {$mode eq "shift"} {

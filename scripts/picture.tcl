@@ -8,10 +8,23 @@ set picture $::env(PICTURE)
 source flow/lib/setup.tcl
 read_db build/$level/$stage.odb
 
-# Draw the cells and signal wires without the supply nets
+# Draw the die's cells and signal wires without the supply nets
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -resolution $resolution \
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+
+# Highlight the spare groups
+# Highlights need the GUI, so the script runs under openroad -gui.
+set spare_count [llength [get_cells -quiet spare_*]]
+if {$spare_count} {
+  gui::fit
+  select -type Inst -name spare_* -highlight 2
+  puts "picture: $spare_count spare cells highlighted"
+}
+save_image -resolution $resolution -area $area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $picture
 puts "picture: wrote $picture"
+exit

@@ -509,6 +509,58 @@ def read_instances(text, module):
     return instances, assignments
 
 
+TIE_CELL = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_R$")
+
+
+def isolated_spares(instances, assignments, port_nets, library):
+    # A spare scan flop has every input on a net that one tie cell alone drives, and its output open
+    def is_input(kind, pin):
+        if SCAN_FLOP.match(kind):
+            return pin in ("CLK", "D", "SE", "SI")
+        return kind in library and pin in library[kind]["inputs"]
+
+    users = {}
+    for kind, name, pins in instances:
+        for pin, nets in pins.items():
+            for bit, net in enumerate(nets):
+                key = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - bit}]"
+                users.setdefault(net, []).append((kind, key))
+    for left, right in assignments:
+        users.setdefault(left, []).append(("assign", "Y"))
+        users.setdefault(right, []).append(("assign", "A"))
+
+    def tied(net):
+        if net in port_nets:
+            return False
+        ties = [user for user in users.get(net, []) if not is_input(*user)]
+        return len(ties) == 1 and TIE_CELL.match(ties[0][0]) is not None and ties[0][1] in library[ties[0][0]]["outputs"]
+
+    spares = set()
+    for kind, name, pins in instances:
+        if not SCAN_FLOP.match(kind):
+            continue
+        inputs = [pins.get(pin, []) for pin in ("CLK", "D", "SE", "SI")]
+        outputs = [nets for pin, nets in pins.items() if not is_input(kind, pin)]
+        if all(len(nets) == 1 and tied(nets[0]) for nets in inputs) and \
+                all(len(users.get(net, [])) == 1 and net not in port_nets for nets in outputs for net in nets):
+            spares.add(name)
+    return spares
+
+
+def netlist_spares(level, netlist, partition_netlist, library):
+    # Isolated spare flops of each module, by the names that the module's netlist gives them
+    paths = {level: netlist}
+    if level == "hussar_aar":
+        paths["aar_partition"] = partition_netlist
+    spares = {}
+    for module, path in paths.items():
+        text = same_function_cells(read_text(path))
+        port_nets = {bit for bits in port_bits(module_ports(text, module)).values() for bit in bits}
+        instances, assignments = read_instances(text, module)
+        spares[module] = isolated_spares(instances, assignments, port_nets, library)
+    return spares
+
+
 class Design:
     def __init__(self):
         self.index = {}
@@ -589,7 +641,7 @@ def ternary_not(value):
 
 
 class Logic:
-    def __init__(self, design, library, macros):
+    def __init__(self, design, library, macros, spares=frozenset()):
         self.design = design
         self.scan_flops = {}
         self.async_flops = {}
@@ -600,7 +652,10 @@ class Logic:
         tables = {}
 
         # Sort the cells by kind
+        # Isolated spare flops have a tied clock and drive nothing, so they are left out.
         for kind, name, pins in design.cells:
+            if name in spares:
+                continue
             if SCAN_FLOP.match(kind):
                 self.scan_flops[name] = pins
                 self.drive(pins.get("QN"), ("flop", name))
@@ -1149,23 +1204,32 @@ def main():
             raise CannotRun(f"a chain uses scan_in[{max(ports)}], beyond the netlist's {width} ports")
 
         # Hold the chain lists to the netlists
+        # Isolated spare flops stay off the chains.
+        library = read_liberty_cells()
+        spares = netlist_spares(level, netlist, partition_netlist, library)
         unchained = sorted(set(range(width)) - set(ports))
         say(tool, f"{width} scan ports, {len(unchained)} without a chain"
                   f"{' ' + str(unchained) if unchained else ''}: {count(not unchained)}")
         for module, flops in netlist_flops.items():
             listed = listed_flop_names([chain for chain in chains
                                         if chain.get("where", "").startswith("u_partition") == (module != level)])
-            unlisted = len(flops - listed)
+            spare = (flops & spares[module]) - listed
+            unlisted = sorted(flops - listed - spare)
             missing = len(listed - flops)
             say(tool, f"{module}: {len(flops)} scan flops in the netlist, {len(listed)} on its chains, "
-                      f"{unlisted} not listed, {missing} listed but absent: {count(unlisted == 0 and missing == 0)}")
+                      f"{len(spare)} isolated spares, {len(unlisted)} not listed, {missing} listed but absent: "
+                      f"{count(not unlisted and missing == 0)}")
+            for name in unlisted[:5]:
+                say(tool, f"{module}: {name} is on no chain and is no isolated spare")
 
         # Read the netlist's logic
         reading = time.time()
-        library = read_liberty_cells()
         macros = macro_outputs()
         design = read_design(level, netlist, partition_netlist, macros)
-        logic = Logic(design, library, macros)
+        skipped = set(spares[level])
+        if level == "hussar_aar":
+            skipped |= {f"u_partition_{index}.{name}" for index in range(PARTITIONS) for name in spares["aar_partition"]}
+        logic = Logic(design, library, macros, skipped)
         chain_paths(logic, chains)
         say(tool, f"logic of {len(design.cells)} cells read in {time.time() - reading:.0f} s: "
                   f"{len(logic.scan_flops)} scan flops, {len(logic.async_flops)} other flops, "

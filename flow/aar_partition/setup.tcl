@@ -30,11 +30,15 @@ set scan_first_chain 0
 # the port and SRAM clock buffers add after it
 set place_density_margin 0.10
 
-# Clock tree
-set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+# Spare groups
+# Every logic cell lies within 14 um of a group's centre at placement, which
+# leaves 6 um of the 20 um reach for the group's own spread and later moves.
+# The spares come to 1.5% of the logic at placement, about 1% of the routed
+# cells after the tree and repairs, and a group is added beside any group
+# nearest to more than 1,000 logic cells, where the logic is densest.
+set spare_radius 14.0
+set spare_cells_per_group 1000
+set spare_share 0.015
 
 # Repair margins in ps
 # Hold keeps 15 ps, since flat timing reads a block's hold 4 to 6 ps worse and
@@ -45,6 +49,7 @@ set hold_margin 15
 # Global routing capacity taken off each layer
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 
-# Fillers
+# Decap and fillers, widest first
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

@@ -5,6 +5,12 @@ source flow/lib/setup.tcl
 source flow/lib/cts_stage.tcl
 progress $design
 
+# Tree buffers and sink clusters
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+
 # Isolate only the scan inputs that miss hold
 # Release 1.0 gave every scan input with a shared driver a buffer of its own,
 # 2,791 of them, and placed them beside their flops, half of them in the spine

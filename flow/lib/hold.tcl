@@ -13,6 +13,8 @@ proc isolate_scan_inputs {buffer_cell} {
     set iterm [$inst findITerm SI]
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
+    # Leave the spare groups' tie nets alone
+    if {[$net isDoNotTouch]} continue
     lassign [$iterm getAvgXY] found x y
     set pin [get_pins "[$inst getName]/SI"]
     insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \

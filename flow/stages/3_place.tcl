@@ -4,6 +4,7 @@ set start [clock seconds]
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/macros.tcl
+source flow/lib/spares.tcl
 set build build/$level
 proc progress {text} {
   puts "3_place: $text ([expr {[clock seconds] - $::start}] s)"
@@ -52,6 +53,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4$cell_suffix
 progress "repair_design"
 estimate_parasitics -placement
 repair_design
+
+# Add the spare groups off the chains, once the port and repair buffers stand
+progress "insert_spare_groups"
+insert_spare_groups $spare_radius $spare_cells_per_group $spare_share $tie_low_cell
 
 # Legalize
 progress "detailed_placement"

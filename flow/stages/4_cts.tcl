@@ -3,6 +3,7 @@
 set start [clock seconds]
 source flow/lib/setup.tcl
 source flow/lib/cts_stage.tcl
+source flow/$level/clock.tcl
 progress $design
 
 # Build the register tree
@@ -16,5 +17,5 @@ if {[llength $block_clock_pins]} {
   estimate_parasitics -placement
 }
 
-# Repair on the tree, with port registers within 30 ps of the mean
-repair_on_clock_tree 30
+# Repair on the tree
+repair_on_clock_tree $port_register_limit

@@ -2,6 +2,7 @@
 
 set start [clock seconds]
 source flow/lib/setup.tcl
+source flow/$level/eco.tcl
 set build build/$level
 proc progress {text} {
   puts "5_eco: $text ([expr {[clock seconds] - $::start}] s)"
@@ -87,37 +88,20 @@ proc swap_on_misses {path_delay slack_max from_suffix to_suffix guard_property g
 
 set swaps [open $build/5_eco_swaps.txt.tmp w]
 
-# Slow hold misses within 2 ps with RVT where setup keeps 30 ps
-set hold_swaps [swap_on_misses min 2.0 _ASAP7_75t_L _ASAP7_75t_R slack_max 30.0 6 $swaps]
+# Slow hold misses within 2 ps with RVT where setup keeps its guard
+set hold_swaps [swap_on_misses min 2.0 _ASAP7_75t_L _ASAP7_75t_R slack_max $eco_hold_guard $eco_rounds $swaps]
 progress "$hold_swaps cells swapped to RVT"
-# Hold margins of a level at each corner, kept where setup keeps 30 ps
-# The top keeps release 1.0's sign-off hold margins (+17.5 ps at SS, +2.7 ps
-# at FF) with a few picoseconds for the difference between this stage's
-# extraction and sign-off's. The partition keeps +6 ps at FF, since flat
-# timing's worst hold path at FF lies inside a partition: on run r5, with no
-# partition target, it read +1.8 ps alone and +2.9 ps flat, under release
-# 1.0's flat +3.1 ps; with +6 ps here, r5's routed database read +3.7 ps at
-# FF in this stage, and setup at SS fell from +13.7 to +11.8 ps.
-array set hold_target {aar_partition {ff 6.0} hussar_aar {ss 20.0 ff 6.0}}
-foreach {corner target} $hold_target($level) {
-  set count [swap_on_misses min $target _ASAP7_75t_L _ASAP7_75t_R slack_max 30.0 6 $swaps [list -corner $corner]]
+
+# Slow hold misses under the level's targets
+foreach {corner target} $eco_hold_targets {
+  set count [swap_on_misses min $target _ASAP7_75t_L _ASAP7_75t_R slack_max $eco_hold_guard $eco_rounds $swaps [list -corner $corner]]
   progress "$count cells swapped to RVT for hold under $target ps at $corner"
 }
 
-# Speed setup misses with LVT where hold keeps 10 ps
-# A level's target lies above zero where sign-off's extraction reads its
-# paths slower than OpenRCX: on the top's run t15, sign-off read the fragment
-# inputs' paths to the crossbar 5 ps slower than this stage did. The top's
-# target of +20 ps keeps release 1.0's sign-off setup margin of +10.8 ps at
-# SS: at +10 ps here, sign-off read +5.0 ps; at +20 ps, +14.9 ps. The
-# partition's target of +14 ps keeps flat setup at SS over release 1.0's
-# +11.0 ps: flat timing's worst setup path at SS lies inside a partition (r5:
-# +13.7 ps alone and flat), the hold target above took r5's setup at SS to
-# +11.8 ps, and the partition's placement does not repeat exactly from one
-# build to the next.
-array set setup_target {aar_partition 14.0 hussar_aar 20.0}
-set setup_swaps [swap_on_misses max $setup_target($level) _ASAP7_75t_R _ASAP7_75t_L slack_min 10.0 6 $swaps]
+# Speed setup misses under the level's target with LVT where hold keeps its guard
+set setup_swaps [swap_on_misses max $eco_setup_target _ASAP7_75t_R _ASAP7_75t_L slack_min $eco_setup_guard $eco_rounds $swaps]
 progress "$setup_swaps cells swapped to LVT"
+
 # Speed clock gates whose enable misses with LVT
 # A faster gate has a shorter enable setup, but its gated clock comes earlier
 # too, so a swap stands only if the worst setup slack does not fall and the

@@ -52,10 +52,10 @@ if {[info exists route_repair_script]} {
 }
 write_db $build/5_1_grt.odb
 
-# Fill the rows
-# Each threshold voltage has its own implant, so both flavors' fillers are offered.
-progress "filler_placement"
-filler_placement [concat $filler_cells [string map {_ASAP7_75t_L _ASAP7_75t_R} $filler_cells]]
+# Fill the rows with decap ahead of detailed routing
+progress "fill_rows"
+source flow/lib/fill.tcl
+fill_rows $decap_cells $filler_cells
 check_placement -verbose
 
 # Route in detail
