@@ -144,9 +144,10 @@ if {$level eq "aar_partition"} {
   # The target counts the macros, and the second figure is over the core that they leave free.
   set with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   set without_macros [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-  set utilization_text [format "utilization %.1f%% with macros (target 54%%), %.1f%% of the core the macros leave" \
+  # The target of 54% holds within half a point, with the spare cells counted.
+  set utilization_text [format "utilization %.1f%% with macros (target 54%% within 0.5), %.1f%% of the core the macros leave" \
     $with_macros $without_macros]
-  if {$with_macros > 54.0} {
+  if {abs($with_macros - 54.0) > 0.5} {
     fail $utilization_text
   } else {
     record "ok   $utilization_text"
