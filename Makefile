@@ -70,7 +70,8 @@ cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(clock_settings.$(1)) $(
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) flow/$(1)/eco.tcl
+eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) flow/$(1)/eco.tcl \
+  flow/stages/eco_swaps.tcl flow/stages/5_eco_corner.tcl
 final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
 gds.hussar_aar := build/aar_partition/6_final.gds
@@ -169,11 +170,18 @@ build/%/5_route.odb: build/%/.inputs/route.sha
 	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(route_threads.$*) build/$*/.run/5_route.tcl 2>&1 | tee build/$*/5_route.log
 
 # Timing ECO on the routed database
-# The swaps are chosen in one session and applied in a second one.
+# The swaps are chosen in one session and applied in a second one. A level
+# that lists corners here chooses more swaps in a session of each corner,
+# as sign-off times them.
+eco_corners.hussar_aar := ss ff
 build/%/5_eco.odb: build/%/.inputs/eco.sha
-	mkdir -p build/$*/.run && cp flow/stages/5_eco.tcl build/$*/.run/
+	mkdir -p build/$*/.run && cp flow/stages/5_eco.tcl flow/stages/5_eco_corner.tcl build/$*/.run/
 	LEVEL=$* PHASE=find timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco.log
+	for corner in $(eco_corners.$*); do \
+	  LEVEL=$* CORNER=$$corner timeout 1h openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	    build/$*/.run/5_eco_corner.tcl 2>&1 | tee build/$*/5_eco_$$corner.log; \
+	done
 	LEVEL=$* PHASE=apply timeout 1h $(call stage_openroad,$*) build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco_apply.log
 
 # Metal-only ECO on spare cells, from a routed database and a change script
