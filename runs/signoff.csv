@@ -2,31 +2,31 @@ name,figure,value
 aar_partition,bench_accumulate_stall_cycles,0
 aar_partition,bench_cycles,11288
 aar_partition,bench_turnaround_cycles,261
-aar_partition,cell_area_um2,3809.72
+aar_partition,cell_area_um2,3874.5
 aar_partition,core_area_um2,11357.9
 aar_partition,die_area_um2,11421.4
 aar_partition,excepted_endpoints,0
 aar_partition,exceptions,3
-aar_partition,hold_slack_ns,0.003723
+aar_partition,hold_slack_ns,0.004029
 aar_partition,period_ns,1
-aar_partition,power_mw,31.9795
-aar_partition,setup_slack_ns,0.018052
+aar_partition,power_mw,31.9804
+aar_partition,setup_slack_ns,0.016605
 aar_partition,synth_cells,18890
 aar_partition,timed_endpoints,23954
-aar_partition,wire_length_um,160547
+aar_partition,wire_length_um,161162
 hussar_aar,bench_accumulate_stall_cycles,0
 hussar_aar,bench_cycles,11288
 hussar_aar,bench_turnaround_cycles,261
-hussar_aar,cell_area_um2,2288.23
+hussar_aar,cell_area_um2,2445.84
 hussar_aar,core_area_um2,63514
 hussar_aar,die_area_um2,63816.4
 hussar_aar,excepted_endpoints,582
 hussar_aar,exceptions,14
-hussar_aar,hold_slack_ns,0.005226
+hussar_aar,hold_slack_ns,0.007714
 hussar_aar,max_delays_ns,20.45
 hussar_aar,period_ns,1
-hussar_aar,power_mw,147.703
-hussar_aar,setup_slack_ns,0.014898
+hussar_aar,power_mw,147.779
+hussar_aar,setup_slack_ns,0.006285
 hussar_aar,synth_cells,8910
 hussar_aar,timed_endpoints,19956
-hussar_aar,wire_length_um,178144
+hussar_aar,wire_length_um,182330
