@@ -106,6 +106,39 @@ the cell LEFs and the Liberty of the SS and FF corners, and once a stage has
 loaded its netlist or database it applies the dont-use list, the platform's
 wire RC, M5 for clock wires, and M8 and M9 resistance.
 
+Each level keeps its clock-tree settings in ``flow/<level>/clock.tcl`` (the
+tree's buffers and sink clusters; the partition's port-register limit) and
+its routed ECOs' targets and rules in ``flow/<level>/eco.tcl``: the timing
+ECO's hold and setup targets and guards, and the metal-only ECO's spare
+pattern, tie nets and last routing iteration. The top's ``clock.tcl`` is its
+whole clock stage; the partition's is read by ``flow/stages/4_cts.tcl``.
+
+Spare cells and decap
+---------------------
+
+The placement stage adds spare groups after the port buffers and the first
+``repair_design`` (``flow/lib/spares.tcl``). Each group holds two INVx1, a
+BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2xp5, an
+XNOR2xp5, an AO22x1 (a 2:1 select with one of the inverters) and an SDFHx1,
+all RVT, and a TIELOx1 whose net ties every input; every output is open. A
+hexagonal lattice and a greedy cover put every logic cell within 14 um of a
+group at placement (``spare_radius``), and a group is added beside any group
+nearest to more than 1,000 logic cells (``spare_cells_per_group``) until the
+spares reach 1.5% of the logic (``spare_share``). The gates and ties are
+dont_touch and get their supply pins when they are made, since
+``global_connect`` skips dont_touch cells; the flops stay free. Their tied
+clock and scan input keep them off the tree and the chains, and the shift
+mode's constraints hold no spare's SE pin. ``make spares-<level>`` checks
+the groups and the reach on the final database and writes the spare list.
+
+The routing stages fill the rows with decap and fillers in one pass just
+before detailed routing (``flow/lib/fill.tcl``): the widest cell that fits
+goes first, so decap takes every gap of four sites or more, and fillers close
+the rest. ``make decap-<level>`` counts the decap and sums its capacitance
+and leakage from ``flow/lib/decap_values.tsv``, which
+``scripts/decap_values.py`` simulates with the kit's transistor models
+because the kit's Liberty has no decap cell.
+
 Synthesis
 ---------
 
@@ -325,7 +358,7 @@ Routing and final views
 
 ``5_route.tcl`` routes globally with capacity taken off each layer (half of
 M2, 30% of M3, 20% above), repairs setup and hold again on the global-route
-parasitics, fills the rows with both flavors' fillers and routes in detail.
+parasitics, fills the rows with decap and fillers and routes in detail.
 The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
 and above.
 
@@ -345,6 +378,12 @@ clock pin is moved at this stage, because every such move stopped the
 following repair with EST-0104 on run t14. The hold delay cells ``HB1xp67``
 to ``HB4xp67``, which the kit's dont-use list bars with the rest of the
 ``xp67`` cells, are offered to repair here and at the clock stage.
+
+The top's routing stage repairs hold into the stream's first stage
+(``u_hub.u_stream.place_0``) with a hold uncertainty of 38 ps, 30 ps over the
+clock's. Those registers stand at the far end of the tree, where the routed
+clock comes later than the global route estimates: on run t19 they were
+repaired to the 15 ps margin and read -13.5 ps once routed.
 
 Each stage's output goes through ``tee`` into its log, since OpenROAD
 buffers a ``-log`` file and one routing stage's log showed nothing for two
@@ -372,7 +411,15 @@ already, the setup target can do nothing: on the clean build r6 it left
 +3.3 ps. The swaps go to ``5_eco_swaps.txt``, and a
 second session applies them to the routed database and writes
 ``5_eco.odb``, because extraction drops the router's patches from the
-database of the session that runs it. The ECO adds no cell: detailed routing
+database of the session that runs it. The top adds two sessions of
+one corner between them (``flow/stages/5_eco_corner.tcl``), which load that
+corner alone and read the parasitics before the constraints, as sign-off
+does: the port budgets count from the register nearest the mean clock
+arrival, chosen as the constraints are read, and with both corners loaded
+that register lay 58 ps earlier at SS than sign-off's on run t19. The SS
+session speeds the remaining setup misses with LVT where hold at SS keeps
+10 ps, and the FF session takes back any of those swaps that leaves hold
+under the FF target. The ECO adds no cell: detailed routing
 of this OpenROAD version reroutes every net of a routed database, not only
 the changed ones, and a trial with 958 hold buffers counted 638,797
 violations 80% into the first pass. Note that after a swap the first

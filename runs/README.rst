@@ -3,8 +3,8 @@ Runs
 
 Every run below was made on a machine of this kind with four threads, and
 detailed routing with eight (ten for the top's routing from run t9 on),
-except t11 to t17, whose stages before routing ran with six, and r8, whose
-clock stage ran with one. Runs r5 to r8 and t15 to t17 were made on a newer
+except t11 to t20, whose stages before routing ran with six, and r8 to r11,
+whose clock stage ran with one. Runs r5 to r11 and t15 to t20 were made on a newer
 machine of the same kind than the runs before them. Slack is the worst setup slack against the flow SDC at
 SS, with 5% OCV and 30 ps of uncertainty, and hold is the worst at SS and FF.
 Up to placement the clocks are ideal and the parasitics are placement
@@ -397,6 +397,70 @@ with the partitions).
      - 0
      - 0
      - 50870
+   * - t18 the top on r8's views with the first spare placement and decap, in a scratch folder; sign-off failed ``grid`` and ``ir`` on the spares' unconnected supply pins (record r9_t19)
+     - top
+     - GDS
+     - +20.6
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 50950
+   * - r9 the partition with the first spare placement, in the project's checkout; stopped in its clock stage on RSZ-3017 at a spare's scan input, then, after the fixes, stopped in detailed routing when r10 and r11 began (record r9_t19)
+     - partition
+     - clock tree
+     - -3.9
+     - -3.9
+     - +11.5
+     - n/a
+     - n/a
+     - 6148
+   * - r10 release 1.2's partition, from an empty build folder in a clean clone at ``590ce46``, with spares and decap; sign-off s36 (``--record``) and s39 (``--release``) SIGNOFF PASS (record r9_t19)
+     - partition
+     - GDS
+     - +16.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 6179
+   * - r11 r10's twin, side by side in a second clean clone; every database, netlist and view byte-identical to r10's, the GDS apart from its time stamps (record r9_t19)
+     - partition
+     - GDS
+     - +16.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 6179
+   * - t19 release 1.2's top on r10's views in r10's clone at ``590ce46``; routed clean; an SS-only session read setup -37.8 ps on fragment inputs through hold cells, and hold at FF -8.2 ps on the stream's first stage (sign-off ``--only slack``); rebuilt from routing as t20 (record r9_t19)
+     - top
+     - GDS
+     - -37.8
+     - n/a
+     - -8.2
+     - 0
+     - 0
+     - n/a
+   * - t20 make's rebuild of t19 from its routing stage at ``1bf03a0`` (stream hold margin, ECO sessions of one corner); sign-off s38 (``--record``) and s40 (``--release``) SIGNOFF PASS (record r9_t19)
+     - top
+     - GDS
+     - +6.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 51027
+
+Sign-off runs s36 to s40 of 2026-12-26 are release 1.2's: s36
+(``--record``, partition r10, SIGNOFF PASS, at ``590ce46``), s37 (the same
+again, which ``make signoff-hussar_aar`` ran before the top; its top run on
+t19 was stopped), s38 (``--record``, top t20, SIGNOFF PASS, at
+``1bf03a0``), and s39 and s40 (``--release``, r10 and then t20) at the
+release commit ``eab5285`` in r10's clone, beside the locked limits. A run
+with ``--only slack`` on t19 is not numbered. Excerpts:
+``excerpts/aar_partition_signoff.txt``, ``excerpts/hussar_aar_signoff.txt``
+and ``excerpts/release.txt``.
 
 Sign-off runs s34 and s35 of 2026-12-26 are release 1.1's release runs:
 ``--release`` on r8 and then on t17, at the release commit ``ced260a``, in a

@@ -19,164 +19,153 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 ## Status
 
-**Release 1.1: both levels built from an empty build folder and signed
-off, every timing target met.** The partition (`aar_partition`, run r8)
-and the top (`hussar_aar`, run t17, built on r8's views) were built by make
-from an empty build folder in a clean clone, and each gives SIGNOFF PASS in
-the modes `func`, `shift` and `capture`: `signoff run --release` runs s34
-(partition) and s35 (top) at the release commit `ced260a`, beside the
-locked limits. Flat timing across the hierarchy meets every check. Three of
-release 1.1's targets are missed, all on the top's IR drop: the VDD drop,
-the 5 um drop bins of both rails, and clock buffers among the ten worst
-instances. They stand, with three boundary endpoints where the views differ
-from flat timing by more than the project's 10 ps, as five of the project's
-own rows in `signoff/pending`, which sign-off does not judge (below).
+**Release 1.2: an ECO-ready base, both levels built from an empty build
+folder and signed off.** Both levels now hold spare cell groups for a later
+metal-only functional change and decap in place of fillers, and each level
+keeps its clock-tree settings and routed ECO targets in files of its own.
+The partition (`aar_partition`, run r10, with its twin r11) and the top
+(`hussar_aar`, run t20, on r10's views) give SIGNOFF PASS in the modes
+`func`, `shift` and `capture`: `signoff run --release` runs s39 (partition)
+and s40 (top) at the release commit `eab5285`, beside the locked limits.
+Two of release 1.2's targets are missed: setup at SS on the top and flat
+reads +6.3 ps, under release 1.0's +10.8 and +11.0 ps. Release 1.1's IR
+targets stay missed with the same figures. These stand as seven of the
+project's own rows in `signoff/pending`, which sign-off does not judge
+(below).
 
-**How release 1.1 was built.** A first clean build (runs r5 and t15,
-record r5_t15) missed flat hold at FF by 0.2 ps, inside a partition. The
-routed ECO gained partition targets, +6 ps of hold at FF and +14 ps of
-setup at SS (commits `a791eb7` and `e79eb19`), and runs r7 and t16 applied
-them to r5's routed database, which met every timing target. A second clean
-build of the partition (run r6) then gave +3.3 ps of setup at SS: the
-partition did not repeat from an empty folder, because the clock stage's
-`optimize_mirroring` gave a different result in each run at four threads
-from byte-identical databases. Commit `ec7132d` runs the partition's clock
-stage on one thread. Two clean clones at `ec7132d` then built the partition
-from empty build folders (run r8 and its twin), and every database and view
-of the two came out byte-identical; their GDS files differ only in 256 bytes
-of time stamps. r8's timing views are byte-identical to r7's. make then
-built the top from synthesis in r8's build folder, in a clone of `ced260a`,
-whose changes since `ec7132d` are documents alone (run t17). t17's
-databases up to the final one are byte-identical to t16's and t15's. The
-release runs s34 and s35 were made in that clone. `runs/signoff.csv` holds
-the figures that runs s30 and s31 recorded from r7 and t16, against which
-the release runs' record check passed; r8 and t17 gave the same figures.
-Later commits change only the documents, records, excerpts and hand-off
-summaries (record r6_r7_t16).
+**How release 1.2 was built.** Two clean clones at `590ce46` built the
+partition from empty build folders side by side (r10 and r11): every
+database, netlist and view came out byte-identical, and the GDS files differ
+only in their time stamps. The top's first build on r10's views (t19) routed
+clean but missed hold at FF on the stream's first stage and, timed one
+corner at a time as sign-off times, setup at SS on the fragment inputs.
+Commit `4a3ff08` gives the stream's first stage 30 ps more hold margin in
+the top's routing, and `1bf03a0` adds ECO sessions of one corner. make then
+rebuilt the top from its routing stage in the same clone (t20). The
+partition's ECO stage reran there and in the twin's clone and came out
+byte-identical, so nothing after it changed. `eab5285` adds only the
+recorded figures, spare lists, pictures and pending rows, none of which any
+stage reads, and make at `eab5285` rebuilds nothing. A later metal-only
+ECO takes release 1.2's `6_final.odb` of a level, which make rebuilds byte
+for byte at the release commit (record r9_t19).
 
-The repository holds no tag: the release is named by its commit. `make
-handoff` wrote both levels' hand-off folders from s34 and s35; their
-manifests name the commit and the runs, and the drop at 1.25 times the
-workload power sums over the two levels to 1.37% on VDD and 1.23% on VSS,
-within 3% ([runs/handoff](runs/handoff)). `.ci/run` passed, 11 of 11
-steps, on a clean clone at `b407940` (the release's documents) with an
-empty HOME (`runs/excerpts/release.txt`).
-
-The table's partition column comes from run r8 and sign-off run s34, the
-top column from run t17 and sign-off run s35. The runs are listed in
+The table's partition column comes from run r10 and sign-off run s36, the
+top column from run t20 and sign-off run s38, both `--record`; the release
+runs s39 and s40 gave the same figures. The runs are listed in
 [runs/README.rst](runs/README.rst), with excerpts in
 [runs/excerpts](runs/excerpts) and records in [runs/records](runs/records);
-record r5_t15 compares release 1.0 and 1.1 and gives each missed target's
-attempts, and record r6_r7_t16 the partition targets and the repeat builds.
+record r9_t19 gives the spare and decap plans, the builds and release 1.1
+against 1.2, and record e4 the metal-only ECO trial.
 
-| target (specification) | limit | partition (`aar_partition`, r8, s34) | top (`hussar_aar`, t17, s35) |
+| target (specification) | limit | partition (`aar_partition`, r10, s36) | top (`hussar_aar`, t20, s38) |
 |---|---|---|---|
-| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +18.1, +155.1, +210.9 ps | +14.9, +132.6, +195.5 ps |
-| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.09 ns, +9.02 ns | +830.4 ps, +830.4 ps |
-| hold at SS, TT, FF (all modes) | slack >= 0 | +18.9, +15.1, +3.7 ps | +25.3, +17.6, +5.2 ps |
-| flat timing across the hierarchy, all modes | slack >= 0 | n/a | setup +14.9 ps (SS), hold +22.9 ps (SS), +4.8 ps (FF) |
-| views against flat timing, 20 worst boundary endpoints | within 10 ps | n/a | -12.4 to +6.7 ps; 157 of 160 within |
+| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +16.6, +154.9, +212.5 ps | +6.3, +134.7, +197.6 ps |
+| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.09 ns, +9.02 ns | +777.9 ps, +151.6 ps |
+| hold at SS, TT, FF (all modes) | slack >= 0 | +19.1, +15.6, +4.0 ps | +23.1, +12.1, +7.7 ps |
+| flat timing across the hierarchy, all modes | slack >= 0 | n/a | setup +6.3 ps (SS), hold +23.1 ps (SS), +5.1 ps (FF) |
 | DRC, LVS | no class beyond a stock block's; clean | pass; clean | pass; clean |
 | router violations | 0 | 0 | 0 |
-| static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.30 mV) | 0.95% VDD, 0.80% VSS |
-| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 147.7 mW |
-| clock-pin slew at TT | 60 ps | 38.6 ps | 44.8 ps |
-| port register skew (func) | 50 ps | 40.8, 36.9, 34.7 ps at SS, TT, FF | 36.5, 42.9, 44.2 ps at SS, TT, FF |
-| slew, capacitance, fanout | Liberty limits | pass | pass (worst slew 284 ps, limit 320) |
-| utilization (routed, with macros) | 54% | 53.8% | n/a |
+| static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.31 mV) | 0.95% VDD, 0.80% VSS |
+| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 147.8 mW |
+| clock-pin slew at TT | 60 ps | 38.2 ps | 42.4 ps |
+| port register skew (func) | 50 ps | 42.3, 38.1, 35.7 ps at SS, TT, FF | 31.0, 41.0, 45.9 ps at SS, TT, FF |
+| slew, capacitance, fanout | Liberty limits | pass | pass (worst slew 297 ps, limit 320) |
+| utilization (routed, with macros, spares counted) | 54% | 54.4% | n/a |
+| spare cells (`make spares-<level>`) | 1% of the logic, every logic cell within 20 um of a whole group | 533 in 41 groups, 1.86%, worst 13.9 um | 884 in 68 groups, 5.77%, worst 18.2 um |
+| decap (`make decap-<level>`) | none | 23,544 cells, 69.7 pF, 0.23 uW at TT | 36,845 cells, 161.5 pF, 0.52 uW at TT |
 | die area | goal 11,450 um2 partition, 64,000 um2 top | 11,421 um2 | 63,816 um2 |
-| channels between partitions | at most 12 um | n/a | 9.98 and 10.03 um |
 | SLVT share | at most 32% | 0% | 0% |
 | tile end to next tile's first beat | at most 272 cycles | 261 cycles | 261 cycles |
-| accumulate stall cycles | 0 | 0 | 0 |
 | coverage, lines and branches | 90% | 99.6%, 99.6% | 99.8%, 99.3% |
-| mutants, design.json bench alone | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 27 of 30, 19 of 20 |
 | scan shift and two capture phases | pass | 13 of 13 | 37 of 37 |
 | four-state start-up and test-mode change | no unknown control output | 27 of 27 | 15 of 15, RTL and netlist |
 | clock gates' SE from `scan_en` | every gate | 3 of 3 | 4 of 4 |
-| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r8 and t17 netlists (`make bist-sim`) |
+| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r10 and t20 netlists (`make bist-sim`) |
 
-The utilization, SLVT and channel figures come from `scripts/measure.tcl`
-on the final databases; the scan, four-state and test-enable figures from
-`make scan-sim-<level>`, `make four-state-<level>` and `make
-check-test-enable-<level>` on the final netlists (excerpts in
-`runs/excerpts/own_checks.txt`); flat timing from `make flat-timing`
-(`runs/excerpts/flat_timing.txt`); the views' agreement from
-`scripts/boundary_compare.sh` in `func` at SS and FF on r8 and t17
-(`runs/excerpts/boundary_views.txt`), all in the release clone. The SRAMs
-count the specification's power estimate alone (record i1), and the SRAM
-power and the paths through the SRAMs rest on their typical-only views and
-are estimates. The memory test on the whole netlist runs without delays,
-because Icarus could not read the routed delays in useful time (record b1).
+The utilization, SLVT, spare and decap figures come from `scripts/measure.tcl`,
+`scripts/spare_cells.tcl` and `scripts/decap_report.tcl` on the final
+databases; the scan, four-state and test-enable figures from `make
+scan-sim-<level>`, `make four-state-<level>` and `make
+check-test-enable-<level>` on the final netlists; flat timing from `make
+flat-timing`, all in the release clone (excerpts in
+`runs/excerpts/own_checks.txt` and `runs/excerpts/flat_timing.txt`). The
+decap's capacitance and leakage are simulated from the kit's transistor
+models, since its Liberty has no decap cell, and the leakage is an estimate.
+The SRAMs count the specification's power estimate alone (record i1), and
+the SRAM power and the paths through the SRAMs rest on their typical-only
+views and are estimates. The memory test on the whole netlist runs without
+delays (record b1).
 
-### Release 1.1 targets
+### Release 1.2 targets
 
-At the workload power, against release 1.0 (run t14, sign-off s14) where a
-target keeps a 1.0 figure:
+Against release 1.1 (runs r8 and t17, sign-off s34 and s35) and release
+1.0's floor where a target keeps it:
 
-| target | 1.0 | 1.1 (r8, t17; s34, s35) | |
+| target | 1.1 | 1.2 (r10, t20; s36, s38) | |
 |---|---|---|---|
-| both levels from an empty build, SIGNOFF PASS in all modes, `--release` beside the lock | no | r8 and t17 from empty build folders; s34, s35 | met |
-| top's worst static drop by sign-off, each rail, at most 0.85% | 1.22% VDD, 0.94% VSS | 0.95% VDD, 0.80% VSS | VDD missed |
-| no 5 um logic bin over 5.0 mV (`make maps-hussar_aar MAP_STAGE=6_final`) | 6.84 mV | 6.27 mV VDD, 5.85 mV VSS | missed |
-| no clock buffer among the ten worst instances of either rail | half of each rail's ten | 3 on VDD, 2 on VSS | missed |
-| setup at SS at least +10.8 ps (top), +11.0 ps (flat) | +10.8, +11.0 ps | +14.9, +14.9 ps | met |
-| hold at SS at least +17.5 ps (top) | +17.5 ps | +25.3 ps | met |
-| hold at FF at least +2.7 ps (top), +3.1 ps (flat) | +2.7, +3.1 ps | +5.2, +4.8 ps | met |
-| port register skew within 50 ps, clock-pin slew within 60 ps | 36.1, 44.5 ps | 44.2, 44.8 ps | met |
-| router violations 0, DRC and LVS clean | yes | yes | met |
+| both levels from an empty build, SIGNOFF PASS in all modes, `--release` beside the lock; partition twins byte-identical | r8, t17 | r10 and r11 byte-identical; t20; s39, s40 | met |
+| spares at least 1% of each level's placed cells, every kind in every group, every logic cell within 20 um of a group | none | 1.86% and 5.77%, worst 13.9 and 18.2 um | met |
+| decap in place of fillers, fillers only where no decap fits; router 0, DRC, LVS and antenna clean | fillers | 92.2% and 97.8% of the fill area is decap; clean | met |
+| setup at SS at least +10.8 ps (top), +11.0 ps (flat) | +14.9, +14.9 ps | +6.3, +6.3 ps | missed |
+| hold at SS at least +17.5 ps (top) | +25.3 ps | +23.1 ps | met |
+| hold at FF at least +2.7 ps (top), +3.1 ps (flat) | +5.2, +4.8 ps | +7.7, +5.1 ps | met |
+| setup and hold non-negative everywhere; port skew within 50 ps; clock-pin slew within 60 ps | yes; 44.2; 44.8 ps | yes; 45.9; 42.4 ps | met |
+| partition utilization within half a point of 54%, spares counted; outlines, pins and channels unchanged; SLVT within 32% | 53.8% | 54.4%; unchanged; 0% | met |
+| static IR no worse than 1.1 by more than 0.05 points per rail | top 0.95% VDD, 0.80% VSS; partition 0.19% | top 0.95%, 0.80%; partition 0.19% | met |
 
-What limits each missed target (record r5_t15 gives the attempts; the top's
-databases of t17 are t15's, so its figures stand):
+The missed setup target is limited by the fragment inputs that reach the
+crossbar's skid registers through three `HB4xp67` hold cells, about 100 ps
+each at SS, which the top's hold repair added at global route. Every cell of
+those paths is LVT after the ECO, so no Vt swap can gain more. Two attempts
+were made (record r9_t19): t19 with the ECO of both corners at once (sign-off
+-37.8 ps) and t20 with the ECO's sessions of one corner (+6.3 ps). A third,
+repairing hold at global route with a setup margin on the port paths or
+choosing the port budgets' reference register one corner at a time in the
+flow, was not tried, because it needs the top's routing stage again.
 
-- VDD drop, 0.95%: the worst point of both rails is at the partitions'
-  supply pins, which M8 and M9 feed. Four grids were judged by sign-off's
-  own IR check (feeds over each pad's footprint; straps in step with the
-  pads with either rail south on M8; a pitch that alternates the sides);
-  the kept grid g3 balances the rails at 6.63 and 5.57 mV. The straps'
-  spacing rule leaves the two nets together about two thirds of each layer,
-  so one rail gains only what the other gives up. Part of the gain over 1.0
-  is sign-off's feed model alone (8.57 to 8.14 mV on 1.0's grid).
-- 5 um bins: the VDD bin is the hub column's south end, which lies under a
-  VSS bump, 50 um from the nearest VDD bumps; its VDD comes through M8
-  across the tile buffers. The VSS bins lie in the channels between
-  partitions, under VDD bumps. The column's extra M5 and M7 straps took 9%
-  off its VDD bin at placement.
-- Clock buffers among the ten worst: after the four partitions (and on VSS
-  the two tile buffers), the next cells of each list are the hottest
-  region's, and
-  the logic cells beside each listed buffer read within 0.1 mV of it
-  (`_12879_` 4.74 mV beside `clkbuf_branch_0` 4.76 mV). The buffers now
-  stand beside strap pairs, one to a gap, which took `clkbuf_branch_0`
-  from 8.57 to 4.76 mV, but the tree builder places the branch buffers in
-  the column's south end.
+Release 1.1's IR targets stay missed (record r5_t15 gives their attempts):
+
+- VDD drop, 0.95% (target 0.85%): the worst point of both rails is at the
+  partitions' supply pins, which M8 and M9 feed, and the straps' spacing rule
+  leaves the two nets together about two thirds of each layer.
+- 5 um bins, 6.34 mV VDD and 5.86 mV VSS (target 5.0 mV): the VDD bin is the
+  hub column's south end, under a VSS bump 50 um from the nearest VDD bumps;
+  the VSS bins lie in the channels between partitions, under VDD bumps.
+- Clock buffers among the ten worst instances, 3 on each rail: after the
+  partitions and the tile buffers, the next cells are the hottest region's,
+  and the logic beside each listed buffer reads within 0.2 mV of it.
 
 ### Open items
 
-Beyond the five pending rows, these are weaknesses and gaps that no
+Beyond the seven pending rows, these are weaknesses and gaps that no
 sign-off check fails on:
 
-- The partition repeats only with its clock stage on one thread: at four
-  threads the stage's `optimize_mirroring` differed from run to run, and
-  clean builds gave +13.7 (r5), +3.3 (r6) and, on an earlier machine,
-  +4.0 ps of setup at SS. At one thread two clean builds on this machine
-  came out byte-identical; a build on another machine has not been tried.
-  That the one-thread build lands on r7's views is what the two builds
-  showed, not a margin: another draw of the clock stage could bind flat
-  setup at SS near +3 ps, as r6 did.
-- Three partition-to-hub setup endpoints at SS (a pending row; `scan_out[1]` to `[3]`,
-  with over 200 ps of slack) read 11.2 to 12.4 ps worse flat than with the
-  views: 5.2 to 6.3 ps in the launch clock, 4.2 ps in the hub's capture
-  clock and about 2 ps in the data path. The other 157 of the 160 compared
-  endpoints lie within 10 ps. Timed alone at the top's slews with the
-  views' derates, the partition's check arcs lie within 2.6 ps of the
-  views' (14 of them over 1 ps at SS, 8 at FF).
-- Port register skew at the top grew by 8 to 13 ps against release 1.0
-  (44.2 ps at FF), within the 50 ps limit.
-- The routed ECO swaps Vt only. Adding cells to a routed database was tried
-  once on the top and was not practical (record e3).
-- The hold slack at FF is small in the partition: +3.7 ps alone, +4.8 ps
+- The metal-only ECO stage leaves the router's own markers. On its one trial
+  (record e4, a spare inverter pair on a partition net) sign-off's frozen and
+  routing checks passed, but detailed routing took 23 minutes over the whole
+  die and ended with 178 spacing markers on clock nets with the tree's
+  non-default rule, which no edit touched. DRC, LVS and timing of an ECO'd
+  database were not run.
+- The top's own port budgets are timed against a reference register that
+  differs between a session of both corners and sign-off's sessions of one
+  corner (58 ps at SS on t19). The routed ECO now judges setup at SS and hold
+  at FF one corner at a time, but the clock stage and the routing stage's
+  repairs still see the reference of both corners.
+- The partition repeats only with its clock stage on one thread (release
+  1.1); at one thread, two clean builds on this machine came out
+  byte-identical again for 1.2. A build on another machine has not been
+  tried, and that r10 lands at +16.6 ps of setup at SS is a draw of the clock
+  stage, not a margin (r6 gave +3.3 ps in 1.1).
+- The top was built once for 1.2; its repeatability rests on release 1.1's
+  byte-identical t15 to t17.
+- Three partition-to-hub setup endpoints at SS (a pending row; `scan_out[1]`
+  to `[3]`, with over 200 ps of slack) read 11.2 to 12.4 ps worse flat than
+  with the views on r8 and t17; the comparison was not made again on r10 and
+  t20.
+- The hold slack at FF is small in the partition: +4.0 ps alone, +5.1 ps
   flat.
+- The decap's capacitance and leakage are simulated, not from a Liberty, and
+  sign-off's power counts no decap.
 - The memory test on the whole netlist runs without delays (record b1).
 - A core reset pulse that spans no clock edge makes every later tile stream
   one word late until a full reset, and a short core reset that the ring
@@ -217,11 +206,28 @@ the project's own scripts on the final netlists and databases:
 | `four-state-<level>` | `scripts/four_state.py` | no control output unknown after reset, RTL and netlist, Icarus |
 | `measure-<level>` | `scripts/measure.tcl` | utilization, channels, SLVT share, port sides |
 | `check-test-enable-<level>` | `scripts/check_test_enable.py` | every clock gate's and scan flop's SE from `scan_en`, no `test_mode` at the partition |
+| `spares-<level>` | `scripts/spare_cells.tcl` | every spare group whole and isolated, spares at least 1% of the logic cells, every logic cell within 20 um of a whole group; writes the spare list `runs/spares/<level>.tsv` |
+| `decap-<level>` | `scripts/decap_report.tcl` | decap count, capacitance and leakage per corner, decap share of the fill near the hot spots |
 
 Outside `make signoff`, `make bist-sim` runs the memory test of all 34 macros
 from the ring on the final netlists with fault cases, `make handoff` writes
 the hand-off views of both levels after sign-off, and `make maps-<level>`
 draws density, congestion and IR maps.
+
+A metal-only functional change rewires spare cells on a routed database:
+
+    make eco-metal-aar_partition CHANGES=eco/aar_partition/NAME.tcl
+
+It reads `build/<level>/6_final.odb` (or `BASE=...`), applies the change
+script through the stage's procedures (`eco_create_net`, `eco_untie`,
+`eco_connect`, `eco_move_sink`), reroutes the touched nets and fails if any
+cell was added, removed, resized or moved or the fill changed. It writes
+`build/<level>/eco/NAME/6_final.odb`. The level's rules (which cells a change
+may rewire, the router's last iteration) are in `flow/<level>/eco.tcl`.
+`signoff/aar_partition_metal_trial.toml` judges the result against its base
+with a `[frozen]` table that keeps the base layers, pins and outline. The
+base of a later ECO is release 1.2's final database, which make rebuilds
+byte for byte at the release commit (record r9_t19).
 
 Each script prints its progress and fails when it cannot run.
 
