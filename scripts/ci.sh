@@ -55,8 +55,8 @@ partition_unit_bench() {
   local failed=0
   local runs=0
   for test in mixed gaps stall reset bist workload ties; do
-    for start in "0 1" "1 1" "2 1" "2 2" "2 3"; do
-      read -r fill seed <<<"$start"
+    for initial in "0 1" "1 1" "2 1" "2 2" "2 3"; do
+      read -r fill seed <<<"$initial"
       local log=$work/${test}_${fill}_${seed}.log
       runs=$((runs + 1))
       timeout 300 "$work/obj/Vaar_partition_tb" +test="$test" +verilator+rand+reset+"$fill" \

@@ -238,5 +238,5 @@ The test command, which CI runs, is
 It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the partition through placement with `signoff run --early`
 and the floorplan check (and shows that check failing on a deliberately
-broken database), the partition's unit bench from zeros, ones and random
+broken database and on a spare flop wired into the logic), the partition's unit bench from zeros, ones and random
 starts, and the top's synthesis with `signoff run --early` on its netlist.
