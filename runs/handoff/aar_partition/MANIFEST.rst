@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            ced260ab3c394ffe28ff68f0800c9962c7d707d4
-flow run          r8
-final database    build/aar_partition/6_final.odb, written 2026-12-26 02:08
-sign-off run      build/signoff/aar_partition, s34
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 02:12, report written 2026-12-26 02:18
-hand-off written  2026-12-26 03:32
+commit            eab52858fa738309152a36962e555138474323d5
+flow run          r10
+final database    build/aar_partition/6_final.odb, written 2026-12-26 06:47
+sign-off run      build/signoff/aar_partition, s39
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 09:01, report written 2026-12-26 09:07
+hand-off written  2026-12-26 09:26
 ================  =======================================================================
 
 Files
@@ -76,15 +76,15 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      18.1       0.0        0             18.9      0.0       0            18.1            18.9
-func     TT      155.1      0.0        0             15.1      0.0       0            155.1           15.1
-func     FF      210.9      0.0        0             3.7       0.0       0            210.9           3.7
-shift    SS      8086.3     0.0        0             18.9      0.0       0            8086.3          18.9
-shift    TT      8408.8     0.0        0             15.1      0.0       0            8408.8          15.1
-shift    FF      8594.6     0.0        0             3.7       0.0       0            8594.6          3.7
-capture  SS      9018.1     0.0        0             18.9      0.0       0            9018.1          18.9
-capture  TT      9155.1     0.0        0             15.1      0.0       0            9155.1          15.1
-capture  FF      9210.9     0.0        0             3.7       0.0       0            9210.9          3.7
+func     SS      16.6       0.0        0             19.1      0.0       0            16.6            19.1
+func     TT      154.9      0.0        0             15.6      0.0       0            154.9           15.6
+func     FF      212.5      0.0        0             4.0       0.0       0            212.5           4.0
+shift    SS      8093.2     0.0        0             19.1      0.0       0            8093.2          19.1
+shift    TT      8414.5     0.0        0             15.6      0.0       0            8414.5          15.6
+shift    FF      8601.5     0.0        0             4.0       0.0       0            8601.5          4.0
+capture  SS      9016.6     0.0        0             19.1      0.0       0            9016.6          19.1
+capture  TT      9154.9     0.0        0             15.6      0.0       0            9154.9          15.6
+capture  FF      9212.5     0.0        0             4.0       0.0       0            9212.5          4.0
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
@@ -95,8 +95,8 @@ Static drop at 1.25 times the workload power, from an ``analyze_power_grid`` run
 ===  ===================  ===========  ============  ======  ===================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
 ===  ===================  ===========  ============  ======  ===================
-VDD  0.151                0.189        1.32          1.2500  22 pin shapes on M7
-VSS  0.186                0.232        1.63          1.2496  22 pin shapes on M7
+VDD  0.152                0.190        1.33          1.2495  22 pin shapes on M7
+VSS  0.187                0.233        1.63          1.2495  22 pin shapes on M7
 ===  ===================  ===========  ============  ======  ===================
 
 Power-virus activity

@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            ced260ab3c394ffe28ff68f0800c9962c7d707d4
-flow run          t17
-final database    build/hussar_aar/6_final.odb, written 2026-12-26 02:58
-sign-off run      build/signoff/hussar_aar, s35
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 03:05, report written 2026-12-26 03:22
-hand-off written  2026-12-26 03:32
+commit            eab52858fa738309152a36962e555138474323d5
+flow run          t20
+final database    build/hussar_aar/6_final.odb, written 2026-12-26 08:45
+sign-off run      build/signoff/hussar_aar, s40
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 09:07, report written 2026-12-26 09:19
+hand-off written  2026-12-26 09:26
 ================  =======================================================================
 
 Files
@@ -76,15 +76,15 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      14.9       0.0        0             25.3      0.0       0            14.9            25.3
-func     TT      132.6      0.0        0             17.6      0.0       0            132.6           17.6
-func     FF      195.5      0.0        0             5.2       0.0       0            195.5           5.2
-shift    SS      815.3      0.0        0             25.3      0.0       0            815.3           25.3
-shift    TT      876.0      0.0        0             17.6      0.0       0            876.0           17.6
-shift    FF      904.6      0.0        0             5.2       0.0       0            904.6           5.2
-capture  SS      194.2      0.0        0             25.3      0.0       0            194.2           25.3
-capture  TT      420.6      0.0        0             17.6      0.0       0            420.6           17.6
-capture  FF      540.7      0.0        0             5.2       0.0       0            540.7           5.2
+func     SS      6.3        0.0        0             23.1      0.0       0            6.3             23.1
+func     TT      134.7      0.0        0             12.1      0.0       0            134.7           12.1
+func     FF      197.6      0.0        0             7.7       0.0       0            197.6           7.7
+shift    SS      777.9      0.0        0             23.1      0.0       0            777.9           23.1
+shift    TT      845.2      0.0        0             12.1      0.0       0            845.1           12.1
+shift    FF      873.0      0.0        0             7.7       0.0       0            873.0           7.7
+capture  SS      151.6      0.0        0             23.1      0.0       0            151.6           23.1
+capture  TT      385.8      0.0        0             12.1      0.0       0            385.8           12.1
+capture  FF      506.1      0.0        0             7.7       0.0       0            506.1           7.7
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
@@ -102,7 +102,7 @@ VSS  0.796                0.993        6.95          1.2477  264 bump points of 
 Power-virus activity
 --------------------
 
-The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 147.70 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
+The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 147.78 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
 
 Notes
 -----

@@ -49,6 +49,16 @@ stage reads, and make at `eab5285` rebuilds nothing. A later metal-only
 ECO takes release 1.2's `6_final.odb` of a level, which make rebuilds byte
 for byte at the release commit (record r9_t19).
 
+The repository holds no tag: the release is named by its commit. `make
+handoff` wrote both levels' hand-off folders from s39 and s40; their
+manifests name the commit and the runs, and the drop at 1.25 times the
+workload power sums over the two levels to 1.37% on VDD and 1.23% on VSS,
+within 3% ([runs/handoff](runs/handoff)). `.ci/run` passed, 12 of 12 steps, on a clean clone at `59b1ec6` with an
+empty HOME. A first run on a clean clone at `eab5285`, made while the
+release sign-off ran beside it, failed one step: sign-off's mutant run
+could not start its bench (`prlimit: ... Text file busy`), and the other
+eleven steps passed.
+
 The table's partition column comes from run r10 and sign-off run s36, the
 top column from run t20 and sign-off run s38, both `--record`; the release
 runs s39 and s40 gave the same figures. The runs are listed in
