@@ -451,6 +451,15 @@ with the partitions).
      - 0
      - 0
      - 51027
+   * - a3 t20's routing stage again on a scratch copy, with the hold repair at global route keeping 40 ps of setup; an SS-only session read -45.2 ps on the stream's first stage; not kept (record r9_t19)
+     - top
+     - GDS (scratch)
+     - -45.2
+     - n/a
+     - +8.6
+     - 0
+     - 0
+     - n/a
 
 Sign-off runs s36 to s40 of 2026-12-26 are release 1.2's: s36
 (``--record``, partition r10, SIGNOFF PASS, at ``590ce46``), s37 (the same

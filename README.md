@@ -126,12 +126,14 @@ Against release 1.1 (runs r8 and t17, sign-off s34 and s35) and release
 The missed setup target is limited by the fragment inputs that reach the
 crossbar's skid registers through three `HB4xp67` hold cells, about 100 ps
 each at SS, which the top's hold repair added at global route. Every cell of
-those paths is LVT after the ECO, so no Vt swap can gain more. Two attempts
-were made (record r9_t19): t19 with the ECO of both corners at once (sign-off
--37.8 ps) and t20 with the ECO's sessions of one corner (+6.3 ps). A third,
-repairing hold at global route with a setup margin on the port paths or
-choosing the port budgets' reference register one corner at a time in the
-flow, was not tried, because it needs the top's routing stage again.
+those paths is LVT after the ECO, so no Vt swap can gain more. Three
+attempts were made (record r9_t19): t19 with the ECO of both corners at once
+(sign-off -37.8 ps), t20 with the ECO's sessions of one corner (+6.3 ps),
+and a3, a scratch rerun of t20's routing stage whose hold repair at global
+route kept 40 ps of setup (-45.2 ps in an SS-only session, on the stream's
+first stage). The fragment inputs' hold cells come from the clock stage's
+hold repair, so the next attempt would repair them there with the reference
+register that sign-off chooses at each corner.
 
 Release 1.1's IR targets stay missed (record r5_t15 gives their attempts):
 
