@@ -184,19 +184,96 @@ build/%/5_eco.odb: build/%/.inputs/eco.sha
 	done
 	LEVEL=$* PHASE=apply timeout 1h $(call stage_openroad,$*) build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco_apply.log
 
-# Metal-only ECO on spare cells, from a routed database and a change script
-# For example: make eco-metal-aar_partition CHANGES=eco/aar_partition/NAME.tcl
-# The base is not rebuilt here, so that a change meets the database that it
-# was written for.
+# Metal-only ECO trial on spare cells, from a routed database and a change script
+# For example: make eco-trial-aar_partition CHANGES=eco/aar_partition/NAME.tcl
+# BASE and OUT may name a scratch copy. The base is not rebuilt here, so that
+# a change meets the database that it was written for.
 BASE = build/$*/6_final.odb
 CHANGES =
 OUT = build/$*/eco/$(basename $(notdir $(CHANGES)))
 ECO_METAL_THREADS := 8
-eco-metal-%: FORCE
+eco-trial-%: FORCE
 	test -f "$(CHANGES)" && test -f "$(BASE)"
 	mkdir -p $(OUT)/.run && cp flow/stages/eco_metal.tcl $(OUT)/.run/
 	LEVEL=$* BASE=$(BASE) CHANGES=$(CHANGES) OUT=$(OUT) timeout 3h \
 	  openroad -exit -no_init -threads $(ECO_METAL_THREADS) $(OUT)/.run/eco_metal.tcl 2>&1 | tee $(OUT)/eco_metal.log
+
+# Base of a metal-only release
+# Release 1.3 changes the top by metal only, on release 1.2's layout. Its
+# base is not built from this tree, whose RTL carries the change: make builds
+# both levels from release 1.2's own tree at its release commit, taken from
+# git into build/base/tree, with that tree's flow and thread counts, and
+# stops unless the result matches the checksums of release 1.2 committed in
+# BASE_SUMS. Only then does any stage read it. SPEF and GDS are compared
+# without their time stamps (scripts/base_sums.py).
+BASE_COMMIT := eab52858fa738309152a36962e555138474323d5
+BASE_SUMS := eco/base/release_1.2.sha256
+BASE_TREE := build/base/tree
+BASE_BUILD := $(BASE_TREE)/build
+BASE_JOBS := 2
+base_targets := final abstract build/aar_partition/1_synth_ports.v build/hussar_aar/1_synth_ports.v
+
+# Files of the base that each level's final set takes unchanged
+base_files.aar_partition := 1_synth.v 1_synth_ports.v scan_chains.txt \
+  6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.spef 6_final.gds \
+  aar_partition.lef $(foreach corner,$(VIEW_CORNERS),aar_partition_$(corner).lib aar_partition_$(corner).latency)
+base_files.hussar_aar := scan_chains.txt
+
+build/base/commit: FORCE
+	@mkdir -p build/base
+	@if [[ ! -f $@ || "$$(<$@)" != "$(BASE_COMMIT)" ]]; then echo "$(BASE_COMMIT)" > $@; echo "base: commit $(BASE_COMMIT)"; fi
+
+$(BASE_TREE)/Makefile: build/base/commit
+	rm -rf $(BASE_TREE) $(BASE_TREE).tmp
+	mkdir -p $(BASE_TREE).tmp/build
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE).tmp
+	mv $(BASE_TREE).tmp $(BASE_TREE)
+
+# The base's own make runs without this make's flags and variables.
+.PHONY: base
+base: $(BASE_TREE)/Makefile
+	MAKEFLAGS= MAKELEVEL= $(MAKE) -C $(BASE_TREE) -j$(BASE_JOBS) $(base_targets) 2>&1 | tee build/base/make.log
+	scripts/base_sums.py check $(BASE_BUILD) $(BASE_SUMS) 2>&1 | tee build/base/check.log
+	for file in $(foreach level,$(LEVELS),$(addprefix $(level)/,$(base_files.$(level)))); do \
+	  mkdir -p build/$$(dirname $$file); \
+	  cmp -s $(BASE_BUILD)/$$file build/$$file || cp $(BASE_BUILD)/$$file build/$$file; \
+	done
+
+# Where each level's final set comes from
+# FINAL=eco (the default for release 1.3): the partition's final set and views
+# are the base's, unchanged, and the top's are the base's top with the
+# metal-only change applied. The top's synthesis is that of this tree's RTL,
+# for sign-off's equivalence and gate simulation. FINAL=stages builds both
+# levels from this tree's sources through every stage, as for a new base.
+FINAL := eco
+changes.hussar_aar := eco/hussar_aar/helper_lanes.tcl
+ifneq ($(FINAL),stages)
+$(addprefix build/aar_partition/,$(base_files.aar_partition)) \
+  $(addprefix build/hussar_aar/,$(base_files.hussar_aar)): base ;
+
+eco_metal.inputs = $(BASE_BUILD)/$(1)/6_final.odb $(changes.$(1)) flow/stages/eco_metal.tcl \
+  eco/$(1)/settings.tcl flow/stages/6_report.tcl $(flow_lib) flow/$(1)/setup.tcl \
+  $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
+build/hussar_aar/.inputs/eco_metal.sha: base FORCE
+	@$(STAMP) $@ $(call eco_metal.inputs,hussar_aar)
+
+# Metal-only change on the base's final top, then its netlists, DEF and
+# extraction in a second session, as for a built level
+build/hussar_aar/6_final.spef: build/hussar_aar/.inputs/eco_metal.sha
+	rm -f build/hussar_aar/6_final.odb build/hussar_aar/6_final.v build/hussar_aar/6_final_pg.v build/hussar_aar/6_final.def
+	mkdir -p build/hussar_aar/.run && cp flow/stages/eco_metal.tcl flow/stages/6_report.tcl build/hussar_aar/.run/
+	LEVEL=hussar_aar BASE=$(BASE_BUILD)/hussar_aar/6_final.odb CHANGES=$(changes.hussar_aar) OUT=build/hussar_aar \
+	  timeout 3h openroad -exit -no_init -threads $(ECO_METAL_THREADS) build/hussar_aar/.run/eco_metal.tcl 2>&1 \
+	  | tee build/hussar_aar/eco_metal.log
+	LEVEL=hussar_aar timeout 1h $(call stage_openroad,hussar_aar) build/hussar_aar/.run/6_report.tcl 2>&1 \
+	  | tee build/hussar_aar/6_report.log
+
+build/hussar_aar/6_final.odb build/hussar_aar/6_final.v build/hussar_aar/6_final_pg.v \
+  build/hussar_aar/6_final.def: build/hussar_aar/6_final.spef ;
+endif
+
+# The release's metal-only change of the top: make eco-metal-hussar_aar
+eco-metal-hussar_aar: build/hussar_aar/6_final.gds
 
 # Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha
@@ -216,7 +293,9 @@ build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract.sh
 	LEVEL=aar_partition CORNER=$* SOURCE=$(VIEW_SOURCE) timeout 1h $(OPENROAD) \
 	  build/aar_partition/.run/abstract_$*.tcl 2>&1 | tee build/aar_partition/abstract_$*.log
 
+ifeq ($(FINAL),stages)
 build/aar_partition/aar_partition.lef: build/aar_partition/aar_partition_ss.lib ;
+endif
 build/aar_partition/aar_partition_%.latency: build/aar_partition/aar_partition_%.lib ;
 
 # Layout pictures for the records, written from the placed and final databases
