@@ -60,7 +60,7 @@ module aar_crossbar (
   wire [3:0]          send;
   wire [3:0]          send_end;
   wire [3:0]          lane_done;
-  wire [3:0]          lane_coverage_clamp;
+  wire [3:0]          lane_helper;
   wire                main_done;
   wire                main_free;
   wire                skid_valid_next;
@@ -91,7 +91,9 @@ module aar_crossbar (
       wire [5:0] coverage = main_beat[LANE*lane + 36 +: 6];
 
       assign lane_live[lane] = main_valid & (kind == 2'd1) & ~main_tile_end & ~lane_sent[lane];
-      assign lane_coverage_clamp[lane] = coverage[5] & (coverage[4:0] != 5'd0);
+      // A coverage of 33 to 63 marks a helper lane (release 1.3): it is
+      // steered and counted as before, and passes on coverage 0.
+      assign lane_helper[lane] = coverage[5] & (coverage[4:0] != 5'd0);
 
       for (part = 0; part < 4; part = part + 1) begin : g_owner
         assign request[4*part + lane] = lane_live[lane] & ({y0, x0} == part[1:0]);
@@ -179,7 +181,7 @@ module aar_crossbar (
           if (pick[4*part + index]) begin
             pixel    = pixel | {main_beat[LANE*index + 8 +: 4], main_beat[LANE*index + 3 +: 4]};
             depth    = depth | main_beat[LANE*index + 12 +: 24];
-            coverage = coverage | (lane_coverage_clamp[index] ? 6'd32 : main_beat[LANE*index + 36 +: 6]);
+            coverage = coverage | (lane_helper[index] ? 6'd0 : main_beat[LANE*index + 36 +: 6]);
             color    = color | main_beat[LANE*index + 42 +: 30];
           end
         end
