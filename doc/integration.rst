@@ -274,6 +274,24 @@ there for flat timing and for checking the top.
    * - manifest
      - Lists every file of the hand-off.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes one rule of the fragment port. A lane whose coverage is
+33 to 63 is a helper lane, the fragment of a helper invocation, and has no
+effect on its pixel, as a fragment with coverage 0 has none. Release 1.2 and
+earlier took any coverage above 32 as 32, so a helper lane painted its pixel
+as if fully covered. Nothing else changes on the port: a helper lane is still
+steered to the partition that owns its pixel and counts toward the beat's
+cycles, so ``frag_ready`` behaves as before. Drive 63 for a helper lane, as
+the shader cluster does, and never rely on 33 to 63 meaning full coverage.
+
+The change is made by metal only on release 1.2's layout. The outline, the
+pins, the partitions, the clock tree and every port budget are those of
+release 1.2, so a floorplan and clock tree balanced to release 1.2 stay
+valid. Take the 1.3 timing views and netlist, because the top's netlist and
+its extracted parasitics differ from 1.2's.
+
 Open items
 ----------
 

@@ -159,7 +159,7 @@ Each lane carries one fragment, one tile-end marker or nothing:
      - unsigned, smaller is nearer
    * - 41:36
      - coverage
-     - in 1/32 of a pixel, values above 32 are taken as 32
+     - in 1/32 of a pixel, 0 to 32; 33 to 63 marks a helper lane
    * - 71:42
      - color
      - linear color, red in 71:62, green in 61:52, blue in 51:42
@@ -170,6 +170,12 @@ Each lane carries one fragment, one tile-end marker or nothing:
 The fields of an empty or reserved lane are ignored. A tile ends with a beat
 of its own that holds the marker in lane 0 and empty lanes 1 to 3. A marker
 in any other form is not supported.
+
+Drive a coverage of 33 to 63 (63 is customary) for the fragment of a helper
+invocation. From release 1.3 the block takes such a lane as a fragment with
+coverage 0, so it has no effect on its pixel, but it is still steered to its
+owner and counts toward the beat's cycles as below. Release 1.2 and earlier
+took any coverage above 32 as 32.
 
 Pixel (x, y) belongs to partition ``{y[0], x[0]}`` at local index
 ``{y[4:1], x[4:1]}``, so the four pixels of a 2x2 quad go to four different

@@ -94,7 +94,7 @@ carries one fragment or one marker.
      - unsigned, smaller is nearer
    * - 41:36
      - coverage
-     - in 1/32 of a pixel; values above 32 are clamped to 32 on input
+     - in 1/32 of a pixel, 0 to 32; 33 to 63 marks a helper lane
    * - 71:42
      - color
      - linear color, red in 71:62, green in 61:52, blue in 51:42
@@ -106,6 +106,12 @@ A tile-end marker is a beat of its own, in lane 0 with lanes 1 to 3 empty.
 Kind 2 counts only in lane 0. The other lanes of a tile-end beat are
 ignored, and kind 2 in lanes 1 to 3 is taken as empty. A
 fragment with coverage 0 is accepted and has no effect.
+
+The shader cluster marks the fragment of a helper invocation with a
+coverage of 33 to 63 (it drives 63). Such a helper lane is taken as a
+fragment with coverage 0: it is steered to the partition that owns its pixel
+and counts toward the beat's cycles like any other fragment, and it changes
+no entry. Up to release 1.2 a coverage above 32 was taken as 32.
 
 Pixel ownership and banks
 -------------------------
@@ -844,8 +850,10 @@ decoded at the port for this).
 
 A lane is a fragment when its kind is 1. Kinds 0 and 3 are empty. Kind 2
 counts only in lane 0, and the other lanes of a tile-end beat are ignored.
-Coverage above 32 is set to 32 at the crossbar. Bits 127:72 of each lane
-are not stored.
+A coverage of 33 to 63 is set to 0 in the crossbar's lane select, in front
+of the partitions' ``in_coverage`` registers, so a helper lane reaches its
+partition as a fragment with coverage 0. Bits 127:72 of each lane are not
+stored.
 
 Crossbar and credits
 ~~~~~~~~~~~~~~~~~~~~

@@ -19,16 +19,3 @@ set eco_setup_target 20.0
 set eco_hold_guard 30.0
 set eco_setup_guard 10.0
 set eco_rounds 6
-
-# Metal-only ECO settings
-
-# Cells that a change of function may rewire, and their tie nets
-# Other cells may only have an input moved from one net to another.
-set eco_metal_spares {spare_*}
-set eco_metal_tie_nets spare_*_tie_low
-
-# Last iteration of detailed routing
-# Every iteration passes over the whole die, not only the changed nets. On the
-# routed top, iterations 0 and 1 of a buffer ECO took 41 and 43 minutes and
-# removed only 6 of some 320 markers, so the router stops after iteration 1.
-set eco_metal_end_iteration 1
