@@ -200,18 +200,22 @@ eco-trial-%: FORCE
 
 # Base of a metal-only release
 # Release 1.3 changes the top by metal only, on release 1.2's layout. Its
-# base is not built from this tree, whose RTL carries the change: make builds
-# both levels from release 1.2's own tree at its release commit, taken from
-# git into build/base/tree, with that tree's flow and thread counts, and
-# stops unless the result matches the checksums of release 1.2 committed in
-# BASE_SUMS. Only then does any stage read it. SPEF and GDS are compared
-# without their time stamps (scripts/base_sums.py).
+# base is not built from this tree, whose RTL carries the change. The final
+# databases of release 1.2 (runs r10 and t20 at eab5285) are archived in
+# BASE_ARCHIVE with the files that can't be written from a database (the
+# partition's synthesis and both levels' scan chains). make unpacks them into
+# release 1.2's own tree, taken from git into build/base/tree, writes their
+# netlists, DEF, SPEF, GDS and the partition's views with that tree's scripts
+# and thread counts, and stops unless every file matches the checksums of
+# release 1.2 in BASE_SUMS. SPEF and GDS are compared without their time
+# stamps (scripts/base_sums.py).
 BASE_COMMIT := eab52858fa738309152a36962e555138474323d5
+BASE_ARCHIVE := eco/base/release_1.2
 BASE_SUMS := eco/base/release_1.2.sha256
 BASE_TREE := build/base/tree
 BASE_BUILD := $(BASE_TREE)/build
-BASE_JOBS := 2
-base_targets := final abstract build/aar_partition/1_synth_ports.v build/hussar_aar/1_synth_ports.v
+base_archive := $(sort $(wildcard $(BASE_ARCHIVE)/*.xz))
+base_openroad = cd $(BASE_TREE) && LEVEL=$(1) timeout 1h openroad -exit -no_init -threads $(2)
 
 # Files of the base that each level's final set takes unchanged
 base_files.aar_partition := 1_synth.v 1_synth_ports.v scan_chains.txt \
@@ -229,15 +233,48 @@ $(BASE_TREE)/Makefile: build/base/commit
 	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE).tmp
 	mv $(BASE_TREE).tmp $(BASE_TREE)
 
-# The base's own make runs without this make's flags and variables.
+build/base/.inputs/archive.sha: $(BASE_TREE)/Makefile FORCE
+	@$(STAMP) $@ $(base_archive) scripts/base_sums.py
+
+# Unpack the archive and write the rest with release 1.2's scripts
+build/base/written: build/base/.inputs/archive.sha
+	for archived in $(base_archive); do \
+	  name=$$(basename $$archived .xz); \
+	  for level in $(LEVELS); do \
+	    if [[ $$name == $${level}_* ]]; then \
+	      mkdir -p $(BASE_BUILD)/$$level && xz -dc $$archived > $(BASE_BUILD)/$$level/$${name#$${level}_}; \
+	    fi; \
+	  done; \
+	done
+	$(call base_openroad,aar_partition,$(THREADS)) flow/stages/6_report.tcl 2>&1 | tee $(CURDIR)/build/base/aar_partition_report.log
+	cd $(BASE_TREE) && LEVEL=aar_partition KLAYOUT=$(KLAYOUT) timeout 1h flow/stages/gds.sh > ../aar_partition_gds.log 2>&1
+	for corner in $(VIEW_CORNERS); do \
+	  cd $(CURDIR)/$(BASE_TREE) && LEVEL=aar_partition CORNER=$$corner SOURCE=6_final timeout 1h \
+	    openroad -exit -no_init -threads $(THREADS) flow/stages/abstract.tcl > ../aar_partition_abstract_$$corner.log 2>&1; \
+	done
+	$(call base_openroad,hussar_aar,$(threads.hussar_aar)) flow/stages/6_report.tcl 2>&1 | tee $(CURDIR)/build/base/hussar_aar_report.log
+	cd $(BASE_TREE) && LEVEL=hussar_aar KLAYOUT=$(KLAYOUT) timeout 1h flow/stages/gds.sh > ../hussar_aar_gds.log 2>&1
+	touch $@
+
+# Check the base on every run, then hand its files to this tree's levels
 .PHONY: base
-base: $(BASE_TREE)/Makefile
-	MAKEFLAGS= MAKELEVEL= $(MAKE) -C $(BASE_TREE) -j$(BASE_JOBS) $(base_targets) 2>&1 | tee build/base/make.log
+base: build/base/written
 	scripts/base_sums.py check $(BASE_BUILD) $(BASE_SUMS) 2>&1 | tee build/base/check.log
 	for file in $(foreach level,$(LEVELS),$(addprefix $(level)/,$(base_files.$(level)))); do \
 	  mkdir -p build/$$(dirname $$file); \
 	  cmp -s $(BASE_BUILD)/$$file build/$$file || cp $(BASE_BUILD)/$$file build/$$file; \
 	done
+
+# Rebuild of release 1.2 from its RTL, compared with the same checksums
+# Not part of the release: it shows whether release 1.2's tree still builds
+# its own databases on this machine.
+REBUILD_TREE := build/base-rebuild/tree
+base-rebuild: build/base/commit
+	rm -rf $(REBUILD_TREE) && mkdir -p $(REBUILD_TREE)/build
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(REBUILD_TREE)
+	MAKEFLAGS= MAKELEVEL= $(MAKE) -C $(REBUILD_TREE) final abstract build/aar_partition/1_synth_ports.v 2>&1 \
+	  | tee build/base-rebuild/make.log
+	scripts/base_sums.py check $(REBUILD_TREE)/build $(BASE_SUMS) 2>&1 | tee build/base-rebuild/check.log
 
 # Where each level's final set comes from
 # FINAL=eco (the default for release 1.3): the partition's final set and views

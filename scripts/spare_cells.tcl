@@ -190,15 +190,36 @@ if {[llength $incomplete] > 0} {
   list_offenders $incomplete
 }
 
-# Check that every input is tied and every output is open
-# A tied input keeps a spare flop off the scan chains and the clock tree.
+# Sort the spares into free and used ones
+# A free spare has every input tied and its output open. A spare that an ECO
+# used drives a net with loads and has no open input; an input it does not
+# need may stay on the tie net.
+proc tie_driven {net} {
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers [[[$other getInst] getMaster] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      lappend drivers port
+    }
+  }
+  return [expr {[llength $drivers] == 1 && ([string match TIELO* [lindex $drivers 0]] || [string match TIEHI* [lindex $drivers 0]])}]
+}
+
 set loose {}
+set used [dict create]
 foreach group [lsort -dictionary [dict keys $groups]] {
   foreach member [dict get $groups $group] {
     lassign $member name kind x y inst
     if {$kind eq "tie"} {
       continue
     }
+    set output_net ""
+    set open_inputs {}
+    set logic_inputs {}
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
@@ -209,42 +230,33 @@ foreach group [lsort -dictionary [dict keys $groups]] {
       set direction [$mterm getIoType]
       if {$direction eq "OUTPUT"} {
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-          lappend loose "output $pin drives net [$net getName]"
+          set output_net [$net getName]
         }
       } elseif {$direction eq "INPUT"} {
         if {$net eq "NULL"} {
-          lappend loose "input $pin is unconnected"
-          continue
-        }
-        set drivers {}
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal]} {
-            lappend drivers [[$other getInst] getName]:[[[$other getInst] getMaster] getName]
-          }
-        }
-        foreach bterm [$net getBTerms] {
-          if {[$bterm getIoType] ne "OUTPUT"} {
-            lappend drivers port:[$bterm getName]
-          }
-        }
-        set tied [expr {[llength $drivers] == 1}]
-        if {$tied} {
-          set driver_master [lindex [split [lindex $drivers 0] :] 1]
-          set tied [expr {[string match TIELO* $driver_master] || [string match TIEHI* $driver_master]}]
-        }
-        if {!$tied} {
-          lappend loose "input $pin is on net [$net getName], driven by [expr {[llength $drivers] ? [join $drivers {, }] : {nothing}}]"
+          lappend open_inputs $pin
+        } elseif {![tie_driven $net]} {
+          lappend logic_inputs "$pin on [$net getName]"
         }
       } else {
         lappend loose "pin $pin has direction $direction"
       }
     }
+    foreach pin $open_inputs {
+      lappend loose "input $pin is unconnected"
+    }
+    if {$output_net ne ""} {
+      dict set used $name "drives $output_net"
+    } elseif {[llength $logic_inputs] > 0} {
+      lappend loose "[join $logic_inputs {, }], but $name drives nothing"
+    }
   }
 }
 if {[llength $loose] > 0} {
-  fail "[llength $loose] spare pins are not tied or not open"
+  fail "[llength $loose] spare pins are open or half wired"
   list_offenders $loose
 }
+progress "[dict size $used] spares are used by an ECO, [expr {$spare_count - [dict size $used]}] are free"
 
 # Share of spares
 set logic_count [llength $logic]
@@ -298,8 +310,22 @@ proc nearest_group {x y} {
   return [list $best $best_group]
 }
 
-# Measure the coverage of every logic cell
-set group_names [lsort -dictionary [dict keys $groups]]
+# Measure the coverage of every logic cell by the groups that no ECO touched
+# The reach is a target of the base. Once an ECO has used spares it is
+# reported for the whole groups that remain.
+set group_names {}
+foreach group [lsort -dictionary [dict keys $groups]] {
+  set touched 0
+  foreach member [dict get $groups $group] {
+    if {[dict exists $used [lindex $member 0]]} {
+      set touched 1
+    }
+  }
+  if {!$touched} {
+    lappend group_names $group
+  }
+}
+set reach_target [expr {[dict size $used] == 0}]
 set centroid_x {}
 set centroid_y {}
 set member_points [dict create]
@@ -335,14 +361,16 @@ if {[llength $group_names] > 0 && $logic_count > 0} {
     }
   }
   progress [format "coverage measured in %.1f s" [expr {([clock milliseconds] - $coverage_start) / 1000.0}]]
-  set coverage_text [format "worst logic cell is %.3f um from a whole group, %s; %d of %d cells beyond %s um" \
-    $worst $worst_text [llength $uncovered] $logic_count $radius]
-  if {[llength $uncovered] > 0} {
+  set coverage_text [format "worst logic cell is %.3f um from a whole group of the %d free ones, %s; %d of %d cells beyond %s um" \
+    $worst [llength $group_names] $worst_text [llength $uncovered] $logic_count $radius]
+  if {[llength $uncovered] > 0 && $reach_target} {
     fail $coverage_text
     set uncovered [lsort -real -decreasing -index 3 $uncovered]
     list_offenders [lmap cell $uncovered {
       format "%s at (%.3f, %.3f), %.3f um from %s" {*}$cell
     }]
+  } elseif {[llength $uncovered] > 0} {
+    progress "$coverage_text (reported, since an ECO used spares)"
   } else {
     progress $coverage_text
   }
@@ -356,24 +384,29 @@ set rows {}
 foreach spare $spares {
   lassign $spare name master_name x y
   set group [expr {[regexp {^spare_g[0-9]+} $name group] ? $group : ""}]
-  lappend rows [list $name $master_name $x $y $group]
+  set use free
+  if {[dict exists $used $name]} {
+    set use "used, [dict get $used $name]"
+  }
+  lappend rows [list $name $master_name $x $y $group $use]
 }
 set rows [lsort -dictionary -index 4 [lsort -dictionary -index 0 $rows]]
 file mkdir [file dirname $list_file]
 set file [open $list_file w]
 puts $file "# Generated by scripts/spare_cells.tcl from $odb_file; do not edit"
-puts $file [join {instance cell x_um y_um group} \t]
+puts $file [join {instance cell x_um y_um group use} \t]
 foreach row $rows {
-  lassign $row name master_name x y group
-  puts $file [format "%s\t%s\t%.3f\t%.3f\t%s" $name $master_name $x $y $group]
+  lassign $row name master_name x y group use
+  puts $file [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" $name $master_name $x $y $group $use]
 }
 close $file
 progress "wrote [llength $rows] lines to $list_file"
 
 # Summary
 set worst_figure [expr {[info exists worst] && $worst >= 0 ? [format "%.3f um" $worst] : "not measured"}]
-puts [format "spare_cells: summary %s: %d groups, %d spares, %.2f%% of logic cells, worst distance %s (reach %s um)" \
-  $level [dict size $groups] $spare_count $logic_share $worst_figure $radius]
+puts [format "spare_cells: summary %s: %d groups, %d spares, %.2f%% of logic cells, %d used, worst distance to a whole free group %s (reach %s um%s)" \
+  $level [dict size $groups] $spare_count $logic_share [dict size $used] $worst_figure $radius \
+  [expr {$reach_target ? "" : ", not a target once spares are used"}]]
 if {$failures > 0} {
   puts "spare_cells: $failures failures"
   exit 1

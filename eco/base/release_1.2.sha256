@@ -16,8 +16,6 @@ e2290984cbf827bb91d93f3b7596bbd4e90ed49cebb264331deabc2d7bd6d5c8  aar_partition/
 9723c2a4acd8ceb510baa32f1d874d78ab5f3cc4ec73b1d9dcb1cca4f5851903  aar_partition/aar_partition_ss.latency
 0777ff894f2f272d8c6b16260c52a454cec71782a7da5773c51d7f2e0aaaed56  aar_partition/aar_partition_tt.latency
 38b33f49323cb950d9617db9465ea55adef4ab89892e58cddfe04191ebafabca  aar_partition/aar_partition_ff.latency
-9bdfe78781ac5220232fac383dab1665e52828135603e94511cb8dc09d01f430  hussar_aar/1_synth.v
-7a04a3bb1329a3528020e9e8dbd16e3b09e994edd8c7f30bd00431628a673b9e  hussar_aar/1_synth_ports.v
 bc04372e5e687151f9f4b1960076891a55d821f3de1bed8f3152f86957288046  hussar_aar/scan_chains.txt
 ddd50b3c1107fa3a4da4bb604f145f04912205972f0743b9f9b180fafb8c648e  hussar_aar/6_final.odb
 60577c93f7313f4fe1d04f1f32964c120a5b258e56bb8691364fbc014020a52f  hussar_aar/6_final.v
