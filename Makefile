@@ -232,12 +232,13 @@ $(BASE_TREE)/Makefile: build/base/commit
 	mkdir -p $(BASE_TREE).tmp/build
 	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE).tmp
 	mv $(BASE_TREE).tmp $(BASE_TREE)
+	touch $@
 
 build/base/.inputs/archive.sha: $(BASE_TREE)/Makefile FORCE
 	@$(STAMP) $@ $(base_archive) scripts/base_sums.py
 
 # Unpack the archive and write the rest with release 1.2's scripts
-build/base/written: build/base/.inputs/archive.sha
+build/base/written: build/base/.inputs/archive.sha $(BASE_TREE)/Makefile
 	for archived in $(base_archive); do \
 	  name=$$(basename $$archived .xz); \
 	  for level in $(LEVELS); do \

@@ -108,10 +108,12 @@ wire RC, M5 for clock wires, and M8 and M9 resistance.
 
 Each level keeps its clock-tree settings in ``flow/<level>/clock.tcl`` (the
 tree's buffers and sink clusters; the partition's port-register limit) and
-its routed ECOs' targets and rules in ``flow/<level>/eco.tcl``: the timing
-ECO's hold and setup targets and guards, and the metal-only ECO's spare
-pattern, tie nets and last routing iteration. The top's ``clock.tcl`` is its
-whole clock stage; the partition's is read by ``flow/stages/4_cts.tcl``.
+its routed timing ECO's hold and setup targets and guards in
+``flow/<level>/eco.tcl``. The top's ``clock.tcl`` is its whole clock stage;
+the partition's is read by ``flow/stages/4_cts.tcl``. The metal-only ECO's
+settings (spare pattern, tie nets, last routing iteration and the margins of
+the changed paths) live in ``eco/<level>/settings.tcl``, which no stage of a
+base reads, so that changing them never rebuilds a base.
 
 Spare cells and decap
 ---------------------
@@ -447,6 +449,88 @@ Sign-off reads the two SRAM views from ``build/macros/``, which
 instance at 1 GHz, and the power check adds the specification's estimate
 (3 mW for a 128x64 two-port, 7 mW for a 256x128) on top of the view, so with
 the kit's views each SRAM would count both.
+
+Metal-only changes
+------------------
+
+A change of function after the base layers are fixed is made on the base's
+routed database by rewiring spare cells and cells already there. No cell is
+added, removed, resized or moved, the fill stays, and the clock tree, the
+pins and the outline are kept. Release 1.3 is made this way on release 1.2.
+
+The base
+~~~~~~~~
+
+The tree's RTL carries the change, so the base is never built from it.
+``make base`` unpacks the base release's final databases from
+``eco/base/release_1.2`` (with the partition's synthesis and both levels'
+scan chains, which no database holds) into that release's own tree, which
+it takes from git at ``BASE_COMMIT`` into ``build/base/tree``. It writes
+their netlists, DEF, SPEF, GDS and the partition's views with that tree's
+scripts and thread counts, and stops unless each of the 23 files matches
+``eco/base/release_1.2.sha256`` (SPEF and GDS without their time stamps,
+``scripts/base_sums.py``). Every target that reads the base depends on
+``base``, which checks the sums again on every run. With the default
+``FINAL=eco`` the partition's final set and views are the base's, copied
+unchanged, and the top's final set is written by the change.
+``make FINAL=stages ...`` builds both levels from the tree's sources through
+every stage instead, as for a new base.
+
+The databases are archived rather than rebuilt because the base release's
+tree does not rebuild them on every machine: ``make base-rebuild`` builds
+release 1.2 from its RTL in ``build/base-rebuild`` and compares the result
+with the same checksums (record r12_t21).
+
+The change
+~~~~~~~~~~
+
+A change script under ``eco/<level>/`` holds the edits, with these commands
+of ``flow/stages/eco_metal.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - edit
+   * - ``eco_create_net NAME``
+     - a new, empty net
+   * - ``eco_untie SPARE PIN``
+     - takes a spare's input off its group's tie net
+   * - ``eco_connect SPARE PIN NET``
+     - connects a free pin of a spare to a net
+   * - ``eco_move_sink INST PIN NET``
+     - moves an input of any cell to another net
+   * - ``eco_reroute NET``, ``eco_reroute_pin INST PIN``
+     - reroutes an untouched net, for a pin that the router reports without
+       an access point (DRT-1231)
+
+Derive the edits by comparing the base netlist's cone with a synthesis of
+the changed RTL (``make synth-<level>``), pick spare groups beside the cone
+from ``runs/spares/<level>.tsv``, and check each pin in the script against
+the net it expects, because the base's gate names come from synthesis. Try
+the change first on a scratch copy of the base with
+``make eco-trial-<level> CHANGES=... BASE=... OUT=...``.
+
+The stage reads the base's ``6_final.odb``, applies the edits inside an
+incremental global route and destroys the wires of every touched net. It
+times every path through a changed net at SS and FF on global routes and
+stops if one keeps less than the settings' margins. The router rewrites the
+wires of every net it reads and drops the taper marks of some clock wires,
+after which it holds them to the tree's double spacing and reports markers
+at the clock pins. So the stage keeps a copy of each clock net's wires, lets
+the router see those nets without their rule, and afterwards puts back their
+own wires and rule, failing if the router moved one. It fails on any router
+marker and on any added, removed, resized or moved cell or changed fill, and
+lists every net whose wires changed in ``eco_metal_rerouted.txt``. The
+database then goes through the final report and GDS stages like any other,
+into ``build/<level>/``, where sign-off, the own checks and the hand-off read
+it. ``make eco-metal-hussar_aar`` runs all of it for the top. Sign-off's
+``[frozen]`` table judges the result against the base's database, and
+``files.synth`` names the synthesis of the changed RTL.
+``scripts/eco_paths.tcl`` times the endpoints that the changed nets reach,
+one corner a session, on the changed database and on the base.
+``make spares-<level>`` marks the used spares in the spare list and reports
+the reach of the groups that no change has touched.
 
 Hand-off
 --------

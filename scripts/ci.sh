@@ -100,7 +100,7 @@ step partition-floorplan-spare fails env LEVEL=aar_partition ODB=build/aar_parti
   CHAINS=build/aar_partition/scan_chains.txt BREAK=spare openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # Top from its synthesized netlist
-step top-synth make synth-hussar_aar abstract VIEW_SOURCE=3_place
+step top-synth make FINAL=stages synth-hussar_aar abstract VIEW_SOURCE=3_place
 step top-early signoff_step build/ci/top_early.log \
   signoff/hussar_aar.toml --early build/hussar_aar/1_synth.v --out build/signoff/ci_top_early
 

@@ -102,21 +102,28 @@ set report [open $::env(REPORT) w]
 puts $report [join {corner endpoint setup_ps hold_ps startpoint_setup} \t]
 set missing 0
 foreach endpoint $endpoints {
-  set pins [get_pins -quiet $endpoint]
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
   if {[llength $pins] != 1} {
     puts "eco_paths: FAIL no pin $endpoint"
     incr missing
     continue
   }
   set setup [find_timing_paths -to $pins -path_delay max]
-  set hold [find_timing_paths -to $pins -path_delay min]
-  if {$setup eq "" || $hold eq ""} {
+  if {$setup eq ""} {
     puts "eco_paths: FAIL $endpoint is not timed"
     incr missing
     continue
   }
-  set line [format "%s\t%s\t%.1f\t%.1f\t%s" $corner $endpoint [get_property $setup slack] [get_property $hold slack] \
-    [get_full_name [get_property $setup startpoint]]]
+  set setup_slack [get_property $setup slack]
+  set startpoint [get_full_name [get_property $setup startpoint]]
+  set hold [find_timing_paths -to $pins -path_delay min]
+  if {$hold eq ""} {
+    puts "eco_paths: FAIL $endpoint is not timed for hold"
+    incr missing
+    continue
+  }
+  set hold_slack [get_property $hold slack]
+  set line [format "%s\t%s\t%.1f\t%.1f\t%s" $corner $endpoint $setup_slack $hold_slack $startpoint]
   puts $report $line
   puts "eco_paths: $line"
 }

@@ -2,7 +2,7 @@
 # The settings repeat signoff/aar_partition.toml, since an included file's
 # [files] can't be overridden. The base is made by make final-aar_partition and
 # the changed database by
-# make eco-metal-aar_partition CHANGES=eco/aar_partition/trial_inverter_pair.tcl
+# make eco-trial-aar_partition CHANGES=eco/aar_partition/trial_inverter_pair.tcl
 # Both can be pointed elsewhere with -D base=... -D eco=...
 include = "signoff/aar_partition.limits.toml"
 design = "designs/aar_partition.json"

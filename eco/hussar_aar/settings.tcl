@@ -11,6 +11,3 @@ set eco_metal_end_iteration 4
 # Setup and hold slack that the changed paths keep at global route, in ps
 set eco_metal_setup_margin 20.0
 set eco_metal_hold_margin 10.0
-
-# Route only the changed nets' guides
-set eco_metal_touched_guides_only 1

@@ -299,21 +299,6 @@ foreach net [$block getNets] {
 }
 progress "kept the wires of [dict size $kept_wires] nets with a non-default rule"
 
-# Leave the router only the changed nets' guides
-# Detailed routing passes over every guide of the die, though only the
-# changed nets need it. The other nets keep their wires, which the router
-# reads as they are.
-if {$eco_metal_touched_guides_only} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getName] ni $touched_nets && [llength [$net getGuides]] > 0} {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  progress "cleared the guides of $cleared untouched nets"
-}
-
 # Route in detail
 set out $::env(OUT)
 file mkdir $out
