@@ -311,7 +311,8 @@ build/hussar_aar/6_final.odb build/hussar_aar/6_final.v build/hussar_aar/6_final
 endif
 
 # The release's metal-only change of the top: make eco-metal-hussar_aar
-eco-metal-hussar_aar: build/hussar_aar/6_final.gds
+.PHONY: eco-metal-hussar_aar
+eco-metal-hussar_aar: build/hussar_aar/6_final.gds ;
 
 # Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha
@@ -439,7 +440,9 @@ signoff: signoff-aar_partition signoff-hussar_aar flat-timing \
 # make handoff RUNS="aar_partition=r3 signoff-aar_partition=s8 hussar_aar=t10 signoff-hussar_aar=s9"
 HANDOFF_JOBS := 2
 handoff:
-	BUILD=build OUT=build/handoff JOBS=$(HANDOFF_JOBS) RUNS="$(RUNS)" timeout 3h scripts/handoff.py
+	BUILD=build OUT=build/handoff JOBS=$(HANDOFF_JOBS) RUNS="$(RUNS)" \
+	  BASE="$(if $(filter stages,$(FINAL)),,release 1.2 at commit $(BASE_COMMIT), checked against $(BASE_SUMS))" \
+	  timeout 3h scripts/handoff.py
 
 # The README's test command
 ci:

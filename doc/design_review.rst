@@ -287,3 +287,78 @@ mode. Each row names the run that covers its fix.
        Each multicycle path carries a reason that holds for its port. The
        tester changes the reset ports only while ``scan_en`` is 1.
      - Flat timing of ``shift`` and ``capture``
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 makes helper lanes (coverage 33 to 63) act as coverage 0 by a
+metal-only change on release 1.2's routed top. The plan was worked through
+against the requirements, the built flow and its records, for faults in
+operation, at limits and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - make stamps the top's synthesis by the content of its RTL. Once the
+       crossbar changes, a clean 1.3 checkout resynthesizes and rebuilds the
+       whole top, so the change script meets a new database with other
+       names, and ``frozen`` judges against that database instead of the
+       1.2 layout.
+     - high
+     - The base of both levels comes from release 1.2's tree at its release
+       commit, with 1.2's scripts, and make stops unless it matches the
+       committed checksums of 1.2's databases, netlists and views. The RTL,
+       model and bench carry the new rule. Release 1.2's tree does not
+       rebuild its own partition on every machine, so the databases are
+       taken from the release's archive and the rest is written from them.
+     - ``make base`` in the release's clean clone (23 of 23 files match),
+       the change seen to stop on a base that differs, record r12_t21
+   * - E2
+     - After a functional change, sign-off's ``equiv`` and gate simulation
+       compare the final netlist with ``files.synth``. If that is still the
+       1.2 synthesis, a coverage-63 lane gives ``in_coverage[5]`` 1 there
+       and 0 in the changed netlist, and both checks fail.
+     - high
+     - make synthesizes the 1.3 RTL on its own, and the 1.3 sign-off
+       configuration names that netlist as ``files.synth``.
+     - ``signoff`` equiv, rtl and gatesim on the changed top; ``rtl`` on the
+       1.2 top netlist against the 1.3 RTL fails on the four
+       ``in_coverage`` bit-5 registers (record e5_e7)
+   * - E3
+     - The 1.2 top was built once, in two steps (t19 to the clock stage,
+       t20 from routing after a flow change). No clean rebuild had been
+       compared with it, and no checksum of t20 was committed, so a drifted
+       base would pass ``frozen`` against itself.
+     - high
+     - The top is rebuilt clean at the 1.2 commit on release 1.2's
+       partition and compared with t20 before the change is written.
+       Checksums of the base are committed.
+     - Record r12_t21
+   * - E4
+     - The only earlier routed-top ECO (record e3) stopped on untouched pins
+       (DRT-1231) and left a short. The metal-only stage wrote its database
+       whatever the markers, its iteration limit sat in a file that the
+       base's ECO stage reads, and the clock nets' markers of record e4
+       never cleared.
+     - medium
+     - The metal-only settings live in ``eco/<level>/settings.tcl``. The
+       change is tried on a scratch copy of the base first. The stage fails
+       on any router marker, and keeps the clock nets' wires away from the
+       router and puts them back exactly.
+     - Record e5_e7; the 1.3 top with 0 router markers, sign-off
+       ``routing``, ``drc`` and ``lvs``
+   * - E5
+     - The workload drew coverage from 0 to 40, so under the new rule about
+       a fifth of its 20,480 fragments become helper lanes and write
+       nothing, and the power and IR figures of both levels would fall.
+     - medium
+     - The power virus draws coverage from 1 to 32, and power and IR are
+       measured again at both levels on that activity.
+     - ``workload``; power and IR before and after in the README

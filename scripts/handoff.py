@@ -410,6 +410,8 @@ def main():
     if len(build_git) == 2 and Path(build_git[0]).resolve() != checkout.resolve():
         git["build_checkout"] = build_git[0]
         git["build_commit"] = build_git[1]
+    if os.environ.get("BASE"):
+        git["base"] = os.environ["BASE"]
     levels = {level: gather(level) for level in LEVELS}
     for facts in levels.values():
         check_inputs(facts)

@@ -217,6 +217,8 @@ def write_manifest(facts, out, build, checkout, git, run_names, timing, ir_rows,
     origin = [["commit", commit]]
     if "build_commit" in git:
         origin.append(["build made at commit", git["build_commit"]])
+    if "base" in git:
+        origin.append(["base layers", git["base"]])
     origin += [
         ["flow run", run_names.get(level, "not named")],
         ["final database", f"build/{level}/6_final.odb, written {stamp(files['odb'])}"],
