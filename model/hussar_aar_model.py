@@ -48,11 +48,16 @@ class Lane:
         return (self.y >> 1) << 4 | (self.x >> 1)
 
 
+def lane_coverage(raw):
+    # Take a helper lane's coverage (33 to 63) as 0
+    return 0 if raw > FULL_COVERAGE else raw
+
+
 def decode_lane(word):
     kind = field(word, 0, 2)
     if kind == KIND_RESERVED:
         kind = KIND_EMPTY
-    coverage = min(FULL_COVERAGE, field(word, 36, 6))
+    coverage = lane_coverage(field(word, 36, 6))
     return Lane(kind, field(word, 2, 5), field(word, 7, 5), field(word, 12, 24), coverage, field(word, 42, 30))
 
 

@@ -73,6 +73,11 @@ package aar_model_pkg;
     return pixel_owner(x, y) * 256 + pixel_local(x, y);
   endfunction
 
+  // Helper lane: coverage 33 to 63, taken as 0
+  function automatic bit is_helper_coverage(int coverage);
+    return coverage > FULL_COVERAGE;
+  endfunction
+
   function automatic int lane_kind(logic [127:0] lane);
     return int'(lane[1:0]);
   endfunction
@@ -214,9 +219,7 @@ package aar_model_pkg;
       int low;
       int high;
       int weakest;
-      if (fragment_coverage > FULL_COVERAGE)
-        fragment_coverage = FULL_COVERAGE;
-      if (fragment_coverage == 0)
+      if (is_helper_coverage(fragment_coverage) || fragment_coverage == 0)
         return OUTCOME_NONE;
       low = fragment_depth - tolerance;
       if (low < 0)

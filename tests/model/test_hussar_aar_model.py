@@ -43,9 +43,11 @@ class LaneFormat(unittest.TestCase):
         self.assertEqual((decoded.kind, decoded.x, decoded.y), (1, 5, 9))
         self.assertEqual((decoded.depth, decoded.coverage, decoded.color), (0xABCDEF, 17, 0x2345678))
 
-    def test_coverage_clamp(self):
-        for raw, clamped in ((0, 0), (1, 1), (32, 32), (33, 32), (63, 32)):
-            self.assertEqual(model.decode_lane(1 | raw << 36).coverage, clamped)
+    def test_helper_lane_coverage(self):
+        for raw in range(33):
+            self.assertEqual(model.decode_lane(1 | raw << 36).coverage, raw)
+        for raw in range(33, 64):
+            self.assertEqual(model.decode_lane(1 | raw << 36).coverage, 0)
 
     def test_reserved_kind_is_empty(self):
         self.assertEqual(model.decode_lane(3 | 7 << 2 | 20 << 36).kind, model.KIND_EMPTY)
@@ -233,7 +235,7 @@ class Stream(unittest.TestCase):
         clear = rgb(10, 20, 30)
         resolver = model.Resolver(clear, 0)
         x, y = model.pixel_position(2, 37)
-        beat = model.encode_beat([0, model.encode_lane(1, x, y, 9, 40, rgb(1, 2, 3)), 0, 0])
+        beat = model.encode_beat([0, model.encode_lane(1, x, y, 9, 32, rgb(1, 2, 3)), 0, 0])
         self.assertEqual(resolver.accept(beat), [])
         words = resolver.accept(model.encode_beat([2, 0, 0, 0]))
         self.assertEqual(len(words), 256)
@@ -241,6 +243,25 @@ class Stream(unittest.TestCase):
         self.assertEqual(words[36], model.stream_word([clear] * 4))
         words = resolver.accept(model.encode_beat([2, 0, 0, 0]))
         self.assertEqual(words, [model.stream_word([clear] * 4)] * 256)
+
+    def test_helper_lanes_leave_tile_unchanged(self):
+        clear = rgb(10, 20, 30)
+        x, y = model.pixel_position(1, 200)
+        near = model.encode_lane(1, x, y, 5000, 20, rgb(1, 2, 3))
+        far = model.encode_lane(1, x, y, 9000, 12, rgb(7, 8, 9))
+        beats = [model.encode_beat([near, 0, far, 0]), model.encode_beat([2, 0, 0, 0])]
+        expected = model.run(beats, clear, 0)
+
+        # Add nearer helper lanes on the same pixel, before, between and after
+        for coverage in range(33, 64):
+            helper = model.encode_lane(1, x, y, coverage, coverage, rgb(1023, 0, coverage))
+            mixed = [
+                model.encode_beat([helper, 0, 0, 0]),
+                model.encode_beat([near, helper, far, helper]),
+                model.encode_beat([0, 0, 0, helper]),
+                model.encode_beat([2, 0, 0, 0]),
+            ]
+            self.assertEqual(model.run(mixed, clear, 0), expected, coverage)
 
     def test_configuration_at_tile_boundary(self):
         resolver = model.Resolver(rgb(1, 1, 1), 0)
@@ -272,6 +293,11 @@ class Crossbar(unittest.TestCase):
         self.assertEqual(model.crossbar_groups(self.beat([0, 1, 0, 0])), [[0, 1], [2], [3]])
         self.assertEqual(model.crossbar_cycles(self.beat([2, 2, 2, 2])), 4)
         self.assertEqual(model.crossbar_cycles(self.beat([None, 1, None, 1])), 2)
+
+    def test_helper_lanes_count(self):
+        words = [model.encode_lane(1, *model.pixel_position(owner, 3), coverage=coverage)
+                 for owner, coverage in ((1, 63), (1, 5), (1, 33), (2, 40))]
+        self.assertEqual(model.crossbar_groups(model.encode_beat(words)), [[0, 3], [1], [2]])
 
     def test_empty_and_tile_end(self):
         self.assertEqual(model.crossbar_cycles(0), 1)
