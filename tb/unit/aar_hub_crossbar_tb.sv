@@ -47,6 +47,8 @@ module aar_hub_crossbar_tb;
   // Expected transfers: {beat, tile end, pixel, depth, coverage, color}
   typedef struct packed {
     int         beat;
+    logic       helper;
+    logic [5:0] raw_coverage;
     logic       tile_end;
     logic [7:0] pixel;
     logic [23:0] depth;
@@ -69,6 +71,7 @@ module aar_hub_crossbar_tb;
   int        stall_cycles = 0;
   int        phase = 0;
   int        credit_delay = 0;
+  int        helper_seen [64];
 
   // Build one beat and queue its expected transfers
   function automatic logic [511:0] make_beat(input int style, input int beat);
@@ -129,7 +132,10 @@ module aar_hub_crossbar_tb;
         item.tile_end = 1'b0;
         item.pixel = {y[4:1], x[4:1]};
         item.depth = depth;
-        item.coverage = (coverage > 32) ? 6'd32 : coverage;
+        // A helper lane (coverage 33 to 63) passes on coverage 0
+        item.coverage = (coverage > 32) ? 6'd0 : coverage;
+        item.helper = (coverage > 32);
+        item.raw_coverage = coverage;
         item.color = color;
         expected[owner].push_back(item);
         count[owner]++;
@@ -165,6 +171,10 @@ module aar_hub_crossbar_tb;
           end else begin
             want = expected[part].pop_front();
             got.beat = want.beat;
+            got.helper = want.helper;
+            got.raw_coverage = want.raw_coverage;
+            if (want.helper)
+              helper_seen[want.raw_coverage]++;
             if (want.tile_end) begin
               if (!got.tile_end) begin
                 $display("ERROR: partition %0d beat %0d: fragment where a tile end was due", part, want.beat);
@@ -277,6 +287,7 @@ module aar_hub_crossbar_tb;
 
   initial begin
     int  mark;
+    int  fewest;
     real mean;
 
     for (int part = 0; part < 4; part++) begin
@@ -341,6 +352,18 @@ module aar_hub_crossbar_tb;
         errors++;
       end
     end
+
+    // Every helper lane coverage passed on as 0
+    fewest = helper_seen[33];
+    for (int coverage = 33; coverage < 64; coverage++) begin
+      if (helper_seen[coverage] < fewest)
+        fewest = helper_seen[coverage];
+      if (helper_seen[coverage] == 0) begin
+        $display("ERROR: no helper lane with coverage %0d", coverage);
+        errors++;
+      end
+    end
+    $display("helper lanes: at least %0d of each coverage from 33 to 63 checked", fewest);
 
     // Everything delivered
     for (int part = 0; part < 4; part++) begin
