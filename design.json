@@ -16,9 +16,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=pixel_distance",
+      "+test=pixel_distance,tie_breaks",
       "+test=collisions",
-      "+test=tie_breaks",
+      "+test=helper_lanes",
       "+test=backpressure",
       "+test=ring_config",
       "+test=bist",

@@ -189,6 +189,33 @@ module hussar_aar_tb;
   logic [511:0] split_previous_beat = '0;
   int split_beat_errors = 0;
 
+  // Helper lanes, and models that give them coverage 32 or coverage[4:0]
+  // to show which stream words they would change
+  localparam int HELPER_TILES = 64;
+  tile_model clamp_model;
+  tile_model low_bits_model;
+  bit helper_probe = 1'b0;
+  int helper_lanes = 0;
+  int helper_by_lane [4];
+  int helper_by_value [64];
+  int helper_after_fragment [5];
+  int fragment_after_helper [5];
+  int helper_same_pixel_beats = 0;
+  int helper_split_beats = 0;
+  int helper_before_marker = 0;
+  int helper_after_marker = 0;
+  int helper_tready_low = 0;
+  int helper_on_match = 0;
+  int helper_full_pixel = 0;
+  int helper_in_tile [HELPER_TILES];
+  int helper_tiles_probed = 0;
+  int clamp_words = 0;
+  int low_bits_words = 0;
+  bit previous_beat_helper = 1'b0;
+  int crossbar_cycle = 0;
+  int last_fragment_cycle [PIXELS];
+  int last_helper_cycle [PIXELS];
+
   typedef struct {
     int number;
     int first_cycle;
@@ -242,13 +269,46 @@ module hussar_aar_tb;
     if (last_end_valid && cycle - last_end_cycle > max_turnaround)
       max_turnaround = cycle - last_end_cycle;
     select_tile_config();
-    for (int pixel = 0; pixel < PIXELS; pixel++)
+    crossbar_cycle = 0;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
       last_beat_of_pixel[pixel] = -100;
+      last_fragment_cycle[pixel] = -100;
+      last_helper_cycle[pixel] = -100;
+    end
+  endfunction
+
+  // Stream words that helper lanes at coverage 32 or coverage[4:0] would change
+  function automatic void probe_helper_tile();
+    int clamp_count;
+    int low_bits_count;
+    logic [127:0] expected;
+    clamp_count = 0;
+    low_bits_count = 0;
+    for (int index = 0; index < TILE_WORDS; index++) begin
+      expected = model.word(index, tile_clear);
+      if (clamp_model.word(index, tile_clear) !== expected)
+        clamp_count++;
+      if (low_bits_model.word(index, tile_clear) !== expected)
+        low_bits_count++;
+    end
+    clamp_model.clear();
+    low_bits_model.clear();
+    clamp_words += clamp_count;
+    low_bits_words += low_bits_count;
+    if (tile_number < HELPER_TILES && helper_in_tile[tile_number] > 0) begin
+      helper_tiles_probed++;
+      note($sformatf("tile %0d: %0d helper lanes, which at coverage 32 would change %0d words and at coverage[4:0] %0d",
+           tile_number, helper_in_tile[tile_number], clamp_count, low_bits_count));
+      if (clamp_count == 0 || low_bits_count == 0)
+        fail("stimulus", $sformatf("the helper lanes of tile %0d would change no word", tile_number));
+    end
   endfunction
 
   function automatic void close_tile();
     word_t word;
     tile_record_t record;
+    if (helper_probe)
+      probe_helper_tile();
     for (int index = 0; index < TILE_WORDS; index++) begin
       word.data = model.word(index, tile_clear);
       word.last = (index == TILE_WORDS - 1);
@@ -265,6 +325,9 @@ module hussar_aar_tb;
     record.clear = tile_clear;
     record.tolerance = tile_tolerance;
     tile_log.push_back(record);
+    if (measure_split && helper_probe && cycle - tile_first_cycle != tile_expected_cycles)
+      fail("crossbar split rate", $sformatf("marker of tile %0d accepted %0d cycles after its first beat, the split rule gives %0d",
+           tile_number, cycle - tile_first_cycle, tile_expected_cycles));
     if (measure_split) begin
       split_expected += tile_expected_cycles;
       split_measured += cycle - tile_first_cycle;
@@ -280,13 +343,65 @@ module hussar_aar_tb;
     boundary_margin = 0.0;
   endfunction
 
-  function automatic void apply_fragment(logic [127:0] lane);
+  // Helper lanes and real fragments of one pixel, cycles apart on the spine
+  function automatic void count_helper(int pixel, int lane_number, int coverage, int depth, int transfer_cycle);
+    int distance;
+    int held;
+    bit match;
+    held = 0;
+    match = 1'b0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      if (model.valid[pixel][slot]) begin
+        held++;
+        if (model.depth[pixel][slot] >= depth - tile_tolerance && model.depth[pixel][slot] <= depth + tile_tolerance)
+          match = 1'b1;
+      end
+    end
+    if (match)
+      helper_on_match++;
+    if (held == ENTRIES)
+      helper_full_pixel++;
+    helper_lanes++;
+    helper_by_lane[lane_number]++;
+    helper_by_value[coverage]++;
+    if (tile_number < HELPER_TILES)
+      helper_in_tile[tile_number]++;
+    if (tready_hold_low)
+      helper_tready_low++;
+    distance = transfer_cycle - last_fragment_cycle[pixel];
+    if (distance >= 1 && distance <= 4)
+      helper_after_fragment[distance]++;
+    last_helper_cycle[pixel] = transfer_cycle;
+  endfunction
+
+  function automatic void count_fragment(int pixel, int coverage, int transfer_cycle);
+    int distance;
+    if (coverage == 0)
+      return;
+    distance = transfer_cycle - last_helper_cycle[pixel];
+    if (distance >= 1 && distance <= 4)
+      fragment_after_helper[distance]++;
+    last_fragment_cycle[pixel] = transfer_cycle;
+  endfunction
+
+  function automatic void apply_fragment(logic [127:0] lane, int lane_number, int transfer_cycle);
     int pixel;
     int outcome;
     int distance;
+    int coverage;
     pixel = lane_pixel(lane);
-    outcome = model.insert(pixel, int'(lane[35:12]), int'(lane[41:36]), int'(lane[71:42]), tile_tolerance);
+    coverage = int'(lane[41:36]);
+    outcome = model.insert(pixel, int'(lane[35:12]), coverage, int'(lane[71:42]), tile_tolerance);
     accepted_fragments++;
+    if (is_helper_coverage(coverage))
+      count_helper(pixel, lane_number, coverage, int'(lane[35:12]), transfer_cycle);
+    else
+      count_fragment(pixel, coverage, transfer_cycle);
+    if (helper_probe) begin
+      void'(clamp_model.insert(pixel, int'(lane[35:12]), is_helper_coverage(coverage) ? FULL_COVERAGE : coverage,
+                               int'(lane[71:42]), tile_tolerance));
+      void'(low_bits_model.insert(pixel, int'(lane[35:12]), coverage & 31, int'(lane[71:42]), tile_tolerance));
+    end
     outcome_count[outcome]++;
     distance = accepted_beats - last_beat_of_pixel[pixel];
     if (distance >= 1 && distance <= 4)
@@ -333,22 +448,66 @@ module hussar_aar_tb;
     split_previous_beat = data;
   endfunction
 
+  function automatic bit lane_is_helper(logic [127:0] lane);
+    return lane_kind(lane) == KIND_FRAGMENT && is_helper_coverage(int'(lane[41:36]));
+  endfunction
+
+  // Helper lanes in split beats, beside a fragment of their pixel and beside markers
+  function automatic void count_helper_beat(logic [511:0] data);
+    bit helper;
+    bit same_pixel;
+    helper = 1'b0;
+    same_pixel = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_is_helper(data[128 * lane +: 128])) begin
+        helper = 1'b1;
+        for (int other = 0; other < 4; other++)
+          if (lane_kind(data[128 * other +: 128]) == KIND_FRAGMENT && !lane_is_helper(data[128 * other +: 128])
+              && data[128 * other + 36 +: 6] != 6'd0
+              && lane_pixel(data[128 * other +: 128]) == lane_pixel(data[128 * lane +: 128]))
+            same_pixel = 1'b1;
+      end
+    end
+    if (same_pixel)
+      helper_same_pixel_beats++;
+    if (helper && split_cycles(data) > 1)
+      helper_split_beats++;
+    if (helper && tile_beats == 0 && last_end_valid)
+      helper_after_marker++;
+    previous_beat_helper = helper;
+  endfunction
+
   function automatic void accept_beat(logic [511:0] data);
+    int rank [4];
+    int owner;
     accepted_beats++;
     if (measure_split)
       check_split_interval(data);
     if (!tile_open)
       open_tile();
     if (lane_kind(data[127:0]) == KIND_TILE_END) begin
+      if (previous_beat_helper && tile_beats > 0)
+        helper_before_marker++;
+      previous_beat_helper = 1'b0;
       close_tile();
       return;
     end
+    count_helper_beat(data);
     tile_beats++;
     split_beats++;
     tile_expected_cycles += split_cycles(data);
-    for (int lane = 0; lane < 4; lane++)
-      if (lane_kind(data[128 * lane +: 128]) == KIND_FRAGMENT)
-        apply_fragment(data[128 * lane +: 128]);
+
+    // Lanes of one owner leave the crossbar in lane order, one a cycle
+    foreach (rank[index])
+      rank[index] = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_kind(data[128 * lane +: 128]) == KIND_FRAGMENT) begin
+        owner = lane_pixel(data[128 * lane +: 128]) / 256;
+        apply_fragment(data[128 * lane +: 128], lane, crossbar_cycle + rank[owner]);
+        rank[owner]++;
+      end
+    end
+    crossbar_cycle += split_cycles(data);
   endfunction
 
   // Fragment driver
@@ -1308,6 +1467,239 @@ module hussar_aar_tb;
     wait_idle(8000, "collisions");
     note($sformatf("collisions: %0d beats, split rule gives %0d cycles (%0.3f a beat), measured %0d",
          split_beats, split_expected, real'(split_expected) / real'(split_beats), split_measured));
+  endtask
+
+  // Helper lanes take coverage 33 to 63 in turn, so that every value occurs
+  int helper_cursor = 62;
+
+  function automatic int next_helper_coverage();
+    helper_cursor = (helper_cursor >= 63) ? 33 : helper_cursor + 1;
+    return helper_cursor;
+  endfunction
+
+  function automatic logic [127:0] quad_lane(int quad, int owner, int depth, int coverage);
+    return fragment_lane(2 * (quad % 16) + (owner & 1), 2 * (quad / 16) + (owner >> 1), depth, coverage,
+                         numbers.color());
+  endfunction
+
+  // A helper lane lies within the tolerance of the surface or in front of
+  // it, where a coverage above 0 would show.
+  function automatic logic [127:0] helper_lane(int quad, int owner, int depth);
+    int place;
+    place = numbers.chance(50) ? depth + numbers.range(0, 150) : depth - numbers.range(600, 1500);
+    return quad_lane(quad, owner, place, next_helper_coverage());
+  endfunction
+
+  function automatic logic [127:0] surface_lane(int quad, int owner, int depth);
+    return quad_lane(quad, owner, depth + numbers.range(0, 150), numbers.range(1, FULL_COVERAGE));
+  endfunction
+
+  function automatic void shuffle_four(ref int order [4]);
+    int pick;
+    int swap;
+    for (int index = 0; index < 4; index++)
+      order[index] = index;
+    for (int index = 3; index > 0; index--) begin
+      pick = numbers.range(0, index);
+      swap = order[index];
+      order[index] = order[pick];
+      order[pick] = swap;
+    end
+  endfunction
+
+  // Whole quad in random lane order with a given number of helper lanes
+  function automatic logic [511:0] helper_quad(int quad, int depth, int helpers);
+    logic [511:0] beat;
+    int order [4];
+    int chosen [4];
+    shuffle_four(order);
+    shuffle_four(chosen);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (chosen[order[lane]] < helpers)
+        beat[128 * lane +: 128] = helper_lane(quad, order[lane], depth);
+      else
+        beat[128 * lane +: 128] = surface_lane(quad, order[lane], depth);
+    end
+    return beat;
+  endfunction
+
+  // Two owners of one quad, each with a fragment and a helper lane for its
+  // pixel, or one pixel in every lane, in random lane order
+  function automatic logic [511:0] helper_pair_beat(int quad, int depth);
+    logic [127:0] lanes [4];
+    logic [511:0] beat;
+    int order [4];
+    int owner;
+    int other;
+    owner = numbers.range(0, 3);
+    other = numbers.chance(30) ? owner : (owner + numbers.range(1, 3)) % 4;
+    lanes[0] = surface_lane(quad, owner, depth);
+    lanes[1] = helper_lane(quad, owner, depth);
+    lanes[2] = numbers.chance(50) ? surface_lane(quad, other, depth) : helper_lane(quad, other, depth);
+    lanes[3] = helper_lane(quad, other, depth);
+    shuffle_four(order);
+    for (int lane = 0; lane < 4; lane++)
+      beat[128 * lane +: 128] = lanes[order[lane]];
+    return beat;
+  endfunction
+
+  // Random owners from a few pixels, so that lanes share owners and pixels
+  function automatic logic [511:0] helper_pool_beat(int pool [8], int depth);
+    logic [511:0] beat;
+    int pixel;
+    int quad;
+    for (int lane = 0; lane < 4; lane++) begin
+      pixel = pool[numbers.range(0, 7)];
+      quad = pixel_local(pixel % 32, pixel / 32);
+      if (numbers.chance(40))
+        beat[128 * lane +: 128] = helper_lane(quad, pixel_owner(pixel % 32, pixel / 32), depth);
+      else
+        beat[128 * lane +: 128] = surface_lane(quad, pixel_owner(pixel % 32, pixel / 32), depth);
+    end
+    return beat;
+  endfunction
+
+  // Fragments and helper lanes of one quad 1 to 4 cycles apart, with whole
+  // quads between in the same bank or the other one
+  task automatic queue_helper_distances(int distance, bit other_bank, int quad, int tile);
+    int depth;
+    int filler;
+    depth = numbers.range(2000, DEPTH_LIMIT - 2000);
+    for (int step = 0; step < 5; step++) begin
+      if (step > 0) begin
+        for (int gap = 0; gap < distance - 1; gap++) begin
+          filler = (quad + 2 * (gap + 1) + (other_bank ? 1 : 0)) % 255;
+          queue_beat(helper_quad(filler, numbers.range(2000, DEPTH_LIMIT - 2000), numbers.range(0, 4)), tile);
+        end
+      end
+      queue_beat(helper_quad(quad, depth, (step % 2 == 1) ? 4 : 0), tile);
+    end
+  endtask
+
+  // Full pixels, then helper lanes within the tolerance of an entry, behind
+  // every entry or in front of them, then a fragment that evicts or drops
+  task automatic queue_helper_full(int quad, int tile);
+    int depth;
+    depth = numbers.range(2000, DEPTH_LIMIT - 8000);
+    for (int entry = 0; entry < ENTRIES; entry++)
+      queue_beat(helper_quad(quad, depth + 1000 * entry, 0), tile);
+    queue_beat(helper_quad(quad, depth + 1000 * numbers.range(0, ENTRIES), 4), tile);
+    queue_beat(helper_quad(quad, depth + 1000 * numbers.range(0, ENTRIES), 4), tile);
+    queue_beat(helper_quad(quad, depth + 1000 * ENTRIES + 500, 0), tile);
+  endtask
+
+  // One tile: quad 255 at both ends, bypass distances, full pixels, pixel
+  // pairs and pools
+  task automatic queue_helper_tile(int tile);
+    int pool [8];
+    int depth;
+    queue_beat(helper_quad(255, numbers.range(2000, 100000), 2), tile);
+    queue_beat(helper_quad(255, numbers.range(2000, 100000), 0), tile);
+    for (int distance = 1; distance <= 4; distance++)
+      for (int bank = 0; bank < 2; bank++)
+        queue_helper_distances(distance, bank == 1, 8 * distance + 40 * bank + 2 * numbers.range(0, 3), tile);
+    for (int quad = 90; quad < 96; quad++)
+      queue_helper_full(quad, tile);
+    for (int beat = 0; beat < 24; beat++)
+      queue_beat(helper_pair_beat(numbers.range(100, 254), numbers.range(2000, 100000)), tile);
+    foreach (pool[index])
+      pool[index] = numbers.range(0, 1023);
+    depth = numbers.range(2000, DEPTH_LIMIT - 2000);
+    for (int beat = 0; beat < 32; beat++)
+      queue_beat(helper_pool_beat(pool, depth), tile);
+    queue_beat(helper_quad(255, numbers.range(2000, 100000), 2), tile);
+    queue_beat(tile_end_beat(), tile);
+  endtask
+
+  function automatic void check_helper_count(int count, string what);
+    if (count == 0)
+      fail("stimulus", $sformatf("no helper lane %s", what));
+  endfunction
+
+  // Helper lanes among fragments, checked against the model and the split rule
+  task automatic run_helper_lanes();
+    logic [7:0] state;
+    int running_reads;
+    realtime last_running;
+    int bist_tile;
+    int base;
+    int held;
+    power_on(numbers.color(), 200);
+    measure_split = 1'b1;
+    helper_probe = 1'b1;
+
+    // Tiles back to back, the crossbar's cycles checked beat by beat
+    for (int tile = 0; tile < 3; tile++)
+      queue_helper_tile(tile);
+    wait_tiles_closed(3, 6000);
+    note($sformatf("helper lanes: 3 tiles accepted, %0d helper lanes so far", helper_lanes));
+
+    // Memory test requested while a tile is open
+    base = accepted_beats;
+    queue_helper_tile(3);
+    queue_helper_tile(4);
+    wait_accepted(base + 60, 2000, "memory test request point");
+    bist_tile = tile_number;
+    ring_write(8, 8'h01);
+    note($sformatf("helper lanes: memory test requested during tile %0d", bist_tile));
+    bist_wait(8'h02, 40000, state, running_reads, last_running);
+    if (running_reads == 0)
+      fail("BIST state", "never read as running");
+    for (int partition = 0; partition < 4; partition++)
+      ring_check_register(16 + partition, 0, $sformatf("failures of partition %0d", partition));
+    ring_check_register(20, 0, "failures of the tile buffers");
+    wait_idle(6000, "tiles around the memory test");
+    if (helper_in_tile[bist_tile] == 0 || helper_in_tile[bist_tile + 1] == 0)
+      fail("stimulus", "no helper lane in the tiles before and after the memory test");
+
+    // Stream stopped while a tile resolves, so the next tiles stall
+    measure_split = 1'b0;
+    for (int tile = 5; tile < 8; tile++)
+      queue_helper_tile(tile);
+    wait_tiles_closed(tiles_closed + 1, 6000);
+    tready_hold_low = 1'b1;
+    held = 0;
+    for (int step = 0; step < 1500; step++) begin
+      @(negedge clk);
+      if (frag_valid && !frag_ready)
+        held++;
+    end
+    tready_hold_low = 1'b0;
+    note($sformatf("helper lanes: m_axis_tready low for 1500 cycles, a beat waited in %0d of them", held));
+    if (held == 0)
+      fail("stimulus", "the fragment port never waited while m_axis_tready was low");
+    tready_percent = 60;
+    wait_idle(8000, "tiles after the stream stopped");
+    tready_percent = 100;
+
+    // Every place that a helper lane must reach
+    note($sformatf("helper lanes: %0d of %0d fragments, in lanes 0 to 3: %0d %0d %0d %0d", helper_lanes,
+         accepted_fragments, helper_by_lane[0], helper_by_lane[1], helper_by_lane[2], helper_by_lane[3]));
+    note($sformatf("helper lanes 1 to 4 cycles after a fragment of their pixel: %0d %0d %0d %0d",
+         helper_after_fragment[1], helper_after_fragment[2], helper_after_fragment[3], helper_after_fragment[4]));
+    note($sformatf("fragments 1 to 4 cycles after a helper lane of their pixel: %0d %0d %0d %0d",
+         fragment_after_helper[1], fragment_after_helper[2], fragment_after_helper[3], fragment_after_helper[4]));
+    note($sformatf("beats with a helper lane: %0d beside a fragment of its pixel, %0d split, %0d before and %0d after a marker",
+         helper_same_pixel_beats, helper_split_beats, helper_before_marker, helper_after_marker));
+    note($sformatf("helper lanes within the tolerance of an entry: %0d, on a full pixel: %0d", helper_on_match,
+         helper_full_pixel));
+    note($sformatf("helper lanes with m_axis_tready held low: %0d; %0d tiles probed, where helper lanes at coverage 32 would change %0d words and at coverage[4:0] %0d",
+         helper_tready_low, helper_tiles_probed, clamp_words, low_bits_words));
+    for (int lane = 0; lane < 4; lane++)
+      check_helper_count(helper_by_lane[lane], $sformatf("in lane %0d", lane));
+    for (int coverage = FULL_COVERAGE + 1; coverage < 64; coverage++)
+      check_helper_count(helper_by_value[coverage], $sformatf("with coverage %0d", coverage));
+    for (int distance = 1; distance <= 4; distance++) begin
+      check_helper_count(helper_after_fragment[distance], $sformatf("%0d cycles after a fragment of its pixel", distance));
+      check_helper_count(fragment_after_helper[distance], $sformatf("%0d cycles before a fragment of its pixel", distance));
+    end
+    check_helper_count(helper_same_pixel_beats, "beside a fragment of its pixel in one beat");
+    check_helper_count(helper_split_beats, "in a beat of several cycles");
+    check_helper_count(helper_before_marker, "just before a marker");
+    check_helper_count(helper_after_marker, "just after a marker");
+    check_helper_count(helper_tready_low, "while m_axis_tready is held low");
+    check_helper_count(helper_on_match, "within the tolerance of an entry");
+    check_helper_count(helper_full_pixel, "on a full pixel");
   endtask
 
   // Tie breaks one cycle behind
@@ -2322,48 +2714,88 @@ module hussar_aar_tb;
       fail("case stream", $sformatf("%0d words streamed, the case file holds %0d", stream_words, case_words));
   endtask
 
-  // Main
-  initial begin
-    string fault;
+  // Counters and modes that every test starts from
+  task automatic start_test(string name);
     int seed;
-    int limit_cycles;
-    numbers = new();
-    stimulus = new(numbers);
-    model = new();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    test_name = name;
     seed = 1;
     for (int index = 0; index < test_name.len(); index++)
       seed = seed * 31 + int'(test_name[index]);
     void'($value$plusargs("seed=%d", seed));
     numbers.seed(longint'(seed));
+    ready_state = 32'h2545F491;
+    stimulus.coverage_low = 0;
+    stimulus.coverage_high = 40;
+    model.clear();
+    clamp_model.clear();
+    low_bits_model.clear();
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       last_beat_of_pixel[pixel] = -100;
       last_cycle_of_pixel[pixel] = -100;
+      outcome_history[pixel] = "";
     end
     for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
       outcome_count[outcome] = 0;
       for (int distance = 0; distance < 5; distance++)
         distance_count[outcome][distance] = 0;
     end
-    model.clear();
+    expected_history.delete();
+    tile_log.delete();
+    accepted_beats = 0;
+    accepted_fragments = 0;
+    tiles_closed = 0;
+    max_turnaround = 0;
+    total_stalls = 0;
+    stream_words = 0;
+    ready_checks = 0;
+    ring_bytes_checked = 0;
+    open_lead_checks = 0;
+    behind_checked = 0;
+    outcome_trace = 1'b0;
+    measure_split = 1'b0;
+    measure_open_lead = 1'b0;
+    case_compare = 1'b0;
+    tready_percent = 100;
+    tready_hold_low = 1'b0;
+    ring_gap_limit = 0;
+    ready_delay = RESET_TO_READY;
+    split_beats = 0;
+    split_expected = 0;
+    split_measured = 0;
+    split_previous_cycles = 0;
+    split_previous_beat = '0;
+    split_beat_errors = 0;
 
-    // Watchdog at about twice the run's length
-    case (test_name)
-      "workload": limit_cycles = 25000;
-      "resets": limit_cycles = 100000;
-      default: limit_cycles = 20000;
-    endcase
-    fork
-      begin
-        #(limit_cycles * clk_period);
-        fail("watchdog", $sformatf("run still going after %0d cycles", cycle));
-        $display("BENCH FAIL: %0d errors", error_count);
-        $finish;
-      end
-    join_none
-
+    // Helper lane counts
+    helper_probe = 1'b0;
+    helper_cursor = 62;
+    helper_lanes = 0;
+    helper_same_pixel_beats = 0;
+    helper_split_beats = 0;
+    helper_before_marker = 0;
+    helper_after_marker = 0;
+    helper_tready_low = 0;
+    helper_on_match = 0;
+    helper_full_pixel = 0;
+    helper_tiles_probed = 0;
+    clamp_words = 0;
+    low_bits_words = 0;
+    previous_beat_helper = 1'b0;
+    foreach (helper_by_lane[index])
+      helper_by_lane[index] = 0;
+    foreach (helper_by_value[index])
+      helper_by_value[index] = 0;
+    foreach (helper_in_tile[index])
+      helper_in_tile[index] = 0;
+    for (int distance = 0; distance < 5; distance++) begin
+      helper_after_fragment[distance] = 0;
+      fragment_after_helper[distance] = 0;
+    end
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
+  endtask
+
+  task automatic run_test();
+    string fault;
     case (test_name)
       "workload": run_workload();
       "pixel_distance": run_pixel_distance();
@@ -2380,10 +2812,12 @@ module hussar_aar_tb;
       "resets": run_resets();
       "test_mode": run_test_mode();
       "cases": run_cases();
+      "helper_lanes": run_helper_lanes();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
-    // End of run
+  task automatic end_test();
     ring_quiesce();
     wait_cycles(20);
     if (beat_queue.size() != 0)
@@ -2401,6 +2835,53 @@ module hussar_aar_tb;
          ring_bytes_checked, ready_checks));
     if (ready_checks == 0)
       fail("end of run", "frag_ready never timed after a reset");
+  endtask
+
+  // Main. A run names one test, or several in turn separated by commas,
+  // each from its own power-on.
+  initial begin
+    string list;
+    string tests [$];
+    int first;
+    int limit_cycles;
+    numbers = new();
+    stimulus = new(numbers);
+    model = new();
+    clamp_model = new();
+    low_bits_model = new();
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    first = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        tests.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+
+    // Watchdog at about twice the run's length
+    limit_cycles = 0;
+    foreach (tests[index]) begin
+      case (tests[index])
+        "workload": limit_cycles += 25000;
+        "resets": limit_cycles += 100000;
+        default: limit_cycles += 20000;
+      endcase
+    end
+    fork
+      begin
+        #(limit_cycles * clk_period);
+        fail("watchdog", $sformatf("run still going after %0d cycles", cycle));
+        $display("BENCH FAIL: %0d errors", error_count);
+        $finish;
+      end
+    join_none
+
+    foreach (tests[index]) begin
+      start_test(tests[index]);
+      run_test();
+      end_test();
+    end
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
