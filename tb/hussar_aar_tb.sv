@@ -172,6 +172,7 @@ module hussar_aar_tb;
   int last_end_cycle = 0;
   int accepted_beats = 0;
   int accepted_fragments = 0;
+  longint coverage_sum = 0;
   int tiles_closed = 0;
   int max_turnaround = 0;
   int total_stalls = 0;
@@ -393,6 +394,7 @@ module hussar_aar_tb;
     coverage = int'(lane[41:36]);
     outcome = model.insert(pixel, int'(lane[35:12]), coverage, int'(lane[71:42]), tile_tolerance);
     accepted_fragments++;
+    coverage_sum += coverage;
     if (is_helper_coverage(coverage))
       count_helper(pixel, lane_number, coverage, int'(lane[35:12]), transfer_cycle);
     else
@@ -1354,13 +1356,14 @@ module hussar_aar_tb;
     note($sformatf("%s: %0d stream words of a probe tile checked", what, words));
   endtask
 
-  // Power virus
+  // Power virus, with coverage 1 to 32 so that no lane is a helper lane
   task automatic run_workload();
     int tiles;
+    int span;
     if (!$value$plusargs("tiles=%d", tiles))
       tiles = 20;
-    stimulus.coverage_low = 0;
-    stimulus.coverage_high = 40;
+    stimulus.coverage_low = 1;
+    stimulus.coverage_high = FULL_COVERAGE;
     power_on(numbers.color(), 4096);
     measure_open_lead = 1'b1;
     for (int tile = 0; tile < tiles; tile++)
@@ -1375,6 +1378,12 @@ module hussar_aar_tb;
       fail("open lead", $sformatf("%0d of %0d tiles checked", open_lead_checks, tiles));
     note($sformatf("workload: word 0 of %0d tiles came %0d cycles after frag_ready rose", open_lead_checks,
          OPEN_TO_FIRST_WORD));
+
+    // Activity for power
+    span = tile_log[tile_log.size() - 1].end_cycle - tile_log[0].first_cycle;
+    note($sformatf("workload: %0d fragments in %0d beats, %0d helper lanes, mean coverage %0.2f, %0.3f fragments a cycle over %0d cycles",
+         accepted_fragments, accepted_beats, helper_lanes, real'(coverage_sum) / real'(accepted_fragments),
+         real'(accepted_fragments) / real'(span), span));
     $display("FIGURE turnaround_cycles %0d", max_turnaround);
     $display("FIGURE accumulate_stall_cycles %0d", total_stalls);
   endtask
@@ -2743,6 +2752,7 @@ module hussar_aar_tb;
     tile_log.delete();
     accepted_beats = 0;
     accepted_fragments = 0;
+    coverage_sum = 0;
     tiles_closed = 0;
     max_turnaround = 0;
     total_stalls = 0;
