@@ -78,7 +78,7 @@ gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
   $(sort $(wildcard constraints/aar_partition/*.sdc))
 
-.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing signoff bist-sim handoff FORCE
+.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing signoff bist-sim helper-lanes-sim handoff FORCE
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -355,6 +355,10 @@ scan-sim-hussar_aar four-state-hussar_aar: build/aar_partition/6_final.spef
 # Memory test of all 34 macros from the register ring, on both levels' final netlists
 bist-sim: build/hussar_aar/6_final.spef build/aar_partition/6_final.spef
 	timeout 2h scripts/bist_netlist.py --build build
+
+# Helper lane run of the top's bench, on both levels' final netlists
+helper-lanes-sim: build/hussar_aar/6_final.spef build/aar_partition/6_final.spef
+	timeout 1h scripts/helper_lanes_netlist.py --build build
 
 # Measurements of the routed levels that sign-off does not make
 measure-%: build/%/6_final.odb
