@@ -29,12 +29,14 @@ if {$spare_count} {
   select -type Inst -name spare_* -highlight 2
   puts "picture: $spare_count spare cells highlighted"
 }
-# Highlight the nets of a change, for a cropped picture of its area
+# Highlight the nets of a change over the cells alone, for a cropped picture of its area
+set net_options {}
 if {[info exists ::env(HIGHLIGHT_NETS)] && $::env(HIGHLIGHT_NETS) ne ""} {
   select -type Net -name $::env(HIGHLIGHT_NETS) -highlight 4
+  set net_options {-display_option {Nets/Signal false} -display_option {Nets/Clock false}}
   puts "picture: nets $::env(HIGHLIGHT_NETS) highlighted"
 }
-save_image -resolution $resolution -area $area \
+save_image -resolution $resolution -area $area {*}$net_options \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $picture

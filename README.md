@@ -203,10 +203,27 @@ is read in place. Sign-off is the machine's `signoff` command, configured in
 
 Build into `build/`, which you can make a link to a cache folder:
 
-    make final            # both levels to GDS, build/<level>/6_final.*
+    make final            # release 1.3: the base, the change, both levels' build/<level>/6_final.*
     make signoff          # the sign-off command and the project's own checks
     make pictures         # runs/pictures/<level>_place.png and _final.png
     make check-floorplan-aar_partition
+
+Release 1.3 is release 1.2's layout with a metal-only change of the top, so
+`make final` does not build either level from this tree's RTL. `make base`
+unpacks release 1.2's final databases from `eco/base/release_1.2`, writes
+their netlists, DEF, SPEF, GDS and the partition's views with release 1.2's
+own scripts (its tree at `eab5285`, from git, in `build/base/tree`), and
+stops unless all 23 files match `eco/base/release_1.2.sha256`. The
+partition's final set is the base's. `make eco-metal-hussar_aar` applies
+`eco/hussar_aar/helper_lanes.tcl` to the base's top and writes its final
+set into `build/hussar_aar/`; `make synth-hussar_aar` synthesizes the 1.3
+RTL for sign-off's `files.synth`. With `FINAL=stages`, make builds both
+levels from this tree's sources through every stage instead, as for a new
+base, and `make base-rebuild` rebuilds release 1.2 from its own RTL and
+compares it with the same checksums. [doc/flow.rst](doc/flow.rst), section
+Metal-only changes, says how a later change is made the same way: a change
+script under `eco/<level>/`, tried first with
+`make eco-trial-<level> CHANGES=... BASE=... OUT=...` on a scratch copy.
 
 `make signoff` runs `signoff run` on the partition and then the top, and
 the project's own scripts on the final netlists and databases:
@@ -218,28 +235,16 @@ the project's own scripts on the final netlists and databases:
 | `four-state-<level>` | `scripts/four_state.py` | no control output unknown after reset, RTL and netlist, Icarus |
 | `measure-<level>` | `scripts/measure.tcl` | utilization, channels, SLVT share, port sides |
 | `check-test-enable-<level>` | `scripts/check_test_enable.py` | every clock gate's and scan flop's SE from `scan_en`, no `test_mode` at the partition |
-| `spares-<level>` | `scripts/spare_cells.tcl` | every spare group whole and isolated, spares at least 1% of the logic cells, every logic cell within 20 um of a whole group; writes the spare list `runs/spares/<level>.tsv` |
+| `spares-<level>` | `scripts/spare_cells.tcl` | every spare group whole, free spares tied and open, used ones fully wired, spares at least 1% of the logic cells; every logic cell within 20 um of a whole group while no spare is used, and the reach of the untouched groups reported after a change; writes the spare list `runs/spares/<level>.tsv` with each spare's use |
 | `decap-<level>` | `scripts/decap_report.tcl` | decap count, capacitance and leakage per corner, decap share of the fill near the hot spots |
 
 Outside `make signoff`, `make bist-sim` runs the memory test of all 34 macros
-from the ring on the final netlists with fault cases, `make handoff` writes
-the hand-off views of both levels after sign-off, and `make maps-<level>`
-draws density, congestion and IR maps.
-
-A metal-only functional change rewires spare cells on a routed database:
-
-    make eco-metal-aar_partition CHANGES=eco/aar_partition/NAME.tcl
-
-It reads `build/<level>/6_final.odb` (or `BASE=...`), applies the change
-script through the stage's procedures (`eco_create_net`, `eco_untie`,
-`eco_connect`, `eco_move_sink`), reroutes the touched nets and fails if any
-cell was added, removed, resized or moved or the fill changed. It writes
-`build/<level>/eco/NAME/6_final.odb`. The level's rules (which cells a change
-may rewire, the router's last iteration) are in `flow/<level>/eco.tcl`.
-`signoff/aar_partition_metal_trial.toml` judges the result against its base
-with a `[frozen]` table that keeps the base layers, pins and outline. The
-base of a later ECO is release 1.2's final database, which make rebuilds
-byte for byte at the release commit (record r9_t19).
+from the ring on the final netlists with fault cases, `make helper-lanes-sim`
+runs the bench's `helper_lanes` run on both levels' final netlists
+(Verilator, zero delay), `make handoff` writes the hand-off views of both
+levels after sign-off, and `make maps-<level>` draws density, congestion and
+IR maps. `scripts/eco_paths.tcl` times the endpoints that a change's nets
+reach, one corner a session.
 
 Each script prints its progress and fails when it cannot run.
 
