@@ -9,7 +9,7 @@ aar_partition,excepted_endpoints,0
 aar_partition,exceptions,3
 aar_partition,hold_slack_ns,0.004029
 aar_partition,period_ns,1
-aar_partition,power_mw,31.9804
+aar_partition,power_mw,32.0291
 aar_partition,setup_slack_ns,0.016605
 aar_partition,synth_cells,18890
 aar_partition,timed_endpoints,23954
@@ -22,11 +22,11 @@ hussar_aar,core_area_um2,63514
 hussar_aar,die_area_um2,63816.4
 hussar_aar,excepted_endpoints,582
 hussar_aar,exceptions,14
-hussar_aar,hold_slack_ns,0.007714
+hussar_aar,hold_slack_ns,0.007607
 hussar_aar,max_delays_ns,20.45
 hussar_aar,period_ns,1
-hussar_aar,power_mw,147.779
-hussar_aar,setup_slack_ns,0.006285
-hussar_aar,synth_cells,8910
+hussar_aar,power_mw,147.974
+hussar_aar,setup_slack_ns,0.00626
+hussar_aar,synth_cells,8908
 hussar_aar,timed_endpoints,19956
-hussar_aar,wire_length_um,182330
+hussar_aar,wire_length_um,182602

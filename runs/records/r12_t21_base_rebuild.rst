@@ -32,10 +32,10 @@ stage stopped in the incremental global route after its repair::
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The order is not random from run to run. Three more syntheses of the same
-tree in this session gave byte-identical netlists with r12's order, with the
-tree at paths of two other lengths, with an extra environment variable of 0
-to 63 characters, on one CPU and on four, and with Yosys's Liberty cache
-removed. The partition builds of earlier sessions differ between sessions,
+tree in this session gave byte-identical netlists with r12's order: at
+``/work/rel15x``, a path as long as r10's, and at ``/work/r``, with an extra
+environment variable of 0 to 63 characters, on one CPU and on four, and with
+Yosys's Liberty cache removed. The partition builds of earlier sessions differ between sessions,
 each session keeping to one order: r10 and r11 (one session), and the
 builds in ``rel11``, ``rel12`` and ``rel13``, put ``scan_out[3]`` first,
 while ``rel14`` put ``scan_out[2]`` first. The cause was not found.
@@ -56,3 +56,44 @@ came out byte-identical to t19's (which t20 kept)::
     same scan_chains.txt
     same 3_place.odb
     same 4_cts.odb
+    same 5_1_grt.odb
+    same 5_route.odb
+    same 5_eco.odb
+    same 6_final.odb
+    same 6_final.v
+    same 6_final_pg.v
+    same 6_final.def
+
+The whole top, final database, netlists and DEF included, is byte-identical
+to t20. Built clean in one step, the 1.2 top gives t20, so t20 stands as the
+base; its two-step build changed nothing. The top's synthesis of the 1.2 RTL
+also repeats byte for byte in this session.
+
+Outcome
+-------
+
+Release 1.2's databases cannot be rebuilt from its tree on this machine,
+because its partition synthesis no longer repeats across sessions. The base
+of release 1.3 is therefore release 1.2's own final databases, archived in
+``eco/base/release_1.2`` with the partition's synthesis and both levels'
+scan chains (the files that no database holds), 10.8 MB compressed. ``make
+base`` unpacks them into release 1.2's tree and writes the netlists, DEF,
+SPEF, GDS and the partition's views with that tree's scripts. All 23 files
+match the checksums taken from r10's and t20's build folder
+(``eco/base/release_1.2.sha256``), which also match r11's files wherever
+r11 has them. The regenerated files show that release 1.2's final-stage
+scripts repeat byte for byte from a database, on this machine too.
+
+The base check was seen to stop the change. With one line appended to the
+base's top DEF, ``make eco-metal-hussar_aar`` ended at the check::
+
+    base_sums: FAIL hussar_aar/6_final.def: d2d53d667de2b1af where the release has 26dd660769b67231
+    base_sums: FAIL 1 of 23 files differ from eco/base/release_1.2.sha256
+    make: *** [Makefile:263: base] Error 1
+
+Not checked
+-----------
+
+Why Yosys orders the two buffers differently from one session to the next
+was not found. ``make base-rebuild`` repeats r12's rebuild; it was not run
+again after r12.

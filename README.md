@@ -19,45 +19,36 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 ## Status
 
-**Release 1.2: an ECO-ready base, both levels built from an empty build
-folder and signed off.** Both levels now hold spare cell groups for a later
-metal-only functional change and decap in place of fillers, and each level
-keeps its clock-tree settings and routed ECO targets in files of its own.
-The partition (`aar_partition`, run r10, with its twin r11) and the top
-(`hussar_aar`, run t20, on r10's views) give SIGNOFF PASS in the modes
-`func`, `shift` and `capture`: `signoff run --release` runs s39 (partition)
-and s40 (top) at the release commit `eab5285`, beside the locked limits.
-Two of release 1.2's targets are missed: setup at SS on the top and flat
-reads +6.3 ps, under release 1.0's +10.8 and +11.0 ps. Release 1.1's IR
-targets stay missed with the same figures. These stand as seven of the
-project's own rows in `signoff/pending`, which sign-off does not judge
-(below).
+**Release 1.3: helper lanes, by a metal-only change of release 1.2's top.**
+A fragment lane of coverage 33 to 63 is now a helper lane: it is steered
+and counted like any fragment and has no effect, where release 1.2 took it
+as coverage 32 (specification, section Fragment lanes). This is the one RTL
+change of the release, in the crossbar's lane select. The layout change is
+made on release 1.2's routed top (t20) by rewiring 24 spare cells of four
+groups beside the crossbar: no cell is added, removed, resized or moved, and
+the fill, the clock tree, the pins and the outline are release 1.2's
+(record e5_e7_t22). The partition is release 1.2's (r10), unchanged. Both
+levels give SIGNOFF PASS in `func`, `shift` and `capture`: sign-off runs
+s45 (partition) and s44 (top, with `[frozen]` against the base's top
+database), both `--record`, on the build of this section's figures.
 
-**How release 1.2 was built.** Two clean clones at `590ce46` built the
-partition from empty build folders side by side (r10 and r11): every
-database, netlist and view came out byte-identical, and the GDS files differ
-only in their time stamps. The top's first build on r10's views (t19) routed
-clean but missed hold at FF on the stream's first stage and, timed one
-corner at a time as sign-off times, setup at SS on the fragment inputs.
-Commit `4a3ff08` gives the stream's first stage 30 ps more hold margin in
-the top's routing, and `1bf03a0` adds ECO sessions of one corner. make then
-rebuilt the top from its routing stage in the same clone (t20). The
-partition's ECO stage reran there and in the twin's clone and came out
-byte-identical, so nothing after it changed. `eab5285` adds only the
-recorded figures, spare lists, pictures and pending rows, none of which any
-stage reads, and make at `eab5285` rebuilds nothing. A later metal-only
-ECO takes release 1.2's `6_final.odb` of a level, which make rebuilds byte
-for byte at the release commit (record r9_t19).
+**The base.** `make base` takes release 1.2's final databases from the
+archive in `eco/base/release_1.2` (runs r10 and t20, built at `eab5285`),
+writes their netlists, DEF, SPEF, GDS and the partition's views with
+release 1.2's own scripts, and stops unless all 23 files match the
+committed checksums; it was seen to stop on a base whose top DEF differed
+by one line (record r12_t21). Release 1.2's claim that make rebuilds its
+databases byte for byte at the release commit no longer holds on this
+machine: rebuilt from its RTL, release 1.2's partition synthesis orders two
+`scan_out` buffers the other way, and that build then stops in global
+routing (r12). Release 1.2's top, rebuilt clean in one step on r10 (t21),
+came out byte-identical to t20 in every database, netlist and DEF, so t20's
+two-step build changed nothing (record r12_t21). The release archives its
+base instead of rebuilding it.
 
-The repository holds no tag: the release is named by its commit. `make
-handoff` wrote both levels' hand-off folders from s39 and s40; their
-manifests name the commit and the runs, and the drop at 1.25 times the
-workload power sums over the two levels to 1.37% on VDD and 1.23% on VSS,
-within 3% ([runs/handoff](runs/handoff)). `.ci/run` passed, 12 of 12 steps, on a clean clone at `59b1ec6` with an
-empty HOME. A first run on a clean clone at `eab5285`, made while the
-release sign-off ran beside it, failed one step: sign-off's mutant run
-could not start its bench (`prlimit: ... Text file busy`), and the other
-eleven steps passed.
+The table gives release 1.3's figures: the partition column from sign-off
+run s45 on r10's database with the new workload, the top column from t22
+and s44. Release 1.3's targets against release 1.2 follow it.
 
 The table's partition column comes from run r10 and sign-off run s36, the
 top column from run t20 and sign-off run s38, both `--record`; the release
