@@ -15,9 +15,13 @@
 # of the six register outputs) into every partition's bit 5.
 
 # Lane, spare group and the four cone pins that read the lane's bit 5
+# Lanes 0 and 1 take groups 34 and 45, south of the clock root's trunk along
+# the north edge. With groups 35 and 42 under that trunk, their new wires
+# added 0.22 fF to the net clk, and setup at SS fell by 0.025 ps at sign-off
+# and by 0.1 ps flat.
 set lanes {
-  0 spare_g35 {_13508_ C2 _13722_ C2 _13500_ C2 _13763_ C2}
-  1 spare_g42 {_13508_ B2 _13722_ B2 _13500_ B2 _13763_ B2}
+  0 spare_g34 {_13508_ C2 _13722_ C2 _13500_ C2 _13763_ C2}
+  1 spare_g45 {_13508_ B2 _13722_ B2 _13500_ B2 _13763_ B2}
   2 spare_g39 {_13508_ A1 _13722_ A1 _13501_ A1 _13763_ A1}
   3 spare_g29 {_13509_ A1 _13723_ A1 _13500_ A1 _13764_ A1}
 }
