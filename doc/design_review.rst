@@ -330,7 +330,7 @@ operation, at limits and against the budgets.
        configuration names that netlist as ``files.synth``.
      - ``signoff`` equiv, rtl and gatesim on the changed top; ``rtl`` on the
        1.2 top netlist against the 1.3 RTL fails on the four
-       ``in_coverage`` bit-5 registers (record e5_e7)
+       ``in_coverage`` bit-5 registers (record e5_e8_t23)
    * - E3
      - The 1.2 top was built once, in two steps (t19 to the clock stage,
        t20 from routing after a flow change). No clean rebuild had been
@@ -352,7 +352,7 @@ operation, at limits and against the budgets.
        change is tried on a scratch copy of the base first. The stage fails
        on any router marker, and keeps the clock nets' wires away from the
        router and puts them back exactly.
-     - Record e5_e7; the 1.3 top with 0 router markers, sign-off
+     - Record e5_e8_t23; the 1.3 top with 0 router markers, sign-off
        ``routing``, ``drc`` and ``lvs``
    * - E5
      - The workload drew coverage from 0 to 40, so under the new rule about

@@ -460,6 +460,69 @@ with the partitions).
      - 0
      - 0
      - n/a
+   * - r12 release 1.2's tree rebuilt from its RTL at ``eab5285`` in a clean clone; its partition synthesis ordered two ``scan_out`` buffers the other way from r10, and the routing stage stopped with GRT-0116 after its repair (record r12_t21)
+     - partition
+     - route (stopped)
+     - -35.4
+     - n/a
+     - n/a
+     - congestion
+     - n/a
+     - n/a
+   * - t21 release 1.2's top rebuilt clean at ``eab5285`` in one step on r10's views; every database, netlist and DEF byte-identical to t20 (record r12_t21)
+     - top
+     - GDS
+     - +6.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 51027
+   * - e5 release 1.3's change on a scratch copy of t20, guides of untouched nets removed; stopped in detailed routing with DRT-1231 on an untouched SE pin (record e5_e8_t23)
+     - top
+     - metal ECO (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - e6 as e5 with every guide kept; the same DRT-1231 (record e5_e8_t23)
+     - top
+     - metal ECO (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - e7 as e6 with that pin's net rerouted, spare groups 35, 42, 39 and 29; 0 router markers, 58 nets rerouted; sign-off s41 (``--only``, 18 checks) passed (record e5_e8_t23)
+     - top
+     - metal ECO
+     - +6.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 51027
+   * - t22 e7's change by ``make eco-metal-hussar_aar`` on ``make base``'s base, byte-identical to e7; sign-off s44 (``--record``) SIGNOFF PASS, setup at SS +6.26 ps and flat +6.2 ps, 0.22 fF of the change's wires on the clock root (record e5_e8_t23)
+     - top
+     - GDS
+     - +6.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 51027
+   * - e8 the change with groups 34 and 45 for lanes 0 and 1, away from the clock root; 0 router markers, 54 nets rerouted; sign-off s46 (``--only``) setup at SS +6.311 ps, flat +6.3 ps (record e5_e8_t23)
+     - top
+     - metal ECO
+     - +6.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 51027
 
 Sign-off runs s36 to s40 of 2026-12-26 are release 1.2's: s36
 (``--record``, partition r10, SIGNOFF PASS, at ``590ce46``), s37 (the same

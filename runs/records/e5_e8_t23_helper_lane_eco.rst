@@ -1,5 +1,5 @@
-Runs e5 to e7 and t22: helper lanes by a metal-only change of the top
-======================================================================
+Runs e5 to e8, t22 and t23: helper lanes by a metal-only change of the top
+=========================================================================
 
 The change request
 ------------------
@@ -35,7 +35,7 @@ So the change gives each lane a net that is low only for a coverage of 32,
 ``full_n = ~(~q5 & q4 & q3 & q2 & q1 & q0)`` with q the six registers' QN
 pins, and moves the lane's four bit-5 pins (one a partition) from the QN
 net of bit 5 to it. Each lane's term takes six cells of one spare group
-beside its coverage registers: two NAND2 (``q0 q1`` and ``q2 q3``), a NOR2
+near its coverage registers: two NAND2 (``q0 q1`` and ``q2 q3``), a NOR2
 of both, the AOI21 as a NAND2 with ``q4`` (its B input stays on the tie
 net), a NOR2 with ``q5`` and an inverter. The script is
 ``eco/hussar_aar/helper_lanes.tcl``; it checks each of the 16 moved pins
@@ -44,8 +44,9 @@ against the net that it expects before it moves it.
 Spares used
 -----------
 
-24 spares of four groups (``make spares-hussar_aar`` marks them used in
-``runs/spares/hussar_aar.tsv``). Locations are the cells' centres in um.
+24 spares of four groups, 34, 45, 39 and 29 for lanes 0 to 3 (``make
+spares-hussar_aar`` marks them used in ``runs/spares/hussar_aar.tsv``).
+Locations are the cells' centres in um.
 
 .. list-table::
    :header-rows: 1
@@ -78,29 +79,29 @@ Spares used
      - NOR2x1
      - 259.956, 102.735
      - ``u_hub.u_crossbar.helper_lane3_full``
-   * - ``spare_g35_aoi21_1``
+   * - ``spare_g34_aoi21_1``
      - AOI21x1
-     - 272.268, 113.535
+     - 272.106, 85.185
      - ``u_hub.u_crossbar.helper_lane0_low_n``
-   * - ``spare_g35_inv_1``
+   * - ``spare_g34_inv_1``
      - INVx1
-     - 274.617, 112.185
+     - 271.539, 84.915
      - ``u_hub.u_crossbar.helper_lane0_full_n``
-   * - ``spare_g35_nand2_1``
+   * - ``spare_g34_nand2_1``
      - NAND2x1
-     - 270.270, 108.405
+     - 271.890, 84.645
      - ``u_hub.u_crossbar.helper_lane0_low01_n``
-   * - ``spare_g35_nand2_2``
+   * - ``spare_g34_nand2_2``
      - NAND2x1
-     - 271.512, 108.405
+     - 271.728, 85.455
      - ``u_hub.u_crossbar.helper_lane0_low23_n``
-   * - ``spare_g35_nor2_1``
+   * - ``spare_g34_nor2_1``
      - NOR2x1
-     - 272.430, 108.135
+     - 271.782, 85.725
      - ``u_hub.u_crossbar.helper_lane0_low0123``
-   * - ``spare_g35_nor2_2``
+   * - ``spare_g34_nor2_2``
      - NOR2x1
-     - 272.484, 108.405
+     - 272.214, 84.645
      - ``u_hub.u_crossbar.helper_lane0_full``
    * - ``spare_g39_aoi21_1``
      - AOI21x1
@@ -126,29 +127,29 @@ Spares used
      - NOR2x1
      - 282.474, 103.005
      - ``u_hub.u_crossbar.helper_lane2_full``
-   * - ``spare_g42_aoi21_1``
+   * - ``spare_g45_aoi21_1``
      - AOI21x1
-     - 290.304, 113.535
+     - 304.128, 104.625
      - ``u_hub.u_crossbar.helper_lane1_low_n``
-   * - ``spare_g42_inv_1``
+   * - ``spare_g45_inv_1``
      - INVx1
-     - 290.007, 113.535
+     - 303.399, 104.085
      - ``u_hub.u_crossbar.helper_lane1_full_n``
-   * - ``spare_g42_nand2_1``
+   * - ``spare_g45_nand2_1``
      - NAND2x1
-     - 290.088, 108.135
+     - 304.074, 104.355
      - ``u_hub.u_crossbar.helper_lane1_low01_n``
-   * - ``spare_g42_nand2_2``
+   * - ``spare_g45_nand2_2``
      - NAND2x1
-     - 293.760, 108.405
+     - 303.750, 104.895
      - ``u_hub.u_crossbar.helper_lane1_low23_n``
-   * - ``spare_g42_nor2_1``
+   * - ``spare_g45_nor2_1``
      - NOR2x1
-     - 291.060, 108.135
+     - 303.858, 105.165
      - ``u_hub.u_crossbar.helper_lane1_low0123``
-   * - ``spare_g42_nor2_2``
+   * - ``spare_g45_nor2_2``
      - NOR2x1
-     - 292.356, 108.135
+     - 304.074, 104.085
      - ``u_hub.u_crossbar.helper_lane1_full``
 
 Nets made and cut
@@ -168,11 +169,11 @@ lane's bit-5 QN net to ``full_n``:
      - bit-5 QN net
      - pins moved to ``full_n``
    * - 0
-     - ``spare_g35``
+     - ``spare_g34``
      - ``_01694_``
      - ``_13508_/C2``, ``_13722_/C2``, ``_13500_/C2``, ``_13763_/C2``
    * - 1
-     - ``spare_g42``
+     - ``spare_g45``
      - ``_01622_``
      - ``_13508_/B2``, ``_13722_/B2``, ``_13500_/B2``, ``_13763_/B2``
    * - 2
@@ -192,7 +193,7 @@ What the router did
 
 The stage (``flow/stages/eco_metal.tcl``, eight threads) reads the base's
 database, applies the script inside an incremental global route, destroys
-the wires of every touched net and routes in detail. Three trials ran on a
+the wires of every touched net and routes in detail. Four trials ran on a
 scratch copy of t20 before the change went into the flow:
 
 .. list-table::
@@ -202,7 +203,8 @@ scratch copy of t20 before the change went into the flow:
      - setting
      - outcome
    * - e5
-     - guides of the untouched nets removed before detailed routing
+     - groups 35, 42, 39 and 29; guides of the untouched nets removed before
+       detailed routing
      - stopped 1 min 50 s into iteration 0 with DRT-1231 on
        ``u_hub.u_gather.g_queue[3].u_queue.entry[6][4]_reg/SE``, a net
        the change does not touch
@@ -212,52 +214,81 @@ scratch copy of t20 before the change went into the flow:
    * - e7
      - every guide kept, and that pin's net (``net1036``, a scan-enable
        branch) rerouted by ``eco_reroute_pin`` in the script
-     - 0 markers after iteration 3, 568 s of detailed routing
+     - 0 markers after iteration 3, 568 s of detailed routing, 58 nets
+       with new wires
+   * - e8
+     - as e7, with groups 34 and 45 for lanes 0 and 1
+     - 0 markers after iteration 3, 646 s of detailed routing, 54 nets
+       with new wires
 
-Removing the guides gave nothing, as in record e3, and was dropped. e7's
-settings are the flow's. In e7 and in the flow's run (t22, below) global
-routing rerouted the 53 touched nets in 3 s. The detailed router analyzed
-pin access for all 67,074 instances (42 s) and passed over the whole die in
-each iteration:
+Removing the guides gave nothing, as in record e3, and was dropped. Global
+routing rerouted the 53 touched nets (24 new, 4 tie nets, 24 coverage QN
+nets and ``net1036``) in 3 s. The detailed router analyzed pin access for
+all 67,074 instances (42 s) and passed over the whole die in each
+iteration, in e8:
 
 .. list-table::
    :header-rows: 1
 
    * - iteration
      - violations after it
-     - wall time in t22
+     - wall time
    * - 0
-     - 202 (81 shorts, 48 end-of-line keep-outs, 32 rechecks, 18 metal
-       spacing, 14 cut spacing, 9 end of line)
-     - 4 min 17 s
+     - 165 (77 shorts, 45 end-of-line keep-outs, 15 metal spacing, 12
+       rechecks, 8 end of line, 8 cut spacing)
+     - 4 min 45 s
    * - 1
-     - 18
-     - 6 min 22 s
+     - 5
+     - 4 min 35 s
    * - 2
-     - 19
-     - 25 s
+     - 11
+     - 11 s
    * - 3 (guide tiles)
      - 0
-     - 16 s
+     - 3 s
 
 The markers of iterations 0 to 2 lie on the rerouted nets around the
 crossbar (``eco_metal_drc.rpt-1.rpt`` and on), and none is left. Besides the
-53 touched nets the router moved five untouched ones, ``_01293_``,
-``_04688_``, ``_04692_``, ``net2891`` and ``net1064``, to make room: 58 nets
-have new wires, the figure that sign-off's ``frozen`` check also counts
-(``nets_rerouted`` 58). The stage lists them in ``eco_metal_rerouted.txt``.
+53 touched nets the router moved ``net2891`` to make room, so 54 nets have
+new wires, the figure that sign-off's ``frozen`` check also counts
+(``nets_rerouted``). The stage lists them in ``eco_metal_rerouted.txt``. In
+e7 it had moved five untouched nets.
 
 The 195 clock nets with the tree's non-default rule went to the router
 without their rule and got their own wires and rule back afterwards. The
 router moved none of them, the restored wires are byte-identical to the
-base's, and the final DEF holds as many TAPER keywords as the base's
-(1,982), where record e4 lost three quarters of them.
+base's (every opcode and operand of the 195 nets compared), and the final
+DEF holds as many TAPER keywords as the base's (1,982), where record e4
+lost three quarters of them.
 
-t22 is the flow's run: ``make eco-metal-hussar_aar`` in a build folder
-whose base ``make base`` had just written and checked. Its stage took
-769 s (12 min 49 s, on a machine loaded by two other builds), the final
-report 57 s and the GDS about a minute. Its ``6_final.odb`` is
-byte-identical to e7's.
+Why groups 34 and 45
+--------------------
+
+t22 is e7's change made by the flow, ``make eco-metal-hussar_aar`` in a
+build folder whose base ``make base`` had just written and checked. Its
+stage took 769 s (12 min 49 s, on a machine loaded by two other builds),
+and its ``6_final.odb`` is byte-identical to e7's. Its sign-off (s44,
+``--record``) passed, but setup at SS read +6.260 ps against release 1.2's
++6.285 ps, and flat timing +6.2 ps against +6.3 ps. Groups 35 and 42 stand
+in the top rows, under the trunk of the net ``clk`` from the clock port to
+the four partitions' trunks (y 110 to 111 um), and their new wires added
+0.22 fF to that net (10.650 to 10.875 fF)::
+
+    spare_g35_tie_low                      0.00000 -> 0.00015 pF
+    u_hub.u_crossbar.helper_lane1_full     0.00000 -> 0.00014 pF
+    u_hub.u_crossbar.helper_lane1_low_n    0.00000 -> 0.00012 pF
+
+The clock root came 0.4 ps later, and sign-off's port budgets, which count
+from the register nearest the mean clock arrival, moved their reference from
+``u_ring.u_core_port.cfg_clear_color[13]_reg`` to
+``cfg_tolerance[4]_reg``. Groups 34 (272.2, 85.2 um) and 45 (304.2,
+104.6 um) lie south of the trunk. With them (e8) the net ``clk`` keeps its
+10.650 fF exactly, sign-off read +6.311 ps of setup at SS and +7.702 ps of
+hold at FF (s46, ``--only frozen,equiv,slack,clocks``), and flat timing
++6.3 ps. The script's lanes 0 and 1 were moved to these groups.
+
+t23 is the release's top: e8's change made by the flow in the release's
+clean clone.
 
 Sign-off of the change
 ----------------------

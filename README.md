@@ -27,7 +27,7 @@ change of the release, in the crossbar's lane select. The layout change is
 made on release 1.2's routed top (t20) by rewiring 24 spare cells of four
 groups beside the crossbar: no cell is added, removed, resized or moved, and
 the fill, the clock tree, the pins and the outline are release 1.2's
-(record e5_e7_t22). The partition is release 1.2's (r10), unchanged. Both
+(record e5_e8_t23). The partition is release 1.2's (r10), unchanged. Both
 levels give SIGNOFF PASS in `func`, `shift` and `capture`: sign-off runs
 s45 (partition) and s44 (top, with `[frozen]` against the base's top
 database), both `--record`, on the build of this section's figures.
