@@ -523,6 +523,26 @@ with the partitions).
      - 0
      - 0
      - 51027
+   * - t23 release 1.3's top: e8's change made by ``make`` on ``make base``'s base in a clean clone at ``fbfa6c1`` with an empty build folder, byte-identical to e8; sign-off s48 (``--record``) SIGNOFF PASS (record e5_e8_t23)
+     - top
+     - GDS
+     - +6.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 51027
+
+Sign-off runs s41 to s48 of 2026-12-26 are release 1.3's: s41 (``--only``
+frozen, logic, layout, timing and deck checks on e7, all 18 passed), s42
+(``--only rtl`` on release 1.2's top netlist against the 1.3 RTL, SIGNOFF
+FAIL on the four ``in_coverage`` bit-5 registers, as it must), s43 (the
+partition, r10's database with the new bench, SIGNOFF PASS), s44
+(``--record``, top t22, SIGNOFF PASS), s45 (``--record``, partition,
+SIGNOFF PASS), s46 (``--only frozen,equiv,slack,clocks`` on e8), and s47
+and s48 (``--record``, partition and then top t23, SIGNOFF PASS) in the
+release's clean clone at ``fbfa6c1``. Excerpts:
+``excerpts/aar_partition_signoff.txt``, ``excerpts/hussar_aar_signoff.txt``.
 
 Sign-off runs s36 to s40 of 2026-12-26 are release 1.2's: s36
 (``--record``, partition r10, SIGNOFF PASS, at ``590ce46``), s37 (the same

@@ -22,11 +22,11 @@ hussar_aar,core_area_um2,63514
 hussar_aar,die_area_um2,63816.4
 hussar_aar,excepted_endpoints,582
 hussar_aar,exceptions,14
-hussar_aar,hold_slack_ns,0.007607
+hussar_aar,hold_slack_ns,0.007702
 hussar_aar,max_delays_ns,20.45
 hussar_aar,period_ns,1
-hussar_aar,power_mw,147.974
-hussar_aar,setup_slack_ns,0.00626
+hussar_aar,power_mw,147.975
+hussar_aar,setup_slack_ns,0.006311
 hussar_aar,synth_cells,8908
 hussar_aar,timed_endpoints,19956
-hussar_aar,wire_length_um,182602
+hussar_aar,wire_length_um,182730

@@ -54,8 +54,9 @@ make the run fail if some tile's helper lanes would change no word.
      - FAIL, the same 40 errors
    * - a scratch crossbar that drops helper lanes
      - FAIL, 10 split errors
-   * - release 1.3's final netlists (r10 and t22), ``make helper-lanes-sim``
-     - PASS, in 842 s with the Verilator build
+   * - release 1.3's final netlists (r10 and t22, then r10 and t23),
+       ``make helper-lanes-sim``
+     - PASS, in 842 s and 645 s with the Verilator build
 
 The first failure on release 1.2's RTL and netlists::
 

@@ -293,20 +293,24 @@ clean clone.
 Sign-off of the change
 ----------------------
 
-On e7's database (identical to t22's), ``signoff run --only`` with the
-frozen, logic, layout, timing and deck checks passed all 18 that ran::
+e7's database passed every frozen, logic, layout, timing and deck check
+that ran on it (s41, 18 checks). The release's top t23 passed the whole
+sign-off (s48, ``--record``, SIGNOFF PASS, 30 checks passed)::
 
     PASS  frozen       6 of 6 items passed
     PASS  equiv        6 of 6 items passed
     PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
     PASS  routing      5 of 5 items passed
-    PASS  drc          ... ran 258 rules
     PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
 
 ``frozen`` judged against the base's ``6_final.odb`` with ``base_layers``,
 ``pins``, ``pin_order``, ``outline``, ``ports`` and ``clock_tree``, each
 with 0 changes; ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved`` are 0 and ``nets_rerouted`` is 58.
+``cells_moved`` are 0 and ``nets_rerouted`` is 54. ``equiv`` and gate
+simulation compared t23 with the synthesis of the 1.3 RTL, which make
+writes on its own (``files.synth``).
 
 ``rtl`` was run once on release 1.2's top netlist against the 1.3 RTL
 (``-D final=`` the base's folder). It fails on exactly the four registers
@@ -321,39 +325,39 @@ Timing of the changed paths
 ---------------------------
 
 At global route the stage timed every path through a changed net at SS and
-FF: the worst setup slack through a new net was 386 ps at SS, the worst
-hold slack through a touched QN net 10.6 ps at FF, on a scan path to
-``skid_beat[114]_reg/SI``. After extraction ``scripts/eco_paths.tcl`` timed
-the 187 endpoints that the 58 rerouted nets reach, one corner a session,
-on t22 and on the base (ps):
+FF. In t23 the worst setup slack through a new net was 396.2 ps at SS, and
+the worst hold slack through a touched net 13.8 ps at FF, on a scan path
+from a coverage register to ``skid_beat[7]_reg/SI``. After extraction
+``scripts/eco_paths.tcl`` timed the 141 endpoints that t23's 54 rerouted
+nets reach, one corner a session, on t23 and on the base (ps):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - worst setup, base
-     - worst setup, t22
+     - worst setup, t23
      - worst hold, base
-     - worst hold, t22
+     - worst hold, t23
    * - SS
      - 115.2
      - 115.3
      - 31.1
-     - 26.0
+     - 34.7
    * - TT
-     - 244.0
-     - 244.1
+     - 389.6
+     - 389.8
      - 19.2
-     - 19.1
+     - 23.6
    * - FF
-     - 313.1
-     - 313.0
+     - 541.0
+     - 541.3
      - 13.6
-     - 12.1
+     - 14.2
 
-The largest losses are 31.9 ps of setup at SS (to 802 ps) on
-``skid_beat[196]_reg/SI`` and 13.3 ps of hold at SS on
-``skid_beat[232]_reg/SI``, both scan paths from a coverage register whose
+The largest losses are 40.9 ps of setup at SS (to 676.2 ps) on
+``skid_beat[103]_reg/SI`` and 8.8 ps of hold at SS (to 59.0 ps) on
+``main_beat[230]_reg/SI``, both scan paths from a coverage register whose
 QN net was rerouted. The four changed registers:
 
 .. list-table::
@@ -365,39 +369,43 @@ QN net was rerouted. The four changed registers:
      - hold SS
      - hold FF
    * - ``in_coverage[5]``
-     - 260.1 to 260.1
-     - 612.7 to 613.0
-     - 192.8 to 223.3
-     - 98.9 to 110.6
+     - 260.1 to 259.8
+     - 612.7 to 612.8
+     - 192.8 to 223.8
+     - 98.9 to 110.8
    * - ``in_coverage[11]``
-     - 263.3 to 263.5
-     - 612.0 to 612.3
-     - 139.7 to 195.3
-     - 67.5 to 93.2
+     - 263.3 to 263.0
+     - 612.0 to 612.0
+     - 139.7 to 195.9
+     - 67.5 to 93.5
    * - ``in_coverage[17]``
-     - 201.9 to 202.2
-     - 592.2 to 592.3
-     - 136.7 to 167.5
-     - 53.8 to 65.7
+     - 201.9 to 202.0
+     - 592.2 to 592.2
+     - 136.7 to 168.0
+     - 53.8 to 65.9
    * - ``in_coverage[23]``
-     - 115.2 to 115.6
-     - 541.0 to 541.4
-     - 307.0 to 334.4
-     - 155.8 to 177.0
+     - 115.2 to 115.3
+     - 541.0 to 541.3
+     - 307.0 to 334.5
+     - 155.8 to 177.2
 
 Their worst setup paths come from the pick logic, not from the coverage, so
-the new term does not reach them. The whole top's slack at sign-off is in
-the README and the runs table.
+the new term does not reach them. At TT the four registers read 485.8,
+487.1, 454.6 and 389.8 ps of setup and 154.9, 134.4, 106.0 and 237.9 ps of
+hold. The whole top's slack at sign-off is in the README and the runs
+table.
 
 The change's area
 -----------------
 
 .. image:: ../pictures/hussar_aar_eco_helper_lanes.png
 
-x 256 to 296 um, y 96 to 114 um of the top, cells only: the four groups'
-cells in cyan (groups 29, 35, 39 and 42 from left to right and bottom to
-top) and the change's 24 nets in orange, which run down to the partitions'
-bit-5 cone cells at x 270 to 286 um.
+x 256 to 310 um, y 80 to 114 um of t23, cells only: the spare cells in cyan
+and the change's 24 nets in orange. The used groups are 29 (left), 39
+(middle), 45 (right) and 34 (bottom, beside the channel between the tile
+buffers); the nets meet at the partitions' bit-5 cone cells at x 270 to
+286 um, y about 100 um. The trunk of ``clk`` runs along the top rows, above
+them.
 
 Not checked
 -----------

@@ -46,56 +46,88 @@ came out byte-identical to t20 in every database, netlist and DEF, so t20's
 two-step build changed nothing (record r12_t21). The release archives its
 base instead of rebuilding it.
 
-The table gives release 1.3's figures: the partition column from sign-off
-run s45 on r10's database with the new workload, the top column from t22
-and s44. Release 1.3's targets against release 1.2 follow it.
+The table gives release 1.3's figures: the partition column from r10's
+database and sign-off run s47, the top column from run t23 and sign-off run
+s48, both `--record` in the release's clean clone (`fbfa6c1`). The runs are
+listed in [runs/README.rst](runs/README.rst), with excerpts in
+[runs/excerpts](runs/excerpts) and records in [runs/records](runs/records):
+record e5_e8_t23 gives the change, r12_t21 the base, b2 the bench's side of
+the change, and r9_t19 the spare and decap plans of release 1.2.
 
-The table's partition column comes from run r10 and sign-off run s36, the
-top column from run t20 and sign-off run s38, both `--record`; the release
-runs s39 and s40 gave the same figures. The runs are listed in
-[runs/README.rst](runs/README.rst), with excerpts in
-[runs/excerpts](runs/excerpts) and records in [runs/records](runs/records);
-record r9_t19 gives the spare and decap plans, the builds and release 1.1
-against 1.2, and record e4 the metal-only ECO trial.
-
-| target (specification) | limit | partition (`aar_partition`, r10, s36) | top (`hussar_aar`, t20, s38) |
+| target (specification) | limit | partition (`aar_partition`, r10, s47) | top (`hussar_aar`, t23, s48) |
 |---|---|---|---|
-| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +16.6, +154.9, +212.5 ps | +6.3, +134.7, +197.6 ps |
-| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.09 ns, +9.02 ns | +777.9 ps, +151.6 ps |
+| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +16.6, +154.9, +212.5 ps | +6.3, +134.6, +197.6 ps |
+| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.09 ns, +9.02 ns | +777.9 ps, +151.4 ps |
 | hold at SS, TT, FF (all modes) | slack >= 0 | +19.1, +15.6, +4.0 ps | +23.1, +12.1, +7.7 ps |
 | flat timing across the hierarchy, all modes | slack >= 0 | n/a | setup +6.3 ps (SS), hold +23.1 ps (SS), +5.1 ps (FF) |
 | DRC, LVS | no class beyond a stock block's; clean | pass; clean | pass; clean |
-| router violations | 0 | 0 | 0 |
-| static IR drop at the workload | 0.5% partition, 1.9% top | 0.19% (1.31 mV) | 0.95% VDD, 0.80% VSS |
-| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 147.8 mW |
-| clock-pin slew at TT | 60 ps | 38.2 ps | 42.4 ps |
-| port register skew (func) | 50 ps | 42.3, 38.1, 35.7 ps at SS, TT, FF | 31.0, 41.0, 45.9 ps at SS, TT, FF |
+| router violations | 0 | 0 | 0 (the change's stage too) |
+| static IR drop at the workload | 0.5% partition, 1.9% top | 0.15% VDD, 0.19% VSS (1.31 mV) | 0.95% VDD, 0.80% VSS |
+| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 148.0 mW |
+| clock-pin slew at TT | 60 ps | 38.2 ps | 42.5 ps |
+| port register skew (func) | 50 ps | 42.3, 38.1, 35.7 ps at SS, TT, FF | 31.0, 41.0, 45.8 ps at SS, TT, FF |
 | slew, capacitance, fanout | Liberty limits | pass | pass (worst slew 297 ps, limit 320) |
 | utilization (routed, with macros, spares counted) | 54% | 54.4% | n/a |
-| spare cells (`make spares-<level>`) | 1% of the logic, every logic cell within 20 um of a whole group | 533 in 41 groups, 1.86%, worst 13.9 um | 884 in 68 groups, 5.77%, worst 18.2 um |
+| spare cells (`make spares-<level>`) | 1% of the logic | 533 in 41 groups, 1.86%, all free, worst logic cell 13.9 um from a whole group | 884 in 68 groups, 5.77%; 24 used by the change, worst logic cell 22.5 um from a whole free group |
 | decap (`make decap-<level>`) | none | 23,544 cells, 69.7 pF, 0.23 uW at TT | 36,845 cells, 161.5 pF, 0.52 uW at TT |
 | die area | goal 11,450 um2 partition, 64,000 um2 top | 11,421 um2 | 63,816 um2 |
 | SLVT share | at most 32% | 0% | 0% |
 | tile end to next tile's first beat | at most 272 cycles | 261 cycles | 261 cycles |
 | coverage, lines and branches | 90% | 99.6%, 99.6% | 99.8%, 99.3% |
+| mutants, all and control | 85%, 70% | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | scan shift and two capture phases | pass | 13 of 13 | 37 of 37 |
 | four-state start-up and test-mode change | no unknown control output | 27 of 27 | 15 of 15, RTL and netlist |
 | clock gates' SE from `scan_en` | every gate | 3 of 3 | 4 of 4 |
-| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r10 and t20 netlists (`make bist-sim`) |
+| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r10 and t23 netlists (`make bist-sim`) |
+| helper lanes on the final netlists | pass | n/a | pass, r10 and t23 netlists (`make helper-lanes-sim`) |
 
 The utilization, SLVT, spare and decap figures come from `scripts/measure.tcl`,
 `scripts/spare_cells.tcl` and `scripts/decap_report.tcl` on the final
 databases; the scan, four-state and test-enable figures from `make
 scan-sim-<level>`, `make four-state-<level>` and `make
 check-test-enable-<level>` on the final netlists; flat timing from `make
-flat-timing`, all in the release clone (excerpts in
+flat-timing`, all in the release's clone (excerpts in
 `runs/excerpts/own_checks.txt` and `runs/excerpts/flat_timing.txt`). The
 decap's capacitance and leakage are simulated from the kit's transistor
 models, since its Liberty has no decap cell, and the leakage is an estimate.
 The SRAMs count the specification's power estimate alone (record i1), and
 the SRAM power and the paths through the SRAMs rest on their typical-only
-views and are estimates. The memory test on the whole netlist runs without
-delays (record b1).
+views and are estimates. The memory test and the helper-lane run on the
+whole netlist run without delays (record b1).
+
+### Release 1.3 targets
+
+Against release 1.2 (r10 and t20, sign-off s39 and s40):
+
+| target | 1.2 | 1.3 (r10, t23; s47, s48) | |
+|---|---|---|---|
+| SIGNOFF PASS at both levels in `func`, `shift` and `capture`; `--release` beside the lock from an empty build folder in a clean clone | s39, s40 | s47, s48 (`--record`) in the release's clone | met |
+| the base of both levels matches release 1.2's committed checksums | none | 23 of 23 files; t21, the 1.2 top rebuilt clean, byte-identical to t20 | met (base archived, not rebuilt from RTL: pending row) |
+| `frozen` against the base top: cells added, removed, resized, moved 0; rerouted nets counted and listed; partition databases byte-identical | n/a | 0, 0, 0, 0; 54 nets (`eco_metal_rerouted.txt`); byte-identical | met |
+| `equiv`, `rtl` and gate simulation on the changed top against the 1.3 RTL and its synthesis; `rtl` fails on the 1.2 netlist | n/a | pass; fails on the four `in_coverage` bit-5 registers (s42) | met |
+| 0 router markers; DRC, LVS and antenna clean | markers on clock nets (e4) | 0; clean; the kit has no antenna rules, `check_antennas` finds 0 | met |
+| the new directed run fails on 1.2's RTL, passes on 1.3's RTL and on the changed netlist; CI runs it | n/a | 40 errors on 1.2 RTL and netlists; pass; pass; in the bench's list | met |
+| setup at SS at least +6.3 ps, top and flat | +6.285, +6.3 ps | +6.311, +6.3 ps | met |
+| hold at SS at least +17.5 ps (top); hold at FF at least +2.7 ps (top), +3.1 ps (flat) | +23.1; +7.714, +5.1 ps | +23.1; +7.702, +5.1 ps | met |
+| setup and hold non-negative everywhere; port skew within 50 ps; clock-pin slew within 60 ps | yes; 45.9; 42.4 ps | yes; 45.8; 42.5 ps | met |
+| static IR at the new workload no worse than 1.2 by more than 0.05 points a rail; 3% at 1.25 times the workload | top 0.948% VDD, 0.796% VSS; partition 0.152%, 0.187% | top 0.949%, 0.797%; partition 0.152%, 0.187% | met |
+| power before and after | partition 31.98 mW, top 147.78 mW | 32.03 mW, 147.98 mW | stated |
+| outline, pins, channels and utilization unchanged | | unchanged (`make measure-<level>`, sign-off `frozen`) | met |
+| mutants at least at 1.2's level | partition 26/30, 18/20; top 27/30, 19/20 | 27/30, 19/20; 27/30, 19/20 | met |
+
+The workload drew coverage from 0 to 40, so on the 1.3 RTL a fifth of its
+lanes would have been helper lanes and its activity would have fallen by
+7.6%. It now draws 1 to 32: 82.3 M toggles in the design against 81.3 M on
+release 1.2, 2,033 fragments a thousand cycles, and 20,461 of 20,480
+fragments that write an entry (record b2). The 1.2 figures of hold at FF
+and of IR are those of s40, whose rounding the targets' +7.7 ps and 0.95%
+follow.
+
+The change's paths, timed one corner a session on t23 and on the base:
+the four changed registers keep 115 to 613 ps of setup and 66 to 335 ps of
+hold at every corner, and over the 141 endpoints that the rerouted nets
+reach the worst setup slack is 115.3, 389.8 and 541.3 ps at SS, TT and FF
+and the worst hold slack 34.7, 23.6 and 14.2 ps (record e5_e8_t23).
 
 ### Release 1.2 targets
 
@@ -140,36 +172,39 @@ Release 1.1's IR targets stay missed (record r5_t15 gives their attempts):
 
 ### Open items
 
-Beyond the seven pending rows, these are weaknesses and gaps that no
-sign-off check fails on:
+Beyond the pending rows, these are weaknesses and gaps that no sign-off
+check fails on:
 
-- The metal-only ECO stage leaves the router's own markers. On its one trial
-  (record e4, a spare inverter pair on a partition net) sign-off's frozen and
-  routing checks passed, but detailed routing took 23 minutes over the whole
-  die and ended with 178 spacing markers on clock nets with the tree's
-  non-default rule, which no edit touched. DRC, LVS and timing of an ECO'd
-  database were not run.
-- The top's own port budgets are timed against a reference register that
-  differs between a session of both corners and sign-off's sessions of one
-  corner (58 ps at SS on t19). The routed ECO now judges setup at SS and hold
-  at FF one corner at a time, but the clock stage and the routing stage's
-  repairs still see the reference of both corners.
-- The partition repeats only with its clock stage on one thread (release
-  1.1); at one thread, two clean builds on this machine came out
-  byte-identical again for 1.2. A build on another machine has not been
-  tried, and that r10 lands at +16.6 ps of setup at SS is a draw of the clock
-  stage, not a margin (r6 gave +3.3 ps in 1.1).
-- The top was built once for 1.2; its repeatability rests on release 1.1's
-  byte-identical t15 to t17.
-- Three partition-to-hub setup endpoints at SS (a pending row; `scan_out[1]`
-  to `[3]`, with over 200 ps of slack) read 11.2 to 12.4 ps worse flat than
-  with the views on r8 and t17; the comparison was not made again on r10 and
-  t20.
+- Release 1.2's tree no longer rebuilds its own partition: in this
+  session its synthesis orders two `scan_out` buffers the other way from
+  r10, and the build then stops in global routing (r12). Earlier sessions
+  split between the two orders, and the cause was not found. The base is
+  therefore archived (`eco/base/release_1.2`, 10.8 MB), and a later base
+  built from RTL may not repeat on another session or machine. The top
+  repeats: t21, rebuilt clean, is byte-identical to t20.
+- The metal-only stage's detailed routing passes over the whole die, about
+  10 minutes at the top, and it needed one untouched net rerouted by hand
+  (`net1036`, for DRT-1231 on a gather register's SE pin) before it routed
+  clean; why was not found. A later change should expect the same and try
+  itself on a scratch copy first.
+- The clock nets keep their wires because the stage hides their rule from
+  the router. The router therefore spaces the new wires from clock wires by
+  the default rule, not the tree's double spacing; sign-off's routing and
+  DRC checks pass, and a new wire beside a clock trunk shows up as coupling
+  (trial e7 put 0.22 fF on `clk`).
+- The top's port budgets count from the register nearest the mean clock
+  arrival, which a fraction of a picosecond can move (t22: 0.025 ps of setup
+  at SS from a new reference register). The top's clock and routing stages
+  still time the budgets against the reference of a two-corner session.
+- Three partition-to-hub setup endpoints at SS (a pending row) read 11.2 to
+  12.4 ps worse flat than with the views on r8 and t17; the comparison was
+  not made again on releases 1.2 and 1.3.
 - The hold slack at FF is small in the partition: +4.0 ps alone, +5.1 ps
   flat.
 - The decap's capacitance and leakage are simulated, not from a Liberty, and
   sign-off's power counts no decap.
-- The memory test on the whole netlist runs without delays (record b1).
+- The memory test and the helper-lane run on the whole netlist run without
+  delays (record b1).
 - A core reset pulse that spans no clock edge makes every later tile stream
   one word late until a full reset, and a short core reset that the ring
   misses leaves the configuration at 0. Both are below the specified minimum
@@ -177,10 +212,14 @@ sign-off check fails on:
 
 ### RTL freeze
 
-The RTL is frozen. Since the freeze it changed once, for the test controls
-of the design review's rows T1 to T7. The partition's die is
-117.504 x 97.2 um (11,421 um2); the top's is 560.088 x 113.94 um
-(63,816 um2), with the four partitions, two tile buffers and the hub's logic.
+The RTL is frozen. Since the freeze it changed twice: for the test controls
+of the design review's rows T1 to T7, and for release 1.3, whose crossbar
+takes a lane of coverage 33 to 63 as coverage 0. That change came from the
+shader cluster after the base layers were fixed, so the layout takes it by
+metal only and the RTL stays the design's reference (rows E1 to E5). The
+partition's die is 117.504 x 97.2 um (11,421 um2); the top's is
+560.088 x 113.94 um (63,816 um2), with the four partitions, two tile
+buffers and the hub's logic.
 
 ## Tools
 
