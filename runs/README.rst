@@ -541,8 +541,17 @@ partition, r10's database with the new bench, SIGNOFF PASS), s44
 (``--record``, top t22, SIGNOFF PASS), s45 (``--record``, partition,
 SIGNOFF PASS), s46 (``--only frozen,equiv,slack,clocks`` on e8), and s47
 and s48 (``--record``, partition and then top t23, SIGNOFF PASS) in the
-release's clean clone at ``fbfa6c1``. Excerpts:
-``excerpts/aar_partition_signoff.txt``, ``excerpts/hussar_aar_signoff.txt``.
+release's clean clone at ``fbfa6c1``. At the release commit ``393709d`` in
+the same clone s49 (``--release``, partition) passed. A make with ``-B``,
+started there for the excerpts' measurements, then wrote the base again and
+began the top's change again after deleting t23's database, so s50
+(``--release``, top) was stopped and is void. With the top's SPEF and GDS
+removed, make wrote t23 again at ``393709d``, byte-identical to the first
+t23 and to e8; the partition's GDS and SPEF had been written again with new
+time stamps only. s51 and s52 are
+the release runs on that build (``--release``, partition and then top).
+Excerpts: ``excerpts/aar_partition_signoff.txt``,
+``excerpts/hussar_aar_signoff.txt`` and ``excerpts/release.txt``.
 
 Sign-off runs s36 to s40 of 2026-12-26 are release 1.2's: s36
 (``--record``, partition r10, SIGNOFF PASS, at ``590ce46``), s37 (the same

@@ -8,16 +8,17 @@ This folder holds the views of ``aar_partition`` for chip integration: layout, a
 Origin
 ------
 
-================  =======================================================================
+================  ===========================================================================================================
 item              value
-================  =======================================================================
-commit            eab52858fa738309152a36962e555138474323d5
+================  ===========================================================================================================
+commit            393709d632a756024a0b4362dce5aa0012ad06f7
+base layers       release 1.2 at commit eab52858fa738309152a36962e555138474323d5, checked against eco/base/release_1.2.sha256
 flow run          r10
-final database    build/aar_partition/6_final.odb, written 2026-12-26 06:47
-sign-off run      build/signoff/aar_partition, s39
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 09:01, report written 2026-12-26 09:07
-hand-off written  2026-12-26 09:26
-================  =======================================================================
+final database    build/aar_partition/6_final.odb, written 2026-12-26 12:50
+sign-off run      build/signoff/aar_partition, s51
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 14:12, report written 2026-12-26 14:19
+hand-off written  2026-12-26 14:39
+================  ===========================================================================================================
 
 Files
 -----
@@ -96,13 +97,13 @@ Static drop at 1.25 times the workload power, from an ``analyze_power_grid`` run
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
 ===  ===================  ===========  ============  ======  ===================
 VDD  0.152                0.190        1.33          1.2495  22 pin shapes on M7
-VSS  0.187                0.233        1.63          1.2495  22 pin shapes on M7
+VSS  0.187                0.233        1.63          1.2502  22 pin shapes on M7
 ===  ===================  ===========  ============  ======  ===================
 
 Power-virus activity
 --------------------
 
-The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1, with the level as ``dut.u_partition_0`` of ``hussar_aar_tb``), counted from 0 ns to the end of the run (11288 ns counted), at 31.98 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
+The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1, with the level as ``dut.u_partition_0`` of ``hussar_aar_tb``), counted from 0 ns to the end of the run (11288 ns counted), at 32.03 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
 
 Notes
 -----

@@ -8,16 +8,17 @@ This folder holds the views of ``hussar_aar`` for chip integration: layout, abst
 Origin
 ------
 
-================  =======================================================================
+================  ===========================================================================================================
 item              value
-================  =======================================================================
-commit            eab52858fa738309152a36962e555138474323d5
-flow run          t20
-final database    build/hussar_aar/6_final.odb, written 2026-12-26 08:45
-sign-off run      build/signoff/hussar_aar, s40
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 09:07, report written 2026-12-26 09:19
-hand-off written  2026-12-26 09:26
-================  =======================================================================
+================  ===========================================================================================================
+commit            393709d632a756024a0b4362dce5aa0012ad06f7
+base layers       release 1.2 at commit eab52858fa738309152a36962e555138474323d5, checked against eco/base/release_1.2.sha256
+flow run          t23
+final database    build/hussar_aar/6_final.odb, written 2026-12-26 14:10
+sign-off run      build/signoff/hussar_aar, s52
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 14:19, report written 2026-12-26 14:31
+hand-off written  2026-12-26 14:39
+================  ===========================================================================================================
 
 Files
 -----
@@ -77,14 +78,14 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 func     SS      6.3        0.0        0             23.1      0.0       0            6.3             23.1
-func     TT      134.7      0.0        0             12.1      0.0       0            134.7           12.1
+func     TT      134.6      0.0        0             12.1      0.0       0            134.6           12.1
 func     FF      197.6      0.0        0             7.7       0.0       0            197.6           7.7
 shift    SS      777.9      0.0        0             23.1      0.0       0            777.9           23.1
 shift    TT      845.2      0.0        0             12.1      0.0       0            845.1           12.1
 shift    FF      873.0      0.0        0             7.7       0.0       0            873.0           7.7
-capture  SS      151.6      0.0        0             23.1      0.0       0            151.6           23.1
-capture  TT      385.8      0.0        0             12.1      0.0       0            385.8           12.1
-capture  FF      506.1      0.0        0             7.7       0.0       0            506.1           7.7
+capture  SS      151.4      0.0        0             23.1      0.0       0            151.4           23.1
+capture  TT      385.6      0.0        0             12.1      0.0       0            385.6           12.1
+capture  FF      505.9      0.0        0             7.7       0.0       0            505.9           7.7
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
@@ -95,14 +96,14 @@ Static drop at 1.25 times the workload power, from an ``analyze_power_grid`` run
 ===  ===================  ===========  ============  ======  =============================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
 ===  ===================  ===========  ============  ======  =============================
-VDD  0.948                1.183        8.28          1.2483  264 bump points of 2 um on M9
-VSS  0.796                0.993        6.95          1.2477  264 bump points of 2 um on M9
+VDD  0.949                1.185        8.29          1.2482  264 bump points of 2 um on M9
+VSS  0.797                0.994        6.96          1.2477  264 bump points of 2 um on M9
 ===  ===================  ===========  ============  ======  =============================
 
 Power-virus activity
 --------------------
 
-The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 147.78 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
+The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 147.98 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
 
 Notes
 -----

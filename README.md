@@ -28,9 +28,8 @@ made on release 1.2's routed top (t20) by rewiring 24 spare cells of four
 groups beside the crossbar: no cell is added, removed, resized or moved, and
 the fill, the clock tree, the pins and the outline are release 1.2's
 (record e5_e8_t23). The partition is release 1.2's (r10), unchanged. Both
-levels give SIGNOFF PASS in `func`, `shift` and `capture`: sign-off runs
-s45 (partition) and s44 (top, with `[frozen]` against the base's top
-database), both `--record`, on the build of this section's figures.
+levels give SIGNOFF PASS in `func`, `shift` and `capture` (release runs
+below), the top with `[frozen]` against the base's top database.
 
 **The base.** `make base` takes release 1.2's final databases from the
 archive in `eco/base/release_1.2` (runs r10 and t20, built at `eab5285`),
@@ -46,9 +45,26 @@ came out byte-identical to t20 in every database, netlist and DEF, so t20's
 two-step build changed nothing (record r12_t21). The release archives its
 base instead of rebuilding it.
 
+**How release 1.3 was built.** A clean clone at `fbfa6c1` with an empty
+build folder ran `make final` (the base, the change and both GDS files), the
+1.3 synthesis and the SRAM views. The top's change (t23) came out
+byte-identical to its scratch trial e8, and the partition's databases,
+netlists and views byte-identical to r10's. Sign-off runs s47 and s48
+(`--record`) passed there, and their figures were committed as the release
+commit `393709d`, which changes no stage input: make there rebuilt nothing.
+`signoff run --release` then gave SIGNOFF PASS at both levels, s51
+(partition) and s52 (top), in that clone beside the locked limits. Before
+them a make with `-B` in the clone wrote the base again and deleted t23's
+database, so the first top release run (s50) was stopped; with the top's
+SPEF and GDS removed, make wrote t23 again, byte-identical (runs table). The
+repository holds no tag: the release is named by its commit. `make handoff`
+wrote both levels' hand-off folders from s51 and s52
+([runs/handoff](runs/handoff)).
+
 The table gives release 1.3's figures: the partition column from r10's
 database and sign-off run s47, the top column from run t23 and sign-off run
-s48, both `--record` in the release's clean clone (`fbfa6c1`). The runs are
+s48, both `--record` in the release's clean clone (`fbfa6c1`); the release
+runs s51 and s52 gave the same figures. The runs are
 listed in [runs/README.rst](runs/README.rst), with excerpts in
 [runs/excerpts](runs/excerpts) and records in [runs/records](runs/records):
 record e5_e8_t23 gives the change, r12_t21 the base, b2 the bench's side of
@@ -101,7 +117,7 @@ Against release 1.2 (r10 and t20, sign-off s39 and s40):
 
 | target | 1.2 | 1.3 (r10, t23; s47, s48) | |
 |---|---|---|---|
-| SIGNOFF PASS at both levels in `func`, `shift` and `capture`; `--release` beside the lock from an empty build folder in a clean clone | s39, s40 | s47, s48 (`--record`) in the release's clone | met |
+| SIGNOFF PASS at both levels in `func`, `shift` and `capture`; `--release` beside the lock from an empty build folder in a clean clone | s39, s40 | s47, s48 (`--record`); s51, s52 (`--release`) at `393709d` | met |
 | the base of both levels matches release 1.2's committed checksums | none | 23 of 23 files; t21, the 1.2 top rebuilt clean, byte-identical to t20 | met (base archived, not rebuilt from RTL: pending row) |
 | `frozen` against the base top: cells added, removed, resized, moved 0; rerouted nets counted and listed; partition databases byte-identical | n/a | 0, 0, 0, 0; 54 nets (`eco_metal_rerouted.txt`); byte-identical | met |
 | `equiv`, `rtl` and gate simulation on the changed top against the 1.3 RTL and its synthesis; `rtl` fails on the 1.2 netlist | n/a | pass; fails on the four `in_coverage` bit-5 registers (s42) | met |
@@ -110,7 +126,7 @@ Against release 1.2 (r10 and t20, sign-off s39 and s40):
 | setup at SS at least +6.3 ps, top and flat | +6.285, +6.3 ps | +6.311, +6.3 ps | met |
 | hold at SS at least +17.5 ps (top); hold at FF at least +2.7 ps (top), +3.1 ps (flat) | +23.1; +7.714, +5.1 ps | +23.1; +7.702, +5.1 ps | met |
 | setup and hold non-negative everywhere; port skew within 50 ps; clock-pin slew within 60 ps | yes; 45.9; 42.4 ps | yes; 45.8; 42.5 ps | met |
-| static IR at the new workload no worse than 1.2 by more than 0.05 points a rail; 3% at 1.25 times the workload | top 0.948% VDD, 0.796% VSS; partition 0.152%, 0.187% | top 0.949%, 0.797%; partition 0.152%, 0.187% | met |
+| static IR at the new workload no worse than 1.2 by more than 0.05 points a rail; 3% at 1.25 times the workload | top 0.948% VDD, 0.796% VSS; partition 0.152%, 0.187%; 1.37% and 1.23% at 1.25 times | top 0.949%, 0.797%; partition 0.152%, 0.187%; 1.375% and 1.228% at 1.25 times (`make handoff`) | met |
 | power before and after | partition 31.98 mW, top 147.78 mW | 32.03 mW, 147.98 mW | stated |
 | outline, pins, channels and utilization unchanged | | unchanged (`make measure-<level>`, sign-off `frozen`) | met |
 | mutants at least at 1.2's level | partition 26/30, 18/20; top 27/30, 19/20 | 27/30, 19/20; 27/30, 19/20 | met |
@@ -283,7 +299,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the partition through placement with `signoff run --early`
+at both levels (the top's bench runs include `helper_lanes`), the partition through placement with `signoff run --early`
 and the floorplan check (and shows that check failing on a deliberately
 broken database and on a spare flop wired into the logic), the partition's unit bench from zeros, ones and random
 starts, and the top's synthesis with `signoff run --early` on its netlist.
