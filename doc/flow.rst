@@ -474,7 +474,9 @@ scripts and thread counts, and stops unless each of the 23 files matches
 ``FINAL=eco`` the partition's final set and views are the base's, copied
 unchanged, and the top's final set is written by the change.
 ``make FINAL=stages ...`` builds both levels from the tree's sources through
-every stage instead, as for a new base.
+every stage instead, as for a new base. Never run make with ``-B`` in such a
+build: it writes the base again and starts the change again, which first
+deletes the top's final database.
 
 The databases are archived rather than rebuilt because the base release's
 tree does not rebuild them on every machine: ``make base-rebuild`` builds

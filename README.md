@@ -29,7 +29,13 @@ groups beside the crossbar: no cell is added, removed, resized or moved, and
 the fill, the clock tree, the pins and the outline are release 1.2's
 (record e5_e8_t23). The partition is release 1.2's (r10), unchanged. Both
 levels give SIGNOFF PASS in `func`, `shift` and `capture` (release runs
-below), the top with `[frozen]` against the base's top database.
+below), the top with `[frozen]` against the base's top database. Every
+target of release 1.3 is met. Eight of the project's own rows stand in
+`signoff/pending`, which sign-off does not judge: release 1.1's five (IR and
+a view comparison), release 1.2's two (setup at SS +6.3 ps on the top and
+flat, under release 1.0's +10.8 and +11.0 ps), both carried forward, and a
+new one: the base's databases come from release 1.2's archive, not from a
+rebuild of its RTL.
 
 **The base.** `make base` takes release 1.2's final databases from the
 archive in `eco/base/release_1.2` (runs r10 and t20, built at `eab5285`),
@@ -56,7 +62,8 @@ commit `393709d`, which changes no stage input: make there rebuilt nothing.
 (partition) and s52 (top), in that clone beside the locked limits. Before
 them a make with `-B` in the clone wrote the base again and deleted t23's
 database, so the first top release run (s50) was stopped; with the top's
-SPEF and GDS removed, make wrote t23 again, byte-identical (runs table). The
+SPEF and GDS removed, make wrote t23 again, byte-identical (runs table), so
+the own checks, run on the first t23, stand. The
 repository holds no tag: the release is named by its commit. `make handoff`
 wrote both levels' hand-off folders from s51 and s52
 ([runs/handoff](runs/handoff)).
