@@ -288,7 +288,10 @@ hold at FF (s46, ``--only frozen,equiv,slack,clocks``), and flat timing
 +6.3 ps. The script's lanes 0 and 1 were moved to these groups.
 
 t23 is the release's top: e8's change made by the flow in the release's
-clean clone.
+clean clone at ``fbfa6c1``, byte-identical to e8. Its stage took 661 s
+(detailed routing 624 s), the final report 33 s and the GDS about a minute.
+After a ``make -B`` there had deleted its database, make wrote it again in
+677 s, byte-identical.
 
 Sign-off of the change
 ----------------------

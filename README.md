@@ -66,7 +66,8 @@ SPEF and GDS removed, make wrote t23 again, byte-identical (runs table), so
 the own checks, run on the first t23, stand. The
 repository holds no tag: the release is named by its commit. `make handoff`
 wrote both levels' hand-off folders from s51 and s52
-([runs/handoff](runs/handoff)).
+([runs/handoff](runs/handoff)). `.ci/run` passed, 12 of 12 steps, on a
+clean clone at `14bcfaa` with an empty HOME, and on one at `fbfa6c1`.
 
 The table gives release 1.3's figures: the partition column from r10's
 database and sign-off run s47, the top column from run t23 and sign-off run
