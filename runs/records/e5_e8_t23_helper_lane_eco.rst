@@ -410,6 +410,24 @@ buffers); the nets meet at the partitions' bit-5 cone cells at x 270 to
 286 um, y about 100 um. The trunk of ``clk`` runs along the top rows, above
 them.
 
+Checks seen to fail
+-------------------
+
+The stage's marker check was run once with the router stopped after
+iteration 0 (trial e9, a scratch copy of the settings with
+``eco_metal_end_iteration`` 0, e8's change). It wrote no database::
+
+    eco_metal: detailed routing took 280 s and left 165 markers, 77 of them shorts (301 s)
+    eco_metal: FAIL the router left 165 markers (77 shorts) in .../eco_metal_drc.rpt, so nothing is written
+
+The spare check's new rule was run once on a copy of t23 whose
+``spare_g39_inv_1`` output had been taken off its net::
+
+    spare_cells: FAIL 1 spare pins are open or half wired
+    spare_cells:   spare_g39_inv_1/A on u_hub.u_crossbar.helper_lane2_full, but spare_g39_inv_1 drives nothing
+
+The base check's failure is in record r12_t21.
+
 Not checked
 -----------
 
