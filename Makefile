@@ -66,9 +66,9 @@ place.inputs = build/$(1)/2_floorplan.odb flow/stages/3_place.tcl $(filter-out f
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(clock_settings.$(1)) $(flow_lib) \
+cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(clock_settings.$(1)) $(flow_lib) flow/stages/port_hold.tcl \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) \
+route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) flow/stages/port_hold.tcl $(wildcard flow/$(1)/route_constraints.tcl) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) flow/$(1)/eco.tcl \
   flow/stages/eco_swaps.tcl flow/stages/5_eco_corner.tcl
@@ -78,6 +78,7 @@ gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
   $(sort $(wildcard constraints/aar_partition/*.sdc))
 
+.PHONY: synth-probe synth-sums
 .PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing signoff bist-sim helper-lanes-sim handoff FORCE
 all: final
 
@@ -133,9 +134,33 @@ build/hussar_aar/.inputs/floorplan.sha build/hussar_aar/.inputs/place.sha \
 build/hussar_aar/.inputs/gds.sha: build/aar_partition/6_final.gds
 
 # Synthesis
+# SYNTH_VARIANT=swap or shuffle turns the partition's netlist into a routing
+# trial's variant (scripts/netlist_variant.py), for a scratch clone only.
+SYNTH_VARIANT :=
 build/%/1_synth.v: build/%/.inputs/synth.sha
 	@echo "synth: $*"
 	LEVEL=$* timeout 2h $(YOSYS) -q -l build/$*/1_synth.log -c flow/stages/1_synth.tcl
+	$(if $(and $(SYNTH_VARIANT),$(filter aar_partition,$*)),scripts/netlist_variant.py $(SYNTH_VARIANT) $@ $@)
+
+# Synthesis repeat check, session probe and netlist checksums
+# synth-check synthesizes into a folder of its own, so that no stamp skips Yosys.
+synth-check-%: FORCE
+	scripts/synth_check.sh $*
+
+synth-probe: FORCE
+	scripts/synth_probe.sh
+
+synth-sums: FORCE
+	for level in $(LEVELS); do \
+	  rm -rf build/synth_sums/$$level && mkdir -p build/synth_sums/$$level && \
+	  SYNTH_OUT=build/synth_sums/$$level LEVEL=$$level timeout 1h $(YOSYS) -q \
+	    -l build/synth_sums/$$level/1_synth.log -c flow/stages/1_synth.tcl >/dev/null || exit 1; \
+	done
+	{ echo "# Checksums of the synthesized netlists, one a line: sha256 and the path under build/."; \
+	  echo "# Written by make synth-sums from a synthesis of this tree's RTL; checked by scripts/synth_check.sh."; \
+	  for level in $(LEVELS); do \
+	    echo "$$(sha256sum build/synth_sums/$$level/1_synth.v | cut -d' ' -f1)  $$level/1_synth.v"; \
+	  done; } > flow/netlists.sha256
 
 # Each openroad stage runs a copy of its script, which openroad reads as it
 # goes, so that the checkout can be edited during a run.
@@ -159,28 +184,46 @@ build/%/3_place.odb: build/%/.inputs/place.sha
 	mkdir -p build/$*/.run && cp flow/stages/3_place.tcl build/$*/.run/
 	LEVEL=$* timeout 2h $(call stage_openroad,$*) build/$*/.run/3_place.tcl 2>&1 | tee build/$*/3_place.log
 
+# Port hold in sessions of one corner
+# The port budgets' reference register is chosen for the corners that a
+# session loads, and sign-off loads one. SS repairs first, then FF, and a
+# second SS session shortens or takes back the FF session's cells that leave
+# too little setup at SS. Arguments: level, stage, database prefix, output
+# database, threads.
+port_hold = \
+  LEVEL=$(1) STAGE=$(2) CORNER=ss STEP=repair IN=$(3)_1 OUT=$(3)_2 timeout 1h openroad -exit -no_init \
+    -threads $(5) build/$(1)/.run/port_hold.tcl 2>&1 | tee build/$(1)/$(3)_hold_ss.log; \
+  LEVEL=$(1) STAGE=$(2) CORNER=ff STEP=repair IN=$(3)_2 OUT=$(3)_3 timeout 1h openroad -exit -no_init \
+    -threads $(5) build/$(1)/.run/port_hold.tcl 2>&1 | tee build/$(1)/$(3)_hold_ff.log; \
+  LEVEL=$(1) STAGE=$(2) CORNER=ss STEP=recover IN=$(3)_3 OUT=$(4) CELLS=$(3)_3_added.txt timeout 1h \
+    openroad -exit -no_init -threads $(5) build/$(1)/.run/port_hold.tcl 2>&1 | tee build/$(1)/$(3)_hold_ss_recover.log
+
 # Clock tree and repair
 build/%/4_cts.odb: build/%/.inputs/cts.sha
-	mkdir -p build/$*/.run && cp $(cts_script.$*) build/$*/.run/4_cts.tcl
+	mkdir -p build/$*/.run && cp $(cts_script.$*) build/$*/.run/4_cts.tcl && cp flow/stages/port_hold.tcl build/$*/.run/
 	LEVEL=$* timeout 2h openroad -exit -no_init -threads $(cts_threads.$*) build/$*/.run/4_cts.tcl 2>&1 | tee build/$*/4_cts.log
+	$(call port_hold,$*,cts,4_cts,4_cts,$(cts_threads.$*))
 
 # Global and detailed routing
 build/%/5_route.odb: build/%/.inputs/route.sha
-	mkdir -p build/$*/.run && cp $(route_script.$*) build/$*/.run/5_route.tcl
-	LEVEL=$* timeout 4h openroad -exit -no_init -threads $(route_threads.$*) build/$*/.run/5_route.tcl 2>&1 | tee build/$*/5_route.log
+	mkdir -p build/$*/.run && cp $(route_script.$*) build/$*/.run/5_route.tcl && cp flow/stages/port_hold.tcl build/$*/.run/
+	LEVEL=$* PHASE=global timeout 2h openroad -exit -no_init -threads $(route_threads.$*) build/$*/.run/5_route.tcl 2>&1 \
+	  | tee build/$*/5_route_global.log
+	$(call port_hold,$*,route,5_1_grt,5_1_grt_4,$(route_threads.$*))
+	LEVEL=$* PHASE=detail timeout 4h openroad -exit -no_init -threads $(route_threads.$*) build/$*/.run/5_route.tcl 2>&1 \
+	  | tee build/$*/5_route.log
 
 # Timing ECO on the routed database
-# The swaps are chosen in one session and applied in a second one. A level
-# that lists corners here chooses more swaps in a session of each corner,
-# as sign-off times them.
-eco_corners.hussar_aar := ss ff
+# The swaps are chosen in a session of both corners, then in sessions of one
+# corner each (SS, FF and SS again), as sign-off times them, and applied in a
+# last session.
 build/%/5_eco.odb: build/%/.inputs/eco.sha
 	mkdir -p build/$*/.run && cp flow/stages/5_eco.tcl flow/stages/5_eco_corner.tcl build/$*/.run/
 	LEVEL=$* PHASE=find timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco.log
-	for corner in $(eco_corners.$*); do \
-	  LEVEL=$* CORNER=$$corner timeout 1h openroad -exit -no_init -threads $(ROUTE_THREADS) \
-	    build/$*/.run/5_eco_corner.tcl 2>&1 | tee build/$*/5_eco_$$corner.log; \
+	for session in ss:choose ff:choose ss:recover; do \
+	  LEVEL=$* CORNER=$${session%:*} STEP=$${session#*:} timeout 1h openroad -exit -no_init -threads $(ROUTE_THREADS) \
+	    build/$*/.run/5_eco_corner.tcl 2>&1 | tee build/$*/5_eco_$${session/:/_}.log; \
 	done
 	LEVEL=$* PHASE=apply timeout 1h $(call stage_openroad,$*) build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco_apply.log
 
@@ -198,121 +241,36 @@ eco-trial-%: FORCE
 	LEVEL=$* BASE=$(BASE) CHANGES=$(CHANGES) OUT=$(OUT) timeout 3h \
 	  openroad -exit -no_init -threads $(ECO_METAL_THREADS) $(OUT)/.run/eco_metal.tcl 2>&1 | tee $(OUT)/eco_metal.log
 
-# Base of a metal-only release
-# Release 1.3 changes the top by metal only, on release 1.2's layout. Its
-# base is not built from this tree, whose RTL carries the change. The final
-# databases of release 1.2 (runs r10 and t20 at eab5285) are archived in
-# BASE_ARCHIVE with the files that can't be written from a database (the
-# partition's synthesis and both levels' scan chains). make unpacks them into
-# release 1.2's own tree, taken from git into build/base/tree, writes their
-# netlists, DEF, SPEF, GDS and the partition's views with that tree's scripts
-# and thread counts, and stops unless every file matches the checksums of
-# release 1.2 in BASE_SUMS. SPEF and GDS are compared without their time
-# stamps (scripts/base_sums.py).
-BASE_COMMIT := eab52858fa738309152a36962e555138474323d5
-BASE_ARCHIVE := eco/base/release_1.2
-BASE_SUMS := eco/base/release_1.2.sha256
-BASE_TREE := build/base/tree
-BASE_BUILD := $(BASE_TREE)/build
-base_archive := $(sort $(wildcard $(BASE_ARCHIVE)/*.xz))
-base_openroad = cd $(BASE_TREE) && LEVEL=$(1) timeout 1h openroad -exit -no_init -threads $(2)
-
-# Files of the base that each level's final set takes unchanged
+# Base of the next metal-only change
+# A release's final databases, netlists, DEF, SPEF, GDS and views are the base
+# of its next metal-only change. base-sums writes their checksums from a
+# build, and base-check compares a build with them after the session's
+# synthesis order probe (scripts/synth_probe.sh). SPEF and GDS are compared
+# without their time stamps (scripts/base_sums.py). base-archive packs the
+# files that no later stage writes from a database.
+BASE_SUMS := eco/base/release_1.4.sha256
+BASE_ARCHIVE := eco/base/release_1.4
 base_files.aar_partition := 1_synth.v 1_synth_ports.v scan_chains.txt \
   6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.spef 6_final.gds \
   aar_partition.lef $(foreach corner,$(VIEW_CORNERS),aar_partition_$(corner).lib aar_partition_$(corner).latency)
-base_files.hussar_aar := scan_chains.txt
+base_files.hussar_aar := 1_synth.v 1_synth_ports.v scan_chains.txt \
+  6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.spef 6_final.gds
+base_files := $(foreach level,$(LEVELS),$(addprefix $(level)/,$(base_files.$(level))))
+archived_files := $(foreach level,$(LEVELS),$(level)/1_synth.v $(level)/scan_chains.txt $(level)/6_final.odb)
 
-build/base/commit: FORCE
-	@mkdir -p build/base
-	@if [[ ! -f $@ || "$$(<$@)" != "$(BASE_COMMIT)" ]]; then echo "$(BASE_COMMIT)" > $@; echo "base: commit $(BASE_COMMIT)"; fi
+.PHONY: base-sums base-check base-archive
+base-sums: $(addprefix build/,$(base_files))
+	scripts/base_sums.py write build $(base_files) > $(BASE_SUMS)
 
-$(BASE_TREE)/Makefile: build/base/commit
-	rm -rf $(BASE_TREE) $(BASE_TREE).tmp
-	mkdir -p $(BASE_TREE).tmp/build
-	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE).tmp
-	mv $(BASE_TREE).tmp $(BASE_TREE)
-	touch $@
+base-check: $(addprefix build/,$(base_files))
+	scripts/synth_probe.sh 2>&1 | tee build/base_check.log
+	scripts/base_sums.py check build $(BASE_SUMS) 2>&1 | tee -a build/base_check.log
 
-build/base/.inputs/archive.sha: $(BASE_TREE)/Makefile FORCE
-	@$(STAMP) $@ $(base_archive) scripts/base_sums.py
-
-# Unpack the archive and write the rest with release 1.2's scripts
-build/base/written: build/base/.inputs/archive.sha $(BASE_TREE)/Makefile
-	for archived in $(base_archive); do \
-	  name=$$(basename $$archived .xz); \
-	  for level in $(LEVELS); do \
-	    if [[ $$name == $${level}_* ]]; then \
-	      mkdir -p $(BASE_BUILD)/$$level && xz -dc $$archived > $(BASE_BUILD)/$$level/$${name#$${level}_}; \
-	    fi; \
-	  done; \
+base-archive: $(addprefix build/,$(archived_files))
+	mkdir -p $(BASE_ARCHIVE)
+	for file in $(archived_files); do \
+	  xz -9 -T1 -c build/$$file > $(BASE_ARCHIVE)/$$(dirname $$file)_$$(basename $$file).xz; \
 	done
-	$(call base_openroad,aar_partition,$(THREADS)) flow/stages/6_report.tcl 2>&1 | tee $(CURDIR)/build/base/aar_partition_report.log
-	cd $(BASE_TREE) && LEVEL=aar_partition KLAYOUT=$(KLAYOUT) timeout 1h flow/stages/gds.sh > ../aar_partition_gds.log 2>&1
-	for corner in $(VIEW_CORNERS); do \
-	  cd $(CURDIR)/$(BASE_TREE) && LEVEL=aar_partition CORNER=$$corner SOURCE=6_final timeout 1h \
-	    openroad -exit -no_init -threads $(THREADS) flow/stages/abstract.tcl > ../aar_partition_abstract_$$corner.log 2>&1; \
-	done
-	$(call base_openroad,hussar_aar,$(threads.hussar_aar)) flow/stages/6_report.tcl 2>&1 | tee $(CURDIR)/build/base/hussar_aar_report.log
-	cd $(BASE_TREE) && LEVEL=hussar_aar KLAYOUT=$(KLAYOUT) timeout 1h flow/stages/gds.sh > ../hussar_aar_gds.log 2>&1
-	touch $@
-
-# Check the base on every run, then hand its files to this tree's levels
-.PHONY: base
-base: build/base/written
-	scripts/base_sums.py check $(BASE_BUILD) $(BASE_SUMS) 2>&1 | tee build/base/check.log
-	for file in $(foreach level,$(LEVELS),$(addprefix $(level)/,$(base_files.$(level)))); do \
-	  mkdir -p build/$$(dirname $$file); \
-	  cmp -s $(BASE_BUILD)/$$file build/$$file || cp $(BASE_BUILD)/$$file build/$$file; \
-	done
-
-# Rebuild of release 1.2 from its RTL, compared with the same checksums
-# Not part of the release: it shows whether release 1.2's tree still builds
-# its own databases on this machine.
-REBUILD_TREE := build/base-rebuild/tree
-base-rebuild: build/base/commit
-	rm -rf $(REBUILD_TREE) && mkdir -p $(REBUILD_TREE)/build
-	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(REBUILD_TREE)
-	MAKEFLAGS= MAKELEVEL= $(MAKE) -C $(REBUILD_TREE) final abstract build/aar_partition/1_synth_ports.v 2>&1 \
-	  | tee build/base-rebuild/make.log
-	scripts/base_sums.py check $(REBUILD_TREE)/build $(BASE_SUMS) 2>&1 | tee build/base-rebuild/check.log
-
-# Where each level's final set comes from
-# FINAL=eco (the default for release 1.3): the partition's final set and views
-# are the base's, unchanged, and the top's are the base's top with the
-# metal-only change applied. The top's synthesis is that of this tree's RTL,
-# for sign-off's equivalence and gate simulation. FINAL=stages builds both
-# levels from this tree's sources through every stage, as for a new base.
-FINAL := eco
-changes.hussar_aar := eco/hussar_aar/helper_lanes.tcl
-ifneq ($(FINAL),stages)
-$(addprefix build/aar_partition/,$(base_files.aar_partition)) \
-  $(addprefix build/hussar_aar/,$(base_files.hussar_aar)): base ;
-
-eco_metal.inputs = $(BASE_BUILD)/$(1)/6_final.odb $(changes.$(1)) flow/stages/eco_metal.tcl \
-  eco/$(1)/settings.tcl flow/stages/6_report.tcl $(flow_lib) flow/$(1)/setup.tcl \
-  $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-build/hussar_aar/.inputs/eco_metal.sha: base FORCE
-	@$(STAMP) $@ $(call eco_metal.inputs,hussar_aar)
-
-# Metal-only change on the base's final top, then its netlists, DEF and
-# extraction in a second session, as for a built level
-build/hussar_aar/6_final.spef: build/hussar_aar/.inputs/eco_metal.sha
-	rm -f build/hussar_aar/6_final.odb build/hussar_aar/6_final.v build/hussar_aar/6_final_pg.v build/hussar_aar/6_final.def
-	mkdir -p build/hussar_aar/.run && cp flow/stages/eco_metal.tcl flow/stages/6_report.tcl build/hussar_aar/.run/
-	LEVEL=hussar_aar BASE=$(BASE_BUILD)/hussar_aar/6_final.odb CHANGES=$(changes.hussar_aar) OUT=build/hussar_aar \
-	  timeout 3h openroad -exit -no_init -threads $(ECO_METAL_THREADS) build/hussar_aar/.run/eco_metal.tcl 2>&1 \
-	  | tee build/hussar_aar/eco_metal.log
-	LEVEL=hussar_aar timeout 1h $(call stage_openroad,hussar_aar) build/hussar_aar/.run/6_report.tcl 2>&1 \
-	  | tee build/hussar_aar/6_report.log
-
-build/hussar_aar/6_final.odb build/hussar_aar/6_final.v build/hussar_aar/6_final_pg.v \
-  build/hussar_aar/6_final.def: build/hussar_aar/6_final.spef ;
-endif
-
-# The release's metal-only change of the top: make eco-metal-hussar_aar
-.PHONY: eco-metal-hussar_aar
-eco-metal-hussar_aar: build/hussar_aar/6_final.gds ;
 
 # Final database, then its netlists, DEF, extraction and timing in a second session
 build/%/6_final.spef: build/%/.inputs/final.sha
@@ -332,9 +290,7 @@ build/aar_partition/aar_partition_%.lib: build/aar_partition/.inputs/abstract.sh
 	LEVEL=aar_partition CORNER=$* SOURCE=$(VIEW_SOURCE) timeout 1h $(OPENROAD) \
 	  build/aar_partition/.run/abstract_$*.tcl 2>&1 | tee build/aar_partition/abstract_$*.log
 
-ifeq ($(FINAL),stages)
 build/aar_partition/aar_partition.lef: build/aar_partition/aar_partition_ss.lib ;
-endif
 build/aar_partition/aar_partition_%.latency: build/aar_partition/aar_partition_%.lib ;
 
 # Layout pictures for the records, written from the placed and final databases
@@ -444,9 +400,7 @@ signoff: signoff-aar_partition signoff-hussar_aar flat-timing \
 # make handoff RUNS="aar_partition=r3 signoff-aar_partition=s8 hussar_aar=t10 signoff-hussar_aar=s9"
 HANDOFF_JOBS := 2
 handoff:
-	BUILD=build OUT=build/handoff JOBS=$(HANDOFF_JOBS) RUNS="$(RUNS)" \
-	  BASE="$(if $(filter stages,$(FINAL)),,release 1.2 at commit $(BASE_COMMIT), checked against $(BASE_SUMS))" \
-	  timeout 3h scripts/handoff.py
+	BUILD=build OUT=build/handoff JOBS=$(HANDOFF_JOBS) RUNS="$(RUNS)" timeout 3h scripts/handoff.py
 
 # The README's test command
 ci:

@@ -71,7 +71,25 @@ partition_unit_bench() {
   [ "$failed" -eq 0 ]
 }
 
+# Compare a netlist with two output ports swapped, which must fail
+swapped_netlist_fails() {
+  local netlist=build/synth_check/aar_partition/default/1_synth.v
+  local swapped=build/ci/aar_partition_swapped.v
+  sed -e 's/\\scan_out\[2\] )/@2@/; s/\\scan_out\[3\] )/\\scan_out[2] )/; s/@2@/\\scan_out[3] )/' \
+    "$netlist" >"$swapped"
+  if cmp -s "$netlist" "$swapped"; then
+    echo "ci: the swap changed nothing in $netlist"
+    return 1
+  fi
+  fails scripts/synth_check.sh aar_partition "$swapped"
+}
+
 mkdir -p build/ci
+
+# Synthesis of both levels in folders of their own, against the committed checksums
+step partition-synth scripts/synth_check.sh aar_partition
+step partition-synth-swapped swapped_netlist_fails
+step top-synth-check scripts/synth_check.sh hussar_aar
 
 # Reference model
 step model python3 -m unittest discover -s tests/model
@@ -100,7 +118,7 @@ step partition-floorplan-spare fails env LEVEL=aar_partition ODB=build/aar_parti
   CHAINS=build/aar_partition/scan_chains.txt BREAK=spare openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # Top from its synthesized netlist
-step top-synth make FINAL=stages synth-hussar_aar abstract VIEW_SOURCE=3_place
+step top-synth make synth-hussar_aar abstract VIEW_SOURCE=3_place
 step top-early signoff_step build/ci/top_early.log \
   signoff/hussar_aar.toml --early build/hussar_aar/1_synth.v --out build/signoff/ci_top_early
 

@@ -3,22 +3,14 @@ include = ["signoff/hussar_aar.limits.toml", "signoff/hussar_aar_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The final top is release 1.2's top with the metal-only change of release
-# 1.3 (make eco-metal-hussar_aar). Its synthesis is that of the 1.3 RTL. Both
-# folders can be pointed elsewhere, for example -D final=build/base/tree/build/hussar_aar
+# The final top can be pointed elsewhere, for example -D final=build/scratch/hussar_aar
 [vars]
 final = "build/hussar_aar"
-base = "build/base/tree/build/hussar_aar"
 
 [files]
 synth = "build/hussar_aar/1_synth_ports.v"
 odb = "$final/6_final.odb"
 gds = "$final/6_final.gds"
-
-[frozen]
-start = "$base/6_final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-reason = "Release 1.3 changes release 1.2's routed top by metal only: spare cells are rewired and every cell, the fill, the clock tree, the pins and the outline stay in place"
 
 [[macro]]
 name = "fakeregfile_128x64"

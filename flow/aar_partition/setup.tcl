@@ -46,6 +46,18 @@ set spare_share 0.015
 set setup_margin 10
 set hold_margin 15
 
+# Rounds of one clock buffer ahead of the capture registers of setup misses
+set capture_delay_rounds 2
+
+# Port hold cells of the FF session that leave less setup than this at SS, in
+# ps, are shortened or taken back in a session at SS
+set hold_cell_setup_floor 20
+# Keep the kit's hold buffers out of the port hold sessions, as out of the stages
+set offer_hold_buffers 0
+
+# Inputs whose paths the routing stage lists with their hold cells
+set fragment_inputs {in_valid in_tile_end in_pixel* in_depth* in_coverage* in_color*}
+
 # Global routing capacity taken off each layer
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 

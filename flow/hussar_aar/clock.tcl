@@ -479,5 +479,5 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_db $build/4_cts.odb
-progress "wrote $build/4_cts.odb with the large clock buffers beside strap pairs"
+write_db $build/4_cts_1.odb
+progress "wrote $build/4_cts_1.odb with the large clock buffers beside strap pairs"

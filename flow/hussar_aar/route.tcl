@@ -2,13 +2,15 @@
 
 set start [clock seconds]
 source flow/lib/setup.tcl
+source flow/lib/hold.tcl
 set build build/$level
+set phase $::env(PHASE)
 proc progress {text} {
-  puts "5_route: $text ([expr {[clock seconds] - $::start}] s)"
+  puts "5_route $::phase: $text ([expr {[clock seconds] - $::start}] s)"
 }
 progress $design
 
-read_db $build/4_cts.odb
+read_db $build/[expr {$phase eq "global" ? "4_cts" : "5_1_grt_4"}].odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
@@ -20,19 +22,8 @@ foreach {layer adjustment} $route_adjustments {
 # Offer the kit's hold buffers to repair, as at the clock stage
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
-# Repair the stream's first stage for hold with 30 ps more
-# The stream's registers stand at the south end of the hub's column, the far
-# end of the tree, where the routed clock comes later than the global route
-# estimates. On run t19, hold at FF into u_hub.u_stream.place_0, from
-# m_axis_tready and from the stream's own registers, was repaired to the
-# 15 ps margin at the third global route and read -13.5 ps once routed, on
-# 65 endpoints. A pin uncertainty replaces the clock's 8 ps, so 38 ps is the
-# total, and it holds only in this stage.
-set stream_clock_pins [get_pins -of_objects [get_cells u_hub.u_stream.place_0*] -filter "lib_pin_name == CLK"]
-if {![llength $stream_clock_pins]} {
-  error "5_route: no clock pins of u_hub.u_stream.place_0"
-}
-set_clock_uncertainty -hold 38 $stream_clock_pins
+# Give the stream's first stage its routing-stage hold uncertainty
+source flow/hussar_aar/route_constraints.tcl
 
 # Port registers' clock arrival less their clock's mean at SS, in ps
 proc port_register_offsets {} {
@@ -76,12 +67,15 @@ proc port_register_offsets {} {
 # session ends the stage when a round overruns, since a route that cannot
 # settle cannot be interrupted from Tcl.
 set round_limit_minutes 20
-set rounds 4
+set rounds [expr {$phase eq "global" ? 3 : 1}]
+if {$phase eq "global"} {
+  exclude_port_hold
+}
 for {set round 1} {$round <= $rounds} {incr round} {
   progress "global route $round of $rounds, limited to $round_limit_minutes minutes with its repair"
   set watchdog [exec sh -c "sleep [expr {60 * $round_limit_minutes}] && echo '5_route: round $round did not finish in $round_limit_minutes minutes, stopping the stage' >&2 && kill [pid]" &]
   global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $build/5_route_congestion_$round.rpt
+    -congestion_report_file $build/5_route_congestion_${phase}_$round.rpt
 
   progress "timing on global route $round"
   estimate_parasitics -global_routing
@@ -91,7 +85,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_tns -min -digits 1
   set offsets [lsort -real [dict values [port_register_offsets]]]
   progress [format "port registers from %.1f to %.1f ps of their mean at SS" [lindex $offsets 0] [lindex $offsets end]]
-  if {$round == $rounds} {
+  if {$phase eq "detail"} {
     exec kill $watchdog
     break
   }
@@ -104,6 +98,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   detailed_placement
   check_placement -verbose
   exec kill $watchdog
+}
+if {$phase eq "global"} {
+  write_db $build/5_1_grt_1.odb
+  progress "wrote $build/5_1_grt_1.odb"
+  exit
 }
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
@@ -122,6 +121,9 @@ progress "detailed_route"
 detailed_route \
   -output_drc $build/5_route_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
 check_antennas -verbose
+
+# List the fragment inputs' paths and their hold cells
+report_port_hold_cells $fragment_inputs $build/5_route_port_hold_cells.txt
 
 write_db $build/5_route.odb
 progress "wrote $build/5_route.odb"

@@ -57,6 +57,19 @@ set spare_share 0.015
 set setup_margin 10
 set hold_margin 15
 
+# Rounds of one clock buffer ahead of the capture registers of setup misses
+# The top's misses end on port registers, which keep their clocks.
+set capture_delay_rounds 0
+
+# Port hold cells of the FF session that leave less setup than this at SS, in
+# ps, are shortened or taken back in a session at SS
+set hold_cell_setup_floor 20
+# Offer the kit's hold buffers to the port hold sessions
+set offer_hold_buffers 1
+
+# Inputs whose paths the routing stage lists with their hold cells
+set fragment_inputs {frag_valid frag_data*}
+
 # Global routing capacity taken off each layer
 # Run t10 took 20% off M4 to M7 and routed in detail with no violation. Run
 # t12 took 10% off them, after the hold repair's incremental route of run

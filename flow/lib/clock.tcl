@@ -193,13 +193,8 @@ proc clock_net_arrival {net corner} {
   error "clock: no clock arrival at [get_full_name $pin]"
 }
 
-# Delay port registers that the tree clocks well before the registers' mean
-# Port budgets count from the mean arrival, so a port register far from it
-# takes the difference out of its port's budget. Each round puts one buffer
-# ahead of the early port registers of each leaf net. Scan enable, test mode
-# and the resets are held or synchronized, so their registers are no port
-# registers.
-proc delay_early_port_registers {corner limit buffer_cell rounds} {
+# Names of the registers on port paths, as dict keys
+proc port_register_names {} {
   set registers {}
   foreach inst [all_registers -cells] {
     dict set registers [get_full_name $inst] 1
@@ -218,6 +213,17 @@ proc delay_early_port_registers {corner limit buffer_cell rounds} {
       dict set port_registers $inst_name 1
     }
   }
+  return $port_registers
+}
+
+# Delay port registers that the tree clocks well before the registers' mean
+# Port budgets count from the mean arrival, so a port register far from it
+# takes the difference out of its port's budget. Each round puts one buffer
+# ahead of the early port registers of each leaf net. Scan enable, test mode
+# and the resets are held or synchronized, so their registers are no port
+# registers.
+proc delay_early_port_registers {corner limit buffer_cell rounds} {
+  set port_registers [port_register_names]
   puts "clock: [dict size $port_registers] port registers"
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
@@ -260,4 +266,49 @@ proc delay_early_port_registers {corner limit buffer_cell rounds} {
     puts "clock: round $round delayed $count port registers by one $buffer_cell"
   }
   puts "clock: port registers still early after $rounds rounds"
+}
+
+# Delay the clock of registers that capture setup misses
+# The tree builder clusters registers without regard to the paths between
+# them, and the register tree and the gated trees share only the clock root,
+# so a path from one into the other carries the derates of both whole
+# branches. On the 1.4 partition's tree, tolerance[0]_reg launched at 450 ps
+# into u_insert_unit.capture_high, captured at 352 ps, and missed by 33 ps at
+# the clock stage, where release 1.2's placement left the same path 8.6 ps to
+# spare. Each round puts one buffer ahead of the clock pins, on each leaf net,
+# of the registers that end a miss, are no port registers and keep guard ps
+# of setup on their own outputs.
+proc delay_capture_registers {corner buffer_cell guard rounds} {
+  set port_registers [port_register_names]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set late {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max 0 -corner $corner] {
+      set db_inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+      set name [$db_inst getName]
+      if {![regexp {^(SDFH|DFFHQN)} [[$db_inst getMaster] getName]] || [dict exists $port_registers $name]} continue
+      set escaped [string map {[ \\[ ] \\]} $name]
+      set output [get_pins $escaped/QN]
+      if {[get_property $output slack_max] < $guard} continue
+      set clock_pin [get_pins $escaped/CLK]
+      dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    if {![dict size $late]} {
+      puts "clock: no capture register of a miss to delay after [expr {$round - 1}] rounds"
+      return
+    }
+    set count 0
+    set index 0
+    dict for {net_name pins} $late {
+      set inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkcapture_${round}_$index -net_name clkcapture_net_${round}_$index
+      incr count [llength $pins]
+      incr index
+    }
+    puts "clock: round $round delayed $count capture registers on $index leaf nets by one $buffer_cell"
+  }
 }

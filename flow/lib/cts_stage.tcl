@@ -42,9 +42,10 @@ proc build_register_trees {} {
 
 # Repair the design on the finished tree, report its timing and write the database
 # Port registers more than port_limit ps ahead of their clock's mean arrival at
-# SS are delayed first. Hold repair takes the options in hold_options as well.
+# SS are delayed first. Hold repair takes the options in hold_options as well,
+# and leaves port paths to the sessions of one corner that follow the stage.
 proc repair_on_clock_tree {port_limit {hold_options {}}} {
-  global build flow_sdc buffer_cell setup_margin hold_margin
+  global build flow_sdc buffer_cell setup_margin hold_margin capture_delay_rounds
   repair_clock_nets
 
   # Bring early port registers close to their clock's mean arrival
@@ -61,12 +62,19 @@ proc repair_on_clock_tree {port_limit {hold_options {}}} {
   report_clock_skew -digits 1
   report_clock_latency -digits 1
 
+  # Delay the capture registers of setup misses where the level asks for it
+  if {$capture_delay_rounds > 0} {
+    delay_capture_registers ss BUFx4_ASAP7_75t_L 40 $capture_delay_rounds
+    estimate_parasitics -placement
+  }
+
   # Repair setup, then hold with a margin for the top's flat timing
   progress "repair_timing"
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   isolate_scan_inputs $buffer_cell
   estimate_parasitics -placement
+  exclude_port_hold
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_options
   detailed_placement
   optimize_mirroring
@@ -84,6 +92,6 @@ proc repair_on_clock_tree {port_limit {hold_options {}}} {
   report_checks -path_delay min -fields {slew cap fanout} -digits 1
   report_design_area
 
-  write_db $build/4_cts.odb
-  progress "wrote $build/4_cts.odb"
+  write_db $build/4_cts_1.odb
+  progress "wrote $build/4_cts_1.odb"
 }

@@ -5,6 +5,9 @@ set level $::env(LEVEL)
 source flow/$level/setup.tcl
 source flow/lib/kit.tcl
 set out build/$level
+if {[info exists ::env(SYNTH_OUT)]} {
+  set out $::env(SYNTH_OUT)
+}
 file mkdir $out
 
 proc progress {text} {
@@ -74,7 +77,12 @@ yosys cd
 progress "$inferred_gates inferred clock gates on $test_enable_net"
 
 # Name registers after the nets they drive
+# splitnets adds the new wires in the order of the old wires' heap addresses,
+# which changes with the session, and the order reaches insbuf's choice of
+# which buffer drives which port. Sorting by name after each split keeps the
+# netlist the same in every session.
 yosys splitnets
+yosys sort
 yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # Map registers to the flop that has a scan twin
@@ -106,6 +114,7 @@ progress "logic mapped"
 yosys setundef -zero
 yosys hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
 yosys splitnets -ports
+yosys sort
 yosys opt_clean -purge
 yosys insbuf -buf $buffer_cell A Y
 

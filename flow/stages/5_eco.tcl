@@ -46,8 +46,16 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 source flow/stages/eco_swaps.tcl
+source flow/lib/hold.tcl
 
 set swaps [open $build/5_eco_swaps.txt.tmp w]
+
+# Speed setup misses under the level's target with LVT where hold keeps its guard
+set setup_swaps [swap_on_misses max $eco_setup_target _ASAP7_75t_R _ASAP7_75t_L slack_min $eco_setup_guard $eco_rounds $swaps]
+progress "$setup_swaps cells swapped to LVT"
+
+# Leave port hold to the sessions of one corner
+exclude_port_hold
 
 # Slow hold misses within 2 ps with RVT where setup keeps its guard
 set hold_swaps [swap_on_misses min 2.0 _ASAP7_75t_L _ASAP7_75t_R slack_max $eco_hold_guard $eco_rounds $swaps]
@@ -58,10 +66,6 @@ foreach {corner target} $eco_hold_targets {
   set count [swap_on_misses min $target _ASAP7_75t_L _ASAP7_75t_R slack_max $eco_hold_guard $eco_rounds $swaps [list -corner $corner]]
   progress "$count cells swapped to RVT for hold under $target ps at $corner"
 }
-
-# Speed setup misses under the level's target with LVT where hold keeps its guard
-set setup_swaps [swap_on_misses max $eco_setup_target _ASAP7_75t_R _ASAP7_75t_L slack_min $eco_setup_guard $eco_rounds $swaps]
-progress "$setup_swaps cells swapped to LVT"
 
 # Speed clock gates whose enable misses with LVT
 # A faster gate has a shorter enable setup, but its gated clock comes earlier
