@@ -282,16 +282,21 @@ proc delay_capture_registers {corner buffer_cell guard rounds} {
   set port_registers [port_register_names]
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set late {}
+    # List the endpoints first, since a later timing query leaves the found paths stale
+    set capture_insts {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                         -slack_max 0 -corner $corner] {
-      set db_inst [sta::sta_to_db_inst [[$path_end pin] instance]]
-      set name [$db_inst getName]
-      if {![regexp {^(SDFH|DFFHQN)} [[$db_inst getMaster] getName]] || [dict exists $port_registers $name]} continue
-      set escaped [string map {[ \\[ ] \\]} $name]
-      set output [get_pins $escaped/QN]
+      if {![[$path_end pin] is_top_level_port]} {
+        lappend capture_insts [[$path_end pin] instance]
+      }
+    }
+    set late {}
+    foreach inst $capture_insts {
+      set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+      if {![regexp {^(SDFH|DFFHQN)} $master] || [dict exists $port_registers [get_full_name $inst]]} continue
+      set output [get_pins -of_objects $inst -filter "lib_pin_name == QN"]
       if {[get_property $output slack_max] < $guard} continue
-      set clock_pin [get_pins $escaped/CLK]
+      set clock_pin [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
       dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
     }
     if {![dict size $late]} {
