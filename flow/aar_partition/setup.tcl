@@ -46,8 +46,13 @@ set spare_share 0.015
 set setup_margin 10
 set hold_margin 15
 
-# Rounds of one clock buffer ahead of the capture registers of setup misses
-set capture_delay_rounds 2
+# Rounds of one clock buffer ahead of the capture registers of paths with
+# less setup than the target, in ps
+# The routed partition read within a few picoseconds of this stage's
+# placement estimate on runs r10 and a4, and its worst paths are all LVT, so
+# the ECO cannot speed them.
+set capture_delay_rounds 3
+set capture_delay_target 20
 
 # Port hold cells of the FF session that leave less setup than this at SS, in
 # ps, are shortened or taken back in a session at SS

@@ -60,6 +60,7 @@ set hold_margin 15
 # Rounds of one clock buffer ahead of the capture registers of setup misses
 # The top's misses end on port registers, which keep their clocks.
 set capture_delay_rounds 0
+set capture_delay_target 0
 
 # Port hold cells of the FF session that leave less setup than this at SS, in
 # ps, are shortened or taken back in a session at SS

@@ -276,16 +276,16 @@ proc delay_early_port_registers {corner limit buffer_cell rounds} {
 # into u_insert_unit.capture_high, captured at 352 ps, and missed by 33 ps at
 # the clock stage, where release 1.2's placement left the same path 8.6 ps to
 # spare. Each round puts one buffer ahead of the clock pins, on each leaf net,
-# of the registers that end a miss, are no port registers and keep guard ps
-# of setup on their own outputs.
-proc delay_capture_registers {corner buffer_cell guard rounds} {
+# of the registers that end a path with less than target ps of setup, are no
+# port registers and keep guard ps of setup on their own outputs.
+proc delay_capture_registers {corner buffer_cell target guard rounds} {
   set port_registers [port_register_names]
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     # List the endpoints first, since a later timing query leaves the found paths stale
     set capture_insts {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                        -slack_max 0 -corner $corner] {
+                        -slack_max $target -corner $corner] {
       if {![[$path_end pin] is_top_level_port]} {
         lappend capture_insts [[$path_end pin] instance]
       }
@@ -300,7 +300,7 @@ proc delay_capture_registers {corner buffer_cell guard rounds} {
       dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
     }
     if {![dict size $late]} {
-      puts "clock: no capture register of a miss to delay after [expr {$round - 1}] rounds"
+      puts "clock: no capture register under $target ps to delay after [expr {$round - 1}] rounds"
       return
     }
     set count 0

@@ -45,7 +45,7 @@ proc build_register_trees {} {
 # SS are delayed first. Hold repair takes the options in hold_options as well,
 # and leaves port paths to the sessions of one corner that follow the stage.
 proc repair_on_clock_tree {port_limit {hold_options {}}} {
-  global build flow_sdc buffer_cell setup_margin hold_margin capture_delay_rounds
+  global build flow_sdc buffer_cell setup_margin hold_margin capture_delay_rounds capture_delay_target
   repair_clock_nets
 
   # Bring early port registers close to their clock's mean arrival
@@ -64,7 +64,7 @@ proc repair_on_clock_tree {port_limit {hold_options {}}} {
 
   # Delay the capture registers of setup misses where the level asks for it
   if {$capture_delay_rounds > 0} {
-    delay_capture_registers ss BUFx4_ASAP7_75t_L 40 $capture_delay_rounds
+    delay_capture_registers ss BUFx4_ASAP7_75t_L $capture_delay_target 40 $capture_delay_rounds
     estimate_parasitics -placement
   }
 
