@@ -362,3 +362,88 @@ operation, at limits and against the budgets.
      - The power virus draws coverage from 1 to 32, and power and IR are
        measured again at both levels on that activity.
      - ``workload``; power and IR before and after in the README
+
+Review of the release 1.4 plan
+------------------------------
+
+Release 1.4 builds both levels again from the 1.3 RTL by make, as the base
+of the next metal-only change. The plan was worked through against the
+release 1.3 build, its records and the flow, for faults that would let a
+build pass once and fail to repeat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A committed netlist checksum compared where make's stamps cover the
+       RTL and scripts, but not the Yosys binary or the session, passes
+       without running Yosys in a checkout whose build folder already holds
+       a netlist.
+     - high
+     - CI synthesizes both levels from their RTL into ``build/synth_check``,
+       which it empties first, with the default heap and with the C
+       library's thread cache off, and compares each netlist with
+       ``flow/netlists.sha256``.
+     - CI steps ``partition-synth`` and ``top-synth-check``; step
+       ``partition-synth-swapped`` fails the check on the partition's netlist
+       with the drivers of ``scan_out[2]`` and ``scan_out[3]`` exchanged
+       (record y1_synthesis_order)
+   * - F2
+     - Sessions kept to one order (four of six on record gave r10's, two
+       r12's). A fix that hides the symptom still matches in most later
+       sessions, and a later session with the other order and a cause in
+       the tool would leave no base once the archive is gone.
+     - high
+     - ``make synth-probe`` synthesizes release 1.2's partition at
+       ``eab5285`` and states its order, and ``make base-check`` runs it
+       ahead of the base checksums. The cause was found in the heap layout,
+       which the environment moves, and the fix (``sort`` after each
+       ``splitnets``) was shown against both orders in one session.
+     - Record y1_synthesis_order (both probe orders, one 1.4 netlist); the
+       probe's result in each build record; the second clean build's
+       checksum comparison (not yet made)
+   * - F3
+     - The routing stage's hold repair at global route reads the SDC with SS
+       and FF loaded, so its one reference register lay 58 ps earlier at SS
+       than sign-off's. With only the clock stage fixed, that repair would
+       put the three ``HB4xp67`` cells back on the fragment inputs, with a
+       setup guard reading +20 ps where sign-off reads -37.8 ps.
+     - high
+     - The clock, routing and ECO stages leave port paths out of their
+       repair in the session of both corners and repair them in sessions of
+       SS alone and FF alone (``flow/stages/port_hold.tcl``,
+       ``flow/stages/5_eco_corner.tcl``). The ECO's sessions name their
+       reference register on routed parasitics, and
+       ``scripts/reference_check.py`` compares it with sign-off's.
+     - ``build/<level>/5_route_port_hold_cells.txt`` (fragment inputs with
+       their hold cells); setup at SS at the top and flat (record
+       h1_port_hold)
+   * - F4
+     - Per-corner repair needs an FF-only session, whose setup guard sees
+       only FF setup (+197.6 ps). The stream's first stage needs hold delay
+       at FF, and trial a3 showed that delay landing where it cost 45.2 ps
+       of SS setup.
+     - high
+     - After each FF-only repair a session at SS shortens or removes the
+       FF session's hold cells that leave less than 20 ps of setup at SS,
+       and the ECO's last session takes back its FF hold swaps that leave
+       setup at SS under the level's target.
+     - Setup at SS at the stream's first stage and the fragment inputs, top
+       and flat, in the release run (record h1_port_hold)
+   * - F5
+     - Once the cause is removed, the 1.4 partition has a netlist that is
+       neither r10's nor r12's, so routing those two says nothing about
+       1.4's margin, and r12 showed one buffer exchange moving the clock
+       stage by 35 ps and stopping routing.
+     - medium
+     - The routing stage routes every net again after its repair, and the
+       fix is judged on the 1.4 netlist and two scripted variants (drivers
+       exchanged, instances shuffled).
+     - Three partition builds in record g1_incremental_route, with
+       overflow, markers and timing

@@ -165,7 +165,11 @@ SLVT is left out until timing needs it. The specification allows at most
        net, which is ``scan_en`` alone, like the gates of ``aar_clock_gate``
    * - register names
      - ``splitnets`` and ``rename -wire -suffix _reg`` before mapping, so a
-       register ``q[3]`` becomes the instance ``q[3]_reg``
+       register ``q[3]`` becomes the instance ``q[3]_reg``. Each
+       ``splitnets`` is followed by ``sort``, because the pass adds its wires
+       in the order of their heap addresses, which the process's environment
+       moves, and release 1.2's netlist took either of two forms from one
+       session to the next (record y1_synthesis_order)
    * - flops
      - ``DFFHQNx1`` of the first threshold voltage, which has the scan twin
        ``SDFHx1``. ``DFFHQx4`` is excluded because it has none. The reset
@@ -180,6 +184,16 @@ ABC counts no clock-to-output, setup or wire delay, so its target is the
 810 ps that a register-to-register path has for logic and wire, less about
 100 ps for wires. ``1_synth_cells.rpt`` gives the cell, flop, clock gate,
 buffer and macro counts and the share of each threshold voltage.
+
+``flow/netlists.sha256`` holds the checksum of each level's netlist (``make
+synth-sums`` writes it). ``make synth-check-<level>`` synthesizes the level
+into ``build/synth_check``, once with the default heap and once with the C
+library's thread cache off, and fails unless both netlists match it. CI runs
+it on every landing. Update the checksums with any change of the RTL or of
+the synthesis script. ``make synth-probe`` synthesizes release 1.2's
+partition at its release commit and reports which of its two forms this
+environment gives. Run it in each session that builds or checks a base, and
+state its result in the build record.
 
 Scan
 ----
@@ -337,6 +351,15 @@ one leaf net at a time, and repeats that up to four times.
 
 The SDC is read again once the tree is built, with ``::clock_tree_built``
 set, so that the port budgets count from the registers' mean clock arrival.
+In the partition, ``delay_capture_registers`` then puts a ``BUFx4`` ahead of
+the clock pins of registers that end a path with less than 20 ps of setup at
+SS, one leaf net at a time, for up to three rounds, where the register is no
+port register and keeps 40 ps of setup on its own output. The register tree
+and the gated trees share only the clock root, so a path from one into the
+other carries both branches' derates. On the first 1.4 build (a4) such a
+path, from ``tolerance[0]_reg`` into ``u_insert_unit.capture_high``, missed
+by 33 ps here and by 31 ps once routed, all in LVT cells that the ECO cannot
+speed.
 Setup is repaired first with a 10 ps margin, then hold with a 15 ps margin,
 because flat timing reads a block's hold some 5 ps worse than the block alone
 and the routed design reads a few picoseconds worse than placement.
@@ -347,6 +370,19 @@ slack, which left most scan paths unrepaired. The top isolates only the scan
 inputs that miss hold with the margin (1,568 of 2,791 on run t14's
 placement), since the buffers of the rest crowded the spine junction over the
 hub.
+
+Hold on port paths is left out of that repair. The port budgets count from
+the register nearest the mean clock arrival, which the constraints choose as
+they are read, for the corners that the session loads. Sign-off loads one
+corner a session, and with both loaded the register lay 58 ps earlier at SS
+than sign-off's on run t19, which put three ``HB4xp67`` cells on the
+fragment inputs and cost the top release 1.0's setup margin. After the
+stage, ``flow/stages/port_hold.tcl`` repairs hold on port paths alone in a
+session of SS, then in one of FF, and a second session of SS shortens
+(``HB4xp67`` down to ``HB1xp67``) or removes each hold cell of the FF session
+that leaves less than 20 ps of setup at SS. Each session names its
+reference register in its log. The routing stage does the same after its
+repair, with a full global route in each session.
 
 After repair, the top's clock stage locks each ``BUFx8`` and ``BUFx12f`` of
 its tree beside an M5 VDD and VSS strap pair, with no other one in the same
@@ -359,14 +395,22 @@ Routing and final views
 -----------------------
 
 ``5_route.tcl`` routes globally with capacity taken off each layer (half of
-M2, 30% of M3, 20% above), repairs setup and hold again on the global-route
-parasitics, fills the rows with decap and fillers and routes in detail.
+M2, 30% of M3, 20% above) and repairs setup and hold again on the
+global-route parasitics, leaving port hold to the sessions of one corner. A
+second session of the stage routes every net globally again from the
+repaired database, fills the rows with decap and fillers and routes in
+detail. The incremental global route that used to follow the repair loses
+count of the tracks on some edges, and on run r12 a count below zero
+stopped the stage with GRT-0116 at 27% usage (record g1_incremental_route).
+After detailed routing the stage lists the paths from the fragment inputs
+with the hold cells on them (``5_route_port_hold_cells.txt``).
 The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
 and above.
 
 The top has a routing stage of its own, ``flow/hussar_aar/route.tcl``. It
-routes globally four times and repairs slew, setup and hold between the
-routes, each time on a full global route rather than an incremental one.
+routes globally three times and repairs slew, setup and hold after each
+route, each time on a full global route rather than an incremental one, and
+routes a fourth time in the detailed phase after the port hold sessions.
 Incremental routes after repair stopped OpenROAD on earlier runs (EST-0104
 after a moved clock pin, GRT-0229 on an edge whose usage wrapped round), and
 in one clean build of release 1.0 one rerouted the junction's dirty nets on
@@ -411,17 +455,19 @@ LVT, and took its sign-off from +13.7 to +18.1 ps of setup at SS and from
 +1.8 to +3.7 ps of hold at FF (run r7). Where a path's cells are all LVT
 already, the setup target can do nothing: on the clean build r6 it left
 +3.3 ps. The swaps go to ``5_eco_swaps.txt``, and a
-second session applies them to the routed database and writes
+last session applies them to the routed database and writes
 ``5_eco.odb``, because extraction drops the router's patches from the
-database of the session that runs it. The top adds two sessions of
+database of the session that runs it. Both levels add three sessions of
 one corner between them (``flow/stages/5_eco_corner.tcl``), which load that
 corner alone and read the parasitics before the constraints, as sign-off
-does: the port budgets count from the register nearest the mean clock
-arrival, chosen as the constraints are read, and with both corners loaded
-that register lay 58 ps earlier at SS than sign-off's on run t19. The SS
-session speeds the remaining setup misses with LVT where hold at SS keeps
-10 ps, and the FF session takes back any of those swaps that leaves hold
-under the FF target. The ECO adds no cell: detailed routing
+does, and the first session leaves port hold to them. The first SS session
+speeds the remaining setup misses with LVT where hold at SS keeps 10 ps and
+slows port hold misses at SS. The FF session takes back any of those setup
+swaps that leaves hold under the FF target and slows port hold misses at FF,
+and the last SS session takes back any FF swap that leaves setup at SS under
+the level's target. Each session names its reference register in its log,
+and ``scripts/reference_check.py`` compares the registers with those in
+sign-off's constraints. The ECO adds no cell: detailed routing
 of this OpenROAD version reroutes every net of a routed database, not only
 the changed ones, and a trial with 958 hold buffers counted 638,797
 violations 80% into the first pass. Note that after a swap the first
@@ -456,32 +502,26 @@ Metal-only changes
 A change of function after the base layers are fixed is made on the base's
 routed database by rewiring spare cells and cells already there. No cell is
 added, removed, resized or moved, the fill stays, and the clock tree, the
-pins and the outline are kept. Release 1.3 is made this way on release 1.2.
+pins and the outline are kept. Release 1.3 was made this way on release 1.2,
+and release 1.4 is the base of the next such change.
 
 The base
 ~~~~~~~~
 
-The tree's RTL carries the change, so the base is never built from it.
-``make base`` unpacks the base release's final databases from
-``eco/base/release_1.2`` (with the partition's synthesis and both levels'
-scan chains, which no database holds) into that release's own tree, which
-it takes from git at ``BASE_COMMIT`` into ``build/base/tree``. It writes
-their netlists, DEF, SPEF, GDS and the partition's views with that tree's
-scripts and thread counts, and stops unless each of the 23 files matches
-``eco/base/release_1.2.sha256`` (SPEF and GDS without their time stamps,
-``scripts/base_sums.py``). Every target that reads the base depends on
-``base``, which checks the sums again on every run. With the default
-``FINAL=eco`` the partition's final set and views are the base's, copied
-unchanged, and the top's final set is written by the change.
-``make FINAL=stages ...`` builds both levels from the tree's sources through
-every stage instead, as for a new base. Never run make with ``-B`` in such a
-build: it writes the base again and starts the change again, which first
-deletes the top's final database.
+A release's final databases, netlists, DEF, SPEF, GDS and views are the base
+of its next change, so they must repeat from the tree. ``make base-sums``
+writes their checksums to ``eco/base/release_1.4.sha256``, and ``make
+base-check`` runs the synthesis order probe and then compares a build with
+them (SPEF and GDS without their time stamps, ``scripts/base_sums.py``).
+``make base-archive`` packs each level's synthesis, scan chains and final
+database, which no later stage writes from another database, into
+``eco/base/release_1.4``. Run the change on a build that passes
+``base-check``.
 
-The databases are archived rather than rebuilt because the base release's
-tree does not rebuild them on every machine: ``make base-rebuild`` builds
-release 1.2 from its RTL in ``build/base-rebuild`` and compares the result
-with the same checksums (record r12_t21).
+Release 1.3 is the top of release 1.2's archived databases with the helper
+lane change. To build it, check out its release commit ``393709d`` in a
+clean clone beside a fresh build folder and run ``make`` there, which
+unpacks and checks release 1.2's base before it applies the change.
 
 The change
 ~~~~~~~~~~
@@ -523,11 +563,11 @@ at the clock pins. So the stage keeps a copy of each clock net's wires, lets
 the router see those nets without their rule, and afterwards puts back their
 own wires and rule, failing if the router moved one. It fails on any router
 marker and on any added, removed, resized or moved cell or changed fill, and
-lists every net whose wires changed in ``eco_metal_rerouted.txt``. The
-database then goes through the final report and GDS stages like any other,
-into ``build/<level>/``, where sign-off, the own checks and the hand-off read
-it. ``make eco-metal-hussar_aar`` runs all of it for the top. Sign-off's
-``[frozen]`` table judges the result against the base's database, and
+lists every net whose wires changed in ``eco_metal_rerouted.txt``. For a
+release, the database then goes through the final report and GDS stages like
+any other, into ``build/<level>/``, where sign-off, the own checks and the
+hand-off read it. Sign-off's ``[frozen]`` table judges the result against the
+base's database (``signoff/<level>_metal_trial.toml`` for a trial), and
 ``files.synth`` names the synthesis of the changed RTL.
 ``scripts/eco_paths.tcl`` times the endpoints that the changed nets reach,
 one corner a session, on the changed database and on the base.
