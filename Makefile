@@ -56,6 +56,14 @@ clock_settings.aar_partition := flow/aar_partition/clock.tcl
 route_script.aar_partition := flow/stages/5_route.tcl
 route_script.hussar_aar := flow/hussar_aar/route.tcl
 
+# Port hold session script of each level
+# The top's adds a setup repair to its SS session and estimates the wires
+# again before it removes a hold cell, which stopped its first release 1.4
+# build with EST-0104. The partition's, which release 1.4's partition was
+# built with, has neither.
+port_hold_script.aar_partition := flow/stages/port_hold.tcl
+port_hold_script.hussar_aar := flow/hussar_aar/port_hold.tcl
+
 # Inputs of each stage
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
 synth.inputs = $(rtl.$(1)) flow/stages/1_synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
@@ -66,9 +74,9 @@ place.inputs = build/$(1)/2_floorplan.odb flow/stages/3_place.tcl $(filter-out f
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 stage.inputs = build/$(1)/$(2).odb flow/stages/$(3).tcl $(flow_lib) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(clock_settings.$(1)) $(flow_lib) flow/stages/port_hold.tcl \
+cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(clock_settings.$(1)) $(flow_lib) $(port_hold_script.$(1)) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
-route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) flow/stages/port_hold.tcl $(wildcard flow/$(1)/route_constraints.tcl) \
+route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) $(port_hold_script.$(1)) $(wildcard flow/$(1)/route_constraints.tcl) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) flow/$(1)/eco.tcl \
   flow/stages/eco_swaps.tcl flow/stages/5_eco_corner.tcl
@@ -200,13 +208,13 @@ port_hold = \
 
 # Clock tree and repair
 build/%/4_cts.odb: build/%/.inputs/cts.sha
-	mkdir -p build/$*/.run && cp $(cts_script.$*) build/$*/.run/4_cts.tcl && cp flow/stages/port_hold.tcl build/$*/.run/
+	mkdir -p build/$*/.run && cp $(cts_script.$*) build/$*/.run/4_cts.tcl && cp $(port_hold_script.$*) build/$*/.run/port_hold.tcl
 	LEVEL=$* timeout 2h openroad -exit -no_init -threads $(cts_threads.$*) build/$*/.run/4_cts.tcl 2>&1 | tee build/$*/4_cts.log
 	$(call port_hold,$*,cts,4_cts,4_cts,$(cts_threads.$*))
 
 # Global and detailed routing
 build/%/5_route.odb: build/%/.inputs/route.sha
-	mkdir -p build/$*/.run && cp $(route_script.$*) build/$*/.run/5_route.tcl && cp flow/stages/port_hold.tcl build/$*/.run/
+	mkdir -p build/$*/.run && cp $(route_script.$*) build/$*/.run/5_route.tcl && cp $(port_hold_script.$*) build/$*/.run/port_hold.tcl
 	LEVEL=$* PHASE=global timeout 2h openroad -exit -no_init -threads $(route_threads.$*) build/$*/.run/5_route.tcl 2>&1 \
 	  | tee build/$*/5_route_global.log
 	$(call port_hold,$*,route,5_1_grt,5_1_grt_4,$(route_threads.$*))
