@@ -68,9 +68,6 @@ proc port_register_offsets {} {
 # settle cannot be interrupted from Tcl.
 set round_limit_minutes 20
 set rounds [expr {$phase eq "global" ? 3 : 1}]
-if {$phase eq "global"} {
-  exclude_port_hold
-}
 for {set round 1} {$round <= $rounds} {incr round} {
   progress "global route $round of $rounds, limited to $round_limit_minutes minutes with its repair"
   set watchdog [exec sh -c "sleep [expr {60 * $round_limit_minutes}] && echo '5_route: round $round did not finish in $round_limit_minutes minutes, stopping the stage' >&2 && kill [pid]" &]
@@ -90,11 +87,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 
+  # Repair slew and setup
+  # Hold is left to the port hold sessions and the ECO. On run t24 the
+  # round's hold repair added 21 cells in 20 minutes of passes on global-route
+  # parasitics, for 253 endpoints at most 14.7 ps short, most of them scan
+  # inputs of the stream's first stage under its 38 ps uncertainty, and the
+  # round limit stopped the stage. On t20 the same repair gave up after two
+  # passes with 45 cells resized.
   progress "repair on global route $round"
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  # Allow hold buffers past the default limit of 20% of the instances (RSZ-0060)
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 50
   detailed_placement
   check_placement -verbose
   exec kill $watchdog
