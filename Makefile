@@ -373,6 +373,19 @@ spares-%: build/%/6_final.odb
 	LEVEL=$* ODB=build/$*/6_final.odb LIST=runs/spares/$*.tsv RADIUS=20 \
 	  timeout 10m openroad -exit -no_init -threads 1 scripts/spare_cells.tcl
 
+# The ECO's port-budget reference registers against those of the level's sign-off run
+reference-check-%: FORCE
+	scripts/reference_check.py $* build/signoff/$*
+
+# Paths from the fragment inputs with their hold cells, and the stream's first stage, one corner a session
+port-paths-%: build/%/6_final.spef
+	for corner in ss ff; do \
+	  LEVEL=$* CORNER=$$corner ODB=build/$*/6_final.odb SPEF=build/$*/6_final.spef REPORT=build/$*/port_paths_$$corner.txt \
+	    timeout 30m openroad -exit -no_init -threads $(threads.$*) scripts/port_paths.tcl 2>&1 | tee build/$*/port_paths_$$corner.log; \
+	done
+
+port-paths-hussar_aar: build/aar_partition/6_final.spef
+
 # Decap count, capacitance and leakage of the routed levels
 decap-%: build/%/6_final.odb scripts/decap_report.tcl flow/lib/decap_values.tsv
 	LEVEL=$* ODB=build/$*/6_final.odb REPORT=build/$*/decap.txt \

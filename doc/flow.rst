@@ -408,9 +408,16 @@ The partition routes on M2 to M6 and the top on M2 to M7, with clocks on M4
 and above.
 
 The top has a routing stage of its own, ``flow/hussar_aar/route.tcl``. It
-routes globally three times and repairs slew, setup and hold after each
-route, each time on a full global route rather than an incremental one, and
-routes a fourth time in the detailed phase after the port hold sessions.
+routes globally three times and repairs slew and setup after each route,
+each time on a full global route rather than an incremental one, and routes
+a fourth time in the detailed phase after the port hold sessions. Hold is
+left to the port hold sessions and the ECO: on run t24 the rounds' hold
+repair added 21 cells in 20 minutes of passes, for 253 endpoints at most
+14.7 ps short, most of them scan inputs of the stream's first stage under
+its 38 ps uncertainty, and the round limit stopped the stage. The top's port
+hold sessions (``flow/hussar_aar/port_hold.tcl``) also repair setup at SS,
+since the session of both corners read the scan outputs' budgets 30 ps
+better than SS alone.
 Incremental routes after repair stopped OpenROAD on earlier runs (EST-0104
 after a moved clock pin, GRT-0229 on an edge whose usage wrapped round), and
 in one clean build of release 1.0 one rerouted the junction's dirty nets on

@@ -533,6 +533,43 @@ with the partitions).
      - 0
      - 51027
 
+   * - a4 release 1.4's partition on the flow without the capture-register delay, in the development tree; all its worst paths LVT, routed -31.3 ps at SS, so the clock stage now delays capture registers (record h1_port_hold)
+     - partition
+     - GDS
+     - -31.3
+     - n/a
+     - +8.8
+     - 0
+     - 0
+     - n/a
+   * - r13 release 1.4's partition, built by ``make`` from the 1.3 RTL in a clean clone with an empty build folder at ``b3f47fa``; sign-off s53 (``--record``) SIGNOFF PASS (records y1_synthesis_order, g1_incremental_route, h1_port_hold)
+     - partition
+     - GDS
+     - +17.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6195
+   * - r14 r13's flow on the 1.4 netlist with the drivers of ``scan_out[2]`` and ``scan_out[3]`` exchanged, scratch clone, four routing threads, through the ECO (record g1_incremental_route)
+     - partition
+     - ECO
+     - +16.7
+     - n/a
+     - +10.1
+     - 0
+     - 0
+     - n/a
+   * - r15 r13's flow on the 1.4 netlist with its instances shuffled, scratch clone, four routing threads, through the ECO; placement byte-identical to r13's (record g1_incremental_route)
+     - partition
+     - ECO
+     - +16.7
+     - n/a
+     - +10.1
+     - 0
+     - 0
+     - n/a
+TOP_ROW
 Sign-off runs s41 to s48 of 2026-12-26 are release 1.3's: s41 (``--only``
 frozen, logic, layout, timing and deck checks on e7, all 18 passed), s42
 (``--only rtl`` on release 1.2's top netlist against the 1.3 RTL, SIGNOFF

@@ -2,18 +2,18 @@ name,figure,value
 aar_partition,bench_accumulate_stall_cycles,0
 aar_partition,bench_cycles,11288
 aar_partition,bench_turnaround_cycles,261
-aar_partition,cell_area_um2,3874.5
+aar_partition,cell_area_um2,3891.37
 aar_partition,core_area_um2,11357.9
 aar_partition,die_area_um2,11421.4
 aar_partition,excepted_endpoints,0
 aar_partition,exceptions,3
-aar_partition,hold_slack_ns,0.004029
+aar_partition,hold_slack_ns,0.010225
 aar_partition,period_ns,1
-aar_partition,power_mw,32.0291
-aar_partition,setup_slack_ns,0.016605
-aar_partition,synth_cells,18890
+aar_partition,power_mw,32.1577
+aar_partition,setup_slack_ns,0.017783
+aar_partition,synth_cells,18572
 aar_partition,timed_endpoints,23954
-aar_partition,wire_length_um,161162
+aar_partition,wire_length_um,158400
 hussar_aar,bench_accumulate_stall_cycles,0
 hussar_aar,bench_cycles,11288
 hussar_aar,bench_turnaround_cycles,261

@@ -90,12 +90,54 @@ SYNTH_VARIANT=swap`` or ``shuffle`` in a scratch clone): the drivers of
 ``scan_out[2]`` and ``scan_out[3]`` exchanged, as between r10 and r12, and
 the 18,580 instances of the netlist in a shuffled order (seed 1).
 
-RESULTS_TABLE
+All three were built by make from empty build folders on the release's
+flow (r13 at ``b3f47fa`` in the release clone, r14 and r15 in scratch clones
+of the same commit, with four routing threads in place of eight). Timing is
+the worst setup slack against the flow constraints with SS and FF loaded,
+and at SS alone in the ECO's SS session on the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - overflow, first route / after repair
+     - router markers
+     - setup at global route before / after repair (ps)
+     - setup routed, before / after the ECO (ps)
+   * - r13
+     - the 1.4 netlist (``8bfc83d9``)
+     - 0 / 0 (26.64%, 26.66%)
+     - 0
+     - -33.0 / -8.1
+     - +12.9 / +17.8
+   * - r14
+     - ``scan_out`` drivers exchanged (``0dd0e6b6``)
+     - 0 / 0 (26.65%, 26.66%)
+     - 0
+     - -32.8 / -8.1
+     - +10.3 / +16.7
+   * - r15
+     - instances shuffled (``d4cfe1bb``)
+     - 0 / 0 (26.65%, 26.66%)
+     - 0
+     - -32.8 / -8.1
+     - +10.3 / +16.7
+
+The three end within 1.1 ps of each other. The shuffled netlist's placement
+(``3_place.odb``) is byte-identical to r13's, and the exchanged drivers' is
+not, since the two buffers stand on different nets. The clock-stage
+databases of all three differ, including r13's and r15's from the same
+placement: ``optimize_mirroring`` mirrored 12,356, 12,356 and 12,355 cells
+and left 133,813.2, 133,814.0 and 133,813.8 um of wire in the three runs,
+on one thread. The clock stage therefore does not repeat byte for byte, a
+fault that the checksums of the base must meet (README, open items).
 
 Not checked
 -----------
 
 The incremental route's fault lies in OpenROAD 26Q2, which was not edited,
-and a newer release was not tried. The repair now reads placement estimates
-on the nets that it changes, where the incremental route gave it global
-routes.
+and a newer release was not tried. The repair now runs without an
+incremental route, so the nets that it changes are not routed again until
+the next full route. The variants' hold and the sign-off checks were not
+run, only the stages up to the ECO.

@@ -1,0 +1,41 @@
+Trials e10 and e11: the metal-only stage on release 1.4's base
+==============================================================
+
+Release 1.4 is the base of the next metal-only change, so the stage was
+tried once on a scratch copy of each level's new final database with a
+small change that leaves the function as it is: an inverter pair from two
+spares of one group, put in front of a register's D pin
+(``eco/<level>/trial_inverter_pair.tcl``). Each ran with ``make
+eco-trial-<level>`` on four threads, beside other runs, and sign-off's
+``frozen`` check compared it with the base (``signoff run
+signoff/<level>_metal_trial.toml --only frozen``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - level, base
+     - change
+     - router markers
+     - nets with new wires
+     - cells added, removed, resized, moved
+     - ``frozen``
+     - wall time (detailed route)
+   * - e10
+     - partition, r13
+     - ``u_resolve_unit.capture_color[77]`` through ``spare_g37_inv_1`` and
+       ``_2`` into ``u_resolve_unit.order_color[77]_reg/D``
+     - 0
+     - 4, all touched by the change
+     - 0, 0, 0, 0
+     - base layers, pins and outline: 0 changes
+     - 986 s (952 s)
+   TOP_TRIAL_ROW
+
+On the partition the changed register kept 806 ps of setup and 77 ps of
+hold at SS, and 890 and 32.9 ps at FF, on global routes before detailed
+routing. No untouched pin blocked the router, so no net needed rerouting by
+hand, where release 1.3's top change needed one (``net1036``, record
+e5_e8_t23).
+
+TOP_TRIAL_TEXT

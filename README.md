@@ -19,105 +19,46 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 ## Status
 
-**Release 1.3: helper lanes, by a metal-only change of release 1.2's top.**
-A fragment lane of coverage 33 to 63 is now a helper lane: it is steered
-and counted like any fragment and has no effect, where release 1.2 took it
-as coverage 32 (specification, section Fragment lanes). This is the one RTL
-change of the release, in the crossbar's lane select. The layout change is
-made on release 1.2's routed top (t20) by rewiring 24 spare cells of four
-groups beside the crossbar: no cell is added, removed, resized or moved, and
-the fill, the clock tree, the pins and the outline are release 1.2's
-(record e5_e8_t23). The partition is release 1.2's (r10), unchanged. Both
-levels give SIGNOFF PASS in `func`, `shift` and `capture` (release runs
-below), the top with `[frozen]` against the base's top database. Every
-target of release 1.3 is met. Eight of the project's own rows stand in
-`signoff/pending`, which sign-off does not judge: release 1.1's five (IR and
-a view comparison), release 1.2's two (setup at SS +6.3 ps on the top and
-flat, under release 1.0's +10.8 and +11.0 ps), both carried forward, and a
-new one: the base's databases come from release 1.2's archive, not from a
-rebuild of its RTL.
+**Release 1.4: a new base built from the 1.3 RTL.** Both levels are built
+again by make from the 1.3 RTL, with no archive and no change on top, as the
+base of the next metal-only change. The function, ports, outline, pins,
+channels, grid and test structures are release 1.3's, and the RTL did not
+change. Both levels give SIGNOFF PASS in `func`, `shift` and `capture`
+(RELEASE_RUNS). The spares are all free again, and the top's `[frozen]`
+table left with the 1.3 change. Three causes found in release 1.3 are
+removed: synthesis that followed the process's heap layout (record
+y1_synthesis_order), a global route after repair that could stop on tracks
+it had miscounted (record g1_incremental_route), and hold repair on port
+paths timed against the wrong register (record h1_port_hold). MISSED_SUMMARY
 
-**The base.** `make base` takes release 1.2's final databases from the
-archive in `eco/base/release_1.2` (runs r10 and t20, built at `eab5285`),
-writes their netlists, DEF, SPEF, GDS and the partition's views with
-release 1.2's own scripts, and stops unless all 23 files match the
-committed checksums; it was seen to stop on a base whose top DEF differed
-by one line (record r12_t21). Release 1.2's claim that make rebuilds its
-databases byte for byte at the release commit no longer holds on this
-machine: rebuilt from its RTL, release 1.2's partition synthesis orders two
-`scan_out` buffers the other way, and that build then stops in global
-routing (r12). Release 1.2's top, rebuilt clean in one step on r10 (t21),
-came out byte-identical to t20 in every database, netlist and DEF, so t20's
-two-step build changed nothing (record r12_t21). The release archives its
-base instead of rebuilding it.
+**Synthesis that repeats.** Release 1.2's partition netlist took one of two
+forms, one a session. The cause is Yosys's `splitnets`, which adds wires in
+the order of their heap addresses, and the heap layout follows the process's
+environment: in one shell the probe gave r12's form, and with three of
+make's variables set r10's. `sort` after each `splitnets` removes it. Both
+levels' 1.4 netlists came out byte-identical in six environments, those of
+both probe orders among them, and their checksums are in
+`flow/netlists.sha256`. CI synthesizes both levels into a folder of their
+own on every landing, with the default heap and with the C library's thread
+cache off, and fails on a netlist with two ports' drivers exchanged.
+`make synth-probe` states the session's order (PROBE_SENTENCE).
 
-**How release 1.3 was built.** A clean clone at `fbfa6c1` with an empty
-build folder ran `make final` (the base, the change and both GDS files), the
-1.3 synthesis and the SRAM views. The top's change (t23) came out
-byte-identical to its scratch trial e8, and the partition's databases,
-netlists and views byte-identical to r10's. Sign-off runs s47 and s48
-(`--record`) passed there, and their figures were committed as the release
-commit `393709d`, which changes no stage input: make there rebuilt nothing.
-`signoff run --release` then gave SIGNOFF PASS at both levels, s51
-(partition) and s52 (top), in that clone beside the locked limits. Before
-them a make with `-B` in the clone wrote the base again and deleted t23's
-database, so the first top release run (s50) was stopped; with the top's
-SPEF and GDS removed, make wrote t23 again, byte-identical (runs table), so
-the own checks, run on the first t23, stand. The
-repository holds no tag: the release is named by its commit. `make handoff`
-wrote both levels' hand-off folders from s51 and s52
-([runs/handoff](runs/handoff)). `.ci/run` passed, 12 of 12 steps, on a
-clean clone at `14bcfaa` with an empty HOME, and on one at `fbfa6c1`.
+**Routing that does not depend on cell order.** r12's GRT-0116 came from the
+incremental global route after repair, which took the track count of seven
+M4 edges below zero at 27% usage (`runs/pictures/r12_congestion.png`). The
+routing stage now routes every net again after its repair. The 1.4
+partition and two scripted variants of its netlist (the `scan_out` drivers
+exchanged, the instances shuffled) routed with no overflow and no marker
+and ended within 1.1 ps of each other (r13 to r15).
 
-The table gives release 1.3's figures: the partition column from r10's
-database and sign-off run s47, the top column from run t23 and sign-off run
-s48, both `--record` in the release's clean clone (`fbfa6c1`); the release
-runs s51 and s52 gave the same figures. The runs are
-listed in [runs/README.rst](runs/README.rst), with excerpts in
-[runs/excerpts](runs/excerpts) and records in [runs/records](runs/records):
-record e5_e8_t23 gives the change, r12_t21 the base, b2 the bench's side of
-the change, and r9_t19 the spare and decap plans of release 1.2.
+**Hold against sign-off's reference register.** The port budgets count from
+the register nearest the mean clock arrival, chosen for the corners that a
+session loads. The clock, routing and ECO stages now repair port hold in
+sessions of SS alone and FF alone, and a session at SS afterwards shortens
+or removes the FF session's hold cells, and takes back its swaps, where they
+leave too little setup at SS. PORT_SENTENCE
 
-| target (specification) | limit | partition (`aar_partition`, r10, s47) | top (`hussar_aar`, t23, s48) |
-|---|---|---|---|
-| setup at SS, TT, FF (func) | slack >= 0 at 1.0 GHz | +16.6, +154.9, +212.5 ps | +6.3, +134.6, +197.6 ps |
-| setup at SS (shift, capture) | slack >= 0 at 100 MHz | +8.09 ns, +9.02 ns | +777.9 ps, +151.4 ps |
-| hold at SS, TT, FF (all modes) | slack >= 0 | +19.1, +15.6, +4.0 ps | +23.1, +12.1, +7.7 ps |
-| flat timing across the hierarchy, all modes | slack >= 0 | n/a | setup +6.3 ps (SS), hold +23.1 ps (SS), +5.1 ps (FF) |
-| DRC, LVS | no class beyond a stock block's; clean | pass; clean | pass; clean |
-| router violations | 0 | 0 | 0 (the change's stage too) |
-| static IR drop at the workload | 0.5% partition, 1.9% top | 0.15% VDD, 0.19% VSS (1.31 mV) | 0.95% VDD, 0.80% VSS |
-| power at the workload | none | 32.0 mW (24.0 mW SRAM estimate) | 148.0 mW |
-| clock-pin slew at TT | 60 ps | 38.2 ps | 42.5 ps |
-| port register skew (func) | 50 ps | 42.3, 38.1, 35.7 ps at SS, TT, FF | 31.0, 41.0, 45.8 ps at SS, TT, FF |
-| slew, capacitance, fanout | Liberty limits | pass | pass (worst slew 297 ps, limit 320) |
-| utilization (routed, with macros, spares counted) | 54% | 54.4% | n/a |
-| spare cells (`make spares-<level>`) | 1% of the logic | 533 in 41 groups, 1.86%, all free, worst logic cell 13.9 um from a whole group | 884 in 68 groups, 5.77%; 24 used by the change, worst logic cell 22.5 um from a whole free group |
-| decap (`make decap-<level>`) | none | 23,544 cells, 69.7 pF, 0.23 uW at TT | 36,845 cells, 161.5 pF, 0.52 uW at TT |
-| die area | goal 11,450 um2 partition, 64,000 um2 top | 11,421 um2 | 63,816 um2 |
-| SLVT share | at most 32% | 0% | 0% |
-| tile end to next tile's first beat | at most 272 cycles | 261 cycles | 261 cycles |
-| coverage, lines and branches | 90% | 99.6%, 99.6% | 99.8%, 99.3% |
-| mutants, all and control | 85%, 70% | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| scan shift and two capture phases | pass | 13 of 13 | 37 of 37 |
-| four-state start-up and test-mode change | no unknown control output | 27 of 27 | 15 of 15, RTL and netlist |
-| clock gates' SE from `scan_en` | every gate | 3 of 3 | 4 of 4 |
-| memory test of all 34 macros from the ring | every case | n/a | 5 of 5 with fault cases, r10 and t23 netlists (`make bist-sim`) |
-| helper lanes on the final netlists | pass | n/a | pass, r10 and t23 netlists (`make helper-lanes-sim`) |
-
-The utilization, SLVT, spare and decap figures come from `scripts/measure.tcl`,
-`scripts/spare_cells.tcl` and `scripts/decap_report.tcl` on the final
-databases; the scan, four-state and test-enable figures from `make
-scan-sim-<level>`, `make four-state-<level>` and `make
-check-test-enable-<level>` on the final netlists; flat timing from `make
-flat-timing`, all in the release's clone (excerpts in
-`runs/excerpts/own_checks.txt` and `runs/excerpts/flat_timing.txt`). The
-decap's capacitance and leakage are simulated from the kit's transistor
-models, since its Liberty has no decap cell, and the leakage is an estimate.
-The SRAMs count the specification's power estimate alone (record i1), and
-the SRAM power and the paths through the SRAMs rest on their typical-only
-views and are estimates. The memory test and the helper-lane run on the
-whole netlist run without delays (record b1).
+**How release 1.4 was built.** HOW_BUILT
 
 ### Release 1.3 targets
 
@@ -199,32 +140,32 @@ Release 1.1's IR targets stay missed (record r5_t15 gives their attempts):
 Beyond the pending rows, these are weaknesses and gaps that no sign-off
 check fails on:
 
-- Release 1.2's tree no longer rebuilds its own partition: in this
-  session its synthesis orders two `scan_out` buffers the other way from
-  r10, and the build then stops in global routing (r12). Earlier sessions
-  split between the two orders, and the cause was not found. The base is
-  therefore archived (`eco/base/release_1.2`, 10.8 MB), and a later base
-  built from RTL may not repeat on another session or machine. The top
-  repeats: t21, rebuilt clean, is byte-identical to t20.
-- The metal-only stage's detailed routing passes over the whole die, about
-  10 minutes at the top, and it needed one untouched net rerouted by hand
-  (`net1036`, for DRT-1231 on a gather register's SE pin) before it routed
-  clean; why was not found. A later change should expect the same and try
-  itself on a scratch copy first.
-- The clock nets keep their wires because the stage hides their rule from
-  the router. The router therefore spaces the new wires from clock wires by
-  the default rule, not the tree's double spacing; sign-off's routing and
-  DRC checks pass, and a new wire beside a clock trunk shows up as coupling
-  (trial e7 put 0.22 fF on `clk`).
+- The base has not yet been built a second time in a later session and
+  compared with its checksums (`make base-check`). It will not match byte
+  for byte as the flow stands: the partition's clock stage ends with
+  `optimize_mirroring`, which mirrored 12,356, 12,356 and 12,355 cells of
+  the same placement in runs r13, r15 and r14, on one thread. Release 1.4's
+  databases are therefore archived with their checksums
+  (`eco/base/release_1.4`), and the next build should drop or replace that
+  step.
+- The top's port hold sessions run a script of their own
+  (`flow/hussar_aar/port_hold.tcl`), which adds a setup repair at SS and
+  estimates the wires again before it removes a hold cell. The partition's
+  script lacks both and was kept, so that release 1.4's partition stands
+  as built; the two should be one script at the next partition build.
+- The top's routing rounds start a watchdog shell whose `sleep` outlives
+  the round's `kill`, so the routing stage's global phase waits up to
+  20 minutes for it after its last round (8 minutes were lost on t24 until
+  the sleeps were ended by hand).
+- The partition's routing-stage list of fragment-input paths names the
+  ports by object handle, because the partition's constraints reuse the
+  variable that holds their patterns.
+- The metal-only stage's detailed routing passes over the whole die, and
+  the clock nets keep their wires because the stage hides their rule from
+  the router, so new wires keep only the default spacing from clock wires
+  (release 1.3, record e5_e8_t23).
 - The top's port budgets count from the register nearest the mean clock
-  arrival, which a fraction of a picosecond can move (t22: 0.025 ps of setup
-  at SS from a new reference register). The top's clock and routing stages
-  still time the budgets against the reference of a two-corner session.
-- Three partition-to-hub setup endpoints at SS (a pending row) read 11.2 to
-  12.4 ps worse flat than with the views on r8 and t17; the comparison was
-  not made again on releases 1.2 and 1.3.
-- The hold slack at FF is small in the partition: +4.0 ps alone, +5.1 ps
-  flat.
+  arrival, which a fraction of a picosecond can move.
 - The decap's capacitance and leakage are simulated, not from a Liberty, and
   sign-off's power counts no decap.
 - The memory test and the helper-lane run on the whole netlist run without
@@ -240,7 +181,9 @@ The RTL is frozen. Since the freeze it changed twice: for the test controls
 of the design review's rows T1 to T7, and for release 1.3, whose crossbar
 takes a lane of coverage 33 to 63 as coverage 0. That change came from the
 shader cluster after the base layers were fixed, so the layout takes it by
-metal only and the RTL stays the design's reference (rows E1 to E5). The
+metal only and the RTL stays the design's reference (rows E1 to E5).
+Release 1.4 changes no RTL: its netlists come from the 1.3 RTL through a
+synthesis script that sorts the design after each `splitnets`. The
 partition's die is 117.504 x 97.2 um (11,421 um2); the top's is
 560.088 x 113.94 um (63,816 um2), with the four partitions, two tile
 buffers and the hub's logic.
@@ -257,27 +200,25 @@ is read in place. Sign-off is the machine's `signoff` command, configured in
 
 Build into `build/`, which you can make a link to a cache folder:
 
-    make final            # release 1.3: the base, the change, both levels' build/<level>/6_final.*
+    make synth-probe      # the session's synthesis order probe, for the build record
+    make final            # both levels' build/<level>/6_final.*
     make signoff          # the sign-off command and the project's own checks
+    make base-check       # the probe, then the final files against eco/base/release_1.4.sha256
     make pictures         # runs/pictures/<level>_place.png and _final.png
     make check-floorplan-aar_partition
 
-Release 1.3 is release 1.2's layout with a metal-only change of the top, so
-`make final` does not build either level from this tree's RTL. `make base`
-unpacks release 1.2's final databases from `eco/base/release_1.2`, writes
-their netlists, DEF, SPEF, GDS and the partition's views with release 1.2's
-own scripts (its tree at `eab5285`, from git, in `build/base/tree`), and
-stops unless all 23 files match `eco/base/release_1.2.sha256`. The
-partition's final set is the base's. `make eco-metal-hussar_aar` applies
-`eco/hussar_aar/helper_lanes.tcl` to the base's top and writes its final
-set into `build/hussar_aar/`; `make synth-hussar_aar` synthesizes the 1.3
-RTL for sign-off's `files.synth`. With `FINAL=stages`, make builds both
-levels from this tree's sources through every stage instead, as for a new
-base, and `make base-rebuild` rebuilds release 1.2 from its own RTL and
-compares it with the same checksums. [doc/flow.rst](doc/flow.rst), section
-Metal-only changes, says how a later change is made the same way: a change
-script under `eco/<level>/`, tried first with
-`make eco-trial-<level> CHANGES=... BASE=... OUT=...` on a scratch copy.
+`make final` builds the partition, its views and then the top from this
+tree's RTL through every stage. `make synth-check-<level>` synthesizes a
+level into a folder of its own and compares its netlist with
+`flow/netlists.sha256`; `make synth-sums`, `make base-sums` and `make
+base-archive` write the checksums and the archive after a change of the RTL
+or the flow. [doc/flow.rst](doc/flow.rst), section Metal-only changes, says
+how a later change is made on this base: a change script under
+`eco/<level>/`, tried first with `make eco-trial-<level> CHANGES=... BASE=...
+OUT=...` on a scratch copy, and `signoff/<level>_metal_trial.toml` for its
+`[frozen]` check. Release 1.3 is built at its own commit `393709d`, where
+`make final` unpacks and checks release 1.2's archived base before it
+applies the helper-lane change.
 
 `make signoff` runs `signoff run` on the partition and then the top, and
 the project's own scripts on the final netlists and databases:
@@ -291,6 +232,11 @@ the project's own scripts on the final netlists and databases:
 | `check-test-enable-<level>` | `scripts/check_test_enable.py` | every clock gate's and scan flop's SE from `scan_en`, no `test_mode` at the partition |
 | `spares-<level>` | `scripts/spare_cells.tcl` | every spare group whole, free spares tied and open, used ones fully wired, spares at least 1% of the logic cells; every logic cell within 20 um of a whole group while no spare is used, and the reach of the untouched groups reported after a change; writes the spare list `runs/spares/<level>.tsv` with each spare's use |
 | `decap-<level>` | `scripts/decap_report.tcl` | decap count, capacitance and leakage per corner, decap share of the fill near the hot spots |
+
+`make reference-check-<level>` compares the ECO's port-budget reference
+registers with those of the level's sign-off run, and `make
+port-paths-<level>` lists the fragment inputs' paths with their hold cells
+and times them and the stream's first stage, one corner a session.
 
 Outside `make signoff`, `make bist-sim` runs the memory test of all 34 macros
 from the ring on the final netlists with fault cases, `make helper-lanes-sim`
@@ -306,7 +252,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`
+It synthesizes both levels into folders of their own and compares their
+netlists with the committed checksums (and fails on a netlist with two
+ports' drivers exchanged), and runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels (the top's bench runs include `helper_lanes`), the partition through placement with `signoff run --early`
 and the floorplan check (and shows that check failing on a deliberately
 broken database and on a spare flop wired into the logic), the partition's unit bench from zeros, ones and random
