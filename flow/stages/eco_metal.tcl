@@ -262,15 +262,14 @@ foreach net_name $touched_nets {
   }
   foreach corner $corners {
     foreach {delay margin} [list max $eco_metal_setup_margin min $eco_metal_hold_margin] {
-      set path [find_timing_paths -through $pins -path_delay $delay -corner $corner]
-      if {$path eq ""} {
-        continue
-      }
-      set slack [get_property $path slack]
-      set endpoint [get_full_name [get_property $path endpoint]]
-      puts [format "eco_metal: timing %s %s through %s: slack %.1f ps at %s" $corner $delay $net_name $slack $endpoint]
-      if {$slack < $margin} {
-        set timing_failed 1
+      # A net can carry paths of more than one clock, one path each
+      foreach path [find_timing_paths -through $pins -path_delay $delay -corner $corner] {
+        set slack [get_property $path slack]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        puts [format "eco_metal: timing %s %s through %s: slack %.1f ps at %s" $corner $delay $net_name $slack $endpoint]
+        if {$slack < $margin} {
+          set timing_failed 1
+        }
       }
     }
   }

@@ -1,0 +1,24 @@
+# Inverter pair on a clear color bit
+
+# On the release 1.4 top base, net _03155_ runs from its NOR2x1 driver
+# (_09911_) to the D pin of u_ring.u_core_port.cfg_clear_color[22]_reg alone,
+# and spare group 9 stands 2.1 um from both. The pair leaves the function as
+# it is. The net's and driver's names come from synthesis, so check them on
+# another base.
+
+# Create the nets behind each inverter
+eco_create_net trial_inverted
+eco_create_net trial_restored
+
+# Drive the first inverter from the net
+eco_untie spare_g09_inv_1 A
+eco_connect spare_g09_inv_1 A _03155_
+eco_connect spare_g09_inv_1 Y trial_inverted
+
+# Chain the second inverter behind it
+eco_untie spare_g09_inv_2 A
+eco_connect spare_g09_inv_2 A trial_inverted
+eco_connect spare_g09_inv_2 Y trial_restored
+
+# Move the register's input behind the pair
+eco_move_sink {u_ring.u_core_port.cfg_clear_color\[22\]_reg} D trial_restored
