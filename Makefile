@@ -80,7 +80,7 @@ route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) $(port_hold
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) flow/$(1)/eco.tcl \
   flow/stages/eco_swaps.tcl flow/stages/5_eco_corner.tcl
-final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl
+final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl $(final_changes.$(1))
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
 gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
@@ -285,6 +285,21 @@ build/%/6_final.spef: build/%/.inputs/final.sha
 	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl build/$*/.run/
 	LEVEL=$* timeout 1h $(call stage_openroad,$*) build/$*/.run/6_final.tcl 2>&1 | tee build/$*/6_final.log
 	LEVEL=$* timeout 1h $(call stage_openroad,$*) build/$*/.run/6_report.tcl 2>&1 | tee build/$*/6_report.log
+
+# The top's final database takes a metal-only hold change on spare cells
+# Four scan paths of the routed top (t24) missed release 1.4's hold targets,
+# each from a QN or a buffer straight into an SI pin, which the ECO's Vt swaps
+# cannot slow. The metal-only stage puts spare inverter pairs in front of
+# them on the final database, and the second session then writes its files.
+final_changes.hussar_aar := eco/hussar_aar/hold_scan_inputs.tcl eco/hussar_aar/settings.tcl flow/stages/eco_metal.tcl
+build/hussar_aar/6_final.spef: build/hussar_aar/.inputs/final.sha
+	mkdir -p build/hussar_aar/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl flow/stages/eco_metal.tcl build/hussar_aar/.run/
+	LEVEL=hussar_aar timeout 1h $(call stage_openroad,hussar_aar) build/hussar_aar/.run/6_final.tcl 2>&1 | tee build/hussar_aar/6_final.log
+	mv build/hussar_aar/6_final.odb build/hussar_aar/6_final_routed.odb
+	LEVEL=hussar_aar BASE=build/hussar_aar/6_final_routed.odb CHANGES=eco/hussar_aar/hold_scan_inputs.tcl OUT=build/hussar_aar \
+	  timeout 2h openroad -exit -no_init -threads $(ECO_METAL_THREADS) build/hussar_aar/.run/eco_metal.tcl 2>&1 \
+	  | tee build/hussar_aar/eco_metal.log
+	LEVEL=hussar_aar timeout 1h $(call stage_openroad,hussar_aar) build/hussar_aar/.run/6_report.tcl 2>&1 | tee build/hussar_aar/6_report.log
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.def: build/%/6_final.spef ;
 
