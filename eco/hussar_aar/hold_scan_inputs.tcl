@@ -24,3 +24,8 @@ delay_scan_input g35 {u_hub.u_stream.place_2\[111\]_reg} _00915_
 delay_scan_input g22 {u_hub.u_gather.g_queue\[0\].u_queue.write_pointer\[3\]_reg} scan_hold_net_6254554
 delay_scan_input g28 {u_hub.u_stream.place_2\[118\]_reg} scan_hold_net_13865315
 delay_scan_input g12 {u_ring.u_core_port.test_result\[15\]_reg} _02786_
+
+# Reroute the scan enable net of a pin that the router finds no access to
+# The inverter-pair trial on this base (e11) stopped in detailed routing with
+# DRT-1231 on u_hub.u_stream.place_0[111]_reg/SE, which no change touched.
+eco_reroute_pin {u_hub.u_stream.place_0\[111\]_reg} SE

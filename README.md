@@ -60,80 +60,31 @@ leave too little setup at SS. PORT_SENTENCE
 
 **How release 1.4 was built.** HOW_BUILT
 
-### Release 1.3 targets
+### Release 1.4 targets
 
-Against release 1.2 (r10 and t20, sign-off s39 and s40):
+Against release 1.3 (partition r10, top t23; sign-off s51 and s52). The 1.4
+partition column is r13 with sign-off s53 (`--record`) and s54
+(`--release`); the top column is T25RUN.
 
-| target | 1.2 | 1.3 (r10, t23; s47, s48) | |
+| target | 1.3 | 1.4 | |
 |---|---|---|---|
-| SIGNOFF PASS at both levels in `func`, `shift` and `capture`; `--release` beside the lock from an empty build folder in a clean clone | s39, s40 | s47, s48 (`--record`); s51, s52 (`--release`) at `393709d` | met |
-| the base of both levels matches release 1.2's committed checksums | none | 23 of 23 files; t21, the 1.2 top rebuilt clean, byte-identical to t20 | met (base archived, not rebuilt from RTL: pending row) |
-| `frozen` against the base top: cells added, removed, resized, moved 0; rerouted nets counted and listed; partition databases byte-identical | n/a | 0, 0, 0, 0; 54 nets (`eco_metal_rerouted.txt`); byte-identical | met |
-| `equiv`, `rtl` and gate simulation on the changed top against the 1.3 RTL and its synthesis; `rtl` fails on the 1.2 netlist | n/a | pass; fails on the four `in_coverage` bit-5 registers (s42) | met |
-| 0 router markers; DRC, LVS and antenna clean | markers on clock nets (e4) | 0; clean; the kit has no antenna rules, `check_antennas` finds 0 | met |
-| the new directed run fails on 1.2's RTL, passes on 1.3's RTL and on the changed netlist; CI runs it | n/a | 40 errors on 1.2 RTL and netlists; pass; pass; in the bench's list | met |
-| setup at SS at least +6.3 ps, top and flat | +6.285, +6.3 ps | +6.311, +6.3 ps | met |
-| hold at SS at least +17.5 ps (top); hold at FF at least +2.7 ps (top), +3.1 ps (flat) | +23.1; +7.714, +5.1 ps | +23.1; +7.702, +5.1 ps | met |
-| setup and hold non-negative everywhere; port skew within 50 ps; clock-pin slew within 60 ps | yes; 45.9; 42.4 ps | yes; 45.8; 42.5 ps | met |
-| static IR at the new workload no worse than 1.2 by more than 0.05 points a rail; 3% at 1.25 times the workload | top 0.948% VDD, 0.796% VSS; partition 0.152%, 0.187%; 1.37% and 1.23% at 1.25 times | top 0.949%, 0.797%; partition 0.152%, 0.187%; 1.375% and 1.228% at 1.25 times (`make handoff`) | met |
-| power before and after | partition 31.98 mW, top 147.78 mW | 32.03 mW, 147.98 mW | stated |
-| outline, pins, channels and utilization unchanged | | unchanged (`make measure-<level>`, sign-off `frozen`) | met |
-| mutants at least at 1.2's level | partition 26/30, 18/20; top 27/30, 19/20 | 27/30, 19/20; 27/30, 19/20 | met |
-
-The workload drew coverage from 0 to 40, so on the 1.3 RTL a fifth of its
-lanes would have been helper lanes and its activity would have fallen by
-7.6%. It now draws 1 to 32: 82.3 M toggles in the design against 81.3 M on
-release 1.2, 2,033 fragments a thousand cycles, and 20,461 of 20,480
-fragments that write an entry (record b2). The 1.2 figures of hold at FF
-and of IR are those of s40, whose rounding the targets' +7.7 ps and 0.95%
-follow.
-
-The change's paths, timed one corner a session on t23 and on the base:
-the four changed registers keep 115 to 613 ps of setup and 66 to 335 ps of
-hold at every corner, and over the 141 endpoints that the rerouted nets
-reach the worst setup slack is 115.3, 389.8 and 541.3 ps at SS, TT and FF
-and the worst hold slack 34.7, 23.6 and 14.2 ps (record e5_e8_t23).
-
-### Release 1.2 targets
-
-Against release 1.1 (runs r8 and t17, sign-off s34 and s35) and release
-1.0's floor where a target keeps it:
-
-| target | 1.1 | 1.2 (r10, t20; s36, s38) | |
-|---|---|---|---|
-| both levels from an empty build, SIGNOFF PASS in all modes, `--release` beside the lock; partition twins byte-identical | r8, t17 | r10 and r11 byte-identical; t20; s39, s40 | met |
-| spares at least 1% of each level's placed cells, every kind in every group, every logic cell within 20 um of a group | none | 1.86% and 5.77%, worst 13.9 and 18.2 um | met |
-| decap in place of fillers, fillers only where no decap fits; router 0, DRC, LVS and antenna clean | fillers | 92.2% and 97.8% of the fill area is decap; clean | met |
-| setup at SS at least +10.8 ps (top), +11.0 ps (flat) | +14.9, +14.9 ps | +6.3, +6.3 ps | missed |
-| hold at SS at least +17.5 ps (top) | +25.3 ps | +23.1 ps | met |
-| hold at FF at least +2.7 ps (top), +3.1 ps (flat) | +5.2, +4.8 ps | +7.7, +5.1 ps | met |
-| setup and hold non-negative everywhere; port skew within 50 ps; clock-pin slew within 60 ps | yes; 44.2; 44.8 ps | yes; 45.9; 42.4 ps | met |
-| partition utilization within half a point of 54%, spares counted; outlines, pins and channels unchanged; SLVT within 32% | 53.8% | 54.4%; unchanged; 0% | met |
-| static IR no worse than 1.1 by more than 0.05 points per rail | top 0.95% VDD, 0.80% VSS; partition 0.19% | top 0.95%, 0.80%; partition 0.19% | met |
-
-The missed setup target is limited by the fragment inputs that reach the
-crossbar's skid registers through three `HB4xp67` hold cells, about 100 ps
-each at SS, which the top's hold repair added at global route. Every cell of
-those paths is LVT after the ECO, so no Vt swap can gain more. Three
-attempts were made (record r9_t19): t19 with the ECO of both corners at once
-(sign-off -37.8 ps), t20 with the ECO's sessions of one corner (+6.3 ps),
-and a3, a scratch rerun of t20's routing stage whose hold repair at global
-route kept 40 ps of setup (-45.2 ps in an SS-only session, on the stream's
-first stage). The fragment inputs' hold cells come from the clock stage's
-hold repair, so the next attempt would repair them there with the reference
-register that sign-off chooses at each corner.
-
-Release 1.1's IR targets stay missed (record r5_t15 gives their attempts):
-
-- VDD drop, 0.95% (target 0.85%): the worst point of both rails is at the
-  partitions' supply pins, which M8 and M9 feed, and the straps' spacing rule
-  leaves the two nets together about two thirds of each layer.
-- 5 um bins, 6.34 mV VDD and 5.86 mV VSS (target 5.0 mV): the VDD bin is the
-  hub column's south end, under a VSS bump 50 um from the nearest VDD bumps;
-  the VSS bins lie in the channels between partitions, under VDD bumps.
-- Clock buffers among the ten worst instances, 3 on each rail: after the
-  partitions and the tile buffers, the next cells are the hottest region's,
-  and the logic beside each listed buffer reads within 0.2 mV of it.
+| SIGNOFF PASS in `func`, `shift` and `capture`; `--release` beside the lock, from an empty build folder in a clean clone | s51, s52 | partition s53, s54; top TOPRUNS | TOPMET |
+| setup at SS: top at least +10.8 ps, flat +11.0 ps, partition +14.0 ps; non-negative everywhere | +6.3, +6.3, +16.6 ps | TOPSETUP, FLATSETUP, +17.8 ps | SETUPMET |
+| hold at SS at least +15 ps and at FF at least +4.0 ps, each level and flat | top +23.1, +7.7; flat +23.1, +5.1; partition +19.1, +4.0 ps | top TOPHOLD; flat FLATHOLD; partition +27.3, +10.2 ps | HOLDMET |
+| port register skew within 50 ps, clock-pin slew within 60 ps | top 45.8, 42.5 ps; partition 42.3, 38.2 ps | top TOPSKEW; partition 31.6, 55.4 ps | met |
+| static IR at the workload no worse than 1.3 by more than 0.05 points a rail | top 0.949%, 0.797%; partition 0.152%, 0.187% | top TOPIR; partition 0.208%, 0.187% | partition VDD missed (+0.056 points) |
+| 3% at 1.25 times the workload | 1.375%, 1.228% | HANDOFFIR | HANDOFFMET |
+| worst 5 um bins mapped again at both rails (power virus, `make maps-<level> MAP_STAGE=6_final`) | top 6.34, 5.86 mV (t20) | top 6.53, 6.04 mV (t24); partition 1.24, 1.39 mV | mapped |
+| spares at least 1% of the logic, all free, worst reach 15 um (partition), 20 um (top) | 1.86%, 13.9 um; 5.77%, 24 used | 546 in 42 groups, 1.89%, 14.0 um; 767 in 59 groups, 5.22%, 17.4 um; all free | met |
+| decap as release 1.2's plan | 23,544 cells, 69.7 pF; 36,845 cells, 161.5 pF | 23,575 cells, 69.3 pF; 37,137 cells, 163.3 pF | met |
+| utilization 54% within half a point; die area within the goals; channels at most 12 um; pins unchanged | 54.4%; 11,421 and 63,816 um2 | 54.55%; 11,421 and 63,816 um2; channels and pins as documented (`make measure-<level>`) | utilization missed (+0.05 points) |
+| mutants at least 27 of 30 and 19 of 20, coverage at its limits | 27/30, 19/20 both levels | 27/30, 19/20 both levels; lines 99.6% and 99.8% | met |
+| own checks on the final netlists | pass | OWNCHECKS | OWNMET |
+| synthesis repeats; netlist checksums and CI check; probe in each build record | n/a | both levels byte-identical under six environments and both probe orders; CI step seen to fail on two exchanged port drivers; probe r10's order (release clone) | met |
+| routing independent of cell order: the 1.4 netlist and two variants route with no overflow or marker, within a few ps | r12 stopped (GRT-0116) | r13, r14, r15: 0, 0; +17.8, +16.7, +16.7 ps at SS | met |
+| fragment inputs' paths listed after routing with their hold cells | 898 `HB4xp67` on 592 of 594 paths (t23) | TOPHOLDCELLS | listed |
+| base checksums committed; a second clean build in a later session matches them | n/a | checksums and archive committed; second build not yet made | open |
+| metal-only trial on each level's new base | e4, e5 to e9 | partition e10: 0 markers, 0 cells changed, 4 nets, 986 s; top TOPTRIAL | TOPTRIALMET |
 
 ### Open items
 
