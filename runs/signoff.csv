@@ -17,16 +17,16 @@ aar_partition,wire_length_um,158400
 hussar_aar,bench_accumulate_stall_cycles,0
 hussar_aar,bench_cycles,11288
 hussar_aar,bench_turnaround_cycles,261
-hussar_aar,cell_area_um2,2445.84
+hussar_aar,cell_area_um2,2344.62
 hussar_aar,core_area_um2,63514
 hussar_aar,die_area_um2,63816.4
 hussar_aar,excepted_endpoints,582
 hussar_aar,exceptions,14
-hussar_aar,hold_slack_ns,0.007702
+hussar_aar,hold_slack_ns,0.004537
 hussar_aar,max_delays_ns,20.45
 hussar_aar,period_ns,1
-hussar_aar,power_mw,147.975
-hussar_aar,setup_slack_ns,0.006311
-hussar_aar,synth_cells,8908
+hussar_aar,power_mw,148.362
+hussar_aar,setup_slack_ns,0.01992
+hussar_aar,synth_cells,9401
 hussar_aar,timed_endpoints,19956
-hussar_aar,wire_length_um,182730
+hussar_aar,wire_length_um,176981

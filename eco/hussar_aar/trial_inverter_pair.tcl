@@ -22,3 +22,8 @@ eco_connect spare_g09_inv_2 Y trial_restored
 
 # Move the register's input behind the pair
 eco_move_sink {u_ring.u_core_port.cfg_clear_color\[22\]_reg} D trial_restored
+
+# Reroute the scan enable net of a pin that the router finds no access to
+# The first try on this base stopped in detailed routing with DRT-1231 on
+# u_hub.u_stream.place_0[111]_reg/SE, which no edit touched.
+eco_reroute_pin {u_hub.u_stream.place_0\[111\]_reg} SE

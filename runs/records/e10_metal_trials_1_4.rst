@@ -30,7 +30,15 @@ signoff/<level>_metal_trial.toml --only frozen``).
      - 0, 0, 0, 0
      - base layers, pins and outline: 0 changes
      - 986 s (952 s)
-   TOP_TRIAL_ROW
+   * - e11
+     - top, t24
+     - ``_03155_`` through ``spare_g09_inv_1`` and ``_2`` into
+       ``u_ring.u_core_port.cfg_clear_color[22]_reg/D``
+     - stopped: DRT-1231 on ``u_hub.u_stream.place_0[111]_reg/SE``
+     - n/a
+     - n/a
+     - not run
+     - stopped 14 minutes into detailed routing
 
 On the partition the changed register kept 806 ps of setup and 77 ps of
 hold at SS, and 890 and 32.9 ps at FF, on global routes before detailed
@@ -38,4 +46,13 @@ routing. No untouched pin blocked the router, so no net needed rerouting by
 hand, where release 1.3's top change needed one (``net1036``, record
 e5_e8_t23).
 
-TOP_TRIAL_TEXT
+On the top the trial's first try stopped the stage's timing check with
+STA-2201: the changed register's net carries paths of two clocks, and the
+check read one path where it found two. The check now times every path it
+finds (``flow/stages/eco_metal.tcl``). The second try stopped 70% into the
+detailed route's first pass with DRT-1231 on the SE pin of
+``u_hub.u_stream.place_0[111]_reg``, which no edit touched, away from the
+change, as release 1.3's change stopped on a gather register's SE pin. Why
+the router finds no access point on that pin of the base was not traced in
+this session. The top's hold change (record h1_port_hold) reroutes that
+pin's net (``eco_reroute_pin``), as release 1.3 did for ``net1036``.

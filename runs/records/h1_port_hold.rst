@@ -105,9 +105,76 @@ of setup by a ``BUFx4`` a round on their leaf nets, where the register keeps
      - -8.1
      - +17.8 (sign-off s53)
 
-TOP_RESULTS
+Top
+---
+
+The top's clock stage session of both corners read +1.2 ps of setup, and
+its SS session, on its own reference register, -29.0 ps at ``scan_out[18]``.
+The top's sessions therefore run a script of their own
+(``flow/hussar_aar/port_hold.tcl``) that repairs setup at SS in the SS
+session too, which took that to +11.7 ps. The SS session added 582 port hold
+cells and the FF session 2, one of which left -80.7 ps of setup at SS and
+was removed in the second SS session (its first build of the stage stopped
+there with EST-0104, since the removal needs the wires estimated again after
+the swaps of the shortening). At the routing stage the SS session added 117
+cells, the FF session none.
+
+The routing stage's rounds no longer repair hold at the top. On t24 the
+first round's hold repair added 21 cells in 20 minutes of passes, for 253
+endpoints at most 14.7 ps short, most of them scan inputs of the stream's
+first stage under its 38 ps uncertainty, and the round limit stopped the
+stage. Without it, four scan paths ended under the hold targets at sign-off
+(run s55 on t24, SIGNOFF FAIL)::
+
+    hold/func/FF  fail -0.006768 ns, u_hub.u_gather.g_queue[2].u_queue.entry[4][4]_reg/QN to u_hub.u_stream.place_2[111]_reg/SI
+
+with ``write_pointer[3]`` at +2.2 ps and ``place_2[118]`` at +3.0 ps at FF
+and ``test_result[15]`` at +14.1 ps at SS. Each runs from a QN or a scan
+buffer straight into the SI pin, so the ECO's swaps cannot slow it. The top's
+final stage now puts an inverter pair from the nearest spare group in front
+of each of the four SI pins by the metal-only stage
+(``eco/hussar_aar/hold_scan_inputs.tcl``), which gives t25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - fragment-input paths with hold cells
+     - hold cells on them
+     - setup at SS, worst / fragment inputs / stream's first stage (ps)
+     - hold at SS, FF (ps)
+   * - t23 (release 1.3, s52)
+     - 592 of 594
+     - 898 ``HB4xp67``
+     - +6.3 / +20.7 / +6.3
+     - +23.1, +7.7
+   * - t24 (s55)
+     - 596 of 596
+     - 679 ``HB4xp67``, 1 ``HB2xp67``
+     - +20.0 / +33.8 / +20.0
+     - +14.1, -6.8
+   * - t25
+     - T25_HOLDPATHS
+     - T25_HOLDCELLS
+     - T25_SETUP
+     - T25_HOLD
+
+The fragment inputs still carry hold cells, fewer of them: with SS alone
+the sessions still find the fragment inputs' capture registers later than
+the reference register, at SS by up to 87.8 ps before the repair at the
+clock stage. Setup through them at SS rose from +20.7 to +33.8 ps, and the
+worst setup at SS moved to the stream's first stage, from ``m_axis_tready``.
+The fragment-input figures are OpenRCX's, timed one corner a session
+(``make port-paths-hussar_aar``); the worst setup and hold are sign-off's.
+
+REFCHECK
 
 Not checked
 -----------
 
-NOTCHECKED
+The partition's port hold sessions were kept as the partition was built, so
+they neither repair setup at SS nor estimate the wires again before a
+removal, which they did not need. The stream's first stage has no separate
+before-and-after run at the top's routing stage, and trial a3's case was
+not rebuilt. The fragment inputs' hold cells were not taken apart path by
+path to find why SS alone still asks for them.
