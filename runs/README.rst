@@ -569,7 +569,34 @@ with the partitions).
      - 0
      - 0
      - n/a
-TOP_ROW
+   * - t24 release 1.4's top on r13, built by ``make`` in r13's clone (routing stage without hold repair in its rounds, at ``98116db``); sign-off s55 (``--record``) SIGNOFF FAIL on hold at FF, -6.8 ps on one scan input (record h1_port_hold)
+     - top
+     - GDS
+     - +20.0
+     - 0
+     - -6.8
+     - 0
+     - 0
+     - n/a
+   * - t25 t24 with the final stage's metal-only hold change on four scan inputs (``eco/hussar_aar/hold_scan_inputs.tcl``), at ``4d2040c``; sign-off s56 (``--record``) and s57 (``--release``) SIGNOFF PASS (record h1_port_hold)
+     - top
+     - GDS
+     - +19.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - n/a
+Sign-off runs s53 to s58 of 2026-12-26 are release 1.4's, in the clean
+clone whose build folder started empty at ``915d6a8``: s53 (``--record``,
+partition r13, SIGNOFF PASS, at ``b3f47fa``), s54 (``--release``, r13,
+SIGNOFF PASS, at ``57eed85``), s55 (``--record``, top t24, SIGNOFF FAIL on
+hold at FF; it recorded no figures), s56 (``--record``, top t25, SIGNOFF
+PASS), s57 (``--release``, top t25) and s58 (``--release``, partition r13)
+at the release commit ``2d54303``. The metal-only trials' ``frozen`` check
+ran on its own (e10). Excerpts: ``excerpts/aar_partition_signoff.txt``,
+``excerpts/hussar_aar_signoff.txt`` and ``excerpts/release.txt``.
+
 Sign-off runs s41 to s48 of 2026-12-26 are release 1.3's: s41 (``--only``
 frozen, logic, layout, timing and deck checks on e7, all 18 passed), s42
 (``--only rtl`` on release 1.2's top netlist against the 1.3 RTL, SIGNOFF

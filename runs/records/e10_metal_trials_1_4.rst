@@ -39,6 +39,14 @@ signoff/<level>_metal_trial.toml --only frozen``).
      - n/a
      - not run
      - stopped 14 minutes into detailed routing
+   * - e12
+     - top, t25
+     - e11's change, and ``eco_reroute_pin`` on that SE pin's net
+     - 0
+     - 5, all touched by the change or rerouted on purpose
+     - 0, 0, 0, 0
+     - base layers, pins, pin order, outline, ports and clock tree: 0 changes
+     - 2,400 s (2,342 s), on four threads at low priority beside sign-off
 
 On the partition the changed register kept 806 ps of setup and 77 ps of
 hold at SS, and 890 and 32.9 ps at FF, on global routes before detailed
@@ -54,5 +62,8 @@ detailed route's first pass with DRT-1231 on the SE pin of
 ``u_hub.u_stream.place_0[111]_reg``, which no edit touched, away from the
 change, as release 1.3's change stopped on a gather register's SE pin. Why
 the router finds no access point on that pin of the base was not traced in
-this session. The top's hold change (record h1_port_hold) reroutes that
-pin's net (``eco_reroute_pin``), as release 1.3 did for ``net1036``.
+this session. The third try (e12), on t25 with that pin's net rerouted
+(``eco_reroute_pin``), as release 1.3 did for ``net1036``, routed with no
+marker, and the top's hold change (record h1_port_hold) reroutes the same
+net. The change script ``eco/hussar_aar/trial_inverter_pair.tcl`` holds
+e12's edits.

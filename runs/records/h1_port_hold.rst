@@ -154,10 +154,10 @@ of each of the four SI pins by the metal-only stage
      - +20.0 / +33.8 / +20.0
      - +14.1, -6.8
    * - t25
-     - T25_HOLDPATHS
-     - T25_HOLDCELLS
-     - T25_SETUP
-     - T25_HOLD
+     - 596 of 596
+     - as t24
+     - +19.9 / +33.8 / +19.9
+     - +15.4, +4.5
 
 The fragment inputs still carry hold cells, fewer of them: with SS alone
 the sessions still find the fragment inputs' capture registers later than
@@ -167,7 +167,13 @@ worst setup at SS moved to the stream's first stage, from ``m_axis_tready``.
 The fragment-input figures are OpenRCX's, timed one corner a session
 (``make port-paths-hussar_aar``); the worst setup and hold are sign-off's.
 
-REFCHECK
+On t25 the ECO's sessions chose ``u_hub.u_crossbar.in_tile_end[0]_reg``
+(``clk``) and ``u_ring.u_node.failures[15]_reg`` (``ring_clk``) at SS and
+``u_hub.u_gather.g_queue[3].u_queue.entry[5][22]_reg`` and
+``u_ring.u_node.failures[27]_reg`` at FF, the registers of sign-off run s56
+(``make reference-check-hussar_aar``). Flat timing reads setup +17.8 ps at
+SS, hold +15.4 ps at SS and +4.2 ps at FF (``make flat-timing``), against
++6.3, +23.1 and +5.1 ps on release 1.3.
 
 Not checked
 -----------
