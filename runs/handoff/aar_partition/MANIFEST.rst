@@ -8,17 +8,16 @@ This folder holds the views of ``aar_partition`` for chip integration: layout, a
 Origin
 ------
 
-================  ===========================================================================================================
+================  =======================================================================
 item              value
-================  ===========================================================================================================
-commit            393709d632a756024a0b4362dce5aa0012ad06f7
-base layers       release 1.2 at commit eab52858fa738309152a36962e555138474323d5, checked against eco/base/release_1.2.sha256
-flow run          r10
-final database    build/aar_partition/6_final.odb, written 2026-12-26 12:50
-sign-off run      build/signoff/aar_partition, s51
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 14:12, report written 2026-12-26 14:19
-hand-off written  2026-12-26 14:39
-================  ===========================================================================================================
+================  =======================================================================
+commit            2d54303e8ebff4f1e356c944b2e10072beb4424f, with 1 modified files
+flow run          r13
+final database    build/aar_partition/6_final.odb, written 2026-12-26 17:46
+sign-off run      build/signoff/aar_partition, s58
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 20:53, report written 2026-12-26 21:00
+hand-off written  2026-12-26 21:08
+================  =======================================================================
 
 Files
 -----
@@ -77,15 +76,15 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      16.6       0.0        0             19.1      0.0       0            16.6            19.1
-func     TT      154.9      0.0        0             15.6      0.0       0            154.9           15.6
-func     FF      212.5      0.0        0             4.0       0.0       0            212.5           4.0
-shift    SS      8093.2     0.0        0             19.1      0.0       0            8093.2          19.1
-shift    TT      8414.5     0.0        0             15.6      0.0       0            8414.5          15.6
-shift    FF      8601.5     0.0        0             4.0       0.0       0            8601.5          4.0
-capture  SS      9016.6     0.0        0             19.1      0.0       0            9016.6          19.1
-capture  TT      9154.9     0.0        0             15.6      0.0       0            9154.9          15.6
-capture  FF      9212.5     0.0        0             4.0       0.0       0            9212.5          4.0
+func     SS      17.8       0.0        0             27.3      0.0       0            17.8            27.3
+func     TT      154.9      0.0        0             19.2      0.0       0            154.9           19.2
+func     FF      210.9      0.0        0             10.2      0.0       0            210.9           10.2
+shift    SS      8023.1     0.0        0             27.3      0.0       0            8023.1          27.3
+shift    TT      8365.1     0.0        0             19.2      0.0       0            8365.1          19.2
+shift    FF      8558.3     0.0        0             10.2      0.0       0            8558.3          10.2
+capture  SS      9017.8     0.0        0             27.3      0.0       0            9017.8          27.3
+capture  TT      9154.9     0.0        0             19.2      0.0       0            9154.9          19.2
+capture  FF      9210.9     0.0        0             10.2      0.0       0            9210.9          10.2
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
@@ -96,14 +95,14 @@ Static drop at 1.25 times the workload power, from an ``analyze_power_grid`` run
 ===  ===================  ===========  ============  ======  ===================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
 ===  ===================  ===========  ============  ======  ===================
-VDD  0.152                0.190        1.33          1.2495  22 pin shapes on M7
-VSS  0.187                0.233        1.63          1.2502  22 pin shapes on M7
+VDD  0.208                0.259        1.82          1.2498  22 pin shapes on M7
+VSS  0.187                0.233        1.63          1.2495  22 pin shapes on M7
 ===  ===================  ===========  ============  ======  ===================
 
 Power-virus activity
 --------------------
 
-The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1, with the level as ``dut.u_partition_0`` of ``hussar_aar_tb``), counted from 0 ns to the end of the run (11288 ns counted), at 32.03 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
+The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1, with the level as ``dut.u_partition_0`` of ``hussar_aar_tb``), counted from 0 ns to the end of the run (11288 ns counted), at 32.16 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
 
 Notes
 -----

@@ -3,20 +3,20 @@
 Timing of aar_partition
 =======================
 
-Each mode is timed at each corner in a session of its own, on the final netlist with the sign-off run's parasitics and the constraints of the checkout, with clocks propagated. Slack and TNS are in ps. The sign-off columns give the worst slack that sign-off run s51 reported for the mode and corner (setup, output and recovery checks, and hold, output and removal checks).
+Each mode is timed at each corner in a session of its own, on the final netlist with the sign-off run's parasitics and the constraints of the checkout, with clocks propagated. Slack and TNS are in ps. The sign-off columns give the worst slack that sign-off run s58 reported for the mode and corner (setup, output and recovery checks, and hold, output and removal checks).
 
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      16.6       0.0        0             19.1      0.0       0            16.6            19.1
-func     TT      154.9      0.0        0             15.6      0.0       0            154.9           15.6
-func     FF      212.5      0.0        0             4.0       0.0       0            212.5           4.0
-shift    SS      8093.2     0.0        0             19.1      0.0       0            8093.2          19.1
-shift    TT      8414.5     0.0        0             15.6      0.0       0            8414.5          15.6
-shift    FF      8601.5     0.0        0             4.0       0.0       0            8601.5          4.0
-capture  SS      9016.6     0.0        0             19.1      0.0       0            9016.6          19.1
-capture  TT      9154.9     0.0        0             15.6      0.0       0            9154.9          15.6
-capture  FF      9212.5     0.0        0             4.0       0.0       0            9212.5          4.0
+func     SS      17.8       0.0        0             27.3      0.0       0            17.8            27.3
+func     TT      154.9      0.0        0             19.2      0.0       0            154.9           19.2
+func     FF      210.9      0.0        0             10.2      0.0       0            210.9           10.2
+shift    SS      8023.1     0.0        0             27.3      0.0       0            8023.1          27.3
+shift    TT      8365.1     0.0        0             19.2      0.0       0            8365.1          19.2
+shift    FF      8558.3     0.0        0             10.2      0.0       0            8558.3          10.2
+capture  SS      9017.8     0.0        0             27.3      0.0       0            9017.8          27.3
+capture  TT      9154.9     0.0        0             19.2      0.0       0            9154.9          19.2
+capture  FF      9210.9     0.0        0             10.2      0.0       0            9210.9          10.2
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 By capture clock
@@ -25,24 +25,24 @@ By capture clock
 =======  ======  =====  =====  ======  ===  ======  =========================================================================================
 mode     corner  clock  check  WNS     TNS  misses  worst path
 =======  ======  =====  =====  ======  ===  ======  =========================================================================================
-func     SS      clk    setup  16.6    0.0  0       u_insert_unit.write_entries[255]_reg/QN -> u_insert_unit.looped_weaker[3]_reg/D
-func     SS      clk    hold   19.1    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-func     TT      clk    setup  154.9   0.0  0       in_valid -> _31822_/ENA
-func     TT      clk    hold   15.6    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-func     FF      clk    setup  212.5   0.0  0       in_valid -> _31822_/ENA
-func     FF      clk    hold   4.0     0.0  0       u_insert_unit.write_entries[192]_reg/QN -> entry[3].pair[1].u_regfile.u_macro/wdata_in[0]
-shift    SS      clk    setup  8093.2  0.0  0       scan_en -> u_bist.u_clock_gate.u_icg/SE
-shift    SS      clk    hold   19.1    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-shift    TT      clk    setup  8414.5  0.0  0       scan_en -> u_bist.u_clock_gate.u_icg/SE
-shift    TT      clk    hold   15.6    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-shift    FF      clk    setup  8601.5  0.0  0       scan_en -> u_bist.u_clock_gate.u_icg/SE
-shift    FF      clk    hold   4.0     0.0  0       u_insert_unit.write_entries[192]_reg/QN -> entry[3].pair[1].u_regfile.u_macro/wdata_in[0]
-capture  SS      clk    setup  9016.6  0.0  0       u_insert_unit.write_entries[255]_reg/QN -> u_insert_unit.looped_weaker[3]_reg/D
-capture  SS      clk    hold   19.1    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-capture  TT      clk    setup  9154.9  0.0  0       in_valid -> _31822_/ENA
-capture  TT      clk    hold   15.6    0.0  0       u_resolve_unit.px_color[18]_reg/QN -> u_resolve_unit.queue[1][19]_reg/SI
-capture  FF      clk    setup  9212.5  0.0  0       in_valid -> _31822_/ENA
-capture  FF      clk    hold   4.0     0.0  0       u_insert_unit.write_entries[192]_reg/QN -> entry[3].pair[1].u_regfile.u_macro/wdata_in[0]
+func     SS      clk    setup  17.8    0.0  0       u_insert_unit.decide_entries[169]_reg/QN -> _31160_/ENA
+func     SS      clk    hold   27.3    0.0  0       u_insert_unit.write_entries[1]_reg/QN -> u_bist.fail[1]_reg/SI
+func     TT      clk    setup  154.9   0.0  0       in_valid -> _31186_/ENA
+func     TT      clk    hold   19.2    0.0  0       u_resolve_unit.capture_color[97]_reg/QN -> u_insert_unit.decide_high[18]_reg/SI
+func     FF      clk    setup  210.9   0.0  0       in_valid -> _31186_/ENA
+func     FF      clk    hold   10.2    0.0  0       u_insert_unit.write_entries[51]_reg/QN -> entry[0].pair[1].u_regfile.u_macro/wdata_in[51]
+shift    SS      clk    setup  8023.1  0.0  0       scan_en -> _31172_/SE
+shift    SS      clk    hold   27.3    0.0  0       u_insert_unit.write_entries[1]_reg/QN -> u_bist.fail[1]_reg/SI
+shift    TT      clk    setup  8365.1  0.0  0       scan_en -> _31172_/SE
+shift    TT      clk    hold   19.2    0.0  0       u_resolve_unit.capture_color[97]_reg/QN -> u_insert_unit.decide_high[18]_reg/SI
+shift    FF      clk    setup  8558.3  0.0  0       scan_en -> _31172_/SE
+shift    FF      clk    hold   10.2    0.0  0       u_insert_unit.write_entries[51]_reg/QN -> entry[0].pair[1].u_regfile.u_macro/wdata_in[51]
+capture  SS      clk    setup  9017.8  0.0  0       u_insert_unit.decide_entries[169]_reg/QN -> _31160_/ENA
+capture  SS      clk    hold   27.3    0.0  0       u_insert_unit.write_entries[1]_reg/QN -> u_bist.fail[1]_reg/SI
+capture  TT      clk    setup  9154.9  0.0  0       in_valid -> _31186_/ENA
+capture  TT      clk    hold   19.2    0.0  0       u_resolve_unit.capture_color[97]_reg/QN -> u_insert_unit.decide_high[18]_reg/SI
+capture  FF      clk    setup  9210.9  0.0  0       in_valid -> _31186_/ENA
+capture  FF      clk    hold   10.2    0.0  0       u_insert_unit.write_entries[51]_reg/QN -> entry[0].pair[1].u_regfile.u_macro/wdata_in[51]
 =======  ======  =====  =====  ======  ===  ======  =========================================================================================
 
 By interface
@@ -56,16 +56,16 @@ func mode
 ===================  ========  ========  ========  =======  =======  =======
 interface            setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
 ===================  ========  ========  ========  =======  =======  =======
-fragment input in    56.1      154.9     212.5     81.1     48.9     28.6
-fragment input out   193.8     248.7     278.9     142.1    94.9     66.1
-resolved pixels in   93.1      188.1     238.3     101.1    55.7     32.9
-resolved pixels out  119.0     195.4     238.8     118.0    80.4     57.7
-configuration in     63.5      172.9     232.0     83.2     48.2     27.5
-memory test in       78.8      181.1     236.2     109.6    57.4     30.7
-memory test out      45.4      159.4     221.4     136.7    85.9     54.1
-scan in              89.3      187.3     239.3     47.7     28.5     18.0
-scan out             101.6     185.7     231.7     104.5    70.4     48.3
-reset in             73.7      177.2     232.9     114.8    66.0     39.7
+fragment input in    60.0      154.9     210.9     82.0     49.3     28.1
+fragment input out   225.5     267.9     293.2     118.1    81.3     59.1
+resolved pixels in   84.8      182.5     232.5     109.0    61.0     35.1
+resolved pixels out  147.9     215.8     256.5     112.3    79.0     59.8
+configuration in     81.3      182.8     234.2     86.7     47.6     26.6
+memory test in       100.2     191.4     240.1     94.3     49.8     26.8
+memory test out      84.0      185.7     240.7     150.2    101.9    66.1
+scan in              81.9      180.3     232.0     69.8     42.2     26.1
+scan out             150.3     219.9     258.9     122.6    82.1     59.1
+reset in             87.9      185.2     235.8     105.9    59.6     34.9
 ===================  ========  ========  ========  =======  =======  =======
 
 shift mode
@@ -74,16 +74,16 @@ shift mode
 ===================  ========  ========  ========  =======  =======  =======
 interface            setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
 ===================  ========  ========  ========  =======  =======  =======
-fragment input in    9056.1    9154.9    9212.5    81.1     48.9     28.6
-fragment input out   9193.8    9248.7    9278.9    142.1    94.9     66.1
-resolved pixels in   9093.1    9188.1    9238.3    101.1    55.7     32.9
-resolved pixels out  9119.0    9195.4    9238.8    118.0    80.4     57.7
-configuration in     9063.5    9172.9    9232.0    83.2     48.2     27.5
-memory test in       9078.8    9181.1    9236.2    109.6    57.4     30.7
-memory test out      9045.4    9159.4    9221.4    136.7    85.9     54.1
-scan in              8093.2    8414.5    8601.5    47.7     28.5     18.0
-scan out             9101.6    9185.7    9231.7    104.5    70.4     48.3
-reset in             9073.7    9177.2    9232.9    114.8    66.0     39.7
+fragment input in    9060.0    9154.9    9210.9    82.0     49.3     28.1
+fragment input out   9225.5    9267.9    9293.2    118.1    81.3     59.1
+resolved pixels in   9084.9    9182.5    9232.5    109.0    61.0     35.1
+resolved pixels out  9147.9    9215.8    9256.5    112.3    79.0     59.8
+configuration in     9081.3    9182.8    9234.2    86.7     47.6     26.6
+memory test in       9100.2    9191.4    9240.1    94.3     49.8     26.8
+memory test out      9084.0    9185.7    9240.7    150.2    101.9    66.1
+scan in              8023.1    8365.1    8558.3    69.8     42.2     26.1
+scan out             9150.3    9219.9    9258.9    122.6    82.1     59.1
+reset in             9087.9    9185.2    9235.8    105.9    59.6     34.9
 ===================  ========  ========  ========  =======  =======  =======
 
 capture mode
@@ -92,16 +92,16 @@ capture mode
 ===================  ========  ========  ========  =======  =======  =======
 interface            setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
 ===================  ========  ========  ========  =======  =======  =======
-fragment input in    9056.1    9154.9    9212.5    81.1     48.9     28.6
-fragment input out   9193.8    9248.7    9278.9    142.1    94.9     66.1
-resolved pixels in   9093.1    9188.1    9238.3    101.1    55.7     32.9
-resolved pixels out  9119.0    9195.4    9238.8    118.0    80.4     57.7
-configuration in     9063.5    9172.9    9232.0    83.2     48.2     27.5
-memory test in       9078.8    9181.1    9236.2    109.6    57.4     30.7
-memory test out      9045.4    9159.4    9221.4    136.7    85.9     54.1
-scan in              9089.3    9187.3    9239.3    47.7     28.5     18.0
-scan out             9101.6    9185.7    9231.7    104.5    70.4     48.3
-reset in             9073.7    9177.2    9232.9    114.8    66.0     39.7
+fragment input in    9060.0    9154.9    9210.9    82.0     49.3     28.1
+fragment input out   9225.5    9267.9    9293.2    118.1    81.3     59.1
+resolved pixels in   9084.9    9182.5    9232.5    109.0    61.0     35.1
+resolved pixels out  9147.9    9215.8    9256.5    112.3    79.0     59.8
+configuration in     9081.3    9182.8    9234.2    86.7     47.6     26.6
+memory test in       9100.2    9191.4    9240.1    94.3     49.8     26.8
+memory test out      9084.0    9185.7    9240.7    150.2    101.9    66.1
+scan in              9081.9    9180.3    9232.0    69.8     42.2     26.1
+scan out             9150.3    9219.9    9258.9    122.6    82.1     59.1
+reset in             9087.9    9185.2    9235.8    105.9    59.6     34.9
 ===================  ========  ========  ========  =======  =======  =======
 
 The worst paths of every clock and interface are in ``timing/<mode>_<corner>.rpt``.

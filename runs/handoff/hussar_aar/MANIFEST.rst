@@ -8,17 +8,16 @@ This folder holds the views of ``hussar_aar`` for chip integration: layout, abst
 Origin
 ------
 
-================  ===========================================================================================================
+================  =======================================================================
 item              value
-================  ===========================================================================================================
-commit            393709d632a756024a0b4362dce5aa0012ad06f7
-base layers       release 1.2 at commit eab52858fa738309152a36962e555138474323d5, checked against eco/base/release_1.2.sha256
-flow run          t23
-final database    build/hussar_aar/6_final.odb, written 2026-12-26 14:10
-sign-off run      build/signoff/hussar_aar, s52
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 14:19, report written 2026-12-26 14:31
-hand-off written  2026-12-26 14:39
-================  ===========================================================================================================
+================  =======================================================================
+commit            2d54303e8ebff4f1e356c944b2e10072beb4424f, with 1 modified files
+flow run          t25
+final database    build/hussar_aar/6_final.odb, written 2026-12-26 20:22
+sign-off run      build/signoff/hussar_aar, s57
+sign-off verdict  SIGNOFF PASS, started 2026-12-26 20:37, report written 2026-12-26 20:50
+hand-off written  2026-12-26 21:08
+================  =======================================================================
 
 Files
 -----
@@ -77,15 +76,15 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      6.3        0.0        0             23.1      0.0       0            6.3             23.1
-func     TT      134.6      0.0        0             12.1      0.0       0            134.6           12.1
-func     FF      197.6      0.0        0             7.7       0.0       0            197.6           7.7
-shift    SS      777.9      0.0        0             23.1      0.0       0            777.9           23.1
-shift    TT      845.2      0.0        0             12.1      0.0       0            845.1           12.1
-shift    FF      873.0      0.0        0             7.7       0.0       0            873.0           7.7
-capture  SS      151.4      0.0        0             23.1      0.0       0            151.4           23.1
-capture  TT      385.6      0.0        0             12.1      0.0       0            385.6           12.1
-capture  FF      505.9      0.0        0             7.7       0.0       0            505.9           7.7
+func     SS      19.9       0.0        0             15.4      0.0       0            19.9            15.4
+func     TT      146.5      0.0        0             12.9      0.0       0            146.5           12.9
+func     FF      214.4      0.0        0             4.5       0.0       0            214.4           4.5
+shift    SS      806.5      0.0        0             15.4      0.0       0            806.5           15.4
+shift    TT      871.8      0.0        0             12.9      0.0       0            871.8           12.9
+shift    FF      907.2      0.0        0             4.5       0.0       0            907.2           4.5
+capture  SS      241.2      0.0        0             15.4      0.0       0            241.2           15.4
+capture  TT      445.0      0.0        0             12.9      0.0       0            445.0           12.9
+capture  FF      555.9      0.0        0             4.5       0.0       0            555.9           4.5
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
@@ -96,14 +95,14 @@ Static drop at 1.25 times the workload power, from an ``analyze_power_grid`` run
 ===  ===================  ===========  ============  ======  =============================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
 ===  ===================  ===========  ============  ======  =============================
-VDD  0.949                1.185        8.29          1.2482  264 bump points of 2 um on M9
-VSS  0.797                0.994        6.96          1.2477  264 bump points of 2 um on M9
+VDD  0.952                1.189        8.32          1.2482  264 bump points of 2 um on M9
+VSS  0.800                0.998        6.99          1.2479  264 bump points of 2 um on M9
 ===  ===================  ===========  ============  ======  =============================
 
 Power-virus activity
 --------------------
 
-The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 147.98 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
+The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 148.36 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
 
 Notes
 -----

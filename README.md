@@ -106,7 +106,7 @@ partition column is r13 with sign-off s53 (`--record`) and s54
 | hold at SS at least +15 ps and at FF at least +4.0 ps, each level and flat | top +23.1, +7.7; flat +23.1, +5.1; partition +19.1, +4.0 ps | top +15.4, +4.5; flat +15.4, +4.2; partition +27.3, +10.2 ps | met |
 | port register skew within 50 ps, clock-pin slew within 60 ps | top 45.8, 42.5 ps; partition 42.3, 38.2 ps | top 28.7, 44.2 ps; partition 31.6, 55.4 ps | met |
 | static IR at the workload no worse than 1.3 by more than 0.05 points a rail | top 0.949%, 0.797%; partition 0.152%, 0.187% | top 0.952%, 0.800%; partition 0.208%, 0.187% | partition VDD missed (+0.056 points) |
-| 3% at 1.25 times the workload | 1.375%, 1.228% | HANDOFFIR | HANDOFFMET |
+| 3% at 1.25 times the workload | 1.375%, 1.228% | 1.448% VDD (partition 0.259% + top 1.189%), 1.231% VSS (0.233% + 0.998%) (`make handoff` from s58 and s57) | met |
 | worst 5 um bins mapped again at both rails (power virus, `make maps-<level> MAP_STAGE=6_final`) | top 6.34, 5.86 mV (t20) | top 6.53, 6.04 mV (t24); partition 1.24, 1.39 mV | mapped |
 | spares at least 1% of the logic, all free, worst reach 15 um (partition), 20 um (top) | 1.86%, 13.9 um; 5.77%, 24 used | partition 546 in 42 groups, 1.89%, all free, 14.0 um; top 767 in 59 groups, 5.22%, 17.4 um on t24, and 8 used by t25's hold change, the free groups within 19.2 um | top missed (8 used) |
 | decap as release 1.2's plan | 23,544 cells, 69.7 pF; 36,845 cells, 161.5 pF | 23,575 cells, 69.3 pF; 37,137 cells, 163.3 pF | met |
