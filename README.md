@@ -24,15 +24,17 @@ again by make from the 1.3 RTL, with no archive and no change on top, as the
 base of the next metal-only change. The function, ports, outline, pins,
 channels, grid and test structures are release 1.3's, and the RTL did not
 change. Both levels give SIGNOFF PASS in `func`, `shift` and `capture`
-(`signoff run --release`: s58 for the partition and s57 for the top, at the release commit `2d54303`). The spares are all free again, and the top's `[frozen]`
-table left with the 1.3 change. Three causes found in release 1.3 are
+(`signoff run --release`: s58 for the partition and s57 for the top, at the release commit `2d54303`). The partition's spares are all free, the top's but the
+eight of its hold change, and the top's `[frozen]` table left with the 1.3
+change. Three causes found in release 1.3 are
 removed: synthesis that followed the process's heap layout (record
 y1_synthesis_order), a global route after repair that could stop on tracks
 it had miscounted (record g1_incremental_route), and hold repair on port
-paths timed against the wrong register (record h1_port_hold). Two targets are missed by small amounts, each after one attempt: the
-partition's utilization (54.55% against 54% within half a point) and its
-VDD drop at the workload (0.208%, 0.056 points over release 1.3's 0.152%
-where 0.05 is allowed). The base has not yet been built again in a later
+paths timed against the wrong register (record h1_port_hold). Three targets are missed by small amounts, each after one attempt: the
+partition's utilization (54.55% against 54% within half a point), its VDD
+drop at the workload (0.208%, 0.056 points over release 1.3's 0.152% where
+0.05 is allowed), and free spares at the top, eight of which serve the hold
+change. The base has not yet been built again in a later
 session, and it will not repeat byte for byte until the partition's clock
 stage drops `optimize_mirroring`, which mirrored 12,356, 12,356 and 12,355
 cells of one placement in three runs. So the base is archived with its
@@ -96,12 +98,12 @@ summaries. The repository holds no tag: the release is named by its commit.
 ### Release 1.4 targets
 
 Against release 1.3 (partition r10, top t23; sign-off s51 and s52). The 1.4
-partition column is r13 with sign-off s53 (`--record`) and s54
+partition column is r13 with sign-off s53 (`--record`), s54 and s58
 (`--release`); the top column is t25 (t24 with the hold change) with sign-off s56 (`--record`) and s57 (`--release`).
 
 | target | 1.3 | 1.4 | |
 |---|---|---|---|
-| SIGNOFF PASS in `func`, `shift` and `capture`; `--release` beside the lock, from an empty build folder in a clean clone | s51, s52 | partition s53, s54; top s56, s57 | met |
+| SIGNOFF PASS in `func`, `shift` and `capture`; `--release` beside the lock, from an empty build folder in a clean clone | s51, s52 | partition s53, s54, s58; top s56, s57 | met |
 | setup at SS: top at least +10.8 ps, flat +11.0 ps, partition +14.0 ps; non-negative everywhere | +6.3, +6.3, +16.6 ps | +19.9, +17.8, +17.8 ps | met |
 | hold at SS at least +15 ps and at FF at least +4.0 ps, each level and flat | top +23.1, +7.7; flat +23.1, +5.1; partition +19.1, +4.0 ps | top +15.4, +4.5; flat +15.4, +4.2; partition +27.3, +10.2 ps | met |
 | port register skew within 50 ps, clock-pin slew within 60 ps | top 45.8, 42.5 ps; partition 42.3, 38.2 ps | top 28.7, 44.2 ps; partition 31.6, 55.4 ps | met |
