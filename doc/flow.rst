@@ -481,14 +481,6 @@ violations 80% into the first pass. Note that after a swap the first
 session's timing of the swapped cell's nets is no longer from the extraction,
 so later rounds decide on estimates.
 
-At the top, the final stage then applies a metal-only change to the final
-database with the metal-only stage (``eco/hussar_aar/hold_scan_inputs.tcl``,
-see Metal-only changes): spare inverter pairs in front of four scan inputs
-whose paths run from a QN or a scan buffer straight into the SI pin and
-ended under the hold targets on run t24, which no Vt swap can slow. The
-second session of the final stage then writes the netlists, DEF and SPEF of
-the changed database.
-
 ``6_final.tcl`` ties the supply pins of every cell added since the floorplan
 and renames each bus bit port (``in_pixel\[0\]``, as synthesis splits them)
 to a plain bus bit (``in_pixel[0]``), so that every netlist written from the
@@ -503,6 +495,13 @@ both corners. ``gds.sh`` streams the DEF with the cells' GDS and, at the top,
 the partition's GDS. The kit's fake SRAMs have no layout, so their cells stay
 empty.
 
+At the top, the final stage then applies a metal-only change to the final
+database with the metal-only stage (``eco/hussar_aar/hold_scan_inputs.tcl``,
+see Metal-only changes): spare inverter pairs in front of four scan inputs
+whose paths run from a QN or a scan buffer straight into the SI pin and
+ended under the hold targets on run t24, which no Vt swap can slow. The
+second session of the final stage then writes the netlists, DEF and SPEF of
+the changed database.
 
 Sign-off reads the two SRAM views from ``build/macros/``, which
 ``make macro-views`` writes from the kit's views without their power groups
