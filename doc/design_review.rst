@@ -406,8 +406,10 @@ build pass once and fail to repeat.
        which the environment moves, and the fix (``sort`` after each
        ``splitnets``) was shown against both orders in one session.
      - Record y1_synthesis_order (both probe orders, one 1.4 netlist); the
-       probe's result in each build record; the second clean build's
-       checksum comparison (not yet made)
+       probe's result in each build record; the second clean builds in the
+       following session, r16 (probe r10's order) and r17 (probe r12's
+       order), which matched all 25 checksums of the base (record
+       r16_r17_base_repeat)
    * - F3
      - The routing stage's hold repair at global route reads the SDC with SS
        and FF loaded, so its one reference register lay 58 ps earlier at SS

@@ -19,8 +19,11 @@ top). The partition's clock stage runs on one thread: at four,
 ``optimize_mirroring`` in that stage's session mirrored a different number
 of cells in each of three runs from byte-identical databases, so two clean
 builds of the same inputs routed to +13.7 and +3.3 ps of setup at SS (record
-r6_r7_t16). With that, a run is meant to repeat exactly at these thread
-counts; the top's stages repeated byte for byte in runs t15 and t16. Each stage runs a
+r6_r7_t16). On one thread its result still follows the process's heap,
+and the SS port hold session after the stage legalizes most of it back to
+the rows' orientation, so release 1.4's base repeated in two builds of a
+later session (record r16_r17_base_repeat). With that, a run is meant to
+repeat exactly at these thread counts; the top's stages repeated byte for byte in runs t15 and t16. Each stage runs a
 copy of its script from ``build/<level>/.run/``, because OpenROAD reads a
 script as it goes and an edit during a run would otherwise reach it.
 
@@ -530,7 +533,10 @@ them (SPEF and GDS without their time stamps, ``scripts/base_sums.py``).
 ``make base-archive`` packs each level's synthesis, scan chains and final
 database, which no later stage writes from another database, into
 ``eco/base/release_1.4``. Run the change on a build that passes
-``base-check``.
+``base-check``. Release 1.4's archive left the tree once a build in a later
+session, whose synthesis probe showed the other order than the release
+build's, matched the checksums (record r16_r17_base_repeat); it stays in
+the history at the release commit ``2d54303``.
 
 Release 1.3 is the top of release 1.2's archived databases with the helper
 lane change. To build it, check out its release commit ``393709d`` in a
