@@ -587,6 +587,95 @@ with the partitions).
      - 0
      - 0
      - n/a
+   * - r16 release 1.4's base built again in the following session: a clean clone of ``6ca17cc`` (stage inputs as ``2d54303``) with an empty build folder, ``make synth-probe`` (r10's order) and ``make final abstract``; every database byte-identical to r13's from ``4_cts_2.odb`` on (record r16_r17_base_repeat)
+     - partition
+     - GDS
+     - +17.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6195
+   * - r17 as r16 in a second clean clone, with a 300-character variable in make's environment, whose probe shows r12's order; its first clock-stage database differs from r13's in two cells' orientation, every later one is r13's (record r16_r17_base_repeat)
+     - partition
+     - GDS
+     - +17.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6195
+   * - t27 release 1.4's top built again on r16, in r16's clone (record r16_r17_base_repeat)
+     - top
+     - GDS
+     - +19.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - n/a
+   * - t28 release 1.4's top built again on r17, in r17's clone (record r16_r17_base_repeat)
+     - top
+     - GDS
+     - +19.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - n/a
+   * - a5 r13's placement with the SRAM clock buffers set back from their pins, HB hold cells offered and ``BUFx2`` capture-delay buffers, from the clock stage on a scratch copy; sign-off s59 (``--only``): utilization 53.99%, VDD drop 0.140% (record a5_a7_t26_t29_missed_targets)
+     - partition
+     - GDS
+     - +10.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 6133
+   * - a6 a5 with ``BUFx4`` capture-delay buffers again; sign-off s61 (``--only``): utilization 54.04%, VDD drop 0.140% (record a5_a7_t26_t29_missed_targets)
+     - partition
+     - GDS
+     - +10.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 6137
+   * - a7 a6 with the capture-register delay extended to clock gates whose enable ends a setup miss; sign-off s63 (``--only``): utilization 54.04%, VDD drop 0.148%, every target that it was judged on met (record a5_a7_t26_t29_missed_targets)
+     - partition
+     - GDS
+     - +21.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 6138
+   * - t26 t24's routing stage with a hold cell on each short scan input and no final-stage spare change, from the routing stage on a scratch copy; sign-off s60 (``--only``): every spare free, hold at FF +1.4 ps on ``m_axis_tready`` (record a5_a7_t26_t29_missed_targets)
+     - top
+     - GDS
+     - +17.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - n/a
+   * - t29 t26 with the top ECO's setup target at SS at 15 ps, from the ECO stage; sign-off s62 (``--only``): as t26 (record a5_a7_t26_t29_missed_targets)
+     - top
+     - GDS
+     - +17.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - n/a
+Sign-off runs s59 to s63 of 2026-12-27 ran ``--only`` on trials: s59
+(a5), s61 (a6) and s63 (a7) with ``placement``, ``power``, ``ir``,
+``slack`` and ``clocks``, and s60 (t26) and s62 (t29) with ``slack``,
+``clocks`` and ``placement``, each with its own output folder, beside other
+runs; every item they ran passed, and setup at SS or hold at FF then fell
+short of release 1.4's targets as the trials' rows say. They are not sign-off
+of any release.
+
 Sign-off runs s53 to s58 of 2026-12-26 are release 1.4's, in the clean
 clone whose build folder started empty at ``915d6a8``: s53 (``--record``,
 partition r13, SIGNOFF PASS, at ``b3f47fa``), s54 (``--release``, r13,
