@@ -67,3 +67,24 @@ this session. The third try (e12), on t25 with that pin's net rerouted
 marker, and the top's hold change (record h1_port_hold) reroutes the same
 net. The change script ``eco/hussar_aar/trial_inverter_pair.tcl`` holds
 e12's edits.
+
+The SE pin's access point
+-------------------------
+
+Traced in the following session with ``runs/records/e10_pin_access.tcl``
+on t24's routed database, e11's base (``6_final_routed.odb``), and on
+t25's: the database holds one preferred access point for each signal pin
+of ``u_hub.u_stream.place_0[111]_reg``, the SE pin (net ``net948``, a
+scan-enable buffer's) among them; the detailed router's ``pin_access`` on
+the whole block, run again, gives that pin one; and none of the 49,796 signal pins
+of standard cells on t24 (nor of the 49,804 on t25) is without one. So the base
+has an access point on that pin, and DRT-1231 comes from the detailed
+router's ECO pass, which stopped on a pin of a net that no edit touched,
+70% into its first pass, with its marker count rising from 0 to 2 on the
+way. This is the trap that the sign-off tool's notes describe under
+"closing", section "asap7, at 20,000 cells and more": an ECO's
+``detailed_route`` on a routed block can stop with DRT-1231 on nets that
+weren't touched, and routes once those nets' wires are destroyed too, as
+e12 and t25 do for ``net948``. Which of the router's steps leaves the pin
+without its access point in the ECO pass, and why on this pin, was not
+traced: the router is a binary without its source on this machine.
