@@ -24,25 +24,56 @@ again by make from the 1.3 RTL, with no archive and no change on top, as the
 base of the next metal-only change. The function, ports, outline, pins,
 channels, grid and test structures are release 1.3's, and the RTL did not
 change. Both levels give SIGNOFF PASS in `func`, `shift` and `capture`
-(`signoff run --release`: s58 for the partition and s57 for the top, at the release commit `2d54303`). The partition's spares are all free, the top's but the
-eight of its hold change, and the top's `[frozen]` table left with the 1.3
-change. Three causes found in release 1.3 are
-removed: synthesis that followed the process's heap layout (record
-y1_synthesis_order), a global route after repair that could stop on tracks
-it had miscounted (record g1_incremental_route), and hold repair on port
-paths timed against the wrong register (record h1_port_hold). Three targets are missed by small amounts, each after one attempt: the
-partition's utilization (54.55% against 54% within half a point), its VDD
-drop at the workload (0.208%, 0.056 points over release 1.3's 0.152% where
-0.05 is allowed), and free spares at the top, eight of which serve the hold
-change. The base has not yet been built again in a later
-session, and it will not repeat byte for byte until the partition's clock
-stage drops `optimize_mirroring`, which mirrored 12,356, 12,356 and 12,355
-cells of one placement in three runs. So the base is archived with its
-checksums (`eco/base/release_1.4`, 10.5 MB): release 1.4 is signed off,
-and its base's repeat stays open. Four of the project's pending rows are
-new (the base's repeat, utilization, the partition's VDD drop and the top's
-used spares), and four are closed (release 1.2's setup at SS, top and flat,
-release 1.3's archived base, and release 1.1's view comparison).
+(`signoff run --release`: s58 for the partition and s57 for the top, at the
+release commit `2d54303`). The partition's spares are all free, the top's
+but the eight of its hold change, and the top's `[frozen]` table left with
+the 1.3 change. Three causes found in release 1.3 are removed: synthesis
+that followed the process's heap layout (record y1_synthesis_order), a
+global route after repair that could stop on tracks it had miscounted
+(record g1_incremental_route), and hold repair on port paths timed against
+the wrong register (record h1_port_hold).
+
+**The base built again.** In the following session two clean clones with
+empty build folders built release 1.4 again by `make synth-probe` and
+`make final abstract` (record r16_r17_base_repeat). In r17 and t28, whose
+make ran with a 300-character variable added to its environment, the probe
+showed r12's order, the other order than the release build's make; in r16
+and t27, from a plain shell, r10's. `make base-check` found all 25 files
+of `eco/base/release_1.4.sha256` the same in both, byte for byte. Each of the 31
+databases that the stages of both levels write matched the release build's,
+but for r17's first clock-stage database. The partition's `optimize_mirroring` does follow
+the process's heap, as the release record said, but the next legalization
+sets most of what it mirrors back: r17's first clock-stage database
+differed from r13's in two cells' orientation, and its second was r13's.
+Release 1.4's archive has therefore left the tree (it stays in the history
+at `2d54303`), and its checksums stay. The step can still break a repeat
+(r15, release 1.4's run on the shuffled netlist, kept a difference of four cells), so the next
+base should drop it from the clock stage.
+
+**The missed targets.** Three targets are missed by release 1.4 by small
+amounts: the partition's utilization (54.55% against 54% within half a
+point), its VDD drop at the workload (0.208%, 0.056 points over release
+1.3's 0.152% where 0.05 is allowed), and free spares at the top, eight of
+which serve the hold change. Each had further attempts as trials on scratch
+copies of the release build (record a5_a7_t26_t29_missed_targets), which
+are not release 1.4 and do not change its base. In the partition the VDD drop came from the two
+clock buffers of one register file, which the legalizer stacked on one rail
+at the rows' end, and the area from 3,789 `BUFx2` hold cells, since the
+kit's dont-use list bars the HB hold cells. Setting each SRAM clock buffer
+2.7 um back from its pin and two rows from its twin, and offering the HB
+cells to hold repair, brought utilization to 53.99 to 54.04% and the VDD
+drop to 0.140 to 0.148% (trials a5 to a7); a5 and a6 then missed setup at
+SS on one clock gate's enable path (+10.4 and +10.3 ps against +14.0),
+which a7 mended by letting the clock stage's capture-register delay reach
+clock gates (+21.4 ps). a7 meets every partition target in the checks that
+its sign-off run made, and is the recipe for the next base, not a release:
+it was not built from an empty folder, nor a top on it. At the top, a hold
+cell on each scan input short of hold at the routing stage kept every
+spare free (t26), but moved the worst hold at FF to `m_axis_tready` into
+the stream's first stage (+1.4 ps against +4.0), whose input buffer also
+carries the worst setup path at SS, so the ECO's swaps could not serve both
+(t26, t29). So release 1.4 keeps its three misses, each after three or
+more attempts, and the pending rows give the best figures.
 
 **Synthesis that repeats.** Release 1.2's partition netlist took one of two
 forms, one a session. The cause is Yosys's `splitnets`, which adds wires in
@@ -54,7 +85,7 @@ both probe orders among them, and their checksums are in
 `flow/netlists.sha256`. CI synthesizes both levels into a folder of their
 own on every landing, with the default heap and with the C library's thread
 cache off, and fails on a netlist with two ports' drivers exchanged.
-`make synth-probe` states the session's order (this session's release clone gave r10's order, a plain shell r12's).
+`make synth-probe` states the session's order: the release build's make gave r10's order and a plain shell r12's; in the following session make gave r10's, make with a 300-character variable added r12's, and with 1,000 characters a third netlist.
 
 **Routing that does not depend on cell order.** r12's GRT-0116 came from the
 incremental global route after repair, which took the track count of seven
@@ -100,6 +131,9 @@ and `1b3471b` with an empty HOME.
 Against release 1.3 (partition r10, top t23; sign-off s51 and s52). The 1.4
 partition column is r13 with sign-off s53 (`--record`), s54 and s58
 (`--release`); the top column is t25 (t24 with the hold change) with sign-off s56 (`--record`) and s57 (`--release`).
+The base's repeat comes from r16, r17, t27 and t28, built at `6ca17cc` in
+the following session, and the trials' figures in parentheses from their
+`--only` sign-off runs s59 to s63 (record a5_a7_t26_t29_missed_targets).
 
 | target | 1.3 | 1.4 | |
 |---|---|---|---|
@@ -107,18 +141,18 @@ partition column is r13 with sign-off s53 (`--record`), s54 and s58
 | setup at SS: top at least +10.8 ps, flat +11.0 ps, partition +14.0 ps; non-negative everywhere | +6.3, +6.3, +16.6 ps | +19.9, +17.8, +17.8 ps | met |
 | hold at SS at least +15 ps and at FF at least +4.0 ps, each level and flat | top +23.1, +7.7; flat +23.1, +5.1; partition +19.1, +4.0 ps | top +15.4, +4.5; flat +15.4, +4.2; partition +27.3, +10.2 ps | met |
 | port register skew within 50 ps, clock-pin slew within 60 ps | top 45.8, 42.5 ps; partition 42.3, 38.2 ps | top 28.7, 44.2 ps; partition 31.6, 55.4 ps | met |
-| static IR at the workload no worse than 1.3 by more than 0.05 points a rail | top 0.949%, 0.797%; partition 0.152%, 0.187% | top 0.952%, 0.800%; partition 0.208%, 0.187% | partition VDD missed (+0.056 points) |
+| static IR at the workload no worse than 1.3 by more than 0.05 points a rail | top 0.949%, 0.797%; partition 0.152%, 0.187% | top 0.952%, 0.800%; partition 0.208%, 0.187% (trials a5, a6, a7, not released: VDD 0.140%, 0.140%, 0.148%; VSS 0.152%, 0.151%, 0.152%) | partition VDD missed (+0.056 points); met in trial a7 |
 | 3% at 1.25 times the workload | 1.375%, 1.228% | 1.448% VDD (partition 0.259% + top 1.189%), 1.231% VSS (0.233% + 0.998%) (`make handoff` from s58 and s57) | met |
 | worst 5 um bins mapped again at both rails (power virus, `make maps-<level> MAP_STAGE=6_final`) | top 6.34, 5.86 mV (t20) | top 6.53, 6.04 mV (t24); partition 1.24, 1.39 mV | mapped |
-| spares at least 1% of the logic, all free, worst reach 15 um (partition), 20 um (top) | 1.86%, 13.9 um; 5.77%, 24 used | partition 546 in 42 groups, 1.89%, all free, 14.0 um; top 767 in 59 groups, 5.22%, 17.4 um on t24, and 8 used by t25's hold change, the free groups within 19.2 um | top missed (8 used) |
+| spares at least 1% of the logic, all free, worst reach 15 um (partition), 20 um (top) | 1.86%, 13.9 um; 5.77%, 24 used | partition 546 in 42 groups, 1.89%, all free, 14.0 um; top 767 in 59 groups, 5.22%, 17.4 um on t24, and 8 used by t25's hold change, the free groups within 19.2 um (trials t26 and t29, not released: all free, but hold at FF +1.4 ps) | top missed (8 used) after three attempts |
 | decap as release 1.2's plan | 23,544 cells, 69.7 pF; 36,845 cells, 161.5 pF | 23,575 cells, 69.3 pF; 37,137 cells, 163.3 pF | met |
-| utilization 54% within half a point; die area within the goals; channels at most 12 um; pins unchanged | 54.4%; 11,421 and 63,816 um2 | 54.55%; 11,421 and 63,816 um2; channels and pins as documented (`make measure-<level>`) | utilization missed (+0.05 points) |
+| utilization 54% within half a point; die area within the goals; channels at most 12 um; pins unchanged | 54.4%; 11,421 and 63,816 um2 | 54.55%; 11,421 and 63,816 um2; channels and pins as documented (`make measure-<level>`) (trials a5, a6, a7, not released: 53.99%, 54.04%, 54.04%, with setup at SS +10.4, +10.3, +21.4 ps) | utilization missed (+0.05 points); met in trial a7 |
 | mutants at least 27 of 30 and 19 of 20, coverage at its limits | 27/30, 19/20 both levels | 27/30, 19/20 both levels; lines 99.6% and 99.8% | met |
 | own checks on the final netlists: flat timing, scan shift, four-state, test enable, `make bist-sim`, `make helper-lanes-sim`; views against flat at SS | pass; views 17 of 20 within 10 ps | flat setup +17.8 ps at SS, hold +15.4 ps at SS and +4.2 ps at FF, 0 misses; scan shift, four-state and test enable pass at both levels; `bist-sim` and `helper-lanes-sim` PASS on the r13 and t25 netlists; views 20 of 20 within 10 ps (worst -7.4 ps) | met |
-| synthesis repeats; netlist checksums and CI check; probe in each build record | n/a | both levels byte-identical under six environments and both probe orders; CI step seen to fail on two exchanged port drivers; probe r10's order (release clone) | met |
+| synthesis repeats; netlist checksums and CI check; probe in each build record | n/a | both levels byte-identical under six environments and both probe orders; CI step seen to fail on two exchanged port drivers; probe r10's order (release clone); in the following session r10's (r16) and r12's (r17) | met |
 | routing independent of cell order: the 1.4 netlist and two variants route with no overflow or marker, within a few ps | r12 stopped (GRT-0116) | r13, r14, r15: 0, 0; +17.8, +16.7, +16.7 ps at SS | met |
 | fragment inputs' paths listed after routing with their hold cells | 898 `HB4xp67` on 592 of 594 paths (t23) | 680 hold cells (679 `HB4xp67`) on 596 of 596 paths (t24 and t25, `make port-paths-hussar_aar`); partition 279 `BUFx2` on 71 of 71 (r10: 347) | listed |
-| base checksums committed; a second clean build in a later session matches them | n/a | checksums and archive committed; second build not yet made | open |
+| base checksums committed; a second clean build in a later session matches them | n/a | r17 and t28 (probe r12's order) and r16 and t27 (probe r10's order): all 25 files the same in both (`make base-check`, record r16_r17_base_repeat) | met |
 | metal-only trial on each level's new base | e4, e5 to e9 | partition e10: 0 markers, 0 cells changed, 4 nets, 986 s; top e12 on t25: 0 markers, 0 cells changed, `frozen` 0 changes, 5 nets (one rerouted for DRT-1231 on an untouched SE pin, which stopped e11), 2,400 s | met (top needed one untouched net rerouted) |
 
 ### Open items
@@ -126,14 +160,17 @@ partition column is r13 with sign-off s53 (`--record`), s54 and s58
 Beyond the pending rows, these are weaknesses and gaps that no sign-off
 check fails on:
 
-- The base has not yet been built a second time in a later session and
-  compared with its checksums (`make base-check`). It will not match byte
-  for byte as the flow stands: the partition's clock stage ends with
-  `optimize_mirroring`, which mirrored 12,356, 12,356 and 12,355 cells of
-  the same placement in runs r13, r15 and r14, on one thread. Release 1.4's
-  databases are therefore archived with their checksums
-  (`eco/base/release_1.4`), and the next build should drop or replace that
-  step.
+- The partition's clock stage ends with `optimize_mirroring`, whose result
+  follows the process's heap. The next legalization sets most of it back,
+  so release 1.4's base repeated in both later builds (record
+  r16_r17_base_repeat), but a difference that survives it breaks the
+  repeat, as on r15. The next base should drop the step from the clock
+  stage; release 1.4's flow keeps it, so that its base stands as checked.
+- The routed ECO's Vt swaps cannot speed an all-LVT path, and the clock
+  stage's capture-register delay left clock gates out (trials a5 and a6,
+  record a5_a7_t26_t29_missed_targets); the top's stream first stage has
+  one input buffer on both its worst setup path and its worst hold path at
+  FF, so a swap there cannot serve both (trials t26 and t29).
 - The top's port hold sessions run a script of their own
   (`flow/hussar_aar/port_hold.tcl`), which adds a setup repair at SS and
   estimates the wires again before it removes a hold cell. The partition's
@@ -142,7 +179,9 @@ check fails on:
 - The top's routing rounds start a watchdog shell whose `sleep` outlives
   the round's `kill`, so the routing stage's global phase waits up to
   20 minutes for it after its last round (8 minutes were lost on t24 until
-  the sleeps were ended by hand).
+  the sleeps were ended by hand). Trial t26's routing script kills the
+  sleep with its shell (`runs/records/trials_1_4/t26.patch`); release
+  1.4's flow does not.
 - The partition's routing-stage list of fragment-input paths names the
   ports by object handle, because the partition's constraints reuse the
   variable that holds their patterns.
@@ -150,6 +189,12 @@ check fails on:
   the clock nets keep their wires because the stage hides their rule from
   the router, so new wires keep only the default spacing from clock wires
   (release 1.3, record e5_e8_t23).
+- The metal-only stage's detailed route can stop with DRT-1231 on a pin of
+  a net that no edit touched (trial e11 on `place_0[111]_reg/SE`). The base
+  holds an access point on every signal pin, and the router's own pin
+  access finds them again (record e10_metal_trials_1_4), so the stop comes
+  from the router's ECO pass; a change script reroutes such a net with
+  `eco_reroute_pin`, as release 1.4's top change does.
 - The top's port budgets count from the register nearest the mean clock
   arrival, which a fraction of a picosecond can move.
 - The decap's capacitance and leakage are simulated, not from a Liberty, and
