@@ -668,13 +668,14 @@ with the partitions).
      - 0
      - 0
      - n/a
-Sign-off runs s59 to s63 of 2026-12-27 ran ``--only`` on trials: s59
-(a5), s61 (a6) and s63 (a7) with ``placement``, ``power``, ``ir``,
+
+Sign-off runs s59 to s63 of 2026-12-26 and 27 ran ``--only`` on trials:
+s59 (a5), s61 (a6) and s63 (a7) with ``placement``, ``power``, ``ir``,
 ``slack`` and ``clocks``, and s60 (t26) and s62 (t29) with ``slack``,
 ``clocks`` and ``placement``, each with its own output folder, beside other
-runs; every item they ran passed, and setup at SS or hold at FF then fell
-short of release 1.4's targets as the trials' rows say. They are not sign-off
-of any release.
+runs. Every item they ran passed; a5 and a6 then fell short of release
+1.4's setup target at SS, t26 and t29 of its hold target at FF, and a7 met
+the targets that it was judged on. They are not sign-off of any release.
 
 Sign-off runs s53 to s58 of 2026-12-26 are release 1.4's, in the clean
 clone whose build folder started empty at ``915d6a8``: s53 (``--record``,
