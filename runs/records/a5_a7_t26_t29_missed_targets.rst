@@ -5,7 +5,7 @@ Release 1.4 (partition r13, top t25) missed three targets, each after one
 attempt: the partition's utilization (54.55% against 54% within half a
 point), the partition's static VDD drop at the workload (0.208%, where
 release 1.3's 0.152% plus 0.05 points is allowed) and free spares at the top
-(t25's hold change uses eight). This record gives the second and third
+(t25's hold change uses eight). This record gives the further
 attempts, each made as a trial on a scratch copy of the release build, from
 the stage that the change touches. The trials are not release 1.4: its base
 stays r13 and t25, whose repeat is record r16_r17_base_repeat. Each trial's
@@ -13,11 +13,11 @@ changes against ``6ca17cc`` are in ``runs/records/trials_1_4/`` as patches
 (written by ``git diff``; the first line of each names the command).
 
 Figures are sign-off's, from ``signoff run --only`` on the trial's build
-(runs s59 to s62, each with its own output folder), and utilization is
+(runs s59 to s63, each with its own output folder), and utilization is
 sign-off's ``placement`` figure. Free spares come from ``make spares-<level>``.
 
-The partition: trials a5 and a6
--------------------------------
+The partition: trials a5, a6 and a7
+-----------------------------------
 
 Causes, read on r13 against release 1.3's r10:
 
@@ -38,17 +38,18 @@ Causes, read on r13 against release 1.3's r10:
 
 Changes:
 
-- Both trials: each SRAM clock buffer stands two M5 pitches (2.7 um) from
+- a5 to a7: each SRAM clock buffer stands two M5 pitches (2.7 um) from
   its pin, toward its leaf, and the two buffers of one register file stand
   one row below and one row above their pins' row, so they share no rail
   (``attach_macro_clocks`` in ``flow/lib/clock.tcl``; the top keeps a
-  setback of 0).
-- Both trials: the partition's clock and routing stages offer the HB cells
+  setback of 0, and its SRAM buffers would take the row offsets, which no
+  trial built).
+- a5 to a7: the partition's clock and routing stages offer the HB cells
   to hold repair (``flow/stages/4_cts.tcl``, ``flow/stages/5_route.tcl``);
   the port hold sessions are unchanged.
 - a5 only: the capture-delay buffers are ``BUFx2`` in place of ``BUFx4``.
 
-Both ran from the clock stage on a copy of the release build, by ``make
+Each ran from the clock stage on a copy of the release build, by ``make
 final-aar_partition``, beside other runs.
 
 .. list-table::

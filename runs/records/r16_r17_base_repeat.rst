@@ -45,10 +45,10 @@ y1_synthesis_order). The release build's session and this one:
    * - 2026-12-26, release build
      - plain shell
      - ``scan_out[1] [2] [3]``, r12's (``c07c8491``)
-   * - 2026-12-26/27, this build, r16
+   * - this session, r16
      - make
      - ``scan_out[1] [3] [2]``, r10's
-   * - this build, r17
+   * - this session, r17
      - make with ``HEAP_PAD`` of 300 characters
      - ``scan_out[1] [2] [3]``, r12's
    * - this session
@@ -140,7 +140,8 @@ goes:
      - n/a
 
 The step's result follows the session: its input was byte-identical in the
-two scratch runs (``ebaf40df``) and, by the logs, in the builds. In fresh
+two scratch runs (``ebaf40df``) and, by the logs (136,873.9 um of wire
+before the step in each), in the builds. In fresh
 sessions that read that pre-mirroring database alone, it gave 133,814.0
 three times out of three, in three environments; with the Liberty views and
 the SDC read first, as a stage does, it gave 133,813.3 and 133,814.1 in two
@@ -168,7 +169,7 @@ The top's routing stage repeats too: in trial t26 (record
 a5_a7_t26_t29_missed_targets), whose routing script differs from t24's only
 after its global phase, that phase and the three port hold sessions wrote
 ``5_1_grt_1.odb`` to ``5_1_grt_4.odb`` byte-identical to t24's of the
-release build, on ten and eight threads.
+release build, on ten threads.
 
 Not checked
 -----------
