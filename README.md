@@ -123,8 +123,9 @@ s56 and the base's checksums and archive, and changes no stage input.
 Sign-off runs s54, s57 and s58 (`--release`) ran in that clone beside the
 locked limits. Later commits change only documents, excerpts and hand-off
 summaries. The repository holds no tag: the release is named by its commit.
-`.ci/run` passed, 15 of 15 steps, on clean clones of `4cad225`, `581bee8`
-and `1b3471b` with an empty HOME.
+`.ci/run` passed, 15 of 15 steps, on clean clones of `4cad225`, `581bee8`,
+`1b3471b` and `1e259a7` with an empty HOME; the commits after `1e259a7`
+change documents and records only.
 
 ### Release 1.4 targets
 
