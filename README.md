@@ -183,6 +183,14 @@ check fails on:
   the sleeps were ended by hand). Trial t26's routing script kills the
   sleep with its shell (`runs/records/trials_1_4/t26.patch`); release
   1.4's flow does not.
+- The top's 680 hold cells on the fragment inputs come from its SS port
+  hold sessions, 577 at the clock stage and 103 at the routing stage, and
+  none from FF. The clock stage's SS session timed them against
+  `u_hub.u_stream.place_2[14]_reg` and read -87.8 ps before its repair;
+  the routed top, timed one corner a session (`make
+  port-paths-hussar_aar`), reads at least +78.6 ps at SS and +21.8 ps at
+  FF on those paths. Why the clock stage's estimate lies so far from the
+  routed one on these paths was not traced.
 - The partition's routing-stage list of fragment-input paths names the
   ports by object handle, because the partition's constraints reuse the
   variable that holds their patterns.
