@@ -132,7 +132,8 @@ Release them in either order. After ``rst_n`` rises the block empties every
 pixel before it raises ``frag_ready``, as *hussar-aar interface* gives in
 its section Resets. The ring
 ignores ``ring_in_valid`` for two ``ring_clk`` cycles after ``ring_rst_n``
-rises, or three when the release is not aligned to ``ring_clk``. If the
+rises when it is released from a register on ``ring_clk``, or three when the
+release is not aligned to ``ring_clk``. If the
 first tile is to use a configuration, commit it over the ring while
 ``rst_n`` is still low.
 

@@ -168,7 +168,8 @@ Each lane carries one fragment, one tile-end marker or nothing:
      - write 0
 
 The fields of an empty or reserved lane are ignored. A tile ends with a beat
-of its own that holds the marker in lane 0 and empty lanes 1 to 3. A marker
+of its own that holds the marker in lane 0 and empty lanes 1 to 3. The other
+fields of a marker lane are ignored. A marker
 in any other form is not supported.
 
 Drive a coverage of 33 to 63 (63 is customary) for the fragment of a helper
@@ -270,14 +271,16 @@ Throughput and turnaround
      - 17/8 = 2.125 cycles a beat on average, 29 beats in 32 take more than
        one cycle
    * - tile-end marker taken to the next tile's first beat taken
-     - at most 272 cycles, with the next beat offered from the next cycle and
-       ``m_axis_tready`` high
+     - at most 272 cycles, with the next beat offered from the next cycle,
+       ``m_axis_tready`` high, and at most the previous tile still to be
+       streamed at the marker
    * - resolve of one tile
      - 256 cycles, one pixel a cycle in each partition
    * - stream of one tile
      - 256 consecutive cycles with ``m_axis_tready`` high
    * - tile-end marker taken to word 0 of that tile on ``m_axis_*``
-     - about 280 cycles when nothing stalls
+     - 276 to 283 cycles, with the stream idle at the marker and
+       ``m_axis_tready`` high
 
 The two tile buffers hold the tile being streamed and the next one. When you
 stop taking words, the resolve of the tile after them stalls, and then
@@ -321,7 +324,8 @@ the registers below.
      - after ``ring_rst_n`` alone
      - after both resets
    * - 0x00 to 0x03
-     - clear color shadow, bits 7:0, 15:8, 23:16 and 29:24
+     - clear color shadow, bits 7:0, 15:8, 23:16 and 29:24 (red 29:20,
+       green 19:10, blue 9:0, as in a lane)
      - read, write
      - held clear color
      - 0
@@ -392,9 +396,10 @@ streams the tile, runs the test, empties every pixel and raises
 after the request reaches the core. The test waits for as long as
 ``m_axis_tready`` keeps the last tile from being streamed.
 
-Once the block has drained, the test takes about 2,600 ``clk`` cycles, most
-of them for the tile buffers. The state reads 2 (done) at most 9 ``ring_clk``
-cycles after the test ends, and the failure registers then hold one bit for
+Once the block has drained, the test takes at most 2,566 ``clk`` cycles,
+most of them for the tile buffers, or at most 2,673 when the start arrives
+during the clearing pass that follows a core reset. The state reads 2 (done)
+at most 9 ``ring_clk`` cycles after the test ends, and the failure registers then hold one bit for
 every failing macro until the next start. The end of the test is a tile
 boundary for the configuration, and the next tile starts with every pixel
 empty.
@@ -435,16 +440,18 @@ While ``rst_n`` is low, ``frag_ready`` and ``m_axis_tvalid`` are low from the
 moment it falls, so a beat offered in the cycle in which ``rst_n`` asserts is
 not taken. A tile being streamed stops without ``m_axis_tlast``, so your
 receiver must be reset with the block. After ``rst_n`` rises, the block empties
-every pixel and raises ``frag_ready`` about 135 ``clk`` cycles later. The first
+every pixel and raises ``frag_ready`` at most 135 ``clk`` cycles after
+``rst_n`` rises. The first
 beat taken then starts a tile like any other.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ``ring_in_valid``
 is ignored. If ``ring_rst_n`` rises just after the edge that starts
-``ring_clk`` cycle *n*, the bytes of cycles *n* and *n* + 1 are ignored and
-the byte of cycle *n* + 2 is taken as byte 0 of a packet. A release that is
-not aligned to ``ring_clk`` can add one cycle. A packet acts only if
-``ring_rst_n`` is still high at the edge that ends the cycle after its byte
-2, and a packet cut by the reset is dropped.
+``ring_clk`` cycle *n* (released from a register on ``ring_clk``), the bytes
+of cycles *n* and *n* + 1 are ignored and the byte of cycle *n* + 2 is taken
+as byte 0 of a packet. A release that is not aligned to ``ring_clk`` can add
+one cycle. A packet acts only if ``ring_rst_n`` is still high at the edge
+that ends the cycle of its byte 2, and a packet cut by the reset before that
+edge is dropped.
 
 Test
 ----
@@ -536,12 +543,14 @@ Meeting requests
        next start is answered by that test if it still runs, or by a new one
    * - a beat offered in the cycle in which ``rst_n`` asserts
      - not taken
-   * - a commit while ``rst_n`` is low or being released
+   * - a commit while ``rst_n`` is low
      - kept, copied by the core when its reset ends, and used from the first
        tile
-   * - ``ring_rst_n`` during a commit packet
-     - the commit takes place only if the reset comes after the edge at
-       which the packet acts
+   * - a commit after ``rst_n`` rises and before the first beat is taken
+     - used from the first or the second tile
+   * - ``ring_rst_n`` during a packet
+     - it acts only if the reset comes after the edge that ends the cycle of
+       its byte 2
    * - ``rst_n`` and ``ring_rst_n`` close together
      - the configuration is cleared when they overlap for 4 ``ring_clk``
        cycles, kept when one ends more than 3 cycles before the other

@@ -104,8 +104,9 @@ carries one fragment or one marker.
 
 A tile-end marker is a beat of its own, in lane 0 with lanes 1 to 3 empty.
 Kind 2 counts only in lane 0. The other lanes of a tile-end beat are
-ignored, and kind 2 in lanes 1 to 3 is taken as empty. A
-fragment with coverage 0 is accepted and has no effect.
+ignored, and kind 2 in lanes 1 to 3 is taken as empty. The other fields of
+a marker lane are ignored. A fragment with coverage 0 is accepted and has no
+effect.
 
 The shader cluster marks the fragment of a helper invocation with a
 coverage of 33 to 63 (it drives 63). Such a helper lane is taken as a
@@ -1004,7 +1005,8 @@ with no register reads 0 and ignores writes.
      - register
      - access
    * - 0x00 to 0x03
-     - clear color, bits 7:0, 15:8, 23:16 and 29:24
+     - clear color, bits 7:0, 15:8, 23:16 and 29:24 (red 29:20, green
+       19:10, blue 9:0, as in a lane)
      - read, write (shadow)
    * - 0x04, 0x05
      - depth tolerance, bits 7:0 and 15:8
@@ -1059,6 +1061,7 @@ Cycles are counted on ``ring_clk``, and a byte is offered in cycle *n* when
      - acts on the rising edge at the end of cycle *n* + 1, and a read
        returns the register's value at that edge
    * - ``ring_rst_n`` rises just after the edge that starts cycle *n*
+       (released from a register on ``ring_clk``)
      - bytes of cycles *n* and *n* + 1 are ignored, and the byte of cycle
        *n* + 2 is the first one taken
    * - ``ring_rst_n`` falls
@@ -1066,7 +1069,8 @@ Cycles are counted on ``ring_clk``, and a byte is offered in cycle *n* when
 
 A packet that starts right after a write therefore reads the new value. A
 packet acts only if ``ring_rst_n`` is still high at the edge that ends the
-cycle of its third byte. A packet cut by the ring reset is dropped, and after
+cycle of its third byte. A packet cut by the ring reset before that edge is
+dropped, and after
 the reset the byte count starts again at byte 0. A release of ``ring_rst_n``
 that is not aligned to ``ring_clk`` can add one cycle to the delay.
 
@@ -1142,7 +1146,7 @@ Resets alone
      - kept
      - 0
    * - ``cfg_clear_color``, ``cfg_tolerance``
-     - kept, no ``cfg_update``
+     - kept, no ``cfg_update`` of its own
      - 0, then the held configuration copied
      - 0
    * - BIST state (0x09)
