@@ -41,6 +41,24 @@ fails() {
   return 0
 }
 
+# Expect a command to fail with a given message
+fails_with() {
+  local pattern=$1
+  shift
+  local output status
+  output=$("$@" 2>&1)
+  status=$?
+  grep -v '^Warning' <<<"$output" | tail -5
+  if [ "$status" -eq 0 ]; then
+    echo "ci: expected a failure from $*"
+    return 1
+  fi
+  if ! grep -qF -- "$pattern" <<<"$output"; then
+    echo "ci: $* failed without the message '$pattern'"
+    return 1
+  fi
+}
+
 # Build the partition unit bench and run every test from zeros, ones and three random starts
 partition_unit_bench() {
   local work=build/ci/aar_partition_tb
@@ -96,6 +114,14 @@ step model python3 -m unittest discover -s tests/model
 
 # Partition unit bench
 step partition-unit partition_unit_bench
+
+# Paths through set and clear arcs, on a small reset synchronizer: met with
+# the arcs on, failed with them off and under a bound that the path misses
+step clear-arcs sta -no_init -no_splash -exit tests/clear_arcs/check.tcl
+step clear-arcs-off fails_with "FAIL no path from rst_n to frag_ready" \
+  env CLEAR_ARCS=off sta -no_init -no_splash -exit tests/clear_arcs/check.tcl
+step clear-arcs-tight fails_with "FAIL rst_n to frag_ready misses its bound" \
+  env BOUND=550 sta -no_init -no_splash -exit tests/clear_arcs/check.tcl
 
 # SRAM views for sign-off
 step macro-views make macro-views

@@ -22,6 +22,7 @@ rm -f "$table"
 sessions=("func ss" "shift ss" "capture ss" "func ff" "shift ff" "capture ff")
 echo "flat_timing: ${#sessions[@]} sta sessions on $build, one corner each, $parallel at a time, into $OUT_DIR"
 echo "flat_timing: negative slack is recorded, not failed; a session that cannot run or a missing report section fails"
+echo "flat_timing: a reset port's path through a clear arc that is not found or misses its bound fails"
 
 # Run one mode at one corner
 run_session() {
@@ -62,8 +63,9 @@ for session in "${sessions[@]}"; do
   fi
   checks="setup hold"
   [ "$corner" = ff ] && checks=hold
-  rows=(unclocked unconstrained elapsed)
-  sections=()
+  rows=(unclocked unconstrained elapsed "reset	rst_n -> frag_ready" "reset	rst_n -> m_axis_tvalid"
+    "reset	ring_rst_n -> ring_out_valid" "clear arcs	setup" "clear arcs	hold")
+  sections=("clear arcs: reset ports' paths in full" "clear arcs setup: worst endpoints" "clear arcs hold: worst endpoints")
   for check in $checks; do
     rows+=("timing	$check" "crossing	$check")
     sections+=("$check: worst endpoints" "$check: worst endpoints through partition pins"
@@ -104,6 +106,18 @@ figure() {
     '$1 == key && (check == "" || $2 == check) { print $field; exit }' "$OUT_DIR/flat_timing_$1.rows"
 }
 
+# Print one kind of row of every session as a table, mode and corner first
+rows_table() {
+  {
+    printf "$1\n"
+    for session in "${sessions[@]}"; do
+      read -r mode corner <<<"$session"
+      awk -F'\t' -v OFS='\t' -v mode="$mode" -v corner="$corner" -v key="$2" \
+        '$1 == key { $1 = mode OFS corner; print }' "$OUT_DIR/flat_timing_${mode}_${corner}.rows"
+    done
+  } | column -t -s $'\t'
+}
+
 # Write the summary
 first=${sessions[0]// /_}
 {
@@ -135,26 +149,20 @@ first=${sessions[0]// /_}
   echo
   echo "Worst path through a pin of any partition"
   echo
-  {
-    printf 'mode\tcorner\tcheck\tslack\tpath\n'
-    for session in "${sessions[@]}"; do
-      read -r mode corner <<<"$session"
-      awk -F'\t' -v mode="$mode" -v corner="$corner" '$1 == "crossing" { print mode "\t" corner "\t" $2 "\t" $3 "\t" $4 }' \
-        "$OUT_DIR/flat_timing_${mode}_${corner}.rows"
-    done
-  } | column -t -s $'\t'
+  rows_table 'mode\tcorner\tcheck\tslack\tpath' crossing
   echo
   echo "scan_en from its port into the SE pin of every scan flop and clock gate, at the test clock's period"
   echo
-  {
-    printf 'mode\tcorner\tcheck\tSE pins\ttimed\theld constant\twithout a check\tWNS\tTNS\tviolations\tworst SE pin\n'
-    for session in "${sessions[@]}"; do
-      read -r mode corner <<<"$session"
-      awk -F'\t' -v mode="$mode" -v corner="$corner" \
-        '$1 == "enable" { print mode "\t" corner "\t" $2 "\t" $3 "\t" $4 "\t" $5 "\t" $6 "\t" $7 "\t" $8 "\t" $9 "\t" $10 }' \
-        "$OUT_DIR/flat_timing_${mode}_${corner}.rows"
-    done
-  } | column -t -s $'\t'
+  rows_table 'mode\tcorner\tcheck\tSE pins\ttimed\theld constant\twithout a check\tWNS\tTNS\tviolations\tworst SE pin' enable
+  echo
+  echo "Reset ports to the ports that their synchronizers gate, through the flop's clear arc, with the set and"
+  echo "clear arcs turned on (max delay, in ps)"
+  echo
+  rows_table 'mode\tcorner\tpath\trequired\tarrival\tslack\tthrough' reset
+  echo
+  echo "Every constrained path through a set or clear arc, one for each endpoint"
+  echo
+  rows_table 'mode\tcorner\tcheck\tendpoints\tWNS\tviolations\tworst endpoint' "clear arcs"
 } >"$table"
 
 # Count the misses
@@ -162,12 +170,21 @@ misses=$(for session in "${sessions[@]}"; do cat "$OUT_DIR/flat_timing_${session
   $1 == "timing" && $3 < 0 { count++ }
   ($1 == "unclocked" || $1 == "unconstrained") && $2 > 0 { count++ }
   $1 == "enable" && ($5 > 0 || $6 > 0 || $9 > 0) { count++ }
+  $1 == "reset" && $5 < 0 { count++ }
+  $1 == "clear arcs" && $5 > 0 { count++ }
+  END { print count + 0 }')
+reset_misses=$(for session in "${sessions[@]}"; do cat "$OUT_DIR/flat_timing_${session// /_}.rows"; done | awk -F'\t' '
+  ($1 == "reset" && $5 < 0) || ($1 == "clear arcs" && $5 > 0) { count++ }
   END { print count + 0 }')
 echo >>"$table"
 if [ "$misses" -eq 0 ]; then
   echo "Every check is met." >>"$table"
 else
-  echo "$misses checks miss: negative slack, unclocked registers, unconstrained endpoints, or SE pins that scan_en does not reach." >>"$table"
+  echo "$misses checks miss: negative slack, unclocked registers, unconstrained endpoints, SE pins that scan_en does not reach, or paths through set and clear arcs." >>"$table"
 fi
 cat "$table"
 echo "flat_timing: wrote $table in $((SECONDS - start)) s, $misses checks miss"
+if [ "$reset_misses" -gt 0 ]; then
+  echo "flat_timing: FAIL $reset_misses checks of paths through set and clear arcs miss"
+  exit 1
+fi

@@ -22,7 +22,10 @@ if {[info exists reset_port_delay]} {
 # rst_n asserts asynchronously and is released through the core reset
 # synchronizer, whose own flop gates frag_ready and m_axis_tvalid. These
 # asynchronous paths, into the synchronizer's reset pins and through them to
-# the two ports, are bounded to one core period.
+# the two ports, are bounded to one core period, the ports' output budgets
+# included. The paths to the ports run through the flop's clear arc, which
+# OpenSTA leaves off unless asked, so the flow and sign-off time only the reset
+# pins, and the project's flat timing times the ports with the arcs on.
 set core_reset_targets [concat \
   [get_pins -of_objects [get_cells {u_core_reset.stage1_reg u_core_reset.stage2_reg}] -filter "lib_pin_name == RESETN"] \
   [get_ports {frag_ready m_axis_tvalid}]]
@@ -45,7 +48,9 @@ set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 # Register ring
 # ring_rst_n asserts asynchronously and is released through the ring reset
 # synchronizer, so its wire into the synchronizer's reset pins is bounded to
-# one core period.
+# one core period. The synchronizer's own flop gates ring_out_valid, a path
+# through its clear arc alone, which no timer with the arcs off finds, so its
+# bound is set and timed in the project's flat timing, not here.
 set ring_reset_targets [get_pins -of_objects \
   [get_cells {u_ring.u_ring_reset_sync.stage1_reg u_ring.u_ring_reset_sync.stage2_reg}] -filter "lib_pin_name == RESETN"]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_targets
@@ -100,7 +105,9 @@ set_max_delay [expr {$enable_port_delay + 5000}] -ignore_clock_latency -from $en
 # With test_mode high each reset port drives its synchronous resets through the
 # synchronizer's select, so in capture, and in the flow, it is timed against
 # its own clock like the scan inputs, hold included. The tester changes the
-# reset ports only while scan_en is high.
+# reset ports only while scan_en is high. Through the core synchronizer's clear
+# arc rst_n also reaches the ring's synchronizer of the core reset, a crossing
+# that the project's flat timing bounds by the input delay and one core period.
 if {[info exists reset_port_delay]} {
   set_input_delay {*}$core -max $reset_port_delay [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
