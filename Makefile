@@ -64,6 +64,10 @@ route_script.hussar_aar := flow/hussar_aar/route.tcl
 port_hold_script.aar_partition := flow/stages/port_hold.tcl
 port_hold_script.hussar_aar := flow/hussar_aar/port_hold.tcl
 
+# ECO session of the paths through set and clear arcs, at the top alone
+# The top's reset synchronizers are the only flops with a clear arc.
+eco_clear_arcs.hussar_aar := flow/stages/5_eco_clear_arcs.tcl scripts/lib/clear_arcs.tcl
+
 # Inputs of each stage
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
 synth.inputs = $(rtl.$(1)) flow/stages/1_synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
@@ -79,7 +83,7 @@ cts.inputs = build/$(1)/3_place.odb $(cts_script.$(1)) $(clock_settings.$(1)) $(
 route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) $(port_hold_script.$(1)) $(wildcard flow/$(1)/route_constraints.tcl) \
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) flow/$(1)/eco.tcl \
-  flow/stages/eco_swaps.tcl flow/stages/5_eco_corner.tcl
+  flow/stages/eco_swaps.tcl flow/stages/5_eco_corner.tcl $(eco_clear_arcs.$(1))
 final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl $(final_changes.$(1))
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
 gds.hussar_aar := build/aar_partition/6_final.gds
@@ -224,14 +228,19 @@ build/%/5_route.odb: build/%/.inputs/route.sha
 # Timing ECO on the routed database
 # The swaps are chosen in a session of both corners, then in sessions of one
 # corner each (SS, FF and SS again), as sign-off times them, and applied in a
-# last session.
+# last session. At the top a session of the paths through set and clear arcs
+# follows the first SS session.
 build/%/5_eco.odb: build/%/.inputs/eco.sha
 	mkdir -p build/$*/.run && cp flow/stages/5_eco.tcl flow/stages/5_eco_corner.tcl build/$*/.run/
 	LEVEL=$* PHASE=find timeout 3h openroad -exit -no_init -threads $(ROUTE_THREADS) \
 	  build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco.log
-	for session in ss:choose ff:choose ss:recover; do \
+	for session in ss:choose $(if $(eco_clear_arcs.$*),ss:clear_arcs) ff:choose ss:recover; do \
+	  script=build/$*/.run/5_eco_corner.tcl; \
+	  if [ "$$session" = ss:clear_arcs ]; then \
+	    cp flow/stages/5_eco_clear_arcs.tcl build/$*/.run/ && script=build/$*/.run/5_eco_clear_arcs.tcl; \
+	  fi; \
 	  LEVEL=$* CORNER=$${session%:*} STEP=$${session#*:} timeout 1h openroad -exit -no_init -threads $(ROUTE_THREADS) \
-	    build/$*/.run/5_eco_corner.tcl 2>&1 | tee build/$*/5_eco_$${session/:/_}.log; \
+	    $$script 2>&1 | tee build/$*/5_eco_$${session/:/_}.log; \
 	done
 	LEVEL=$* PHASE=apply timeout 1h $(call stage_openroad,$*) build/$*/.run/5_eco.tcl 2>&1 | tee build/$*/5_eco_apply.log
 

@@ -221,12 +221,12 @@ mode. Each row names the run that covers its fix.
      - A ``capture`` mode (``scan_en`` 0, ``test_mode`` 1, both clocks at
        100 MHz) times ``scan_in`` and each reset port against its own clock
        with a 4.0 ns budget, hold included. The 1 ns bound is kept only for
-       the synchronizers' reset pins and the ports that a synchronizer's
-       flop gates.
+       the synchronizers' reset pins, and in ``func`` and ``shift`` for the
+       ports that a synchronizer's flop gates.
      - ``signoff`` timing of ``capture`` at SS and FF; the reset ports'
        paths through a synchronizer flop's clear arc, which sign-off does not
-       trace, in the flat timing's reset check with the arcs on, in ``func``,
-       ``shift`` and ``capture`` at SS and FF
+       trace, in the flat timing's reset check with the arcs on, in ``func``
+       and ``shift`` at SS and FF
    * - T2
      - Leaving test mode with both resets released, a select built as
        AND-OR with an inverter can pulse the reset low for 20 to 40 ps, so
@@ -280,8 +280,8 @@ mode. Each row names the run that covers its fix.
        OpenSTA's set and clear arcs on: ``rst_n`` to ``frag_ready`` and
        ``m_axis_tvalid`` against the SDC's bound, ``ring_rst_n`` to
        ``ring_out_valid`` against one core period after its output budget,
-       in ``func``, ``shift`` and ``capture`` at SS and FF; it fails when a
-       path is not found or misses
+       in ``func`` and ``shift`` at SS and FF; it fails when a path is not
+       found or misses. The routed ECO speeds these paths with the arcs on.
    * - T7
      - With the test enable on ``scan_en`` alone, ``scan_en`` must fall
        before and rise after every capture edge at every clock gate, the

@@ -262,15 +262,15 @@ there for flat timing and for checking the top.
    * - SDC for ``func``, ``shift`` and ``capture``
      - In ps and fF. Port delays count from the mean clock arrival at the
        port registers. ``rst_n`` is bounded to one core period into its
-       synchronizer's reset pins and on to ``frag_ready`` and
-       ``m_axis_tvalid``, the ports' output budgets included. The paths to
-       the ports run through a flop's clear arc, which OpenSTA times only
-       with its preset and clear arcs turned on
+       synchronizer's reset pins and, in ``func`` and ``shift``, on to
+       ``frag_ready`` and ``m_axis_tvalid``, the ports' output budgets
+       included. The paths to the ports run through a flop's clear arc,
+       which OpenSTA times only with its preset and clear arcs turned on
        (``sta::set_preset_clr_arcs_enabled 1``). ``ring_rst_n`` reaches
        ``ring_out_valid`` within one core period after that port's 4.0 ns
-       output budget, a bound that the project's flat timing sets and times
-       and that the SDC does not carry, because with the arcs off it would
-       match no path.
+       output budget, a bound that the project's flat timing and routed ECO
+       set and time and that the SDC does not carry, because with the arcs
+       off it would match no path.
    * - timing reports
      - Setup and hold of every mode at the sign-off corners.
    * - IR reports

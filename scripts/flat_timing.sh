@@ -63,9 +63,15 @@ for session in "${sessions[@]}"; do
   fi
   checks="setup hold"
   [ "$corner" = ff ] && checks=hold
-  rows=(unclocked unconstrained elapsed "reset	rst_n -> frag_ready" "reset	rst_n -> m_axis_tvalid"
-    "reset	ring_rst_n -> ring_out_valid" "clear arcs	setup" "clear arcs	hold")
-  sections=("clear arcs: reset ports' paths in full" "clear arcs setup: worst endpoints" "clear arcs hold: worst endpoints")
+  rows=(unclocked unconstrained elapsed)
+  sections=()
+  if [ "$mode" != capture ]; then
+    # The reset ports are asynchronous in func and shift
+    rows+=("reset	rst_n -> frag_ready" "reset	rst_n -> m_axis_tvalid" "reset	ring_rst_n -> ring_out_valid"
+      "clear arcs	setup" "clear arcs	hold")
+    sections+=("clear arcs: reset ports' paths in full" "clear arcs setup: worst endpoints"
+      "clear arcs hold: worst endpoints")
+  fi
   for check in $checks; do
     rows+=("timing	$check" "crossing	$check")
     sections+=("$check: worst endpoints" "$check: worst endpoints through partition pins"
@@ -156,7 +162,7 @@ first=${sessions[0]// /_}
   rows_table 'mode\tcorner\tcheck\tSE pins\ttimed\theld constant\twithout a check\tWNS\tTNS\tviolations\tworst SE pin' enable
   echo
   echo "Reset ports to the ports that their synchronizers gate, through the flop's clear arc, with the set and"
-  echo "clear arcs turned on (max delay, in ps)"
+  echo "clear arcs turned on, in the modes in which the reset ports are asynchronous (max delay, in ps)"
   echo
   rows_table 'mode\tcorner\tpath\trequired\tarrival\tslack\tthrough' reset
   echo

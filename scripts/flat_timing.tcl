@@ -587,70 +587,62 @@ if {$mode in {shift capture}} {
 # output ports: rst_n gates frag_ready and m_axis_tvalid, ring_rst_n gates
 # ring_out_valid. Those paths run through the flop's clear arc, which OpenSTA,
 # in the flow and in sign-off, leaves off, so that no report above holds
-# them. Here the arcs are turned on, after every check above, and each path is
-# timed against its bound in every mode. A path that is not found or has no
-# bound fails the session.
-# - rst_n to frag_ready and m_axis_tvalid: the top's SDC bounds them with the
-#   synchronizer's reset pins, to one core period counting their output budgets.
-# - ring_rst_n to ring_out_valid: one core period after the port's 4.0 ns
-#   output budget, set here. In the SDC this bound would match no path where
-#   the arcs are off, which sign-off's exceptions check fails.
-# - In capture, rst_n also reaches the ring's synchronizer of the core reset
-#   through the core synchronizer's clear arc, a crossing that counts the
-#   input delay, so it is bounded here by that and one core period, not by the
-#   SDC's one core period from clk to ring_clk.
-# Every other constrained path through a set or clear arc is listed with its
-# slack, setup and hold at both corners.
-set ring_output_budget 4000
-set reset_paths {rst_n frag_ready rst_n m_axis_tvalid ring_rst_n ring_out_valid}
-lassign [clear_arc_pins {* u_partition_*/*}] arc_pins tied_arc_pins
-if {![llength $arc_pins]} {
-  stop "no set or clear pin that is not tied"
-}
-progress "clear arcs $clear_arcs: [llength $arc_pins] set and clear pins ([join [lmap pin $arc_pins {get_full_name $pin}] {, }]), [llength $tied_arc_pins] tied"
-set_max_delay [expr {$::reset_bound + $ring_output_budget}] -ignore_clock_latency -from [get_ports ring_rst_n] \
-  -to [get_ports ring_out_valid]
-set_false_path -hold -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
-if {[info exists ::reset_port_delay]} {
-  set_max_delay [expr {$::reset_port_delay + 1000}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
-}
-if {$clear_arcs eq "on"} {
-  sta::set_preset_clr_arcs_enabled 1
-}
-section "clear arcs: reset ports' paths in full"
-foreach {from to} $reset_paths {
-  if {[catch {clear_arc_port_path $from $to $arc_pins} result]} {
-    stop "$result (clear arcs $clear_arcs)"
+# them. In the modes in which the reset ports are asynchronous (func and
+# shift) the arcs are turned on here, after every check above, and each path
+# is timed against its bound: rst_n's against the SDC's (one core period
+# counting the ports' output budgets), ring_rst_n's against the one that
+# scripts/lib/clear_arcs.tcl sets. A path that is not found or has no bound
+# fails the session. Every other constrained path through a set or clear arc
+# is listed with its slack, setup and hold. In capture the reset ports are
+# timed against their clocks, and the tester holds them still.
+if {![info exists ::reset_port_delay]} {
+  set reset_paths {rst_n frag_ready rst_n m_axis_tvalid ring_rst_n ring_out_valid}
+  lassign [clear_arc_pins {* u_partition_*/*}] arc_pins tied_arc_pins
+  if {![llength $arc_pins]} {
+    stop "no set or clear pin that is not tied"
   }
-  lassign $result required arrival slack arc_pin
-  progress [format "reset %s to %s through %s: arrival %.1f ps, required %.1f ps, slack %.1f ps" \
-    $from $to $arc_pin $arrival $required $slack]
-  lappend row_lines [format "reset\t%s -> %s\t%.1f\t%.1f\t%.1f\t%s" $from $to $required $arrival $slack $arc_pin]
-  report_checks -from [get_ports $from] -to [get_ports $to] -path_delay max -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 >> $report
-}
-foreach side {max min} {
-  set check [dict get {max setup min hold} $side]
-  set ends [clear_arc_ends $arc_pins $side]
-  set violations 0
-  foreach end $ends {
-    if {[lindex $end 0] < 0} {
-      incr violations
+  progress "clear arcs $clear_arcs: [llength $arc_pins] set and clear pins ([join [lmap pin $arc_pins {get_full_name $pin}] {, }]), [llength $tied_arc_pins] tied"
+  set_clear_arc_bounds
+  if {$clear_arcs eq "on"} {
+    sta::set_preset_clr_arcs_enabled 1
+  }
+  section "clear arcs: reset ports' paths in full"
+  foreach {from to} $reset_paths {
+    if {[catch {clear_arc_port_path $from $to $arc_pins} result]} {
+      stop "$result (clear arcs $clear_arcs)"
     }
+    lassign $result required arrival slack arc_pin
+    progress [format "reset %s to %s through %s: arrival %.1f ps, required %.1f ps, slack %.1f ps" \
+      $from $to $arc_pin $arrival $required $slack]
+    lappend row_lines [format "reset\t%s -> %s\t%.1f\t%.1f\t%.1f\t%s" $from $to $required $arrival $slack $arc_pin]
+    report_checks -from [get_ports $from] -to [get_ports $to] -path_delay max -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $report
   }
-  if {[llength $ends]} {
-    lassign [lindex $ends 0] worst endpoint
-    set worst [format %.1f $worst]
-  } else {
-    set worst none
-    set endpoint none
+  foreach side {max min} {
+    set check [dict get {max setup min hold} $side]
+    set ends [clear_arc_ends $arc_pins $side]
+    set violations 0
+    foreach end $ends {
+      if {[lindex $end 0] < 0} {
+        incr violations
+      }
+    }
+    if {[llength $ends]} {
+      lassign [lindex $ends 0] worst endpoint
+      set worst [format %.1f $worst]
+    } else {
+      set worst none
+      set endpoint none
+    }
+    progress "clear arcs $check: [llength $ends] constrained endpoints, worst $worst ps at $endpoint, $violations violating"
+    lappend row_lines [format "clear arcs\t%s\t%d\t%s\t%d\t%s" $check [llength $ends] $worst $violations $endpoint]
+    list_ends "clear arcs $check: worst endpoints" [lmap end [lrange $ends 0 [expr {$path_count - 1}]] {
+      lassign $end slack endpoint startpoint arc_pin bounded
+      format "%12.1f  %s <- %s through %s%s" $slack $endpoint $startpoint $arc_pin [expr {$bounded ? " (max delay)" : ""}]
+    }]
   }
-  progress "clear arcs $check: [llength $ends] constrained endpoints, worst $worst ps at $endpoint, $violations violating"
-  lappend row_lines [format "clear arcs\t%s\t%d\t%s\t%d\t%s" $check [llength $ends] $worst $violations $endpoint]
-  list_ends "clear arcs $check: worst endpoints" [lmap end [lrange $ends 0 [expr {$path_count - 1}]] {
-    lassign $end slack endpoint startpoint arc_pin bounded
-    format "%12.1f  %s <- %s through %s%s" $slack $endpoint $startpoint $arc_pin [expr {$bounded ? " (max delay)" : ""}]
-  }]
+} else {
+  progress "clear arcs: the reset ports are timed against their clocks in $mode, so the paths through the clear arcs are not"
 }
 
 # Keep the figures for the summary

@@ -21,14 +21,19 @@ if {[info exists reset_port_delay]} {
 # Core reset
 # rst_n asserts asynchronously and is released through the core reset
 # synchronizer, whose own flop gates frag_ready and m_axis_tvalid. These
-# asynchronous paths, into the synchronizer's reset pins and through them to
-# the two ports, are bounded to one core period, the ports' output budgets
-# included. The paths to the ports run through the flop's clear arc, which
-# OpenSTA leaves off unless asked, so the flow and sign-off time only the reset
-# pins, and the project's flat timing times the ports with the arcs on.
-set core_reset_targets [concat \
-  [get_pins -of_objects [get_cells {u_core_reset.stage1_reg u_core_reset.stage2_reg}] -filter "lib_pin_name == RESETN"] \
-  [get_ports {frag_ready m_axis_tvalid}]]
+# asynchronous paths, into the synchronizer's reset pins and, where the reset
+# port is asynchronous, through them to the two ports, are bounded to one core
+# period, the ports' output budgets included. The paths to the ports run
+# through the flop's clear arc, which OpenSTA leaves off unless asked, so
+# sign-off times only the reset pins, and the project's flat timing and the
+# routed ECO time the ports with the arcs on. Where a mode times the reset
+# port against its clock (reset_port_delay), the tester holds it still in
+# capture, and the ports keep their own budgets.
+set core_reset_targets [get_pins -of_objects [get_cells {u_core_reset.stage1_reg u_core_reset.stage2_reg}] \
+  -filter "lib_pin_name == RESETN"]
+if {![info exists reset_port_delay]} {
+  set core_reset_targets [concat $core_reset_targets [get_ports {frag_ready m_axis_tvalid}]]
+}
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_targets
 # The release is resynchronized, so no hold check applies
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_targets
@@ -105,9 +110,7 @@ set_max_delay [expr {$enable_port_delay + 5000}] -ignore_clock_latency -from $en
 # With test_mode high each reset port drives its synchronous resets through the
 # synchronizer's select, so in capture, and in the flow, it is timed against
 # its own clock like the scan inputs, hold included. The tester changes the
-# reset ports only while scan_en is high. Through the core synchronizer's clear
-# arc rst_n also reaches the ring's synchronizer of the core reset, a crossing
-# that the project's flat timing bounds by the input delay and one core period.
+# reset ports only while scan_en is high.
 if {[info exists reset_port_delay]} {
   set_input_delay {*}$core -max $reset_port_delay [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]

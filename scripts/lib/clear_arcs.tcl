@@ -89,3 +89,16 @@ proc clear_arc_port_path {from to arc_pins} {
   return [list [sta::time_sta_ui [$path_end data_required_time]] [sta::time_sta_ui [$path_end data_arrival_time]] \
     [sta::time_sta_ui [$path_end slack]] $arc_pin]
 }
+
+# Set the bounds through clear arcs that the SDC does not carry
+# ring_rst_n reaches ring_out_valid only through its synchronizer flop's clear
+# arc, so a bound in the SDC would match no path where the arcs are off, which
+# sign-off's exceptions check fails. A session of a mode in which the reset
+# ports are asynchronous sets it after the SDC: one core period (the SDC's
+# reset_bound) after the port's 4.0 ns output budget.
+proc set_clear_arc_bounds {} {
+  set ring_output_budget 4000
+  set_max_delay [expr {$::reset_bound + $ring_output_budget}] -ignore_clock_latency -from [get_ports ring_rst_n] \
+    -to [get_ports ring_out_valid]
+  set_false_path -hold -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+}
