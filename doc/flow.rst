@@ -475,7 +475,16 @@ speeds the remaining setup misses with LVT where hold at SS keeps 10 ps and
 slows port hold misses at SS. The FF session takes back any of those setup
 swaps that leaves hold under the FF target and slows port hold misses at FF,
 and the last SS session takes back any FF swap that leaves setup at SS under
-the level's target. Each session names its reference register in its log,
+the level's target. At the top a session between the first SS session and
+the FF one (``flow/stages/5_eco_clear_arcs.tcl``) times the paths through
+the reset synchronizers' clear arcs, which no other session sees because
+OpenSTA leaves set and clear arcs off: it reads the SS views and the
+``func`` constraints, sets the ring reset's bound to ``ring_out_valid``
+(``scripts/lib/clear_arcs.tcl``), turns the arcs on, and speeds the paths
+through them under the setup target with LVT where hold at SS keeps its
+guard. Its swaps join the SS setup swaps, so the FF session takes back any
+that leaves hold at FF under its target; on t31 it swapped seven cells and
+kept them all. Each session names its reference register in its log,
 and ``scripts/reference_check.py`` compares the registers with those in
 sign-off's constraints. The ECO adds no cell: detailed routing
 of this OpenROAD version reroutes every net of a routed database, not only

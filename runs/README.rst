@@ -668,6 +668,41 @@ with the partitions).
      - 0
      - 0
      - n/a
+   * - r18 release 1.4's partition built again from an empty folder on a new machine, at ``778112a``; ``make base-check`` all 25 files the same as release 1.4's; sign-off s64 SIGNOFF PASS (record k1_reset_clear_arcs)
+     - partition
+     - GDS
+     - +17.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6195
+   * - t30 release 1.4's top built again on r18, at ``778112a``: t25 byte for byte; the flat check of the reset paths through clear arcs read -37.3 and -18.7 ps at SS (record k1_reset_clear_arcs)
+     - top
+     - GDS
+     - +19.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - n/a
+   * - t31 t30's top from its floorplan with the reset bound of the SDC in ``func`` and ``shift`` only and the ECO session of the paths through clear arcs, at ``7828adc``: routed database t30's, seven cells swapped to LVT; sign-off s66 SIGNOFF PASS (record k1_reset_clear_arcs)
+     - top
+     - GDS
+     - +19.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - n/a
+
+Sign-off runs s64 to s67 of 2026-12-27 ran on this session's builds (record
+k1_reset_clear_arcs): s64 (partition r18 at ``778112a``, SIGNOFF PASS), s65
+(top t30, stopped before its verdict when the top SDC changed under it),
+s66 (top t31 at ``7828adc``, SIGNOFF PASS) and s67 (``--only exceptions``
+on t31 in a scratch clone whose top SDC bound ``ring_rst_n`` to
+``ring_out_valid``, as a trial of that bound). None ran ``--record`` or
+``--release``.
 
 Sign-off runs s59 to s63 of 2026-12-26 and 27 ran ``--only`` on trials:
 s59 (a5), s61 (a6) and s63 (a7) with ``placement``, ``power``, ``ir``,

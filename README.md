@@ -19,6 +19,45 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 
 ## Status
 
+**What main builds now: release 1.4 with the reset paths through clear
+arcs timed and sped.** The reset ports reach `frag_ready`,
+`m_axis_tvalid` and `ring_out_valid` only through a reset synchronizer
+flop's clear arc, which OpenSTA leaves off in the flow and in sign-off, so
+no check had timed those paths, and the SDC's bound on the first two matched
+none (record k1_reset_clear_arcs). `make flat-timing` now turns the arcs on
+in `func` and `shift`, where the reset ports are asynchronous, and times
+the three paths at SS and FF against their bounds: `rst_n`'s in the SDC, one
+core period counting the ports' output budgets, and `ring_rst_n`'s, one core
+period after its 4.0 ns output budget, set by `scripts/lib/clear_arcs.tcl`
+because in the SDC it would match no path where the arcs are off. It fails
+when a path is not found or misses, and with the arcs left off
+(`CLEAR_ARCS=off`) it fails with "no path from rst_n to frag_ready". On
+release 1.4's layout, built again here from an empty folder (partition r18,
+top t30, at `778112a`, all 25 base files the same as release 1.4's),
+`rst_n` missed its bound at SS by 37.3 ps to `frag_ready` and 18.7 ps to
+`m_axis_tvalid`; in `capture` the bound's port half could not be met by any
+layout, since there the input delay counts from the reference register's
+clock arrival, and the tester holds the reset ports still in `capture`.
+So the SDC now bounds the two ports only in `func` and `shift`, and the
+top's routed ECO has a session that speeds paths through clear arcs by Vt
+swaps, with the arcs on. Top t31 (at `7828adc`) is t30 with seven cells on
+those paths swapped to LVT, the same up to its routed database; the
+partition is release 1.4's. On t31 the flat check reads +44.4 ps to
+`frag_ready`, +81.1 ps to `m_axis_tvalid` and +586.9 ps to
+`ring_out_valid` at SS, and flat setup and hold are unchanged (+17.8 ps at
+SS, +15.4 ps and +4.2 ps). Sign-off
+gives SIGNOFF PASS at both levels: s64 on the partition (r18, at
+`778112a`) and s66 on t31 (at `7828adc`), with setup at SS +19.9 ps and
+hold +4.5 ps at FF as on t25, and its exceptions check passing on the new
+SDC. These are plain runs, not `--record` or `--release`, and no release
+is made from t31. t31's six final files therefore differ from release
+1.4's checksums, and `make base-check` on main's build fails on them, as
+it must; release 1.4's base, for metal-only changes, is built at `2d54303`.
+The top's own checks of `make signoff` (measure, spares, decap, test
+enable, four-state, scan shift) passed on t31; the partition's were not run
+again, since r18 is r13 byte for byte. The excerpts are in
+`runs/excerpts/k1_reset_clear_arcs.txt`.
+
 **Release 1.4: a new base built from the 1.3 RTL.** Both levels are built
 again by make from the 1.3 RTL, with no archive and no change on top, as the
 base of the next metal-only change. The function, ports, outline, pins,
@@ -179,8 +218,8 @@ check fails on:
   as built; the two should be one script at the next partition build.
 - The top's routing rounds start a watchdog shell whose `sleep` outlives
   the round's `kill`, so the routing stage's global phase waits up to
-  20 minutes for it after its last round (8 minutes were lost on t24 until
-  the sleeps were ended by hand). Trial t26's routing script kills the
+  20 minutes for it after its last round (8 minutes were lost on t24 and
+  14 on t30 until the sleeps were ended by hand). Trial t26's routing script kills the
   sleep with its shell (`runs/records/trials_1_4/t26.patch`); release
   1.4's flow does not.
 - The top's 680 hold cells on the fragment inputs come from its SS port
@@ -204,6 +243,13 @@ check fails on:
   access finds them again (record e10_metal_trials_1_4), so the stop comes
   from the router's ECO pass; a change script reroutes such a net with
   `eco_reroute_pin`, as release 1.4's top change does.
+- The flow's repairs before the routed ECO run with OpenSTA's set and
+  clear arcs off, so they do not see the reset ports' paths through the
+  synchronizers' clear arcs; only the ECO's session speeds them, by Vt
+  swaps, which cannot help a path that is all LVT. The ring reset's bound
+  to `ring_out_valid` lives in `scripts/lib/clear_arcs.tcl`, not in the SDC
+  or the hand-off SDC, because sign-off's exceptions check fails a bound
+  that matches no path with the arcs off.
 - The top's port budgets count from the register nearest the mean clock
   arrival, which a fraction of a picosecond can move.
 - The decap's capacitance and leakage are simulated, not from a Liberty, and
@@ -244,6 +290,7 @@ Build into `build/`, which you can make a link to a cache folder:
     make final            # both levels' build/<level>/6_final.*
     make signoff          # the sign-off command and the project's own checks
     make base-check       # the probe, then the final files against eco/base/release_1.4.sha256
+                          # (main's top differs since 7828adc by its reset-path swaps)
     make pictures         # runs/pictures/<level>_place.png and _final.png
     make check-floorplan-aar_partition
 
@@ -265,7 +312,7 @@ the project's own scripts on the final netlists and databases:
 
 | target | script | checks |
 |---|---|---|
-| `flat-timing` | `scripts/flat_timing.sh` | setup at SS, hold at SS and FF, func, shift and capture, `scan_en` into every SE pin, top and partitions flat in sta |
+| `flat-timing` | `scripts/flat_timing.sh` | setup at SS, hold at SS and FF, func, shift and capture, `scan_en` into every SE pin, top and partitions flat in sta; then, with OpenSTA's set and clear arcs turned on, the reset ports through their synchronizers' clear arcs to `frag_ready`, `m_axis_tvalid` and `ring_out_valid` against their bounds, and every other constrained path through a set or clear arc; fails when such a path is not found or misses (`CLEAR_ARCS=off` leaves the arcs off, and it then fails) |
 | `scan-sim-<level>` | `scripts/scan_shift.py` | a pattern through every chain, then a capture with `test_mode` high and one with each reset port asserted |
 | `four-state-<level>` | `scripts/four_state.py` | no control output unknown after reset, RTL and netlist, Icarus |
 | `measure-<level>` | `scripts/measure.tcl` | utilization, channels, SLVT share, port sides |
@@ -298,4 +345,6 @@ ports' drivers exchanged), and runs the model's unit tests, `signoff run --only 
 at both levels (the top's bench runs include `helper_lanes`), the partition through placement with `signoff run --early`
 and the floorplan check (and shows that check failing on a deliberately
 broken database and on a spare flop wired into the logic), the partition's unit bench from zeros, ones and random
-starts, and the top's synthesis with `signoff run --early` on its netlist.
+starts, the clear-arc procedures of the flat timing on a small reset
+synchronizer (met with the arcs on, failed with them off and under a bound
+that the path misses), and the top's synthesis with `signoff run --early` on its netlist.
