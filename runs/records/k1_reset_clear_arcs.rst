@@ -178,7 +178,12 @@ at SS +19.9 ps, hold at FF +4.5 ps, power 148.36 mW, as on t25), with its
 exceptions check passing on the new SDC. The partition's s64 gave SIGNOFF
 PASS on r18. The top's own checks of ``make signoff`` (``measure``,
 ``spares``, ``decap``, ``check-test-enable``, ``four-state``, ``scan-sim``)
-passed on t31; ``runs/spares/hussar_aar.tsv`` came out unchanged. Excerpts:
+passed on t31; ``runs/spares/hussar_aar.tsv`` and the picture
+``runs/pictures/hussar_aar_final.png`` came out byte for byte as committed.
+``make handoff`` from s64 and s66 wrote t31's hand-off, whose summaries
+replace release 1.4's in ``runs/handoff/`` (IR at 1.25 times the workload
+1.448% VDD and 1.231% VSS, as before; ``capture`` setup at SS +269.3 ps
+against +241.2 ps). Excerpts:
 ``runs/excerpts/k1_reset_clear_arcs.txt``.
 
 What stays open

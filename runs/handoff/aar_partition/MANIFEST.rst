@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            2d54303e8ebff4f1e356c944b2e10072beb4424f, with 1 modified files
-flow run          r13
-final database    build/aar_partition/6_final.odb, written 2026-12-26 17:46
-sign-off run      build/signoff/aar_partition, s58
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 20:53, report written 2026-12-26 21:00
-hand-off written  2026-12-26 21:08
+commit            8e4fed5efcd7c22707f07b4114169a0789ebbb56
+flow run          r18
+final database    build/aar_partition/6_final.odb, written 2026-12-27 09:02
+sign-off run      build/signoff/aar_partition, s64
+sign-off verdict  SIGNOFF PASS, started 2026-12-27 11:31, report written 2026-12-27 11:38
+hand-off written  2026-12-27 12:04
 ================  =======================================================================
 
 Files

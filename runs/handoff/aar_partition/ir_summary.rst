@@ -3,7 +3,7 @@
 IR drop of aar_partition at 1.25 times the workload power
 =========================================================
 
-The static drop is solved by ``analyze_power_grid`` on the final database at 1.25 times the power of the workload that sign-off run s58 measured (32.16 mW, so 40.20 mW here). Every instance keeps its share: the sign-off run's ``power/instances.tsv``, each fakeregfile_128x64 with 3.00 mW added as the sign-off configuration states, all times 1.25. The grid is fed as at sign-off, and M8 and M9 take 10 ohm per um of minimum width. Because the grid is linear, the drop must come out 1.25 times sign-off's, which the ratio column checks to within 1%. Drops are in % of 0.7 V and in mV.
+The static drop is solved by ``analyze_power_grid`` on the final database at 1.25 times the power of the workload that sign-off run s64 measured (32.16 mW, so 40.20 mW here). Every instance keeps its share: the sign-off run's ``power/instances.tsv``, each fakeregfile_128x64 with 3.00 mW added as the sign-off configuration states, all times 1.25. The grid is fed as at sign-off, and M8 and M9 take 10 ohm per um of minimum width. Because the grid is linear, the drop must come out 1.25 times sign-off's, which the ratio column checks to within 1%. Drops are in % of 0.7 V and in mV.
 
 ===  ===================  ===========  ============  ======  ===================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over

@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            2d54303e8ebff4f1e356c944b2e10072beb4424f, with 1 modified files
-flow run          t25
-final database    build/hussar_aar/6_final.odb, written 2026-12-26 20:22
-sign-off run      build/signoff/hussar_aar, s57
-sign-off verdict  SIGNOFF PASS, started 2026-12-26 20:37, report written 2026-12-26 20:50
-hand-off written  2026-12-26 21:08
+commit            8e4fed5efcd7c22707f07b4114169a0789ebbb56
+flow run          t31
+final database    build/hussar_aar/6_final.odb, written 2026-12-27 11:28
+sign-off run      build/signoff/hussar_aar, s66
+sign-off verdict  SIGNOFF PASS, started 2026-12-27 11:38, report written 2026-12-27 11:51
+hand-off written  2026-12-27 12:04
 ================  =======================================================================
 
 Files
@@ -82,9 +82,9 @@ func     FF      214.4      0.0        0             4.5       0.0       0      
 shift    SS      806.5      0.0        0             15.4      0.0       0            806.5           15.4
 shift    TT      871.8      0.0        0             12.9      0.0       0            871.8           12.9
 shift    FF      907.2      0.0        0             4.5       0.0       0            907.2           4.5
-capture  SS      241.2      0.0        0             15.4      0.0       0            241.2           15.4
-capture  TT      445.0      0.0        0             12.9      0.0       0            445.0           12.9
-capture  FF      555.9      0.0        0             4.5       0.0       0            555.9           4.5
+capture  SS      269.3      0.0        0             15.4      0.0       0            269.3           15.4
+capture  TT      461.4      0.0        0             12.9      0.0       0            461.4           12.9
+capture  FF      565.7      0.0        0             4.5       0.0       0            565.7           4.5
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
