@@ -29,7 +29,8 @@ in `func` and `shift`, where the reset ports are asynchronous, and times
 the three paths at SS and FF against their bounds: `rst_n`'s in the SDC, one
 core period counting the ports' output budgets, and `ring_rst_n`'s, one core
 period after its 4.0 ns output budget, set by `scripts/lib/clear_arcs.tcl`
-because in the SDC it would match no path where the arcs are off. It fails
+because in the SDC it would match no path where the arcs are off, which
+sign-off's exceptions check fails (trial s67). It fails
 when a path is not found or misses, and with the arcs left off
 (`CLEAR_ARCS=off`) it fails with "no path from rst_n to frag_ready". On
 release 1.4's layout, built again here from an empty folder (partition r18,
@@ -50,8 +51,8 @@ gives SIGNOFF PASS at both levels: s64 on the partition (r18, at
 `778112a`) and s66 on t31 (at `7828adc`), with setup at SS +19.9 ps and
 hold +4.5 ps at FF as on t25, and its exceptions check passing on the new
 SDC. These are plain runs, not `--record` or `--release`, and no release
-is made from t31. t31's six final files therefore differ from release
-1.4's checksums, and `make base-check` on main's build fails on them, as
+is made from t31. Through those swaps t31's six final files differ from
+release 1.4's checksums, and `make base-check` on main's build fails on them, as
 it must; release 1.4's base, for metal-only changes, is built at `2d54303`.
 The top's own checks of `make signoff` (measure, spares, decap, test
 enable, four-state, scan shift) passed on t31; the partition's were not run
