@@ -59,7 +59,8 @@ enable, four-state, scan shift) passed on t31; the partition's were not run
 again, since r18 is r13 byte for byte. `make handoff` from s64 and s66
 wrote t31's hand-off (summaries in `runs/handoff/`), with IR at 1.25 times
 the workload 1.448% VDD and 1.231% VSS, as release 1.4's. `.ci/run` passed,
-18 of 18 steps, on a clean clone of `8e4fed5` with HOME unset. The
+18 of 18 steps, on clean clones of `8e4fed5` and `a84b0a1` with HOME
+unset; later commits change the README only. The
 excerpts are in `runs/excerpts/k1_reset_clear_arcs.txt`.
 
 **Release 1.4: a new base built from the 1.3 RTL.** Both levels are built
