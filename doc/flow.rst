@@ -385,7 +385,12 @@ session of SS, then in one of FF, and a second session of SS shortens
 (``HB4xp67`` down to ``HB1xp67``) or removes each hold cell of the FF session
 that leaves less than 20 ps of setup at SS. Each session names its
 reference register in its log. The routing stage does the same after its
-repair, with a full global route in each session.
+repair, with a full global route in each session. At the top the removal
+runs on placement parasitics: after the shortening swaps, ``remove_buffers``
+stops with EST-0104 (inconsistent parasitics state) on global-route
+parasitics, a new estimate from the global routes or a full global route
+before it notwithstanding (record h2_recover_removal). At the routing stage
+the session then routes globally again before it reports its timing.
 
 After repair, the top's clock stage locks each ``BUFx8`` and ``BUFx12f`` of
 its tree beside an M5 VDD and VSS strap pair, with no other one in the same

@@ -48,6 +48,7 @@ report_reference_registers $corner
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+set changed 0
 if {$step eq "repair"} {
   # Repair setup at SS in the SS session
   # The session of both corners counts the port budgets from a register that
@@ -104,20 +105,30 @@ if {$step eq "repair"} {
       lappend removed $name
     }
   }
-  # Estimate the wires again before the removal, which stops with EST-0104 after the swaps
+  # Remove the rest on placement parasitics
+  # After the swaps, remove_buffers stops with EST-0104 (inconsistent
+  # parasitics state) on global-route parasitics, even after a new
+  # estimate_parasitics -global_routing or a full global route. Placement
+  # parasitics estimate the swapped nets again, and the removal itself does
+  # not depend on them.
   if {[llength $removed]} {
-    if {$stage eq "route"} {
-      estimate_parasitics -global_routing
-    } else {
-      estimate_parasitics -placement
-    }
+    estimate_parasitics -placement
     remove_buffers {*}$removed
   }
+  set changed [expr {$shortened + [llength $removed]}]
   progress "[llength $names] hold cells of the FF session: $shortened shortened, [llength $removed] removed for setup at SS under $hold_cell_setup_floor ps"
 }
 
 detailed_placement
 check_placement -verbose
+
+# Route again after a change in the second SS session of the routing stage,
+# so that the timing below reads global-route parasitics of the changed nets
+if {$step eq "recover" && $stage eq "route" && $changed} {
+  progress "global_route after the change"
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+}
 
 progress "timing at $corner"
 report_worst_slack -max -digits 1
