@@ -91,7 +91,7 @@ abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.
   $(sort $(wildcard constraints/aar_partition/*.sdc))
 
 .PHONY: synth-probe synth-sums
-.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing signoff bist-sim helper-lanes-sim handoff FORCE
+.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing signoff own-checks bist-sim helper-lanes-sim handoff FORCE
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -435,8 +435,22 @@ signoff-%: build/%/6_final.gds build/%/1_synth_ports.v $(macro_views)
 
 signoff-hussar_aar: signoff-aar_partition $(partition_views)
 
-signoff: signoff-aar_partition signoff-hussar_aar flat-timing \
+signoff: signoff-aar_partition signoff-hussar_aar
+	$(MAKE) --no-print-directory own-checks
+
+# The project's own checks of both levels' final layouts
+# Every check runs, whether or not one before it failed, and the target then
+# fails, naming each check that failed; each check's own output states the
+# figures of its misses.
+own_checks := flat-timing \
   $(foreach level,$(LEVELS),measure-$(level) spares-$(level) decap-$(level) scan-sim-$(level) four-state-$(level) check-test-enable-$(level))
+own-checks:
+	@failed=; \
+	for check in $(own_checks); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed" >&2; exit 1; fi; \
+	echo "own-checks: all $(words $(own_checks)) passed"
 
 # Hand-off views of both levels, from the final databases and their sign-off runs
 # Run it after make signoff. The script fails when a view or layout file has

@@ -12,7 +12,8 @@ Running the flow
 You run a stage of one level with ``make <stage>-<level>``, for example
 ``make synth-aar_partition`` or ``make route-hussar_aar``. ``make final``
 builds both levels to GDS, the partition first, ``make signoff`` then runs
-the sign-off command and the project's own checks on both, and ``make clean``
+the sign-off command on both and ``make own-checks``, which runs every one of
+the project's own checks on both and fails at the end if any failed, and ``make clean``
 removes both build folders. The partition's OpenROAD sessions run with four
 threads, the top's with six, and detailed routing with eight (ten at the
 top). The partition's clock stage runs on one thread: at four,
@@ -22,8 +23,12 @@ builds of the same inputs routed to +13.7 and +3.3 ps of setup at SS (record
 r6_r7_t16). On one thread its result still follows the process's heap,
 and the SS port hold session after the stage legalizes most of it back to
 the rows' orientation, so release 1.4's base repeated in two builds of a
-later session (record r16_r17_base_repeat). With that, a run is meant to
-repeat exactly at these thread counts; the top's stages repeated byte for byte in runs t15 and t16. Each stage runs a
+later session (record r16_r17_base_repeat). In another environment, though,
+it can survive: from r19's placement the stage, run by hand with a 1,000-character
+variable in its environment or with the C library's thread cache off, wrote
+another database each time, with 8 cells mirrored otherwise, and the
+first one's difference reached the routing stage (record h2_recover_removal). With that, a run is meant to
+repeat exactly at these thread counts in the same environment; the top's stages repeated byte for byte in runs t15 and t16. Each stage runs a
 copy of its script from ``build/<level>/.run/``, because OpenROAD reads a
 script as it goes and an edit during a run would otherwise reach it.
 

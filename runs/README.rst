@@ -695,6 +695,38 @@ with the partitions).
      - 0
      - 0
      - n/a
+   * - r19 release 1.4's partition built again by ``make signoff`` from an empty folder at ``3185edf``: its 16 base files the same as release 1.4's; sign-off s68 SIGNOFF PASS (record h2_recover_removal)
+     - partition
+     - GDS
+     - +17.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6195
+   * - t32 the top on r19 by the same ``make signoff``, with the top's port hold script of ``776d359``: t31 byte for byte; sign-off s69 SIGNOFF PASS (record h2_recover_removal)
+     - top
+     - GDS
+     - +19.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - n/a
+   * - r20 r19's placement with its clock stage run in another environment (a 1,000-character variable): 8 cells mirrored otherwise, routing-stage databases unlike r19's; stopped in detailed routing, figures of its global route's last port hold session (record h2_recover_removal)
+     - partition
+     - global route
+     - -8.1
+     - n/a
+     - +86.6
+     - n/a
+     - n/a
+     - n/a
+
+Sign-off runs s68 (partition r19, SIGNOFF PASS) and s69 (top t32,
+SIGNOFF PASS) of 2026-12-27 are ``make signoff``'s own, from an empty build
+folder at ``3185edf`` with the top's port hold script of ``776d359``
+(record h2_recover_removal). Neither ran ``--record`` or ``--release``.
 
 Sign-off runs s64 to s67 of 2026-12-27 ran on this session's builds (record
 k1_reset_clear_arcs): s64 (partition r18 at ``778112a``, SIGNOFF PASS), s65

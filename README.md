@@ -20,7 +20,37 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 ## Status
 
 **What main builds now: release 1.4 with the reset paths through clear
-arcs timed and sped.** The reset ports reach `frag_ready`,
+arcs timed and sped, and a top port hold session that no longer stops.**
+`make signoff` from a clean checkout of `3185edf` could stop in the top's
+routing stage with EST-0104 (inconsistent parasitics state). The top's
+second SS port hold session shortens or removes the hold cells of the FF
+session that leave too little setup at SS, and after a shortening swap
+`remove_buffers` stops on global-route parasitics, a new estimate or a full
+global route before it notwithstanding (record h2_recover_removal). The
+session now removes on placement parasitics, as at the clock stage, and
+routes globally again after any change. On the builds of records h1 and
+h2 the routing stage's FF session added no hold cell at the top, so the
+step had nothing to do there. `runs/records/h2_recover_trial.sh` forces it
+on a routed level: on this session's top the script of `3185edf` stopped
+with EST-0104 and the new one removed 2 of 20 cells (and, on all 117 cells
+at a 40 ps floor, shortened 2 and removed 2); on the partition it stopped
+and the new one shortened 10 and removed 3. A build in another environment
+can reach the step, because the partition's clock stage follows the
+process's heap (below).
+`make signoff` ran here from an empty build folder at `3185edf`, with the
+changed script in place before the top's clock stage (committed as
+`776d359`): partition r19, whose 16 base files are release 1.4's, and top
+t32, which is t31 byte for byte. Sign-off gave SIGNOFF PASS at both levels
+(s68 on r19, s69 on t32, with setup at SS +19.9 ps, hold +4.5 ps at FF and
+148.36 mW at the top, as t31's), and flat timing read "Every check is met".
+`make signoff` then stopped at `measure-aar_partition`, which fails on
+release 1.4's utilization miss (54.5% against 54% within half a point), so
+it had left the later own checks unrun; it now runs them all through `make
+own-checks` and then fails, naming the checks that failed. `make own-checks` then ran on r19 and t32: flat timing, and at both levels spares, decap, scan shift, four-state and test enable, and the top's measure, passed; `measure-aar_partition` failed on that miss alone, and the target failed naming it.
+`.ci/run` passed, 18 of 18 steps, on a clean clone of `776d359` with HOME
+unset.
+
+**The reset paths through clear arcs.** The reset ports reach `frag_ready`,
 `m_axis_tvalid` and `ring_out_valid` only through a reset synchronizer
 flop's clear arc, which OpenSTA leaves off in the flow and in sign-off, so
 no check had timed those paths, and the SDC's bound on the first two matched
@@ -206,25 +236,35 @@ Beyond the pending rows, these are weaknesses and gaps that no sign-off
 check fails on:
 
 - The partition's clock stage ends with `optimize_mirroring`, whose result
-  follows the process's heap. The next legalization sets most of it back,
-  so release 1.4's base repeated in both later builds (record
-  r16_r17_base_repeat), but a difference that survives it breaks the
-  repeat, as on r15. The next base should drop the step from the clock
-  stage; release 1.4's flow keeps it, so that its base stands as checked.
+  follows the process's heap, and so the environment that make runs in.
+  Release 1.4's base repeated in the builds of records r16_r17_base_repeat
+  and h2_recover_removal, but from r19's placement the clock stage, run by
+  hand in a scratch folder once with a 1,000-character variable in its
+  environment and once with the C library's thread cache off, mirrored 8
+  cells otherwise each time and wrote another database, and the first
+  run's difference ran on through the routing stage (record
+  h2_recover_removal). `make signoff` in another environment can
+  therefore build another layout than release 1.4's, whose sign-off figures
+  are its own. The next base should drop the step from the clock stage;
+  release 1.4's flow keeps it, so that its base stands as checked.
 - The routed ECO's Vt swaps cannot speed an all-LVT path, and the clock
   stage's capture-register delay left clock gates out (trials a5 and a6,
   record a5_a7_t26_t29_missed_targets); the top's stream first stage has
   one input buffer on both its worst setup path and its worst hold path at
   FF, so a swap there cannot serve both (trials t26 and t29).
 - The top's port hold sessions run a script of their own
-  (`flow/hussar_aar/port_hold.tcl`), which adds a setup repair at SS and
-  estimates the wires again before it removes a hold cell. The partition's
-  script lacks both and was kept, so that release 1.4's partition stands
-  as built; the two should be one script at the next partition build.
+  (`flow/hussar_aar/port_hold.tcl`), which adds a setup repair at SS,
+  removes hold cells on placement parasitics and routes globally again
+  after a change at the routing stage. The partition's script lacks all
+  three and was kept, so that release 1.4's partition stands as built; it
+  swaps no cell before a removal, since its hold cells are buffers, and a
+  removal without swaps ran on global-route parasitics (record
+  h2_recover_removal). The two should be one script at the next partition
+  build.
 - The top's routing rounds start a watchdog shell whose `sleep` outlives
   the round's `kill`, so the routing stage's global phase waits up to
-  20 minutes for it after its last round (8 minutes were lost on t24 and
-  14 on t30 until the sleeps were ended by hand). Trial t26's routing script kills the
+  20 minutes for it after its last round (8 minutes were lost on t24, 14
+  on t30 and 13 on t32 until the sleeps were ended by hand). Trial t26's routing script kills the
   sleep with its shell (`runs/records/trials_1_4/t26.patch`); release
   1.4's flow does not.
 - The top's 680 hold cells on the fragment inputs come from its SS port
@@ -313,7 +353,11 @@ OUT=...` on a scratch copy, and `signoff/<level>_metal_trial.toml` for its
 applies the helper-lane change.
 
 `make signoff` runs `signoff run` on the partition and then the top, and
-the project's own scripts on the final netlists and databases:
+then `make own-checks`, the project's own scripts on the final netlists and
+databases. `own-checks` runs every one of them, whether or not one before
+it failed, then fails if any did and names them; each script's own output
+gives the figures of its misses. While release 1.4's utilization miss
+stands, `measure-aar_partition` fails and so `make signoff` exits non-zero.
 
 | target | script | checks |
 |---|---|---|
