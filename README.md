@@ -20,35 +20,29 @@ the floorplan [doc/floorplan.rst](doc/floorplan.rst), the flow
 ## Status
 
 **What main builds now: release 1.4 with the reset paths through clear
-arcs timed and sped, and a top port hold session that no longer stops.**
-`make signoff` from a clean checkout of `3185edf` could stop in the top's
-routing stage with EST-0104 (inconsistent parasitics state). The top's
-second SS port hold session shortens or removes the hold cells of the FF
-session that leave too little setup at SS, and after a shortening swap
-`remove_buffers` stops on global-route parasitics, a new estimate or a full
-global route before it notwithstanding (record h2_recover_removal). The
-session now removes on placement parasitics, as at the clock stage, and
-routes globally again after any change. On the builds of records h1 and
-h2 the routing stage's FF session added no hold cell at the top, so the
-step had nothing to do there. `runs/records/h2_recover_trial.sh` forces it
-on a routed level: on this session's top the script of `3185edf` stopped
-with EST-0104 and the new one removed 2 of 20 cells (and, on all 117 cells
-at a 40 ps floor, shortened 2 and removed 2); on the partition it stopped
-and the new one shortened 10 and removed 3. A build in another environment
-can reach the step, because the partition's clock stage follows the
-process's heap (below).
-`make signoff` ran here from an empty build folder at `3185edf`, with the
-changed script in place before the top's clock stage (committed as
-`776d359`): partition r19, whose 16 base files are release 1.4's, and top
-t32, which is t31 byte for byte. Sign-off gave SIGNOFF PASS at both levels
-(s68 on r19, s69 on t32, with setup at SS +19.9 ps, hold +4.5 ps at FF and
-148.36 mW at the top, as t31's), and flat timing read "Every check is met".
-`make signoff` then stopped at `measure-aar_partition`, which fails on
+arcs timed and sped.** The top's second SS port hold session
+(`flow/hussar_aar/port_hold.tcl`) removes the FF session's hold cells on
+placement parasitics and, at the routing stage, routes globally again after
+any change, because on global-route parasitics `remove_buffers` stops with
+EST-0104 (inconsistent parasitics state) once a shorter hold cell has been
+tried, even after a new estimate or a full global route (record
+h2_recover_removal). `runs/records/h2_recover_trial.sh` forces the step on
+a routed level: on t32 the script of `3185edf` stops with EST-0104 and this
+one removes 2 of 20 cells (on all 117 at a 40 ps floor, shortens 2 and
+removes 2); on r19 the old one stops and this one shortens 10 and removes
+3. In the builds of records h1 and h2 the top's routing-stage FF session adds no hold
+cell, so the step has nothing to do; a build in another environment can
+give another partition (open items) and reach it. Figures: `make signoff`
+from an empty build folder with `776d359`'s flow built partition r19, whose
+16 base files are release 1.4's, and top t32, which is t31 byte for byte;
+sign-off gives SIGNOFF PASS at both levels (s68 on r19, s69 on t32: setup
+at SS +19.9 ps, hold +4.5 ps at FF, 148.36 mW at the top), and flat timing
+reads "Every check is met". `make signoff` runs the project's own checks
+through `make own-checks`, which runs every one and then fails, naming
+those that failed. On r19 and t32 only `measure-aar_partition` fails, on
 release 1.4's utilization miss (54.5% against 54% within half a point), so
-it had left the later own checks unrun; it now runs them all through `make
-own-checks` and then fails, naming the checks that failed. `make own-checks` then ran on r19 and t32: flat timing, and at both levels spares, decap, scan shift, four-state and test enable, and the top's measure, passed; `measure-aar_partition` failed on that miss alone, and the target failed naming it.
-`.ci/run` passed, 18 of 18 steps, on a clean clone of `776d359` with HOME
-unset.
+`make signoff` exits non-zero while that miss stands. `.ci/run` passed, 18
+of 18 steps, on a clean clone of `776d359` with HOME unset.
 
 **The reset paths through clear arcs.** The reset ports reach `frag_ready`,
 `m_axis_tvalid` and `ring_out_valid` only through a reset synchronizer
