@@ -42,7 +42,8 @@ through `make own-checks`, which runs every one and then fails, naming
 those that failed. On r19 and t32 only `measure-aar_partition` fails, on
 release 1.4's utilization miss (54.5% against 54% within half a point), so
 `make signoff` exits non-zero while that miss stands. `.ci/run` passed, 18
-of 18 steps, on a clean clone of `776d359` with HOME unset.
+of 18 steps, on clean clones of `776d359` and `012ecbe` with HOME unset;
+later commits change the README only.
 
 **The reset paths through clear arcs.** The reset ports reach `frag_ready`,
 `m_axis_tvalid` and `ring_out_valid` only through a reset synchronizer
