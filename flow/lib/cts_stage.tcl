@@ -76,8 +76,9 @@ proc repair_on_clock_tree {port_limit {hold_options {}}} {
   estimate_parasitics -placement
   exclude_port_hold
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_options
+  # No optimize_mirroring, as in the placement stage: its result follows the
+  # process's heap.
   detailed_placement
-  optimize_mirroring
   check_placement -verbose
 
   # Report timing with the tree, before routing

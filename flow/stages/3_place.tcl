@@ -59,9 +59,10 @@ progress "insert_spare_groups"
 insert_spare_groups $spare_radius $spare_cells_per_group $spare_share $tie_low_cell
 
 # Legalize
+# No optimize_mirroring: its result follows the process's heap, so a build in
+# another environment would write another layout.
 progress "detailed_placement"
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Repair setup on the legal placement
