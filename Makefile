@@ -84,14 +84,14 @@ route.inputs = build/$(1)/4_cts.odb $(route_script.$(1)) $(flow_lib) $(port_hold
   flow/$(1)/setup.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) $(views.$(1))
 eco.inputs = $(call stage.inputs,$(1),5_route,5_eco) flow/$(1)/eco.tcl \
   flow/stages/eco_swaps.tcl flow/stages/5_eco_corner.tcl $(eco_clear_arcs.$(1))
-final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl $(final_changes.$(1))
+final.inputs = $(call stage.inputs,$(1),5_eco,6_final) flow/stages/6_report.tcl $(call final_changes,$(1))
 gds.inputs = build/$(1)/6_final.def flow/stages/gds.sh $(gds.$(1))
 gds.hussar_aar := build/aar_partition/6_final.gds
 abstract.inputs = flow/stages/abstract.tcl $(flow_lib) flow/aar_partition/setup.tcl \
   $(sort $(wildcard constraints/aar_partition/*.sdc))
 
 .PHONY: synth-probe synth-sums
-.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing signoff own-checks bist-sim helper-lanes-sim handoff FORCE
+.PHONY: all synth floorplan place cts route eco final abstract macro-views pictures ir maps ci clean flat-timing env-repeat signoff own-checks bist-sim helper-lanes-sim handoff FORCE
 all: final
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -254,7 +254,7 @@ OUT = build/$*/eco/$(basename $(notdir $(CHANGES)))
 ECO_METAL_THREADS := 8
 eco-trial-%: FORCE
 	test -f "$(CHANGES)" && test -f "$(BASE)"
-	mkdir -p $(OUT)/.run && cp flow/stages/eco_metal.tcl $(OUT)/.run/
+	mkdir -p $(OUT)/.run && cp flow/stages/eco_metal.tcl flow/stages/eco_metal_edits.tcl $(OUT)/.run/
 	LEVEL=$* BASE=$(BASE) CHANGES=$(CHANGES) OUT=$(OUT) timeout 3h \
 	  openroad -exit -no_init -threads $(ECO_METAL_THREADS) $(OUT)/.run/eco_metal.tcl 2>&1 | tee $(OUT)/eco_metal.log
 
@@ -290,25 +290,27 @@ base-archive: $(addprefix build/,$(archived_files))
 	done
 
 # Final database, then its netlists, DEF, extraction and timing in a second session
+# A level whose routed layout needs a metal-only change names its script in
+# final_change.<level>. The final database then becomes 6_final_routed.odb,
+# the metal-only stage applies the change to it and writes 6_final.odb, and
+# the second session writes the files of the changed database. The stage
+# checks every edit of the change against the layout before it makes one.
+# The hold change of the top t24, eco/hussar_aar/hold_scan_inputs.tcl, names
+# that layout's nets, and a build at 81cb4b7 applies it; no level of this
+# flow's layout takes a change.
+final_change.aar_partition :=
+final_change.hussar_aar :=
+final_changes = $(if $(final_change.$(1)),$(final_change.$(1)) eco/$(1)/settings.tcl \
+  flow/stages/eco_metal.tcl flow/stages/eco_metal_edits.tcl)
 build/%/6_final.spef: build/%/.inputs/final.sha
-	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl build/$*/.run/
+	mkdir -p build/$*/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl \
+	  flow/stages/eco_metal.tcl flow/stages/eco_metal_edits.tcl build/$*/.run/
 	LEVEL=$* timeout 1h $(call stage_openroad,$*) build/$*/.run/6_final.tcl 2>&1 | tee build/$*/6_final.log
+	$(if $(final_change.$*),mv build/$*/6_final.odb build/$*/6_final_routed.odb)
+	$(if $(final_change.$*),LEVEL=$* BASE=build/$*/6_final_routed.odb CHANGES=$(final_change.$*) OUT=build/$* \
+	  timeout 2h openroad -exit -no_init -threads $(ECO_METAL_THREADS) build/$*/.run/eco_metal.tcl 2>&1 \
+	  | tee build/$*/eco_metal.log)
 	LEVEL=$* timeout 1h $(call stage_openroad,$*) build/$*/.run/6_report.tcl 2>&1 | tee build/$*/6_report.log
-
-# The top's final database takes a metal-only hold change on spare cells
-# Four scan paths of the routed top (t24) missed release 1.4's hold targets,
-# each from a QN or a buffer straight into an SI pin, which the ECO's Vt swaps
-# cannot slow. The metal-only stage puts spare inverter pairs in front of
-# them on the final database, and the second session then writes its files.
-final_changes.hussar_aar := eco/hussar_aar/hold_scan_inputs.tcl eco/hussar_aar/settings.tcl flow/stages/eco_metal.tcl
-build/hussar_aar/6_final.spef: build/hussar_aar/.inputs/final.sha
-	mkdir -p build/hussar_aar/.run && cp flow/stages/6_final.tcl flow/stages/6_report.tcl flow/stages/eco_metal.tcl build/hussar_aar/.run/
-	LEVEL=hussar_aar timeout 1h $(call stage_openroad,hussar_aar) build/hussar_aar/.run/6_final.tcl 2>&1 | tee build/hussar_aar/6_final.log
-	mv build/hussar_aar/6_final.odb build/hussar_aar/6_final_routed.odb
-	LEVEL=hussar_aar BASE=build/hussar_aar/6_final_routed.odb CHANGES=eco/hussar_aar/hold_scan_inputs.tcl OUT=build/hussar_aar \
-	  timeout 2h openroad -exit -no_init -threads $(ECO_METAL_THREADS) build/hussar_aar/.run/eco_metal.tcl 2>&1 \
-	  | tee build/hussar_aar/eco_metal.log
-	LEVEL=hussar_aar timeout 1h $(call stage_openroad,hussar_aar) build/hussar_aar/.run/6_report.tcl 2>&1 | tee build/hussar_aar/6_report.log
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.def: build/%/6_final.spef ;
 
@@ -438,11 +440,22 @@ signoff-hussar_aar: signoff-aar_partition $(partition_views)
 signoff: signoff-aar_partition signoff-hussar_aar
 	$(MAKE) --no-print-directory own-checks
 
+# Environment repeat check of the placement and clock stages of both levels
+# Each level's stages run again in two scratch trees, with the process's heap
+# laid out otherwise (scripts/env_repeat.sh), and must write the build's
+# databases byte for byte. The levels run side by side.
+ENV_REPEAT_STAGES := place cts
+env-repeat-%: build/%/4_cts.odb FORCE
+	timeout 5h scripts/env_repeat.sh $* $(ENV_REPEAT_STAGES) 2>&1 | tee build/$*/env_repeat.log
+
+env-repeat: build/aar_partition/4_cts.odb build/hussar_aar/4_cts.odb
+	$(MAKE) --no-print-directory -j2 env-repeat-aar_partition env-repeat-hussar_aar
+
 # The project's own checks of both levels' final layouts
 # Every check runs, whether or not one before it failed, and the target then
 # fails, naming each check that failed; each check's own output states the
 # figures of its misses.
-own_checks := flat-timing \
+own_checks := flat-timing env-repeat \
   $(foreach level,$(LEVELS),measure-$(level) spares-$(level) decap-$(level) scan-sim-$(level) four-state-$(level) check-test-enable-$(level))
 own-checks:
 	@failed=; \

@@ -20,15 +20,15 @@ top). The partition's clock stage runs on one thread: at four,
 ``optimize_mirroring`` in that stage's session mirrored a different number
 of cells in each of three runs from byte-identical databases, so two clean
 builds of the same inputs routed to +13.7 and +3.3 ps of setup at SS (record
-r6_r7_t16). On one thread its result still follows the process's heap,
-and the SS port hold session after the stage legalizes most of it back to
-the rows' orientation, so release 1.4's base repeated in two builds of a
-later session (record r16_r17_base_repeat). In another environment, though,
-it can survive: from r19's placement the stage, run by hand with a 1,000-character
-variable in its environment or with the C library's thread cache off, wrote
-another database each time, with 8 cells mirrored otherwise, and the
-first one's difference reached the routing stage (record h2_recover_removal). With that, a run is meant to
-repeat exactly at these thread counts in the same environment; the top's stages repeated byte for byte in runs t15 and t16. Each stage runs a
+r6_r7_t16). On one thread its result still followed the process's heap: from
+release 1.4's placement, the stage run with a 1,000-character variable in
+its environment or with the C library's thread cache off wrote another
+database each time, with 8 cells in another orientation, and a build with
+the variable routed another partition (record h2_recover_removal). Neither
+the placement stage nor the clock stage calls ``optimize_mirroring`` now,
+and ``make env-repeat`` checks that both stages of both levels write the
+same databases in two other environments (see Own checks). With that, a run
+repeats exactly at these thread counts; the top's stages repeated byte for byte in runs t15 and t16. Each stage runs a
 copy of its script from ``build/<level>/.run/``, because OpenROAD reads a
 script as it goes and an edit during a run would otherwise reach it.
 
@@ -584,6 +584,9 @@ of ``flow/stages/eco_metal.tcl``:
    * - ``eco_reroute NET``, ``eco_reroute_pin INST PIN``
      - reroutes an untouched net, for a pin that the router reports without
        an access point (DRT-1231)
+   * - ``eco_expect_net INST PIN NET``
+     - no edit: states the net that a pin is on, so that a name that the
+       change takes from its base is checked to mean the same object
 
 Derive the edits by comparing the base netlist's cone with a synthesis of
 the changed RTL (``make synth-<level>``), pick spare groups beside the cone
@@ -592,7 +595,14 @@ the net it expects, because the base's gate names come from synthesis. Try
 the change first on a scratch copy of the base with
 ``make eco-trial-<level> CHANGES=... BASE=... OUT=...``.
 
-The stage reads the base's ``6_final.odb``, applies the edits inside an
+The stage reads the base's ``6_final.odb`` and runs the change script twice
+(``flow/stages/eco_metal_edits.tcl``). The first pass edits nothing: each
+command finds its instance, pin and net, and the state it needs (a spare's
+input on its tie net, a pin free before it is connected, a new net's name
+unused, a pin on the net that ``eco_expect_net`` names), against the base as
+the change's earlier commands would leave it. If one command fails, the
+stage stops before any edit, so a change written for another layout changes
+nothing. The second pass applies the edits inside an
 incremental global route and destroys the wires of every touched net. It
 times every path through a changed net at SS and FF on global routes and
 stops if one keeps less than the settings' margins. The router rewrites the

@@ -123,6 +123,26 @@ step clear-arcs-off fails_with "FAIL no path from rst_n to frag_ready" \
 step clear-arcs-tight fails_with "FAIL rst_n to frag_ready misses its bound" \
   env BOUND=550 sta -no_init -no_splash -exit tests/clear_arcs/check.tcl
 
+# Check pass of the metal-only stage, on a small block of kit cells: changes
+# that do not fit it stop before any edit, and one that fits is made. It
+# fails with the check pass made an edit pass, and with a pin's expected net
+# left unchecked.
+eco_metal_mutant() {
+  local mutant=build/ci/eco_metal/edits_$1.tcl
+  mkdir -p build/ci/eco_metal
+  sed "$2" flow/stages/eco_metal_edits.tcl > "$mutant"
+  if cmp -s flow/stages/eco_metal_edits.tcl "$mutant"; then
+    echo "ci: the mutant $1 is the script itself"
+    return 1
+  fi
+  env EDITS="$mutant" openroad -exit -no_init tests/eco_metal/check.tcl
+}
+step eco-metal-check openroad -exit -no_init tests/eco_metal/check.tcl
+step eco-metal-no-check fails_with "FAIL missing spare group: the check pass changed the block" \
+  eco_metal_mutant no_check 's/^  set ::eco_checking 1$/  set ::eco_checking 0/'
+step eco-metal-no-expect fails_with "FAIL missing net" \
+  eco_metal_mutant no_expect 's/^  if {$on ne $net_name} {$/  if {0} {/'
+
 # SRAM views for sign-off
 step macro-views make macro-views
 

@@ -4,7 +4,8 @@
 # two-pin net from its INVx1 driver to the D pin of
 # u_resolve_unit.order_color[77]_reg, 0.5 um apart, and spare group 37 stands
 # 3.4 um from both. The pair leaves the function as it is. The driver's name
-# comes from synthesis, so check it on another base.
+# comes from synthesis, so the trial checks the register's input first.
+eco_expect_net {u_resolve_unit.order_color\[77\]_reg} D {u_resolve_unit.capture_color\[77\]}
 
 # Create the nets behind each inverter
 eco_create_net trial_inverted

@@ -27,8 +27,12 @@ set lanes {
 }
 
 proc coverage_qn {lane bit} {
-  set register [eco_instance "u_hub.u_crossbar.main_beat\\\[[expr {72 * $lane + 36 + $bit}]\\\]_reg"]
-  return [[[$register findITerm QN] getNet] getName]
+  set register "u_hub.u_crossbar.main_beat\\\[[expr {72 * $lane + 36 + $bit}]\\\]_reg"
+  set net [[eco_pin $register QN] getNet]
+  if {$net eq "NULL"} {
+    eco_error "$register/QN is on no net"
+  }
+  return [$net getName]
 }
 
 foreach {lane group pins} $lanes {
@@ -38,7 +42,7 @@ foreach {lane group pins} $lanes {
 
   # Check the cone pins against the lane's bit 5
   foreach {inst pin} $pins {
-    set net [[[eco_instance $inst] findITerm $pin] getNet]
+    set net [[eco_pin $inst $pin] getNet]
     if {$net eq "NULL" || [$net getName] ne $q5} {
       eco_error "$inst/$pin is not on lane $lane's coverage bit 5 ($q5)"
     }

@@ -7,8 +7,11 @@
 # swap can slow it. An inverter pair from the nearest spare group goes in
 # front of each SI pin.
 
-# Put an inverter pair of a spare group between a net and one scan input
+# Put an inverter pair of a spare group between a scan input and its net
+# The net's name comes from t24's layout, so the change first checks that the
+# scan input is on it there.
 proc delay_scan_input {group register net} {
+  eco_expect_net $register SI $net
   eco_create_net ${group}_hold_inverted
   eco_create_net ${group}_hold_restored
   eco_untie spare_${group}_inv_1 A

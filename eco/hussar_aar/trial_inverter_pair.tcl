@@ -3,8 +3,9 @@
 # On the release 1.4 top base, net _03155_ runs from its NOR2x1 driver
 # (_09911_) to the D pin of u_ring.u_core_port.cfg_clear_color[22]_reg alone,
 # and spare group 9 stands 2.1 um from both. The pair leaves the function as
-# it is. The net's and driver's names come from synthesis, so check them on
-# another base.
+# it is. The net's and driver's names come from synthesis, so the trial
+# checks the register's input on them first.
+eco_expect_net {u_ring.u_core_port.cfg_clear_color\[22\]_reg} D _03155_
 
 # Create the nets behind each inverter
 eco_create_net trial_inverted

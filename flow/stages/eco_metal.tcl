@@ -77,145 +77,13 @@ foreach net [$block getNets] {
 }
 progress "recorded [dict size $placement_before] instances, $fill_cells of them fill cells, [llength $fill_before] fill shapes and the wires of [dict size $wires_before] nets"
 
-# Edits of a change script
-# Every net that an edit touches is kept in touched_nets, and its wires are
-# destroyed before the incremental global route ends.
-set touched_nets {}
-
-proc eco_error {text} {
-  error "eco_metal: $text"
-}
-
-proc eco_instance {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    eco_error "no instance $name"
-  }
-  return $inst
-}
-
-proc eco_spare_pin {inst_name pin_name} {
-  set spare 0
-  foreach pattern $::eco_metal_spares {
-    if {[string match $pattern $inst_name]} {
-      set spare 1
-    }
-  }
-  if {!$spare} {
-    eco_error "$inst_name is not a spare cell, so its pins stay as they are"
-  }
-  set iterm [[eco_instance $inst_name] findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    eco_error "no pin $inst_name/$pin_name"
-  }
-  return $iterm
-}
-
-proc eco_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    eco_error "no net $name"
-  }
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    eco_error "$name is a supply or special net"
-  }
-  return $net
-}
-
-proc eco_touch {net} {
-  if {[$net getName] ni $::touched_nets} {
-    lappend ::touched_nets [$net getName]
-  }
-}
-
-# Move a pin to a net, or off its net if the net is empty
-# The spares and their tie nets are dont_touch, which odb enforces on every
-# connect and disconnect, so the mark is lifted for the edit and put back.
-proc eco_rewire {iterm net} {
-  set marked {}
-  foreach object [list [$iterm getInst] [$iterm getNet] $net] {
-    if {$object ne "" && $object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend marked $object
-    }
-  }
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  if {$net ne ""} {
-    $iterm connect $net
-  }
-  foreach object $marked {
-    $object setDoNotTouch 1
-  }
-}
-
-# Create an empty net
-proc eco_create_net {name} {
-  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
-    eco_error "net $name exists"
-  }
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  eco_touch $net
-  progress "created net $name"
-}
-
-# Take a spare's input off its group's tie net
-proc eco_untie {inst_name pin_name} {
-  set iterm [eco_spare_pin $inst_name $pin_name]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || ![string match $::eco_metal_tie_nets [$net getName]]} {
-    eco_error "$inst_name/$pin_name is not on a tie net"
-  }
-  eco_rewire $iterm ""
-  eco_touch $net
-  progress "untied $inst_name/$pin_name from [$net getName]"
-}
-
-# Connect a free pin of a spare to a net
-proc eco_connect {inst_name pin_name net_name} {
-  set iterm [eco_spare_pin $inst_name $pin_name]
-  if {[$iterm getNet] ne "NULL"} {
-    eco_error "$inst_name/$pin_name is on [[$iterm getNet] getName]; untie it first"
-  }
-  set net [eco_net $net_name]
-  eco_rewire $iterm $net
-  eco_touch $net
-  progress "connected $inst_name/$pin_name to $net_name"
-}
-
-# Move an input pin of any cell from its net to another
-proc eco_move_sink {inst_name pin_name net_name} {
-  set iterm [[eco_instance $inst_name] findITerm $pin_name]
-  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-    eco_error "$inst_name/$pin_name is not an input pin"
-  }
-  set old_net [$iterm getNet]
-  if {$old_net eq "NULL"} {
-    eco_error "$inst_name/$pin_name is on no net"
-  }
-  set net [eco_net $net_name]
-  eco_touch $old_net
-  eco_rewire $iterm $net
-  eco_touch $net
-  progress "moved $inst_name/$pin_name from [$old_net getName] to $net_name"
-}
-
-# Reroute a net that no edit touched
-# Use it for a net whose pin the router reports without an access point (DRT-1231).
-proc eco_reroute {net_name} {
-  eco_touch [eco_net $net_name]
-  progress "rerouting $net_name"
-}
-
-# Reroute the net on a pin that the router reports without an access point
-proc eco_reroute_pin {inst_name pin_name} {
-  set iterm [[eco_instance $inst_name] findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    eco_error "no net on $inst_name/$pin_name"
-  }
-  eco_reroute [[$iterm getNet] getName]
-}
+# Edits of a change script, checked in full before the first edit
+# The stage runs from a copy in the run folder, with the edits beside it.
+source [file join [file dirname [info script]] eco_metal_edits.tcl]
+set changes $::env(CHANGES)
+progress "checking $changes"
+set checked [eco_check_change $changes]
+progress "checked $changes: $checked edits find their objects as the change expects"
 
 # Apply the change inside incremental global routing
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -226,7 +94,6 @@ set global_start [clock seconds]
 progress "global_route -start_incremental"
 global_route -start_incremental
 
-set changes $::env(CHANGES)
 progress "source $changes"
 source $changes
 
