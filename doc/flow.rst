@@ -517,13 +517,14 @@ both corners. ``gds.sh`` streams the DEF with the cells' GDS and, at the top,
 the partition's GDS. The kit's fake SRAMs have no layout, so their cells stay
 empty.
 
-At the top, the final stage then applies a metal-only change to the final
-database with the metal-only stage (``eco/hussar_aar/hold_scan_inputs.tcl``,
-see Metal-only changes): spare inverter pairs in front of four scan inputs
-whose paths run from a QN or a scan buffer straight into the SI pin and
-ended under the hold targets on run t24, which no Vt swap can slow. The
-second session of the final stage then writes the netlists, DEF and SPEF of
-the changed database.
+A level whose routed layout needs a metal-only change names its change
+script in the Makefile's ``final_change.<level>``; the final stage then
+applies it with the metal-only stage (see Metal-only changes) and the second
+session writes the netlists, DEF and SPEF of the changed database. No level
+names one now. The top t24 took ``eco/hussar_aar/hold_scan_inputs.tcl``,
+spare inverter pairs in front of four scan inputs whose paths ran from a QN
+or a scan buffer straight into the SI pin and ended under the hold targets,
+which no Vt swap can slow; it names t24's nets and is built at ``81cb4b7``.
 
 Sign-off reads the two SRAM views from ``build/macros/``, which
 ``make macro-views`` writes from the kit's views without their power groups

@@ -8,19 +8,10 @@
 # front of each SI pin.
 
 # Put an inverter pair of a spare group between a scan input and its net
-# The net's name comes from t24's layout, so the change first checks that the
+# The net's name comes from t24's layout, so the pair first checks that the
 # scan input is on it there.
 proc delay_scan_input {group register net} {
-  eco_expect_net $register SI $net
-  eco_create_net ${group}_hold_inverted
-  eco_create_net ${group}_hold_restored
-  eco_untie spare_${group}_inv_1 A
-  eco_connect spare_${group}_inv_1 A $net
-  eco_connect spare_${group}_inv_1 Y ${group}_hold_inverted
-  eco_untie spare_${group}_inv_2 A
-  eco_connect spare_${group}_inv_2 A ${group}_hold_inverted
-  eco_connect spare_${group}_inv_2 Y ${group}_hold_restored
-  eco_move_sink $register SI ${group}_hold_restored
+  eco_inverter_pair spare_$group $register SI $net ${group}_hold
 }
 
 delay_scan_input g35 {u_hub.u_stream.place_2\[111\]_reg} _00915_

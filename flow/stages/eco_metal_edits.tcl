@@ -221,6 +221,23 @@ proc eco_reroute_pin {inst_name pin_name} {
   eco_reroute $on
 }
 
+# Put an inverter pair of spares in front of an input pin
+# The pin must be on net now. The spares are <spares>_inv_1 and _inv_2, each
+# with its A input on its group's tie net, and the new nets are
+# <prefix>_inverted and <prefix>_restored.
+proc eco_inverter_pair {spares inst_name pin_name net_name prefix} {
+  eco_expect_net $inst_name $pin_name $net_name
+  eco_create_net ${prefix}_inverted
+  eco_create_net ${prefix}_restored
+  eco_untie ${spares}_inv_1 A
+  eco_connect ${spares}_inv_1 A $net_name
+  eco_connect ${spares}_inv_1 Y ${prefix}_inverted
+  eco_untie ${spares}_inv_2 A
+  eco_connect ${spares}_inv_2 A ${prefix}_inverted
+  eco_connect ${spares}_inv_2 Y ${prefix}_restored
+  eco_move_sink $inst_name $pin_name ${prefix}_restored
+}
+
 # Check a change script without editing: the first pass
 # Returns the number of edits; an edit that fails stops it with eco_error.
 proc eco_check_change {changes} {
