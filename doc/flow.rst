@@ -588,6 +588,15 @@ of ``flow/stages/eco_metal.tcl``:
    * - ``eco_expect_net INST PIN NET``
      - no edit: states the net that a pin is on, so that a name that the
        change takes from its base is checked to mean the same object
+   * - ``eco_inverter_pair SPARES INST PIN NET PREFIX``
+     - checks that the pin is on ``NET``, then puts the inverters
+       ``SPARES_inv_1`` and ``_inv_2`` between them, on the new nets
+       ``PREFIX_inverted`` and ``PREFIX_restored``
+
+``scripts/scan_hold_change.tcl`` writes a change of inverter pairs in front
+of named scan inputs from a routed database, each with the free spare group
+nearest its register, for scan paths that run from a QN or a scan buffer
+straight into an SI pin and miss hold, which no Vt swap can slow.
 
 Derive the edits by comparing the base netlist's cone with a synthesis of
 the changed RTL (``make synth-<level>``), pick spare groups beside the cone

@@ -363,6 +363,7 @@ stands, `measure-aar_partition` fails and so `make signoff` exits non-zero.
 | `check-test-enable-<level>` | `scripts/check_test_enable.py` | every clock gate's and scan flop's SE from `scan_en`, no `test_mode` at the partition |
 | `spares-<level>` | `scripts/spare_cells.tcl` | every spare group whole, free spares tied and open, used ones fully wired, spares at least 1% of the logic cells; every logic cell within 20 um of a whole group while no spare is used, and the reach of the untouched groups reported after a change; writes the spare list `runs/spares/<level>.tsv` with each spare's use |
 | `decap-<level>` | `scripts/decap_report.tcl` | decap count, capacitance and leakage per corner, decap share of the fill near the hot spots |
+| `env-repeat` | `scripts/env_repeat.sh` | the placement and clock stages of both levels run again from the build's own inputs in two scratch trees, one with a 1,000-character variable added to the environment and one with the C library's thread cache off, and every database and hold-cell list they write the same as the build's, byte for byte; both levels side by side, about half an hour |
 
 `make reference-check-<level>` compares the ECO's port-budget reference
 registers with those of the level's sign-off run, and `make
@@ -391,4 +392,7 @@ and the floorplan check (and shows that check failing on a deliberately
 broken database and on a spare flop wired into the logic), the partition's unit bench from zeros, ones and random
 starts, the clear-arc procedures of the flat timing on a small reset
 synchronizer (met with the arcs on, failed with them off and under a bound
-that the path misses), and the top's synthesis with `signoff run --early` on its netlist.
+that the path misses), the metal-only stage's check pass on a small block of
+kit cells (`tests/eco_metal/check.tcl`: changes that do not fit it stop
+before any edit, one that fits is made, and the test fails with the check
+pass or the net check taken out), and the top's synthesis with `signoff run --early` on its netlist.
