@@ -23,8 +23,9 @@ stage_openroad = openroad -exit -no_init -threads $(threads.$(1))
 # The partition's clock stage runs on one thread. At four, optimize_mirroring
 # in the stage's session mirrored 12,173, 12,174 and 12,175 cells in three runs
 # from byte-identical databases, and the routed partition did not repeat (+13.7
-# and +3.3 ps of setup at SS in two clean builds); at one thread two runs wrote
-# byte-identical databases. The top's clock stage repeated at six threads.
+# and +3.3 ps of setup at SS in two clean builds). The stages no longer call
+# it; whether the stage repeats at four threads without it was not tried. The
+# top's clock stage repeated at six threads.
 cts_threads.aar_partition := 1
 cts_threads.hussar_aar := $(threads.hussar_aar)
 STAMP := flow/stamp.sh
@@ -57,10 +58,10 @@ route_script.aar_partition := flow/stages/5_route.tcl
 route_script.hussar_aar := flow/hussar_aar/route.tcl
 
 # Port hold session script of each level
-# The top's adds a setup repair to its SS session and estimates the wires
-# again before it removes a hold cell, which stopped its first release 1.4
-# build with EST-0104. The partition's, which release 1.4's partition was
-# built with, has neither.
+# The top's adds a setup repair to its SS session, and removes hold cells on
+# placement parasitics, since on global-route parasitics remove_buffers
+# stopped with EST-0104 after a swap. The partition's has neither, and swaps
+# no cell before a removal.
 port_hold_script.aar_partition := flow/stages/port_hold.tcl
 port_hold_script.hussar_aar := flow/hussar_aar/port_hold.tcl
 
@@ -265,8 +266,8 @@ eco-trial-%: FORCE
 # synthesis order probe (scripts/synth_probe.sh). SPEF and GDS are compared
 # without their time stamps (scripts/base_sums.py). base-archive packs the
 # files that no later stage writes from a database.
-BASE_SUMS := eco/base/release_1.4.sha256
-BASE_ARCHIVE := eco/base/release_1.4
+BASE_SUMS := eco/base/release_1.5.sha256
+BASE_ARCHIVE := eco/base/release_1.5
 base_files.aar_partition := 1_synth.v 1_synth_ports.v scan_chains.txt \
   6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.spef 6_final.gds \
   aar_partition.lef $(foreach corner,$(VIEW_CORNERS),aar_partition_$(corner).lib aar_partition_$(corner).latency)

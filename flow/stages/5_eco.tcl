@@ -67,13 +67,14 @@ foreach {corner target} $eco_hold_targets {
   progress "$count cells swapped to RVT for hold under $target ps at $corner"
 }
 
-# Speed clock gates whose enable misses with LVT
-# A faster gate has a shorter enable setup, but its gated clock comes earlier
+# Speed clock gates whose enable is under the setup target with LVT
+# The data swaps above cannot speed an enable path that is LVT already. A
+# faster gate has a shorter enable setup, but its gated clock comes earlier
 # too, so a swap stands only if the worst setup slack does not fall and the
 # worst hold slack stays above the lesser of its old value and 1 ps.
 # The gates are listed first, since a swap leaves the found paths stale.
 set gate_names {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_target] {
   set pin [$path_end pin]
   if {[get_property $pin lib_pin_name] ne "ENA"} continue
   lappend gate_names [get_full_name [$pin instance]]
