@@ -266,8 +266,8 @@ eco-trial-%: FORCE
 # synthesis order probe (scripts/synth_probe.sh). SPEF and GDS are compared
 # without their time stamps (scripts/base_sums.py). base-archive packs the
 # files that no later stage writes from a database.
-BASE_SUMS := eco/base/release_1.5.sha256
-BASE_ARCHIVE := eco/base/release_1.5
+BASE_SUMS := eco/base/r22_t33.sha256
+BASE_ARCHIVE := eco/base/r22_t33
 base_files.aar_partition := 1_synth.v 1_synth_ports.v scan_chains.txt \
   6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.spef 6_final.gds \
   aar_partition.lef $(foreach corner,$(VIEW_CORNERS),aar_partition_$(corner).lib aar_partition_$(corner).latency)
