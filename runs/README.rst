@@ -722,6 +722,60 @@ with the partitions).
      - n/a
      - n/a
      - n/a
+   * - r21 the partition with neither stage calling ``optimize_mirroring``, at ``681a1bf``, from release 1.4's netlist; sign-off s70 SIGNOFF PASS, with setup at SS +10.1 ps on a clock gate's enable, under the partition's +14.0 ps target (record x1_environment_repeat)
+     - partition
+     - GDS
+     - +10.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6196
+   * - r22 r21's routed database through the ECO that also tries clock gates under the setup target as LVT, at ``883b37c``: one gate swapped; sign-off s71 (record x1_environment_repeat)
+     - partition
+     - GDS
+     - +16.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6196
+   * - t33 the top on r22, at ``883b37c``, with no final-stage change; sign-off s73 SIGNOFF FAIL on one slew pin (``rebuffer6218/A``, 0.361 ns against 0.32 ns), every other check passing (record x1_environment_repeat)
+     - top
+     - GDS
+     - +13.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - n/a
+   * - r23 r22 built again in a clean clone from an empty folder, with a 1,000-character variable in make's environment and the C library's thread cache off: all 35 stage files r22's byte for byte, SPEF and GDS r22's but for their time stamps (record x1_environment_repeat)
+     - partition
+     - GDS
+     - +16.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6196
+   * - t34 the top on r23 in the same clone and environment: all 28 stage files t33's byte for byte, SPEF and GDS t33's but for their time stamps; the clone's ``make signoff`` was stopped in its partition sign-off (record x1_environment_repeat)
+     - top
+     - GDS
+     - +13.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - n/a
+
+Sign-off runs s70 to s73 of 2026-12-28 ran in the project's checkout with
+``--record``: s70 on r21 (SIGNOFF PASS, setup at SS +10.1 ps), s71 on r22
+(SIGNOFF PASS), s72 on r22 again, which ``make signoff-hussar_aar`` ran as
+its prerequisite, and s73 on t33 (SIGNOFF FAIL on one slew pin). After s73
+the pin's items were listed in ``signoff/pending``, and ``signoff run
+--only electrical`` on t33 then gave SIGNOFF PARTIAL with the check OPEN.
+The clean clone's ``make signoff`` (``--release``) was stopped in its
+partition sign-off run, which is not numbered.
 
 Sign-off runs s68 (partition r19, SIGNOFF PASS) and s69 (top t32,
 SIGNOFF PASS) of 2026-12-27 are ``make signoff``'s own, from an empty build

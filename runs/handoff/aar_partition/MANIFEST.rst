@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            8e4fed5efcd7c22707f07b4114169a0789ebbb56
-flow run          r18
-final database    build/aar_partition/6_final.odb, written 2026-12-27 09:02
-sign-off run      build/signoff/aar_partition, s64
-sign-off verdict  SIGNOFF PASS, started 2026-12-27 11:31, report written 2026-12-27 11:38
-hand-off written  2026-12-27 12:04
+commit            883b37c05ab5bf3632954a89caf479d207d82750, with 12 modified files
+flow run          r22
+final database    build/aar_partition/6_final.odb, written 2026-12-28 05:27
+sign-off run      build/signoff/aar_partition, s72
+sign-off verdict  SIGNOFF PASS, started 2026-12-28 07:31, report written 2026-12-28 07:42
+hand-off written  2026-12-28 08:27
 ================  =======================================================================
 
 Files
@@ -76,15 +76,15 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      17.8       0.0        0             27.3      0.0       0            17.8            27.3
-func     TT      154.9      0.0        0             19.2      0.0       0            154.9           19.2
-func     FF      210.9      0.0        0             10.2      0.0       0            210.9           10.2
-shift    SS      8023.1     0.0        0             27.3      0.0       0            8023.1          27.3
-shift    TT      8365.1     0.0        0             19.2      0.0       0            8365.1          19.2
-shift    FF      8558.3     0.0        0             10.2      0.0       0            8558.3          10.2
-capture  SS      9017.8     0.0        0             27.3      0.0       0            9017.8          27.3
-capture  TT      9154.9     0.0        0             19.2      0.0       0            9154.9          19.2
-capture  FF      9210.9     0.0        0             10.2      0.0       0            9210.9          10.2
+func     SS      16.3       0.0        0             25.3      0.0       0            16.3            25.3
+func     TT      155.4      0.0        0             17.1      0.0       0            155.4           17.1
+func     FF      211.5      0.0        0             9.2       0.0       0            211.5           9.2
+shift    SS      8025.2     0.0        0             25.3      0.0       0            8025.2          25.3
+shift    TT      8367.9     0.0        0             17.1      0.0       0            8367.9          17.1
+shift    FF      8560.0     0.0        0             9.2       0.0       0            8560.0          9.2
+capture  SS      9016.3     0.0        0             25.3      0.0       0            9016.3          25.3
+capture  TT      9155.4     0.0        0             17.1      0.0       0            9155.4          17.1
+capture  FF      9211.5     0.0        0             9.2       0.0       0            9211.5          9.2
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
@@ -95,14 +95,14 @@ Static drop at 1.25 times the workload power, from an ``analyze_power_grid`` run
 ===  ===================  ===========  ============  ======  ===================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
 ===  ===================  ===========  ============  ======  ===================
-VDD  0.208                0.259        1.82          1.2498  22 pin shapes on M7
-VSS  0.187                0.233        1.63          1.2495  22 pin shapes on M7
+VDD  0.207                0.259        1.81          1.2495  22 pin shapes on M7
+VSS  0.186                0.233        1.63          1.2500  22 pin shapes on M7
 ===  ===================  ===========  ============  ======  ===================
 
 Power-virus activity
 --------------------
 
-The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1, with the level as ``dut.u_partition_0`` of ``hussar_aar_tb``), counted from 0 ns to the end of the run (11288 ns counted), at 32.16 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
+The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1, with the level as ``dut.u_partition_0`` of ``hussar_aar_tb``), counted from 0 ns to the end of the run (11288 ns counted), at 32.15 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
 
 Notes
 -----

@@ -11,12 +11,12 @@ Origin
 ================  =======================================================================
 item              value
 ================  =======================================================================
-commit            8e4fed5efcd7c22707f07b4114169a0789ebbb56
-flow run          t31
-final database    build/hussar_aar/6_final.odb, written 2026-12-27 11:28
-sign-off run      build/signoff/hussar_aar, s66
-sign-off verdict  SIGNOFF PASS, started 2026-12-27 11:38, report written 2026-12-27 11:51
-hand-off written  2026-12-27 12:04
+commit            883b37c05ab5bf3632954a89caf479d207d82750, with 12 modified files
+flow run          t33
+final database    build/hussar_aar/6_final.odb, written 2026-12-28 07:22
+sign-off run      build/signoff/hussar_aar, s73
+sign-off verdict  SIGNOFF FAIL, started 2026-12-28 07:42, report written 2026-12-28 08:09
+hand-off written  2026-12-28 08:27
 ================  =======================================================================
 
 Files
@@ -76,15 +76,15 @@ Slack in ps on the final netlist and the sign-off parasitics. ``timing_summary.r
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 mode     corner  setup WNS  setup TNS  setup misses  hold WNS  hold TNS  hold misses  sign-off setup  sign-off hold
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
-func     SS      19.9       0.0        0             15.4      0.0       0            19.9            15.4
-func     TT      146.5      0.0        0             12.9      0.0       0            146.5           12.9
-func     FF      214.4      0.0        0             4.5       0.0       0            214.4           4.5
-shift    SS      806.5      0.0        0             15.4      0.0       0            806.5           15.4
-shift    TT      871.8      0.0        0             12.9      0.0       0            871.8           12.9
-shift    FF      907.2      0.0        0             4.5       0.0       0            907.2           4.5
-capture  SS      269.3      0.0        0             15.4      0.0       0            269.3           15.4
-capture  TT      461.4      0.0        0             12.9      0.0       0            461.4           12.9
-capture  FF      565.7      0.0        0             4.5       0.0       0            565.7           4.5
+func     SS      13.9       0.0        0             24.8      0.0       0            13.9            24.8
+func     TT      145.0      0.0        0             13.1      0.0       0            145.0           13.1
+func     FF      197.5      0.0        0             5.5       0.0       0            197.4           5.5
+shift    SS      826.5      0.0        0             24.8      0.0       0            826.5           24.8
+shift    TT      884.8      0.0        0             13.1      0.0       0            884.8           13.1
+shift    FF      915.7      0.0        0             5.5       0.0       0            915.7           5.5
+capture  SS      267.4      0.0        0             24.8      0.0       0            267.4           24.8
+capture  TT      464.5      0.0        0             13.1      0.0       0            464.6           13.1
+capture  FF      570.5      0.0        0             5.5       0.0       0            570.5           5.5
 =======  ======  =========  =========  ============  ========  ========  ===========  ==============  =============
 
 IR drop
@@ -95,17 +95,18 @@ Static drop at 1.25 times the workload power, from an ``analyze_power_grid`` run
 ===  ===================  ===========  ============  ======  =============================
 net  sign-off at 1.0 (%)  at 1.25 (%)  at 1.25 (mV)  ratio   fed over
 ===  ===================  ===========  ============  ======  =============================
-VDD  0.952                1.189        8.32          1.2482  264 bump points of 2 um on M9
-VSS  0.800                0.998        6.99          1.2479  264 bump points of 2 um on M9
+VDD  0.952                1.189        8.32          1.2484  264 bump points of 2 um on M9
+VSS  0.800                0.998        6.99          1.2478  264 bump points of 2 um on M9
 ===  ===================  ===========  ============  ======  =============================
 
 Power-virus activity
 --------------------
 
-The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 148.36 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
+The power and IR figures rest on the sign-off run's workload run ``test=workload`` (+verilator+seed+1 +test=workload +period_ns=1), counted from 0 ns to the end of the run (11288 ns counted), at 148.39 mW. The run counts the transitions of every pin and port of the final netlist in a simulation without cell delays, so glitches are left out. ``activity/activity.tcl`` gives each pin's transitions per second and the share of the time that it is high, and applies them with ``sta::set_power_pin_activity`` and ``sta::set_power_input_port_activity``. No VCD or SAIF file is written by that run.
 
 Notes
 -----
 
 - The SRAMs have a typical view alone, so their timing and power, and with it the IR drop, are estimates.
 - The hardened blocks are timed by their timing views, so the paths inside them are left out here. ``make flat-timing`` times both levels flat.
+- The level is not signed off: SIGNOFF FAIL, with electrical open.
