@@ -758,7 +758,7 @@ with the partitions).
      - 0
      - 0
      - 6196
-   * - t34 the top on r23 in the same clone and environment: all 28 stage files t33's byte for byte, SPEF and GDS t33's but for their time stamps; the clone's ``make signoff`` was stopped in its partition sign-off (record x1_environment_repeat)
+   * - t34 the top on r23 in the same clone and environment: all 28 stage files t33's byte for byte, SPEF and GDS t33's but for their time stamps; the clone's ``make signoff`` signed off r23 (s74) and was stopped in the top's sign-off (record x1_environment_repeat)
      - top
      - GDS
      - +13.9
@@ -774,8 +774,9 @@ Sign-off runs s70 to s73 of 2026-12-28 ran in the project's checkout with
 its prerequisite, and s73 on t33 (SIGNOFF FAIL on one slew pin). After s73
 the pin's items were listed in ``signoff/pending``, and ``signoff run
 --only electrical`` on t33 then gave SIGNOFF PARTIAL with the check OPEN.
-The clean clone's ``make signoff`` (``--release``) was stopped in its
-partition sign-off run, which is not numbered.
+In the clean clone, beside the locked limits, ``make signoff
+SIGNOFF_FLAGS=--release`` ran s74 on r23 (SIGNOFF PASS, 29 checks passed)
+and was stopped in the top's run, which is not numbered.
 
 Sign-off runs s68 (partition r19, SIGNOFF PASS) and s69 (top t32,
 SIGNOFF PASS) of 2026-12-27 are ``make signoff``'s own, from an empty build

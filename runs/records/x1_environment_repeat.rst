@@ -216,8 +216,8 @@ repeater on the routed database or a slew repair on extracted wires.
 What was not run
 ----------------
 
-The clean clone's ``make signoff`` was stopped in its partition sign-off
-run (``--release``), so that the session's work could land, and its top
-sign-off and own checks did not run. Neither tree's routing, ECO and final
+The clean clone's ``make signoff SIGNOFF_FLAGS=--release`` signed off r23
+(s74, SIGNOFF PASS) and was stopped in the top's run, so that the session's
+work could land; the clone's top sign-off and own checks did not run. Neither tree's routing, ECO and final
 stages were run in a third environment. No metal-only trial was made on r22 or t33, and ``make
 maps-<level>`` was not run on them.

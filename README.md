@@ -36,8 +36,9 @@ files, byte for byte, and in SPEF and GDS once their time stamps are set
 aside, and its top (t34) is t33 in all 28 stage files and in SPEF and GDS
 the same way. `make base-check`'s comparison (`scripts/base_sums.py check`)
 finds all 25 files of `eco/base/r22_t33.sha256` the same in that clone.
-The clone's sign-off runs (`--release`) and own checks were not reached
-before this work landed. `make env-repeat` runs the placement and clock
+In that clone, beside the locked limits, the partition's `signoff run
+--release` (s74) gave SIGNOFF PASS. The top's was stopped before its end,
+and the clone's own checks did not run. `make env-repeat` runs the placement and clock
 stages of both levels again in two such environments and fails on any
 difference. With `81cb4b7`'s flow it failed on release 1.4's partition
 clock stage, and on this flow it passes at both levels.
